@@ -1,0 +1,192 @@
+Specification of stpb_cluster
+=============================
+
+The cluster bridges four SAS STP connections to four SATA drives on
+sky130hd, under the restricted cell list, at 75 MHz. Each of its four ports
+emulates an STP target for one drive: it takes commands from up to
+``NUM_CONTEXTS`` affiliated initiators, serializes them onto the drive's 32 NCQ
+tags, and sends each of the drive's answers back to the initiator that owns
+the tag. Data FIS payload passes through one 512x32 SRAM per direction and
+port, so the block holds eight SRAMs. What is seen at the pins and registers
+is in the interface document; this document describes how the block is built.
+
+Structure
+---------
+
+The block is one hardened level, ``stpb_cluster``, placed and routed flat.
+
+=====================  =========  =============================================================
+Unit                   Instances  Function
+=====================  =========  =============================================================
+stpb_port              4          one port: the units below, ``u_port0`` to ``u_port3``
+stpb_sas_rx            1 a port   input registers, connection handshake, FIS classification,
+                                  Data FIS to the host-to-drive buffer, commands to the
+                                  serializer
+stpb_affil             1 a port   ``NUM_CONTEXTS`` initiator contexts (SAS address, state,
+                                  queued and active counts), lookup on open, release
+stpb_ncq               1 a port   8-entry command queue per context, round-robin arbiter, drive
+                                  tag allocation, tag rewrite, non-queued commands, NCQ error
+                                  recovery
+stpb_tagmap            1 a port   32 entries of {valid, owner context, initiator tag}, DMA Setup
+                                  translation, SDB split, tag release
+stpb_sata_tx           1 a port   frame multiplexer toward the drive, output registers
+stpb_sata_rx           1 a port   input registers, classification of the drive's frames
+stpb_sas_tx            1 a port   frames toward the initiators in drive order, reject answers
+stpb_fis_buf           2 a port   SRAM FIFO with frame descriptors and skid registers,
+                                  ``u_h2d_buf`` and ``u_d2h_buf``
+stpb_sram_512x32       8          wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0
+                                  writes and port 1 reads; instance ``u_sram``, macro ``u_macro``
+stpb_regs              1          AXI4-Lite protocol engine on cfg_clk, register file on core_clk
+stpb_counters          1          event counters of the four ports
+stpb_clock_gate        many       wrapper of ``sky130_fd_sc_hd__sdlclkp``
+stpb_reset_sync        2          two-flop reset synchronizer, bypassed in test mode
+=====================  =========  =============================================================
+
+Pipeline and latency
+--------------------
+
+Every stream moves one dword per core cycle. Each side registers its inputs
+and its ``ready`` output, and a two-entry skid buffer sits wherever
+back-pressure crosses a register. A payload dword crosses the block in six
+cycles when nothing stalls:
+
+====  ======================================  ==========
+Step  Register                                Cycle
+====  ======================================  ==========
+1     input register at the stream pins       1
+2     write register at the SRAM pins         2
+3     SRAM write                              3
+4     SRAM read (address registered)          4
+5     capture register at the read data pins  5
+6     output register at the stream pins      6
+====  ======================================  ==========
+
+Two more stages may be added on the wires between the edges, so the limit
+is 8 cycles. The SRAM's read data is valid only after the falling edge that
+follows the read's rising edge, which leaves half a cycle for the path from
+``dout1`` to the capture register. Nothing else may sit on that path. A FIFO
+never reads the address written in the same cycle.
+
+Every frame cuts through each buffer: a Data FIS longer than the buffer
+streams through it. The frame descriptor queue beside each SRAM holds each
+frame's routing (type, owner context) and its end, so the reader knows the
+owner before the first dword and marks ``eof`` without a flag in the SRAM.
+The port routes a drive frame from its dword 0, or from its dword 1 for a DMA
+Setup, and never holds a frame until its last dword: a 7-dword frame held so
+would delay the Data FIS behind it by 6 cycles, past the 8-cycle limit, for as
+long as frames follow back to back. Effects that depend on the whole frame (tag
+completion, command completion, recovery) are taken at the last dword, and
+not taken for a frame that the drive's link flags as received with an error.
+
+Tag translation
+^^^^^^^^^^^^^^^
+
+The drive tag of a DMA Setup FIS and the SActive field of an SDB are in dword
+1, so the port cannot translate until dword 1 arrives. Dword 1 is registered
+beside the tag map, and the next cycle holds the table read, the owner check
+and the merge of the initiator's tag. Dword 0 enters the buffer at once, but
+the buffer does not read the frame out until the lookup has given it an owner,
+so the owner's address travels with dword 0. A hold register in front of the
+buffer would cost every later frame a cycle, and leave no room for the two
+wire stages that the latency budget allows. The tag map is a register table
+because that read must fit in one cycle; its read multiplexers are built from
+mux2 and AOI trees, because mux4 is not approved. Tag compares and the one-hot
+tag decode are duplicated per context where their fan-out would pass about 16.
+The SDB split is registered and may take a second cycle. Dword 0 of an SDB is
+copied into each per-initiator piece.
+
+The tag map needs no stall and no bypass beyond ``ready`` and the free bypass
+to the tag allocator. The protocol models fixed these cycle relations:
+
+* The split uses the owner and initiator tag read in the lookup cycle and
+  registered with the vector. It never reads the table again, because by then
+  the entry may be free or belong to a new command.
+* A command may take a drive tag at the edge at which an SDB frees it. The
+  issue's write of valid, owner and initiator tag then wins over the free.
+* Each active count is updated once a cycle, as count + issued - freed.
+* An SDB frees its tags and lowers the counts exactly once, at the edge at
+  which its dword 1 leaves the dword 1 register, never while ``ready`` holds
+  it.
+* No command is issued at an edge at which all tags are freed (end of
+  recovery, drive reset).
+* The tag map entry is written at the issue edge, before the command's first
+  dword leaves on ``sataN_tx``.
+
+Command queues
+^^^^^^^^^^^^^^
+
+Each context queue holds 8 commands of 112 bits: features and command from
+dword 0, and dwords 1 to 3. Dword 0's fixed bytes are regenerated and dword 4
+is sent as zero. The contexts' queues dominate the area: at
+``NUM_CONTEXTS = 4`` they hold 3,584 flip-flops a port.
+
+Clocks and resets
+-----------------
+
+cfg_clk is core_clk divided by two outside the block. Both enter on the south
+edge with rising edges aligned, so the paths between them are timed as
+synchronous. cfg_clk clocks only the AXI4-Lite protocol engine in
+``stpb_regs``. Every register, counter and status bit, and all per-port state,
+is on core_clk.
+
+The core domain derives the cfg phase (``cfg_phase``) by sampling a register
+that toggles on every cfg_clk edge. A write from the AXI engine becomes a
+single core-cycle strobe in the core cycle that ends on a cfg edge. Read data
+and the interrupt are held stable across that edge. So no event is lost or
+applied twice, whichever core edge it falls on.
+
+Each domain has its own reset synchronizer. During a core reset, the stream
+``ready`` and ``valid`` outputs and the AXI ``ready`` outputs are low, and
+after it each port requests a drive reset and keeps its SATA side closed
+until the drive's signature FIS. During a cfg reset, the AXI ``ready`` outputs
+are low and traffic continues with the configuration in force. Signals between
+the domains are used only while both are out of reset. In test mode the
+synchronizers are bypassed so that the tester controls the resets.
+
+Clock gating
+^^^^^^^^^^^^
+
+Every register bank with an enable of 8 bits or more is gated by an
+``sdlclkp`` whose SCE input is ``scan_en``, so that every flop shifts in shift
+mode. Each gate drives at most 16 flops with no buffer after it.
+
+Clock tree
+^^^^^^^^^^
+
+The core_clk insertion limit of 3.5 ns is judged at ss_100C_1v60. Only
+clkbuf_8 and smaller are approved, and a stock tree over this die lands near
+5 ns at that corner, so the tree is designed level by level: a trunk of
+drive-8 buffers 0.8 to 1 mm apart on met4, with a double-width rule, from the
+south-centre pin to the die centre and on to eight taps (about 1.8 ns), two
+distribution levels to the clock gates (about 0.7 ns), and the gates
+themselves (about 0.5 ns). That estimate of 3.0 to 3.2 ns leaves little
+margin. The cfg_clk tree is matched to the mean insertion of core_clk within
+0.5 ns.
+
+Scan
+----
+
+Every flop is a scan flop. Sixteen chains are stitched by location after the
+first global placement. Chains never mix clocks, because no lockup latch is
+approved, so the cfg_clk flops form their own chains, and chains are balanced
+within each clock to 5%. No chain ends on a synchronizer's first stage. In
+shift mode the constraints give the test ports their own delays against each
+chain's clock. In functional mode ``scan_out`` is held low by ``test_mode``.
+
+Restricted library
+------------------
+
+A script derives the approved list from the installed sky130_fd_sc_hd at build
+time. It removes every cell whose name ends in _12 or _16 (decap_12 and
+clkbuf_16 included), mux4, a2111 and o2111, every latch except dlclkp and
+sdlclkp, and every delay cell except dlygate4sd3_1. Synthesis, repair, clock
+tree, hold fixing and fill read that list. A check of the final netlist and
+DEF shows that no banned cell remains.
+
+The SRAM Liberty sets a 0.04 ns transition limit on its address, mask and
+select pins at the slow corner that no approved cell meets. The flow reads a
+run-time copy of that Liberty without the limit, and the constraints set their
+own limit on those pins. The run-time copy of the SRAM LEF adds antenna gate
+area to the inputs, as the kit's LEF has none. The SRAMs have a typical
+Liberty view only, so their timing carries a 10% derate, and every figure
+that rests on it is an estimate.
