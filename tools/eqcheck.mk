@@ -1,0 +1,91 @@
+# Equivalence of a netlist with the RTL
+#
+#   make eqcheck NETLIST=FILE [SCAN=1]   prove FILE equal to the RTL; exit 0 only on a proof
+#   make test-eqcheck                    the check, seen to fail on a netlist with one gate changed
+#
+# SCAN=1 is for the placed netlist with stitched chains: scan_en and test_mode are held at 0 and
+# scan_out is left out of both designs. EQ_HINTS names the synthesis hints (none for other netlists).
+
+BUILD ?= build
+NUM_CONTEXTS ?= 4
+SYNTH_TOP ?= stpb_cluster
+SYNTH_DIR ?= $(BUILD)/synth
+RESTRICTED_LIB_DIR ?= $(BUILD)/lib
+NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
+SCAN ?= 0
+EQ_DIR ?= $(BUILD)/eqcheck/run
+EQ_HINTS ?= $(if $(filter $(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/$(SYNTH_TOP).v)),$(SYNTH_DIR)/hints)
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 3600
+EQ_COMMA := ,
+EQ_CONSTANTS := constants: {scan_en: 0$(EQ_COMMA) test_mode: 0}
+EQ_LIBERTY = $(RESTRICTED_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+             $(RESTRICTED_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+ifneq ($(wildcard design.json),)
+EQ_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQ_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+EQ_FILES ?= $(wildcard rtl/*.sv)
+EQ_INCLUDE ?=
+endif
+
+# Take scan_out off a netlist copy: the port leaves the header and its declaration becomes a wire
+EQ_REMOVE_SCAN_OUT = perl -0777 -i -pe '\
+  $$n = s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/g; \
+  die "eqcheck: scan_out is not an output of the netlist\n" unless $$n == 1; \
+  s/(module\s+$(SYNTH_TOP)\s*\()(.*?)\)\s*;/my @all = split(m{,}, $$2); my @kept = grep { !m{^\s*scan_out\s*$$} } @all; \
+    die "eqcheck: scan_out is not in the port list\n" unless @all == @kept + 1; $$1 . join(",", @kept) . ");"/se \
+  or die "eqcheck: no module $(SYNTH_TOP) in the netlist\n";'
+
+.PHONY: eqcheck test-eqcheck
+
+eqcheck:
+	@test -s "$(NETLIST)" || { echo "eqcheck: FAIL: no netlist at '$(NETLIST)'"; exit 1; }
+	@test -n "$(EQ_FILES)" || { echo "eqcheck: FAIL: no RTL found"; exit 1; }
+	@for lib in $(EQ_LIBERTY); do test -s $$lib || { echo "eqcheck: FAIL: $$lib missing (make lib)"; exit 1; }; done
+	@echo "eqcheck: $(NETLIST) against the RTL, NUM_CONTEXTS=$(NUM_CONTEXTS), SCAN=$(SCAN)"
+	@for file in $(EQ_FILES); do test $$file -nt $(NETLIST) && echo "eqcheck: note: $$file is newer than the netlist"; done; true
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBERTY)) -G NUM_CONTEXTS=$(NUM_CONTEXTS) \
+	  $(addprefix -I ,$(EQ_INCLUDE)) $(if $(filter 1,$(SCAN)),--remove-port scan_out) \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(EQ_FILES)
+	cp $(NETLIST) $(EQ_DIR)/in/netlist.v
+	$(if $(filter 1,$(SCAN)),$(EQ_REMOVE_SCAN_OUT) $(EQ_DIR)/in/netlist.v)
+	$(if $(EQ_HINTS),cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints)
+	@# Let an x of the RTL take any value where the reference holds one
+	@if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/findings.txt; then \
+	  echo "eqcheck: the reference holds x or open cases, so golden_x is dont_care:"; \
+	  grep -E '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/findings.txt | head -20; \
+	  echo dont_care > $(EQ_DIR)/in/golden_x; \
+	else \
+	  echo free > $(EQ_DIR)/in/golden_x; \
+	fi
+	sed -e 's|@TOP@|$(SYNTH_TOP)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(abspath $(shell readlink -f $(lib)))',)|; s|,]|]|" \
+	    -e "s|@GOLDEN_X@|$$(cat $(EQ_DIR)/in/golden_x)|" \
+	    -e "s|@HINTS@|$(if $(EQ_HINTS),'in/hints')|" \
+	    -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(EQ_THREADS)|' \
+	    -e 's|@CONSTANTS@|$(if $(filter 1,$(SCAN)),$(EQ_CONSTANTS))|' \
+	    tools/eqcheck.job.yaml > $(EQ_DIR)/job.yaml
+	@# The checker refuses paths through links and inputs in its own folder: run it in the real folder
+	cd $$(cd $(EQ_DIR) && pwd -P) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; echo $$status > exit_status; grep -E 'Verdict|ERROR|error|differ' run.log | tail -20; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
+	@echo "eqcheck: PASS"
+
+# Change one gate of the synthesized netlist, which the check must find (exit 1 of the checker)
+test-eqcheck:
+	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-eqcheck: FAIL: run make synth first"; exit 1; }
+	rm -rf $(BUILD)/eqcheck/test && mkdir -p $(BUILD)/eqcheck/test
+	perl -0777 -pe 's/sky130_fd_sc_hd__nand2_1(\s)/sky130_fd_sc_hd__and2_1$$1/ or die "test-eqcheck: no nand2_1 to change\n"; \
+	  s/(sky130_fd_sc_hd__and2_1\s+\S+\s*\((?:[^;]*?))\.Y\(/$$1.X(/s or die "test-eqcheck: no output pin to rename\n";' \
+	  $(SYNTH_DIR)/$(SYNTH_TOP).v > $(BUILD)/eqcheck/test/changed.v
+	-$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck NETLIST=$(BUILD)/eqcheck/test/changed.v \
+	  EQ_DIR=$(BUILD)/eqcheck/test/run EQ_HINTS=$(SYNTH_DIR)/hints EQ_BUDGET_S=600
+	@status=$$(cat $(BUILD)/eqcheck/test/run/exit_status 2>/dev/null); \
+	if [ "$$status" = 1 ]; then \
+	  echo "test-eqcheck: PASS (the changed netlist was found not equivalent)"; \
+	else \
+	  echo "test-eqcheck: FAIL: the checker ended with '$$status', not 1"; exit 1; \
+	fi
