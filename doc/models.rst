@@ -1,0 +1,289 @@
+Protocol models
+===============
+
+The NCQ tag protocol of a port is checked with two Murphi models before the
+tag map and the serializer are written. The message model follows whole
+frames between two initiators, the port and a drive. The pipeline model
+follows the tag map registers cycle by cycle. Both run under Rumur, and every
+rule that they decided is stated below as a rule for the specification.
+
+You run them from the top of the repository:
+
+.. code-block:: sh
+
+   make -f model/model.mk model                  # rules in force, must pass
+   make -f model/model.mk model MODEL_OLD=DR5    # one old rule, must fail
+   make -f model/model.mk model-faults           # every old rule, each must fail
+
+The target installs nothing. It stops with an error when ``rumur`` is missing
+(Debian package ``rumur``), generates each verifier under ``build/model/``,
+compiles it with ``cc -O2 -mcx16``, runs it with two threads and at most
+300 s, and prints the states explored and the verdict. A time-out, a missing
+state count or any error fails the target. Each old rule is a constant
+``OLD_<name>`` in the model, which is 0 for the rule in force; ``MODEL_OLD``
+sets one of them to 1 in a copy under ``build/model/``, and the run passes
+only if the verifier reports the error listed for that rule in
+``model/model.mk``.
+
+Message model
+-------------
+
+``model/ncq_messages.m`` holds two initiators (a scalarset, so A and B are
+interchangeable), one port with two contexts, two drive tags, two initiator
+tags per initiator, a context depth of 1, a reject queue of 2, a host-to-drive
+buffer of 1 frame and a drive-to-host buffer that the drive fills while fewer
+than 2 frames wait. The port has one connection at a time.
+
+========================  ================================================================
+Part                      Messages and state
+========================  ================================================================
+Connection                open request (accept on the context of the address, else the
+                          lowest FREE context, else reject), close, register release
+Initiator                 queued READ or WRITE FPDMA with its tag, non-queued command,
+                          write Data FIS; each tag is IDLE, SENT, SETUP or DONE
+Port                      context queues, tag map, active counts, in-flight and non-queued
+                          state, data owner, NCQ error recovery, reject queue, both buffers
+Drive                     Register D2H acceptance or NCQ error, DMA Setup with its Data
+                          (read) or waiting for the host's Data (write), SDB with any set
+                          of finished tags, SDB with ERR, PIO Setup and Data or Register
+                          D2H for a non-queued command, READ LOG EXT answer with NQ 0 or 1,
+                          signature after COMRESET
+Resets                    register drive reset, core reset (the drive keeps its queue
+                          unless the port resets it)
+========================  ================================================================
+
+Every frame carries the initiator, the initiator tag and the affiliation
+epoch of the command that caused it. The initiator asserts on every frame
+that reaches it:
+
+* ownership: the frame belongs to this initiator and to its current
+  affiliation, and DMA Setup and SDB carry the right initiator tag;
+* data: every answer finds its command open, and each tag completes once;
+* order: a completion without error finds the data of its tag already
+  received (read) or sent (write).
+
+The drive asserts that every command, READ LOG EXT and Data FIS that reaches
+it is one that its state expects. Invariants hold the active counts equal to
+the tag map, one AFFILIATED context per address and no allocated tag on a
+FREE context. The liveness property "every command is answered" requires
+that from every state each open initiator tag can still reach IDLE. A
+release or a reset could rescue any hang, so at most one of them happens in
+a run (``RESCUES``) and a hang shows in the states after it. Rumur's deadlock
+check runs as well.
+
+Pipeline model
+--------------
+
+``model/tagmap_pipeline.m`` has one rule, a core cycle, whose parameters are
+the cycle's inputs: the frame that the drive starts (Register D2H
+acceptance, DMA Setup of a tag, SDB of a set of tags), the buffer's
+``ready``, a command issued by the serializer for a context and initiator
+tag, and a clear of all tags (NCQ error recovery or drive reset). It holds
+two contexts, two drive tags and two initiator tags.
+
+==============  ==================================================================
+Register        Content
+==============  ==================================================================
+input           dword 0, then dword 1 of the drive's frame
+dword 1         DMA Setup tag or SActive vector, beside the table
+lookup          owner context and initiator tag read in the lookup cycle
+split           SDB pieces toward the drive-to-host buffer
+tag map         valid, owner context, initiator tag for each drive tag
+active counts   one per context
+==============  ==================================================================
+
+Frames are two dwords long, which is exact for an SDB and the tightest
+spacing for a DMA Setup. The only stall is ``ready``: a register moves when
+the next one is empty or moves. The drive takes a command at the issue edge
+and may answer in the next cycle, which is faster than any real drive. The
+serializer issues when no command is in flight and takes the lowest tag that
+is free or freed at that edge. Invariants hold the active counts equal to
+the table, every tag at the drive allocated, every allocated tag at the
+drive or in an SDB not yet looked up, and at most one command in flight. The
+lookup asserts that a DMA Setup or an SDB bit finds an allocated entry whose
+owner is the drive's owner of that tag.
+
+Results
+-------
+
+Both models pass with the rules in force. The figures are from ``make
+model`` with two threads:
+
+==============================  ==========  ======  ========================
+Model                           States      Time    Result
+==============================  ==========  ======  ========================
+ncq_messages                    1,685,938   118 s   no error, liveness holds
+tagmap_pipeline                 43,504      13 s    no error
+==============================  ==========  ======  ========================
+
+Each old rule fails with the expected error under ``make model-faults``:
+
+==================  ==================================================  ==========
+Old rule            Error reported                                      States
+==================  ==================================================  ==========
+DR1                 A's Data reaches B                                  69,873
+DR5                 liveness: a command is never answered               1,403,066
+DR6                 deadlock                                            2,234
+DR7_RELEASE         frame of the released context reaches an            2,134
+                    initiator (B's frame to A, or to B's new
+                    affiliation, whichever thread finds first)
+DR7_RESET           command on a live drive tag                         15,118
+FREE_WITH_FRAMES    B's Register D2H reaches A                          12,636
+RESET_NONQUEUED     liveness: a non-queued command is never answered    1,688,714
+REJECT_RELEASE      reject answer reaches a new affiliation             377
+H2D_DATA            write data that the drive does not expect           97,774
+ISSUE_IN_WRITE      command during a write data phase                   13,366
+RELEASE_WRITE       liveness: the drive waits for ever                  1,679,172
+SPLIT_REREAD        stale tag map entry at the split                    246
+CLEAR_WINS          active count differs from the table                 418
+COUNT_PRIORITY      active count differs from the table                 100
+FREE_WHILE_STALLED  SDB bit for an unallocated tag                      1,924
+ISSUE_AT_CLEAR      tag at the drive not allocated                      2
+==================  ==================================================  ==========
+
+A safety error stops the search at once, so its state count varies from run
+to run with the two threads. A liveness error is reported only after the
+whole space has been searched, which takes about two minutes.
+
+The sequences below are written as bench tests in ``tests/cases/``, one file
+for each, named in the last column of the rules tables.
+
+Rules for the specification
+---------------------------
+
+The design review's fixes hold in the message model, and each old rule fails
+as the review found:
+
+=============  ================================================================  ==========================
+Old rule       Sequence that fails                                               Bench test
+=============  ================================================================  ==========================
+DR1            A's IDENTIFY DEVICE answer (PIO Setup, Data) waits in the         model_dr1_data_owner
+               buffer, B's IDENTIFY DEVICE is answered, and A's Data is sent
+               to B because its owner was taken at delivery. The same holds
+               for DMA Setup of A then DMA Setup of B.
+DR5            An NCQ error with a queued command active: READ LOG EXT waits     model_dr5_recovery
+               for no queued command to be active, which never happens.
+DR6            Depth 1. A's write waits at the drive for A's data while B's      model_dr6_queue_full
+               second command holds ``sasN_rx_ready`` low inside its frame, so
+               A cannot connect.
+DR7, release   B's context is released with a command active and A is            model_dr7_release
+               affiliated with it, so B's acceptance reaches A.
+DR7, reset     After a core reset without COMRESET the next command reaches      model_dr7_core_reset
+               the drive on a tag that the drive still holds.
+=============  ================================================================  ==========================
+
+The model also found these faults in the first text of the interface
+document. Each rule below is now in the interface document. The old form
+stays in the model as a switch.
+
+==================  ================================================================  ==========================
+Switch              Rule                                                              Bench test
+==================  ================================================================  ==========================
+FREE_WITH_FRAMES    A RELEASING context becomes FREE only when it has no active       model_release_frames
+                    command and no frame of its own in the drive-to-host buffer
+                    (a count of buffered frames per context). Otherwise a new
+                    owner of the context receives the old owner's frames.
+RESET_NONQUEUED     At a drive reset, the owner of an active non-queued command       model_reset_nonqueued
+                    receives a Register D2H ``32'h0441_4034``, as a rejected
+                    command does, behind the abort SDBs. Otherwise it never gets
+                    an answer.
+REJECT_RELEASE      A reject answer records its context, and a release drops the      model_reject_release
+                    reject answers of that context that are still waiting.
+ISSUE_IN_WRITE      No command is sent to the drive from the arrival of a DMA         model_issue_in_write
+                    Setup with D = 0 (write) until the Data FIS has been sent to
+                    the drive, because the drive waits for that data and accepts
+                    no Register H2D FIS in between.
+H2D_DATA            A Data FIS from the open connection enters the host-to-drive      model_h2d_data
+                    buffer only while the drive waits for write data and the
+                    write DMA Setup of that data phase has been sent to the same
+                    context; one Data FIS closes the phase. Any other Data FIS is
+                    dropped with UNSUPPORTED_H2D. A drive reset and NCQ error
+                    recovery close the phase and empty the buffer of frames that
+                    have not started on ``sataN_tx``.
+RELEASE_WRITE       A drive reset starts when the context that owns the open write    model_release_write
+                    phase is released, and when a write DMA Setup arrives for a
+                    context that is not AFFILIATED (the frame is dropped). The
+                    released initiator never sends the data, and the drive would
+                    wait for ever.
+==================  ================================================================  ==========================
+
+For H2D_DATA, the data phase that is open belongs to the last write DMA Setup
+that arrived, because the drive has one data phase at a time. A write DMA
+Setup that left the buffer while a later one still waits in it, or after a
+drive reset, opens nothing. The model carries one Data FIS a phase. The
+interface document keeps the phase open for the DMA Setup's transfer count,
+so that a long write streams as several Data FIS without a gap; that form is
+not in the model. The model found three sequences against weaker
+forms of this rule: data held in the buffer across a drive reset, a DMA
+Setup staged before a drive reset and sent after the signature, and a
+per-context gate opened at the arrival of a new DMA Setup while the
+initiator still sent data for the aborted one.
+
+The tag map pipeline needs no stall and no bypass beyond ``ready`` and the
+free bypass to the tag allocator. A command may take a drive tag at the edge
+at which an SDB frees it, and this is safe under these rules:
+
+==================  ================================================================  ==========================
+Switch              Rule                                                              Bench test
+==================  ================================================================  ==========================
+SPLIT_REREAD        The SDB split uses the owner and initiator tag read in the        model_pipeline_same_edge
+                    lookup cycle and registered with the vector. It never reads
+                    the table again, because the entry may be free or belong to a
+                    new command by then.
+CLEAR_WINS          When an SDB frees tag t and an issue takes t at one edge, the     model_pipeline_same_edge
+                    issue's write of valid, owner and initiator tag wins.
+COUNT_PRIORITY      Each active count is updated once a cycle with                    model_pipeline_same_edge
+                    count + issued - freed, where freed is the number of the
+                    context's bits in the SDB (0 to 2 here, up to 32).
+FREE_WHILE_STALLED  An SDB frees its tags and lowers the counts exactly once, at      model_pipeline_same_edge
+                    the edge at which its dword 1 leaves the dword 1 register
+                    into the lookup register, never while ``ready`` holds it.
+ISSUE_AT_CLEAR      No command is issued at an edge at which all tags are freed       model_pipeline_same_edge
+                    (end of recovery, drive reset).
+==================  ================================================================  ==========================
+
+The tag map entry is written at the issue edge, before the command's first
+dword leaves on ``sataN_tx``. The model lets the drive answer in the cycle
+after the issue, so a DMA Setup lookup always finds the entry.
+
+Decisions
+---------
+
+These points were open in the interface document and were settled in the
+models:
+
+* A release or reset counts as the answer to the commands it discards: the
+  initiator gives them up, and no later frame of them may reach it.
+* At the end of NCQ error recovery, every allocated tag other than the failed
+  one gets an abort, the failed tag's owner included. The first interface text
+  said "every other context", which would leave the owner's other tags without
+  an answer; the interface document now says so. At depth 1 the model cannot
+  show this.
+* A write DMA Setup is taken with auto-activate, so DMA Activate is not
+  modelled. It is routed as Data and opens a data phase as the DMA Setup does.
+* The serializer's choice among eligible contexts is free in the model, which
+  covers round-robin.
+* The port's frames for the initiators (abort SDBs, reject answers) wait for
+  room in the drive-to-host buffer, like the drive's frames.
+
+What the models leave out
+-------------------------
+
+* Dword timing, frame lengths, the hold register's dword 0 and the address
+  merge. Frames are whole in the message model and two dwords long in the
+  pipeline model.
+* More than two drive tags, initiators and contexts, a context depth of 8, and
+  a full reject queue (REJECT_LOST cannot occur with two initiator tags).
+  Tag exhaustion is reached only at two tags.
+* Starvation. The liveness property asks that an answer stays reachable, not
+  that a fair schedule reaches it, so a non-queued command starving behind
+  queued ones (the second part of DR5) is not checked.
+* More than one release or reset in a run.
+* Frames in the link between the port and the drive at COMRESET. The model
+  takes the first Register D2H after a reset as the signature, and no older
+  frame can arrive then.
+* ``sataN_rx_err``, DMA Activate, several Data FIS per command, the IDENTIFY
+  DEVICE rewrite, port enable, register writes and cfg_clk.
+* The pipeline model does not hold the serializer's queues or the NCQ
+  recovery frames. It issues for any context in any cycle when no command is
+  in flight.

@@ -1,0 +1,53 @@
+# Protocol models
+
+MODEL_BUILD ?= build/model
+MODEL_TIMEOUT ?= 300
+MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh model/run_model.sh
+
+# Old rules of the message model and the error each must give, with _ for
+# a space
+MESSAGE_FAULTS = \
+  DR1:ownership:_frame_of_one_initiator_reaches_another \
+  DR5:every_command_is_answered \
+  DR6:deadlock \
+  DR7_RELEASE:ownership: \
+  DR7_RESET:command_on_a_live_drive_tag \
+  FREE_WITH_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
+  RESET_NONQUEUED:every_command_is_answered \
+  REJECT_RELEASE:frame_of_a_released_command_reaches_its_initiator \
+  H2D_DATA:write_data \
+  ISSUE_IN_WRITE:command_while_the_drive_answers_another \
+  RELEASE_WRITE:every_command_is_answered
+
+# Old rules of the pipeline model
+PIPELINE_FAULTS = \
+  SPLIT_REREAD:stale_tag_map_entry \
+  CLEAR_WINS:active_count_matches_the_tag_map \
+  COUNT_PRIORITY:active_count_matches_the_tag_map \
+  FREE_WHILE_STALLED:SDB_bit_for_an_unallocated_tag \
+  ISSUE_AT_CLEAR:every_tag_at_the_drive_is_allocated
+
+.PHONY: model model-faults
+
+model:
+ifeq ($(MODEL_OLD),)
+	@$(MODEL_RUN) model/ncq_messages.m - pass
+	@$(MODEL_RUN) model/tagmap_pipeline.m - pass
+else
+	@expect=$$(printf '%s\n' $(foreach f,$(MESSAGE_FAULTS) $(PIPELINE_FAULTS),'$(f)') | sed -n 's/^$(MODEL_OLD)://p'); \
+	model=model/ncq_messages.m; \
+	printf '%s\n' $(foreach f,$(PIPELINE_FAULTS),'$(f)') | grep -q '^$(MODEL_OLD):' && model=model/tagmap_pipeline.m; \
+	if [ -z "$$expect" ]; then echo "model: unknown old rule $(MODEL_OLD)"; exit 2; fi; \
+	$(MODEL_RUN) $$model $(MODEL_OLD) "$$expect"
+endif
+
+model-faults:
+	@failed=0; \
+	for fault in $(foreach f,$(MESSAGE_FAULTS),'$(f)'); do \
+	  $(MODEL_RUN) model/ncq_messages.m "$${fault%%:*}" "$${fault#*:}" || failed=$$((failed + 1)); \
+	done; \
+	for fault in $(foreach f,$(PIPELINE_FAULTS),'$(f)'); do \
+	  $(MODEL_RUN) model/tagmap_pipeline.m "$${fault%%:*}" "$${fault#*:}" || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "model-faults: $$failed old rules not caught as expected"; exit 1; fi; \
+	echo "model-faults: every old rule fails as expected"

@@ -1,0 +1,1159 @@
+-- NCQ tag protocol of one port
+
+const
+  NUM_INIT: 2;
+  NUM_CTX: 2;
+  NUM_DTAG: 2;
+  NUM_ITAG: 2;
+  DEPTH: 1;
+  REJECT_SLOTS: 2;
+  H2D_SLOTS: 1;
+
+  -- The drive sends only while fewer than D2H_LIMIT frames wait, and the
+  -- buffer keeps room for the answers that the port itself adds.
+  D2H_LIMIT: 2;
+  D2H_SLOTS: D2H_LIMIT + NUM_CTX + 2;
+
+  -- A release or a reset can rescue a hung port, so together they are
+  -- counted, and a hang must show once the budget is spent.
+  RESCUES: 1;
+  MAX_EPOCH: RESCUES;
+
+  -- Rules removed by the design review, 1 selects the old rule
+  OLD_DR1: 0;
+  OLD_DR5: 0;
+  OLD_DR6: 0;
+  OLD_DR7_RELEASE: 0;
+  OLD_DR7_RESET: 0;
+
+  -- Rules of the first interface text that this model showed wrong
+  OLD_FREE_WITH_FRAMES: 0;
+  OLD_RESET_NONQUEUED: 0;
+  OLD_REJECT_RELEASE: 0;
+  OLD_H2D_DATA: 0;
+  OLD_ISSUE_IN_WRITE: 0;
+  OLD_RELEASE_WRITE: 0;
+
+type
+  Init: scalarset(NUM_INIT);
+  Ctx: 0..NUM_CTX - 1;
+  DTag: 0..NUM_DTAG - 1;
+  ITag: 0..NUM_ITAG - 1;
+  Epoch: 0..MAX_EPOCH;
+  Kind: enum { READ, WRITE, NONQUEUED };
+
+  -- Truth that travels with a command and every frame it causes
+  Ghost: record
+    init: Init;
+    itag: ITag;
+    epoch: Epoch;
+  end;
+
+  SlotState: enum { IDLE, SENT, SETUP, DONE };
+  Slot: record
+    state: SlotState;
+    kind: Kind;
+  end;
+
+  CtxState: enum { FREE, AFFILIATED, RELEASING };
+  Entry: record
+    kind: Kind;
+    itag: ITag;
+    ghost: Ghost;
+  end;
+  Context: record
+    state: CtxState;
+    addr: Init;
+    queue: array [0..DEPTH - 1] of Entry;
+    count: 0..DEPTH;
+    active: 0..DEPTH;
+  end;
+
+  MapEntry: record
+    valid: boolean;
+    ctx: Ctx;
+    itag: ITag;
+    ghost: Ghost;
+  end;
+
+  FrameType: enum { REG_D2H, DMA_SETUP, DATA, SDB, PIO_SETUP };
+
+  -- Frame in the drive-to-host buffer, owner resolved
+  Frame: record
+    kind: FrameType;
+    owner: Ctx;
+    resolved: boolean;
+    itag: ITag;
+    write: boolean;
+    abort: boolean;
+    ghost: Ghost;
+    ghosts: array [ITag] of Ghost;
+  end;
+
+  -- Frame as the drive sends it
+  DriveFrame: record
+    kind: FrameType;
+    tag: DTag;
+    write: boolean;
+    err: boolean;
+    ghost: Ghost;
+    ghosts: array [DTag] of Ghost;
+  end;
+
+  Reject: record
+    init: Init;
+    ctx: Ctx;
+    itag: ITag;
+    ghost: Ghost;
+  end;
+
+  DriveMode: enum { DRV_SIGNATURE, DRV_NORMAL, DRV_ERROR };
+  TagState: enum { T_EMPTY, T_NEW, T_QUEUED, T_XFER, T_DONE };
+  DriveTag: record
+    state: TagState;
+    kind: Kind;
+    ghost: Ghost;
+  end;
+
+  Recovery: enum { REC_NONE, REC_SEND_LOG };
+
+var
+  -- initiators
+  slot: array [Init] of array [ITag] of Slot;
+  epoch: array [Init] of Epoch;
+
+  -- port
+  ctx: array [Ctx] of Context;
+  conn_open: boolean;
+  conn_ctx: Ctx;
+  stalled: boolean;
+  stalled_entry: Entry;
+  rejects: array [0..REJECT_SLOTS - 1] of Reject;
+  reject_count: 0..REJECT_SLOTS;
+  h2d: array [0..H2D_SLOTS - 1] of Ghost;
+  h2d_count: 0..H2D_SLOTS;
+  d2h: array [0..D2H_SLOTS - 1] of Frame;
+  d2h_count: 0..D2H_SLOTS;
+  tagmap: array [DTag] of MapEntry;
+  nq_active: boolean;
+  nq_ctx: Ctx;
+  nq_ghost: Ghost;
+  in_flight: boolean;
+  flight_ctx: Ctx;
+  drive_ready: boolean;
+  recovery: Recovery;
+  data_owner: Ctx;
+  write_expected: array [Ctx] of boolean;
+  write_phase: boolean;
+  write_ctx: Ctx;
+
+  -- drive
+  drive_mode: DriveMode;
+  drive_tag: array [DTag] of DriveTag;
+  drive_nq: boolean;
+  drive_nq_ghost: Ghost;
+  drive_failed: DTag;
+
+  rescues_left: 0..RESCUES;
+
+-- Helpers
+
+function allocated_count(): 0..NUM_DTAG;
+var n: 0..NUM_DTAG;
+begin
+  n := 0;
+  for d: DTag do
+    if tagmap[d].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function buffered(c: Ctx): 0..D2H_SLOTS;
+var n: 0..D2H_SLOTS;
+begin
+  n := 0;
+  for k: 0..D2H_SLOTS - 1 do
+    if k < d2h_count then
+      if d2h[k].resolved then
+        if d2h[k].owner = c then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function has_bit(mask: 0..3; d: DTag): boolean;
+begin
+  return (d = 0 & mask % 2 = 1) | (d = 1 & mask / 2 = 1);
+end;
+
+function has_ghosts(f: Frame): boolean;
+begin
+  return exists t: ITag do !isundefined(f.ghosts[t].init) endexists;
+end;
+
+-- The drive has one write data phase at a time, so only the last write
+-- DMA Setup in the buffer can belong to the phase that is open.
+function write_setups_buffered(): 0..D2H_SLOTS;
+var n: 0..D2H_SLOTS;
+begin
+  n := 0;
+  for k: 0..D2H_SLOTS - 1 do
+    if k < d2h_count then
+      if d2h[k].kind = DMA_SETUP & d2h[k].write then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function connected_init(): Init;
+begin
+  return ctx[conn_ctx].addr;
+end;
+
+function is_connected(i: Init): boolean;
+begin
+  if !conn_open then return false; endif;
+  return ctx[conn_ctx].addr = i;
+end;
+
+function drive_busy(): boolean;
+begin
+  for d: DTag do
+    if drive_tag[d].state = T_NEW | drive_tag[d].state = T_XFER then return true; endif;
+  endfor;
+  return drive_nq;
+end;
+
+function drive_has_queued(): boolean;
+begin
+  for d: DTag do
+    if drive_tag[d].state != T_EMPTY then return true; endif;
+  endfor;
+  return false;
+end;
+
+procedure close_connection();
+begin
+  conn_open := false;
+  undefine conn_ctx;
+end;
+
+procedure free_context(c: Ctx);
+begin
+  ctx[c].state := FREE;
+  undefine ctx[c].addr;
+  write_expected[c] := false;
+  if !isundefined(data_owner) then
+    if data_owner = c then undefine data_owner; endif;
+  endif;
+end;
+
+-- A released context turns FREE after its last command and its last
+-- buffered frame, so that a new owner of the context never gets them.
+procedure settle(c: Ctx);
+begin
+  if ctx[c].state = RELEASING & ctx[c].active = 0 then
+    if OLD_FREE_WITH_FRAMES = 1 | buffered(c) = 0 then
+      free_context(c);
+    endif;
+  endif;
+end;
+
+procedure settle_all();
+begin
+  for c: Ctx do settle(c); endfor;
+end;
+
+procedure push(f: Frame);
+begin
+  assert d2h_count < D2H_SLOTS "drive-to-host buffer overflow in the model";
+  d2h[d2h_count] := f;
+  d2h_count := d2h_count + 1;
+end;
+
+procedure pop();
+begin
+  for k: 0..D2H_SLOTS - 2 do
+    if k + 1 < d2h_count then d2h[k] := d2h[k + 1]; endif;
+  endfor;
+  d2h_count := d2h_count - 1;
+  undefine d2h[d2h_count];
+end;
+
+procedure push_simple(kind: FrameType; owner: Ctx; g: Ghost; abort: boolean);
+var f: Frame;
+begin
+  undefine f;
+  f.kind := kind;
+  f.owner := owner;
+  f.resolved := true;
+  f.abort := abort;
+  f.ghost := g;
+  push(f);
+end;
+
+-- Abort SDB pieces for every allocated tag, in ascending context order
+procedure push_aborts(failed_valid: boolean; failed: DTag);
+var f: Frame;
+var any: boolean;
+begin
+  for c: Ctx do
+    undefine f;
+    any := false;
+    for d: DTag do
+      if tagmap[d].valid & tagmap[d].ctx = c & !(failed_valid & d = failed) then
+        f.ghosts[tagmap[d].itag] := tagmap[d].ghost;
+        any := true;
+      endif;
+    endfor;
+    if any & ctx[c].state = AFFILIATED then
+      f.kind := SDB;
+      f.owner := c;
+      f.resolved := true;
+      f.abort := true;
+      push(f);
+    endif;
+  endfor;
+end;
+
+procedure clear_tags();
+begin
+  for d: DTag do
+    tagmap[d].valid := false;
+    undefine tagmap[d].ctx;
+    undefine tagmap[d].itag;
+    undefine tagmap[d].ghost;
+  endfor;
+  for c: Ctx do
+    ctx[c].active := 0;
+    write_expected[c] := false;
+  endfor;
+  write_phase := false;
+  undefine write_ctx;
+  nq_active := false;
+  undefine nq_ctx;
+  undefine nq_ghost;
+  in_flight := false;
+  undefine flight_ctx;
+  undefine data_owner;
+end;
+
+procedure reset_drive();
+begin
+  drive_mode := DRV_SIGNATURE;
+  for d: DTag do
+    drive_tag[d].state := T_EMPTY;
+    undefine drive_tag[d].kind;
+    undefine drive_tag[d].ghost;
+  endfor;
+  drive_nq := false;
+  undefine drive_nq_ghost;
+  undefine drive_failed;
+end;
+
+procedure drive_reset();
+begin
+  push_aborts(false, 0);
+  if nq_active & OLD_RESET_NONQUEUED = 0 then
+    if ctx[nq_ctx].state = AFFILIATED then
+      push_simple(REG_D2H, nq_ctx, nq_ghost, true);
+    endif;
+  endif;
+  clear_tags();
+  recovery := REC_NONE;
+  drive_ready := false;
+  if OLD_H2D_DATA = 0 then
+    for k: 0..H2D_SLOTS - 1 do undefine h2d[k]; endfor;
+    h2d_count := 0;
+  endif;
+  settle_all();
+  reset_drive();
+end;
+
+procedure start_recovery();
+begin
+  recovery := REC_SEND_LOG;
+  in_flight := false;
+  undefine flight_ctx;
+end;
+
+-- Drive sends a frame: classification at arrival
+
+procedure arrive(df: DriveFrame);
+var f: Frame;
+var pieces: array [Ctx] of Frame;
+var unallocated: boolean;
+var m: MapEntry;
+begin
+  if !drive_ready then
+    if df.kind = REG_D2H then drive_ready := true; endif;
+    return;
+  endif;
+  assert recovery = REC_NONE "drive frame during recovery";
+
+  undefine f;
+  f.kind := df.kind;
+  f.resolved := true;
+  f.abort := false;
+  f.ghost := df.ghost;
+
+  switch df.kind
+  case REG_D2H:
+    if df.err & allocated_count() > 0 then
+      start_recovery();
+    elsif !in_flight then
+      -- Only the old core reset rule leaves the drive answering commands
+      -- that the port never issued; the port drops those answers.
+      assert OLD_DR7_RESET = 1 "unexpected Register D2H";
+    else
+      f.owner := flight_ctx;
+      push(f);
+      if nq_active then
+        nq_active := false;
+        ctx[nq_ctx].active := ctx[nq_ctx].active - 1;
+        settle(nq_ctx);
+        undefine nq_ctx;
+        undefine nq_ghost;
+      endif;
+      in_flight := false;
+      undefine flight_ctx;
+    endif;
+
+  case SDB:
+    unallocated := false;
+    for c: Ctx do undefine pieces[c]; endfor;
+    for d: DTag do
+      if !isundefined(df.ghosts[d].init) then
+        if tagmap[d].valid then
+          m := tagmap[d];
+          pieces[m.ctx].ghosts[m.itag] := df.ghosts[d];
+          tagmap[d].valid := false;
+          undefine tagmap[d].ctx;
+          undefine tagmap[d].itag;
+          undefine tagmap[d].ghost;
+          ctx[m.ctx].active := ctx[m.ctx].active - 1;
+        else
+          unallocated := true;
+        endif;
+      endif;
+    endfor;
+    for c: Ctx do
+      if has_ghosts(pieces[c]) then
+        pieces[c].kind := SDB;
+        pieces[c].owner := c;
+        pieces[c].resolved := true;
+        pieces[c].abort := false;
+        push(pieces[c]);
+      endif;
+    endfor;
+    settle_all();
+    if unallocated then
+      drive_reset();
+    elsif df.err then
+      start_recovery();
+    endif;
+
+  case DMA_SETUP:
+    if tagmap[df.tag].valid then
+      m := tagmap[df.tag];
+      f.owner := m.ctx;
+      f.itag := m.itag;
+      f.write := df.write;
+      data_owner := m.ctx;
+      if df.write then
+        write_phase := true;
+        write_ctx := m.ctx;
+      endif;
+      if df.write & ctx[m.ctx].state != AFFILIATED & OLD_RELEASE_WRITE = 0 then
+        drive_reset();
+      else
+        push(f);
+      endif;
+    else
+      drive_reset();
+    endif;
+
+  case DATA:
+    if OLD_DR1 = 1 then
+      f.resolved := false;
+      push(f);
+    elsif nq_active then
+      f.owner := nq_ctx;
+      push(f);
+    elsif isundefined(data_owner) then
+      assert OLD_DR7_RESET = 1 "Data with no data owner";
+    else
+      f.owner := data_owner;
+      push(f);
+    endif;
+    if nq_active then
+      nq_active := false;
+      ctx[nq_ctx].active := ctx[nq_ctx].active - 1;
+      settle(nq_ctx);
+      undefine nq_ctx;
+      undefine nq_ghost;
+      in_flight := false;
+      undefine flight_ctx;
+    endif;
+
+  case PIO_SETUP:
+    if nq_active then
+      f.owner := nq_ctx;
+      data_owner := nq_ctx;
+      push(f);
+    else
+      assert OLD_DR7_RESET = 1 "PIO Setup with no non-queued command";
+    endif;
+  endswitch;
+end;
+
+-- Initiator receives a frame
+
+procedure check_owner(g: Ghost; i: Init);
+begin
+  assert g.init = i "ownership: frame of one initiator reaches another";
+  assert g.epoch = epoch[i] "ownership: frame of a released command reaches its initiator";
+end;
+
+procedure deliver(f: Frame; i: Init);
+var t: ITag;
+begin
+  switch f.kind
+  case REG_D2H:
+    check_owner(f.ghost, i);
+    t := f.ghost.itag;
+    if slot[i][t].kind = NONQUEUED then
+      assert slot[i][t].state = SENT | (f.abort & slot[i][t].state = SETUP) "Register D2H for no open command";
+      slot[i][t].state := IDLE;
+      undefine slot[i][t].kind;
+    else
+      assert slot[i][t].state = SENT "acceptance for no open command";
+    endif;
+
+  case DMA_SETUP:
+    check_owner(f.ghost, i);
+    assert f.itag = f.ghost.itag "DMA Setup carries the wrong initiator tag";
+    t := f.itag;
+    assert slot[i][t].state = SENT "DMA Setup for no open command";
+    assert (slot[i][t].kind = WRITE) = f.write "DMA Setup direction";
+    slot[i][t].state := SETUP;
+
+  case DATA:
+    check_owner(f.ghost, i);
+    t := f.ghost.itag;
+    assert slot[i][t].state = SETUP "Data before its setup";
+    assert slot[i][t].kind != WRITE "read data for a write";
+    if slot[i][t].kind = READ then
+      slot[i][t].state := DONE;
+    else
+      slot[i][t].state := IDLE;
+      undefine slot[i][t].kind;
+    endif;
+
+  case PIO_SETUP:
+    check_owner(f.ghost, i);
+    t := f.ghost.itag;
+    assert slot[i][t].state = SENT & slot[i][t].kind = NONQUEUED "PIO Setup for no open command";
+    slot[i][t].state := SETUP;
+
+  case SDB:
+    for u: ITag do
+      if !isundefined(f.ghosts[u].init) then
+        check_owner(f.ghosts[u], i);
+        assert f.ghosts[u].itag = u "SDB bit on the wrong initiator tag";
+        assert slot[i][u].state != IDLE "completion of a tag that is not open";
+        if !f.abort then
+          assert slot[i][u].state = DONE "completion overtakes the data of its tag";
+        endif;
+        slot[i][u].state := IDLE;
+        undefine slot[i][u].kind;
+      endif;
+    endfor;
+  endswitch;
+end;
+
+-- Drive receives a frame
+
+procedure drive_command(d: DTag; e: Entry);
+begin
+  assert drive_mode = DRV_NORMAL "command while the drive is not ready";
+  if e.kind != NONQUEUED then
+    assert drive_tag[d].state = T_EMPTY "command on a live drive tag";
+  endif;
+  assert !drive_busy() "command while the drive answers another";
+  if e.kind = NONQUEUED then
+    assert !drive_has_queued() "non-queued command with queued commands active";
+    drive_nq := true;
+    drive_nq_ghost := e.ghost;
+  else
+    assert drive_tag[d].state = T_EMPTY "command on a live drive tag";
+    drive_tag[d].state := T_NEW;
+    drive_tag[d].kind := e.kind;
+    drive_tag[d].ghost := e.ghost;
+  endif;
+end;
+
+procedure drive_data(g: Ghost);
+var found: boolean;
+begin
+  found := false;
+  for d: DTag do
+    if drive_tag[d].state = T_XFER then
+      assert drive_tag[d].ghost = g "write data of another command";
+      drive_tag[d].state := T_DONE;
+      found := true;
+    endif;
+  endfor;
+  assert found "write data that the drive does not expect";
+end;
+
+-- Release of a context
+
+procedure release(c: Ctx);
+var i: Init;
+begin
+  i := ctx[c].addr;
+  if conn_open then
+    if conn_ctx = c then close_connection(); endif;
+  endif;
+  for k: 0..DEPTH - 1 do undefine ctx[c].queue[k]; endfor;
+  ctx[c].count := 0;
+  if OLD_DR7_RELEASE = 1 then
+    free_context(c);
+  else
+    ctx[c].state := RELEASING;
+    settle(c);
+  endif;
+
+  -- The drive would wait for ever for the write data of a released
+  -- context, so reset it.
+  if write_phase & OLD_RELEASE_WRITE = 0 then
+    if write_ctx = c then drive_reset(); endif;
+  endif;
+
+  -- drop the reject answers of the released context
+  if OLD_REJECT_RELEASE = 0 then
+    for k: 0..REJECT_SLOTS - 1 do
+      if k < reject_count then
+        if rejects[k].ctx = c then
+          for j: 0..REJECT_SLOTS - 2 do
+            if j >= k & j + 1 < reject_count then rejects[j] := rejects[j + 1]; endif;
+          endfor;
+          reject_count := reject_count - 1;
+          undefine rejects[reject_count];
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- the initiator gives up its open commands
+  for t: ITag do
+    slot[i][t].state := IDLE;
+    undefine slot[i][t].kind;
+  endfor;
+  epoch[i] := epoch[i] + 1;
+  rescues_left := rescues_left - 1;
+end;
+
+-- Port receives a command on the open connection
+
+procedure enqueue(c: Ctx; e: Entry);
+begin
+  ctx[c].queue[ctx[c].count] := e;
+  ctx[c].count := ctx[c].count + 1;
+end;
+
+function tag_held(c: Ctx; t: ITag): boolean;
+begin
+  for k: 0..DEPTH - 1 do
+    if k < ctx[c].count then
+      if ctx[c].queue[k].kind != NONQUEUED & ctx[c].queue[k].itag = t then return true; endif;
+    endif;
+  endfor;
+  for d: DTag do
+    if tagmap[d].valid & tagmap[d].ctx = c & tagmap[d].itag = t then return true; endif;
+  endfor;
+  return false;
+end;
+
+procedure receive_command(e: Entry);
+var c: Ctx;
+begin
+  c := conn_ctx;
+  if ctx[c].count + ctx[c].active >= DEPTH | (e.kind != NONQUEUED & tag_held(c, e.itag)) then
+    if OLD_DR6 = 1 & ctx[c].count + ctx[c].active >= DEPTH then
+      stalled := true;
+      stalled_entry := e;
+    elsif reject_count < REJECT_SLOTS then
+      rejects[reject_count].init := ctx[c].addr;
+      rejects[reject_count].ctx := c;
+      rejects[reject_count].itag := e.itag;
+      rejects[reject_count].ghost := e.ghost;
+      reject_count := reject_count + 1;
+    endif;
+  else
+    enqueue(c, e);
+  endif;
+end;
+
+-- Start state
+
+procedure reset_port();
+begin
+  for c: Ctx do
+    ctx[c].state := FREE;
+    undefine ctx[c].addr;
+    for k: 0..DEPTH - 1 do undefine ctx[c].queue[k]; endfor;
+    ctx[c].count := 0;
+    ctx[c].active := 0;
+  endfor;
+  conn_open := false;
+  undefine conn_ctx;
+  stalled := false;
+  undefine stalled_entry;
+  for k: 0..REJECT_SLOTS - 1 do undefine rejects[k]; endfor;
+  reject_count := 0;
+  for k: 0..H2D_SLOTS - 1 do undefine h2d[k]; endfor;
+  h2d_count := 0;
+  for k: 0..D2H_SLOTS - 1 do undefine d2h[k]; endfor;
+  d2h_count := 0;
+  clear_tags();
+  recovery := REC_NONE;
+end;
+
+startstate
+begin
+  for i: Init do
+    for t: ITag do
+      slot[i][t].state := IDLE;
+      undefine slot[i][t].kind;
+    endfor;
+    epoch[i] := 0;
+  endfor;
+  reset_port();
+  reset_drive();
+  drive_ready := false;
+  rescues_left := RESCUES;
+end;
+
+-- Connections
+
+ruleset i: Init do
+  rule "open request"
+    !stalled & !is_connected(i)
+  ==>
+  var found: boolean;
+  begin
+    close_connection();
+    found := false;
+    for c: Ctx do
+      if !found & ctx[c].state = AFFILIATED & ctx[c].addr = i then
+        conn_open := true;
+        conn_ctx := c;
+        found := true;
+      endif;
+    endfor;
+    for c: Ctx do
+      if !found & ctx[c].state = FREE then
+        ctx[c].state := AFFILIATED;
+        ctx[c].addr := i;
+        conn_open := true;
+        conn_ctx := c;
+        found := true;
+      endif;
+    endfor;
+  endrule;
+endruleset;
+
+rule "close"
+  conn_open & !stalled & rescues_left > 0 & d2h_count < D2H_LIMIT
+==>
+begin
+  release(conn_ctx);
+endrule;
+
+ruleset c: Ctx do
+  rule "register release"
+    ctx[c].state = AFFILIATED & rescues_left > 0 & d2h_count < D2H_LIMIT
+    & !(stalled & conn_ctx = c)
+  ==>
+  begin
+    release(c);
+  endrule;
+endruleset;
+
+-- Initiator frames
+
+ruleset i: Init; t: ITag; k: Kind do
+  rule "initiator sends command"
+    is_connected(i) & !stalled & slot[i][t].state = IDLE
+    & (k != NONQUEUED | forall u: ITag do slot[i][u].state = IDLE endforall)
+    & (k = NONQUEUED | forall u: ITag do slot[i][u].state = IDLE | slot[i][u].kind != NONQUEUED endforall)
+  ==>
+  var e: Entry;
+  begin
+    slot[i][t].state := SENT;
+    slot[i][t].kind := k;
+    e.kind := k;
+    e.itag := t;
+    e.ghost.init := i;
+    e.ghost.itag := t;
+    e.ghost.epoch := epoch[i];
+    receive_command(e);
+  endrule;
+endruleset;
+
+ruleset i: Init; t: ITag do
+  rule "initiator sends write data"
+    is_connected(i) & !stalled & slot[i][t].state = SETUP & slot[i][t].kind = WRITE
+    & h2d_count < H2D_SLOTS
+  ==>
+  var g: Ghost;
+  begin
+    slot[i][t].state := DONE;
+    g.init := i;
+    g.itag := t;
+    g.epoch := epoch[i];
+    if OLD_H2D_DATA = 1 | write_expected[conn_ctx] then
+      write_expected[conn_ctx] := false;
+      h2d[h2d_count] := g;
+      h2d_count := h2d_count + 1;
+    endif;
+  endrule;
+endruleset;
+
+rule "stalled command enters its queue"
+  stalled & ctx[conn_ctx].count + ctx[conn_ctx].active < DEPTH
+==>
+begin
+  enqueue(conn_ctx, stalled_entry);
+  stalled := false;
+  undefine stalled_entry;
+endrule;
+
+-- Serializer
+
+ruleset c: Ctx do
+  rule "issue"
+    drive_ready & recovery = REC_NONE & !in_flight & h2d_count = 0
+    & (OLD_ISSUE_IN_WRITE = 1 | !write_phase)
+    & ctx[c].count > 0
+    & (ctx[c].queue[0].kind = NONQUEUED
+       ? allocated_count() = 0
+       : exists d: DTag do !tagmap[d].valid endexists
+         & !nq_active
+         & forall x: Ctx do ctx[x].count = 0 | ctx[x].queue[0].kind != NONQUEUED endforall)
+  ==>
+  var e: Entry;
+  var d: DTag;
+  var found: boolean;
+  begin
+    e := ctx[c].queue[0];
+    for k: 0..DEPTH - 1 do
+      if k + 1 < ctx[c].count then ctx[c].queue[k] := ctx[c].queue[k + 1]; endif;
+    endfor;
+    ctx[c].count := ctx[c].count - 1;
+    undefine ctx[c].queue[ctx[c].count];
+    ctx[c].active := ctx[c].active + 1;
+    in_flight := true;
+    flight_ctx := c;
+    if e.kind = NONQUEUED then
+      nq_active := true;
+      nq_ctx := c;
+      nq_ghost := e.ghost;
+      d := 0;
+    else
+      found := false;
+      for x: DTag do
+        if !found & !tagmap[x].valid then d := x; found := true; endif;
+      endfor;
+      tagmap[d].valid := true;
+      tagmap[d].ctx := c;
+      tagmap[d].itag := e.itag;
+      tagmap[d].ghost := e.ghost;
+    endif;
+    drive_command(d, e);
+  endrule;
+endruleset;
+
+rule "write data to the drive"
+  drive_ready & recovery = REC_NONE & h2d_count > 0
+==>
+var g: Ghost;
+begin
+  g := h2d[0];
+  for k: 0..H2D_SLOTS - 1 do
+    if k + 1 < h2d_count then h2d[k] := h2d[k + 1]; endif;
+  endfor;
+  h2d_count := h2d_count - 1;
+  undefine h2d[h2d_count];
+  write_phase := false;
+  undefine write_ctx;
+  drive_data(g);
+endrule;
+
+-- NCQ error recovery: READ LOG EXT, the drive answers with PIO Setup and
+-- Data, which the port consumes.
+ruleset nq: boolean do
+  rule "recovery reads the log"
+    recovery = REC_SEND_LOG & d2h_count < D2H_LIMIT
+    & (OLD_DR5 = 0 | allocated_count() = 0)
+  ==>
+  var failed: DTag;
+  var m: MapEntry;
+  var f: Frame;
+  begin
+    assert drive_mode = DRV_ERROR "READ LOG EXT while the drive has no error";
+    failed := drive_failed;
+    for d: DTag do
+      drive_tag[d].state := T_EMPTY;
+      undefine drive_tag[d].kind;
+      undefine drive_tag[d].ghost;
+    endfor;
+    undefine drive_failed;
+    drive_mode := DRV_NORMAL;
+
+    if !nq & tagmap[failed].valid then
+      m := tagmap[failed];
+      if ctx[m.ctx].state = AFFILIATED then
+        undefine f;
+        f.kind := SDB;
+        f.owner := m.ctx;
+        f.resolved := true;
+        f.abort := true;
+        f.ghosts[m.itag] := m.ghost;
+        push(f);
+      endif;
+      push_aborts(true, failed);
+    else
+      push_aborts(false, 0);
+    endif;
+    clear_tags();
+    recovery := REC_NONE;
+    settle_all();
+  endrule;
+endruleset;
+
+-- Drive-to-host buffer toward the initiators
+
+rule "discard frame of a context that is not affiliated"
+  d2h_count > 0 & d2h[0].resolved & ctx[d2h[0].owner].state != AFFILIATED
+==>
+var c: Ctx;
+begin
+  c := d2h[0].owner;
+  pop();
+  settle(c);
+endrule;
+
+rule "deliver frame"
+  d2h_count > 0 & conn_open
+  & (d2h[0].resolved
+     ? d2h[0].owner = conn_ctx & ctx[conn_ctx].state = AFFILIATED
+     : !isundefined(data_owner) & data_owner = conn_ctx)
+==>
+var f: Frame;
+begin
+  f := d2h[0];
+  pop();
+  if f.kind = DMA_SETUP & f.write & write_phase & write_setups_buffered() = 0 then
+    write_expected[conn_ctx] := true;
+  endif;
+  deliver(f, connected_init());
+endrule;
+
+ruleset k: 0..REJECT_SLOTS - 1 do
+  rule "deliver reject answer"
+    k < reject_count & is_connected(rejects[k].init)
+  ==>
+  var r: Reject;
+  begin
+    r := rejects[k];
+    for j: 0..REJECT_SLOTS - 2 do
+      if j >= k & j + 1 < reject_count then rejects[j] := rejects[j + 1]; endif;
+    endfor;
+    reject_count := reject_count - 1;
+    undefine rejects[reject_count];
+    check_owner(r.ghost, r.init);
+    assert slot[r.init][r.itag].state = SENT "reject answer for no open command";
+    slot[r.init][r.itag].state := IDLE;
+    undefine slot[r.init][r.itag].kind;
+  endrule;
+endruleset;
+
+-- Drive
+
+rule "drive sends its signature"
+  drive_mode = DRV_SIGNATURE
+==>
+var df: DriveFrame;
+begin
+  undefine df;
+  df.kind := REG_D2H;
+  df.err := false;
+  drive_mode := DRV_NORMAL;
+  arrive(df);
+endrule;
+
+ruleset d: DTag; err: boolean do
+  rule "drive answers a queued command"
+    drive_mode = DRV_NORMAL & drive_tag[d].state = T_NEW & d2h_count < D2H_LIMIT
+  ==>
+  var df: DriveFrame;
+  begin
+    undefine df;
+    df.kind := REG_D2H;
+    df.err := err;
+    df.ghost := drive_tag[d].ghost;
+    if err then
+      drive_mode := DRV_ERROR;
+      drive_failed := d;
+    else
+      drive_tag[d].state := T_QUEUED;
+    endif;
+    arrive(df);
+  endrule;
+endruleset;
+
+ruleset d: DTag do
+  rule "drive starts a data phase"
+    drive_mode = DRV_NORMAL & !drive_busy() & drive_tag[d].state = T_QUEUED
+    & d2h_count < D2H_LIMIT
+  ==>
+  var df: DriveFrame;
+  begin
+    undefine df;
+    df.kind := DMA_SETUP;
+    df.tag := d;
+    df.write := drive_tag[d].kind = WRITE;
+    df.ghost := drive_tag[d].ghost;
+    if df.write then
+      drive_tag[d].state := T_XFER;
+      arrive(df);
+    else
+      drive_tag[d].state := T_DONE;
+      arrive(df);
+      undefine df;
+      df.kind := DATA;
+      df.ghost := drive_tag[d].ghost;
+      arrive(df);
+    endif;
+  endrule;
+endruleset;
+
+-- mask selects the completed tags, failed the tag in error (NUM_DTAG for none)
+ruleset mask: 0..3; failed: 0..NUM_DTAG do
+  rule "drive sends SDB"
+    drive_mode = DRV_NORMAL & !drive_busy() & d2h_count < D2H_LIMIT
+    & (mask > 0 | failed < NUM_DTAG)
+    & forall d: DTag do
+        (has_bit(mask, d) -> drive_tag[d].state = T_DONE & d != failed)
+      endforall
+    & (failed < NUM_DTAG -> drive_tag[failed].state = T_QUEUED | drive_tag[failed].state = T_DONE)
+  ==>
+  var df: DriveFrame;
+  begin
+    undefine df;
+    df.kind := SDB;
+    df.err := failed < NUM_DTAG;
+    for d: DTag do
+      if has_bit(mask, d) then
+        df.ghosts[d] := drive_tag[d].ghost;
+        drive_tag[d].state := T_EMPTY;
+        undefine drive_tag[d].kind;
+        undefine drive_tag[d].ghost;
+      endif;
+    endfor;
+    if failed < NUM_DTAG then
+      drive_mode := DRV_ERROR;
+      drive_failed := failed;
+    endif;
+    arrive(df);
+  endrule;
+endruleset;
+
+ruleset pio: boolean do
+  rule "drive answers a non-queued command"
+    drive_mode = DRV_NORMAL & drive_nq & d2h_count < D2H_LIMIT
+  ==>
+  var df: DriveFrame;
+  var g: Ghost;
+  begin
+    g := drive_nq_ghost;
+    drive_nq := false;
+    undefine drive_nq_ghost;
+    undefine df;
+    df.ghost := g;
+    if pio then
+      df.kind := PIO_SETUP;
+      arrive(df);
+      undefine df;
+      df.ghost := g;
+      df.kind := DATA;
+      arrive(df);
+    else
+      df.kind := REG_D2H;
+      df.err := false;
+      arrive(df);
+    endif;
+  endrule;
+endruleset;
+
+-- Resets
+
+rule "register drive reset"
+  rescues_left > 0 & d2h_count < D2H_LIMIT
+==>
+begin
+  rescues_left := rescues_left - 1;
+  drive_reset();
+endrule;
+
+rule "core reset"
+  rescues_left > 0
+==>
+begin
+  rescues_left := rescues_left - 1;
+  for i: Init do
+    for t: ITag do
+      slot[i][t].state := IDLE;
+      undefine slot[i][t].kind;
+    endfor;
+    epoch[i] := epoch[i] + 1;
+  endfor;
+  reset_port();
+  if OLD_DR7_RESET = 1 then
+    drive_ready := drive_mode != DRV_SIGNATURE;
+  else
+    drive_ready := false;
+    reset_drive();
+  endif;
+endrule;
+
+-- Properties
+
+invariant "active count matches the tag map"
+  forall c: Ctx do
+    ctx[c].active = (nq_active & nq_ctx = c ? 1 : 0)
+      + (tagmap[0].valid & tagmap[0].ctx = c ? 1 : 0)
+      + (tagmap[1].valid & tagmap[1].ctx = c ? 1 : 0)
+  endforall;
+
+invariant "one context per initiator"
+  forall a: Ctx do forall b: Ctx do
+    (a != b & ctx[a].state = AFFILIATED & ctx[b].state = AFFILIATED)
+      -> ctx[a].addr != ctx[b].addr
+  endforall endforall;
+
+-- The old release rule breaks this at once, so it is left to the ownership
+-- checks to show what the old rule does.
+invariant "tags only for live contexts"
+  OLD_DR7_RELEASE = 1
+  | forall d: DTag do
+      tagmap[d].valid -> ctx[tagmap[d].ctx].state != FREE
+    endforall;
+
+ruleset i: Init; t: ITag do
+  liveness "every command is answered" slot[i][t].state = IDLE;
+endruleset;
