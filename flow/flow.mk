@@ -1,0 +1,100 @@
+# Physical flow of stpb_cluster through detailed placement
+
+ifndef PNR
+include tools/pnr.mk
+endif
+
+BUILD       ?= build
+DESIGN      ?= stpb_cluster
+PNR_DIR     ?= $(BUILD)/pnr
+LIB_DIR     ?= $(BUILD)/lib
+NETLIST     ?= $(BUILD)/synth/$(DESIGN).v
+SDC_FUNC    ?= constraints/$(DESIGN).func.sdc
+SDC_SHIFT   ?= constraints/$(DESIGN).shift.sdc
+PDK_ROOT    ?= /opt/pdk
+PDK         ?= sky130A
+FLOW_HOME   ?= /opt/orfs/flow
+TECH_LEF    ?= $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+SC_LEF      ?= $(LIB_DIR)/sky130_fd_sc_hd.lef
+RC_FILE     ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+MACRO_LEFS  ?= $(or $(wildcard $(LIB_DIR)/sram/*.lef),$(wildcard $(LIB_DIR)/sky130_sram_*.lef))
+MACRO_LIBS  ?= $(or $(wildcard $(LIB_DIR)/sram/*.lib),$(wildcard $(LIB_DIR)/sky130_sram_*.lib))
+OPENROAD    ?= openroad
+
+export RESULTS_DIR = $(PNR_DIR)
+export REPORTS_DIR = $(PNR_DIR)/reports
+export LIB_DIR NETLIST SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF RC_FILE MACRO_LEFS MACRO_LIBS
+
+SDC_FILES    = $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))$(DESIGN).*.sdc))
+FLOW_DIR     = flow/$(DESIGN)
+FLOW_COMMON  = $(wildcard flow/lib/*.tcl) $(FLOW_DIR)/setup.tcl
+LIB_VIEWS    = $(sort $(wildcard $(LIB_DIR)/*.lib) $(MACRO_LEFS) $(MACRO_LIBS) $(LIB_DIR)/dont_use.txt)
+DESIGN_VIEWS = $(TECH_LEF) $(SC_LEF) $(RC_FILE) $(LIB_VIEWS)
+
+STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
+
+# stage inputs besides the previous stage's database
+1_floorplan_INPUTS   = $(NETLIST) $(FLOW_DIR)/floorplan.tcl
+2_pdn_INPUTS         = $(PNR_DIR)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl
+3_scan_swap_INPUTS   = $(PNR_DIR)/2_pdn.odb $(FLOW_DIR)/scan.tcl
+4_gplace_INPUTS      = $(PNR_DIR)/3_scan_swap.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
+5_scan_stitch_INPUTS = $(PNR_DIR)/4_gplace.odb $(FLOW_DIR)/scan.tcl $(SDC_FILES)
+6_place_INPUTS       = $(PNR_DIR)/5_scan_stitch.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
+
+1_floorplan_SCRIPT   = floorplan.tcl
+2_pdn_SCRIPT         = pdn.tcl
+3_scan_swap_SCRIPT   = scan.tcl
+4_gplace_SCRIPT      = place.tcl
+5_scan_stitch_SCRIPT = scan.tcl
+6_place_SCRIPT       = place.tcl
+
+.PHONY: floorplan pdn scan-swap gplace place picture check-floorplan clean-pnr FORCE
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+scan-swap: $(PNR_DIR)/3_scan_swap.odb
+gplace: $(PNR_DIR)/5_scan_stitch.odb
+	@test "$$(tail -n 1 $(REPORTS_DIR)/5_scan_stitch.checks 2>/dev/null)" = PASS \
+	  || { echo "gplace: flow check of 5_scan_stitch did not pass, see $(REPORTS_DIR)/5_scan_stitch.checks"; exit 1; }
+	@echo "gplace: flow check of 5_scan_stitch passed"
+place: $(PNR_DIR)/6_place.odb
+
+# A stage reruns only when the checksum of its inputs changes: the sum file is
+# rewritten, and so dated anew, only when its content differs.
+define stage_rules
+$(PNR_DIR)/$(1).sum: FORCE $(filter %.odb,$($(1)_INPUTS))
+	@mkdir -p $(PNR_DIR)
+	@for input in $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS); do \
+	  test -s $$$$input || { echo "$(1): missing input $$$$input" >&2; exit 1; }; \
+	done
+	@sha256sum $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
+	@echo "== $(1): running $(FLOW_DIR)/$$($(1)_SCRIPT)"
+	@rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def
+	@start=$$$$(date +%s); \
+	STAGE=$(1) $(PNR) -log $(PNR_DIR)/$(1).log $(FLOW_DIR)/$$($(1)_SCRIPT); \
+	status=$$$$?; \
+	echo "== $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, log $(PNR_DIR)/$(1).log"; \
+	exit $$$$status
+	@test -s $$@ || { echo "$(1): no database written" >&2; exit 1; }
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+# Layout picture
+$(PNR_DIR)/layout.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_place.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
+
+picture: $(PNR_DIR)/layout.png
+
+# Floorplan and scan targets
+CHECK_STAGE ?= 5_scan_stitch
+check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb
+	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def \
+	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,43 @@
+# Layout picture
+
+foreach name {TECH_LEF SC_LEF MACRO_LEFS PICTURE_DEF PICTURE_PNG} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "picture: environment variable $name is not set"
+  }
+}
+set lefs [concat [list $::env(TECH_LEF) $::env(SC_LEF)] $::env(MACRO_LEFS)]
+foreach path [concat $lefs [list $::env(PICTURE_DEF)]] {
+  if {![file isfile $path]} {
+    error "picture: missing $path"
+  }
+}
+
+# Read the layout
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw macros, pins and the density of the standard cells
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 40
+gui::set_heatmap Placement GridY 40
+
+# Give the area, since a fresh offscreen window has no size of its own
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+file delete $::env(PICTURE_PNG)
+save_image -area $area -width 640 $::env(PICTURE_PNG)
+if {![file isfile $::env(PICTURE_PNG)]} {
+  puts "picture: no image written"
+  exit 1
+}
+puts "picture: written $::env(PICTURE_PNG)"
+exit

@@ -1,0 +1,566 @@
+# Floorplan and scan check
+
+# Targets
+set target_aspect 1.6
+set target_utilization 46.0
+set utilization_tolerance 0.5
+set placed_utilization_limit 60.0
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_count 8
+set sram_halo 10.0
+set column_gap 60.0
+set centre_gap 120.0
+set channel 80.0
+set chain_count 16
+set chain_balance 0.05
+set signal_layers {met1 met2 met3 met4}
+set supply_layer met5
+
+set failures 0
+set checks 0
+
+proc pass {message} {
+  incr ::checks
+  puts "PASS  $message"
+}
+
+proc fail {message} {
+  incr ::checks
+  incr ::failures
+  puts "FAIL  $message"
+}
+
+proc expect {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $message
+  } else {
+    fail $message
+  }
+}
+
+proc finish {} {
+  puts "check_floorplan: $::checks checks, $::failures failed"
+  exit [expr {$::failures > 0 ? 1 : 0}]
+}
+
+# Read the inputs
+puts "check_floorplan: reading inputs"
+foreach name {TECH_LEF SC_LEF MACRO_LEFS CHECK_FLOORPLAN_DEF CHECK_DEF CHECK_CHAINS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "input $name is given"
+    finish
+  }
+}
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(MACRO_LEFS)]
+foreach path [concat $lefs [list $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_DEF) $::env(CHECK_CHAINS)]] {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "input $path exists"
+  }
+}
+if {[llength $lefs] < 3} {
+  fail "an SRAM LEF is given"
+}
+if {$failures > 0} {
+  finish
+}
+if {[catch {source [file dirname [info script]]/../flow/stpb_cluster/setup.tcl} message]} {
+  fail "flow settings read: $message"
+  finish
+}
+
+proc read_layout {def} {
+  set db [odb::dbDatabase_create]
+  foreach lef $::lefs {
+    odb::read_lef $db $lef
+  }
+  set chip [odb::read_def [$db getTech] $def]
+  if {$chip eq "NULL" || $chip eq ""} {
+    fail "DEF $def read"
+    finish
+  }
+  return [$chip getBlock]
+}
+
+set floorplan [read_layout $::env(CHECK_FLOORPLAN_DEF)]
+set block [read_layout $::env(CHECK_DEF)]
+set dbu [$block getDefUnits]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Outline and starting utilization
+set die [$floorplan getDieArea]
+set core [$floorplan getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+expect {abs($aspect - $target_aspect) <= 0.01} [format "die width over height %.3f is %.1f" $aspect $target_aspect]
+set area 0.0
+foreach inst [$floorplan getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+expect {abs($utilization - $target_utilization) <= $utilization_tolerance} [format "starting utilization %.2f %% is %.0f %%" $utilization $target_utilization]
+
+# Placed utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+expect {$placed_utilization <= $placed_utilization_limit} [format "placed utilization %.2f %% is at most %.0f %%" $placed_utilization $placed_utilization_limit]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+  }
+}
+expect {$unplaced == 0} "every instance is placed ($unplaced are not)"
+
+# Cells stand on the rows once legalized; before that only fixed cells are
+# held to the keep-outs.
+array set row_y {}
+foreach row [$block getRows] {
+  set row_y([[$row getBBox] yMin]) 1
+}
+set legal 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![info exists row_y([[$inst getBBox] yMin])]} {
+    set legal 0
+    break
+  }
+}
+puts "check_floorplan: cells are [expr {$legal ? {legalized} : {not legalized yet}}]"
+
+# SRAM placement
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+expect {[llength $srams] == $sram_count} "$sram_count SRAMs found ([llength $srams])"
+set grid [expr {[[$block getTech] hasManufacturingGrid] ? [[$block getTech] getManufacturingGrid] : 1}]
+array set slot {}
+foreach inst $srams {
+  set name [string map {\\ {}} [$inst getName]]
+  set box [$inst getBBox]
+  if {![regexp {u_port([0-3])\W+u_(d2h|h2d)_buf\W} $name -> port direction] || [[$inst getMaster] getName] ne $sram_master} {
+    fail "SRAM $name is a port buffer of $sram_master"
+    continue
+  }
+  set row [expr {$port < 2 ? "north" : "south"}]
+  set slot($port,$direction) $inst
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  expect {[$inst getOrient] in {R0 MX MY R180}} "$name is turned [$inst getOrient], one of R0 MX MY R180"
+  expect {[$inst getPlacementStatus] in {FIRM LOCKED}} "$name is fixed"
+  expect {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name at ($x, $y) is on the manufacturing grid"
+  expect {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "$name lies in the core"
+
+  # Pin faces
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set read_pin [[$inst findITerm {dout1[0]}] getBBox]
+  set write_pin [[$inst findITerm {din0[0]}] getBBox]
+  set address_pin [[$inst findITerm {addr1[4]}] getBBox]
+  set read_face [expr {[$read_pin yMin] > $centre_y ? "north" : "south"}]
+  set write_face [expr {[$write_pin yMin] > $centre_y ? "north" : "south"}]
+  set address_face [expr {[$address_pin xMin] > $centre_x ? "east" : "west"}]
+  set reader [expr {$direction eq "d2h" ? "west" : "east"}]
+  set half [expr {$centre_x < ([$die xMin] + [$die xMax]) / 2.0 ? "west" : "east"}]
+  expect {$read_face eq $row} "$name read data face the $row band ($read_face)"
+  expect {$write_face ne $row} "$name write data face the central channel ($write_face)"
+  expect {$address_face eq $reader} "$name read address faces its reader on the $reader side ($address_face)"
+  expect {$half eq $reader} "$name lies in the $reader half ($half)"
+  set top [expr {[um [$box yMax]] - 0.8}]
+  expect {abs($top / 6.9 - round($top / 6.9)) * 6.9 < 0.006} [format "%s top edge %.3f um is 0.8 um above a multiple of 6.9 um" $name [um [$box yMax]]]
+
+  # Keep-out
+  set halo [expr {round($sram_halo * $dbu) - $grid}]
+  set rows 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > [$box xMin] - $halo && [$area xMin] < [$box xMax] + $halo && [$area yMax] > [$box yMin] - $halo && [$area yMin] < [$box yMax] + $halo} {
+      incr rows
+    }
+  }
+  expect {$rows == 0} "no row within the $sram_halo um halo of $name ($rows found)"
+  set near 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock] || (!$legal && [$other getPlacementStatus] ni {FIRM LOCKED})} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+      incr near
+    }
+  }
+  set which [expr {$legal ? "cell" : "fixed cell"}]
+  expect {$near == 0} "no $which within the $sram_halo um halo of $name ($near found)"
+}
+
+# SRAM overlaps
+foreach first $srams {
+  foreach second $srams {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {$first ne $second && [$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      fail "SRAMs [$first getName] and [$second getName] do not overlap"
+    }
+  }
+}
+
+# SRAM rows, columns and gaps
+if {[array size slot] == $sram_count} {
+  foreach {west east} {0,d2h 1,d2h 1,d2h 1,h2d 1,h2d 0,h2d 3,d2h 2,d2h 2,d2h 2,h2d 2,h2d 3,h2d} {
+    set gap [um [expr {[[$slot($east) getBBox] xMin] - [[$slot($west) getBBox] xMax]}]]
+    set wanted [expr {$west eq "1,d2h" || $west eq "2,d2h" ? $centre_gap : $column_gap}]
+    expect {$gap >= $wanted - 0.5} [format "gap between %s and %s is %.2f um, at least %.0f um" $west $east $gap $wanted]
+  }
+  foreach {north south} {0,d2h 3,d2h 1,d2h 2,d2h 1,h2d 2,h2d 0,h2d 3,h2d} {
+    set gap [um [expr {[[$slot($north) getBBox] yMin] - [[$slot($south) getBBox] yMax]}]]
+    expect {abs($gap - $channel) <= 1.0 && [[$slot($north) getBBox] xMin] == [[$slot($south) getBBox] xMin]} [format "channel between %s and %s is %.2f um, about %.0f um, in one column" $north $south $gap $channel]
+  }
+  set north_bottom [[$slot(0,d2h) getBBox] yMin]
+  set north_top [[$slot(0,d2h) getBBox] yMax]
+  set south_top [[$slot(3,d2h) getBBox] yMax]
+  set south_bottom [[$slot(3,d2h) getBBox] yMin]
+  set gap_centre [expr {([[$slot(1,d2h) getBBox] xMax] + [[$slot(1,h2d) getBBox] xMin]) / 2.0}]
+}
+
+# Pins
+set sides {west 0 east 0 south 0 north 0}
+array set pin_y {}
+set south_x {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set layers {}
+    foreach pin $pins {
+      foreach shape [$pin getBoxes] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    expect {[llength $layers] > 0 && [lsort -unique $layers] eq $supply_layer} "supply port $name has its pins on $supply_layer alone ([lsort -unique $layers])"
+    continue
+  }
+  if {[llength $pins] != 1} {
+    fail "port $name has one pin ([llength $pins])"
+    continue
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$shape getTechLayer] getName]
+  set x [$shape xMin]
+  set y [$shape yMin]
+  if {[$shape xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$shape xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$shape yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  dict incr sides $side
+  if {[regexp {^sas([0-3])_} $name -> port]} {
+    set wanted west
+    set wanted_layer $IO_LAYER_HORIZONTAL
+    lappend pin_y(west,$port) $y
+  } elseif {[regexp {^sata([0-3])_} $name -> port]} {
+    set wanted east
+    set wanted_layer $IO_LAYER_HORIZONTAL
+    lappend pin_y(east,$port) $y
+  } else {
+    set wanted south
+    set wanted_layer $IO_LAYER_VERTICAL
+    lappend south_x $x
+    if {$name eq "core_clk"} {
+      set core_clk_x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+    }
+  }
+  if {$side ne $wanted || $layer ne $wanted_layer} {
+    fail "port $name lies on the $wanted edge on $wanted_layer ($side, $layer)"
+  }
+  if {$layer ni $signal_layers} {
+    fail "port $name is on a signal layer ($layer)"
+  }
+}
+pass "ports sit on their edges: [join [lmap {side count} $sides {format {%d %s} $count $side}] {, }]"
+foreach side {west east} {
+  for {set port 0} {$port < 4} {incr port} {
+    if {![info exists pin_y($side,$port)]} {
+      fail "port $port has pins on the $side edge"
+      continue
+    }
+    set low($port) [tcl::mathfunc::min {*}$pin_y($side,$port)]
+    set high($port) [tcl::mathfunc::max {*}$pin_y($side,$port)]
+  }
+  if {[array size low] == 4 && [info exists north_top]} {
+    expect {$low(0) > $high(1) && $low(2) > $high(3)} "$side pins run in port order from north to south"
+    expect {$low(1) >= $north_top && $high(2) <= $south_bottom} "$side pins of ports 0 and 1 lie beside the north band, of ports 2 and 3 beside the south band"
+  }
+}
+if {[info exists core_clk_x] && [info exists gap_centre]} {
+  expect {abs($core_clk_x - $gap_centre) <= 1.0 * $dbu} [format "core_clk sits in the middle of the centre gap (%.2f um off)" [um [expr {$core_clk_x - $gap_centre}]]]
+  set span [expr {[[$slot(1,h2d) getBBox] xMax] - [[$slot(1,d2h) getBBox] xMin]}]
+  set spread [expr {max([tcl::mathfunc::max {*}$south_x] - $gap_centre, $gap_centre - [tcl::mathfunc::min {*}$south_x])}]
+  expect {$spread <= $span / 2} [format "south pins lie within %.0f um of the centre gap" [um $spread]]
+} else {
+  fail "core_clk is on the south edge"
+}
+
+# Routing layers
+expect {$MIN_ROUTING_LAYER eq [lindex $signal_layers 0] && $MAX_ROUTING_LAYER eq [lindex $signal_layers end]} "flow routes signals on $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER"
+expect {$PDN_TOP_LAYER eq $supply_layer} "flow puts the grid's top on $PDN_TOP_LAYER"
+set signal_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+      incr signal_wires
+    }
+  }
+}
+expect {$signal_wires == 0} "no signal wire leaves $signal_layers ($signal_wires found)"
+set special_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]] > 0} {
+    incr special_signal
+  }
+}
+expect {$special_signal == 0} "only supply nets have special wires ($special_signal signal nets do)"
+
+# Scan chains
+proc register_of {iterm} {
+  set master [[$iterm getInst] getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] eq "SCD"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc single_output {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    return [lindex $outputs 0]
+  }
+  return NULL
+}
+
+# Loads of a net seen through buffers and inverters, each with the number of
+# inversions on its way.
+proc loads_through_buffers {net {inversions 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [single_output $inst]
+    set master [[$inst getMaster] getName]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(buf|clkbuf|dlygate)} $master]} {
+      lappend loads {*}[loads_through_buffers [$output getNet] $inversions]
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(inv|clkinv)_} $master]} {
+      lappend loads {*}[loads_through_buffers [$output getNet] [expr {$inversions + 1}]]
+    } else {
+      lappend loads [list $iterm $inversions]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list $bterm $inversions]
+  }
+  return $loads
+}
+
+proc load_objects {net} {
+  return [lmap load [loads_through_buffers $net] {lindex $load 0}]
+}
+
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[single_output $inst] ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+array set by_name {}
+set registers 0
+set plain 0
+foreach inst [$block getInsts] {
+  set by_name([string map {\\ {}} [$inst getName]]) $inst
+  set master [$inst getMaster]
+  set clocked [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"}]
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr registers
+  } elseif {$clocked && [$inst findITerm GCLK] eq "NULL" && ![$master isBlock]} {
+    if {[incr plain] <= 5} {
+      fail "register [$inst getName] ([$master getName]) is a scan register"
+    }
+  }
+}
+expect {$plain == 0} "every register is a scan register ($plain are not)"
+set scan_enable_loads [load_objects [[$block findBTerm scan_en] getNet]]
+set gates 0
+set off 0
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {[$inst findITerm GCLK] eq "NULL" || $enable eq "NULL"} {
+    continue
+  }
+  incr gates
+  if {$enable ni $scan_enable_loads} {
+    if {[incr off] <= 5} {
+      fail "clock gate [$inst getName] takes SCE from scan_en"
+    }
+  }
+}
+expect {$off == 0} "every clock gate takes SCE from scan_en ($off of $gates do not)"
+
+set channel [open $::env(CHECK_CHAINS)]
+set lines {}
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] ne "" && ![string match "#*" $line]} {
+    lappend lines $line
+  }
+}
+close $channel
+expect {[llength $lines] == $chain_count} "$chain_count chains listed ([llength $lines])"
+set listed 0
+array set seen {}
+array set lengths {}
+set test_mode_loads {}
+foreach load [load_objects [[$block findBTerm test_mode] getNet]] {
+  if {[string match *ITerm* $load]} {
+    lappend test_mode_loads [$load getInst]
+  }
+}
+foreach line $lines {
+  set names [lassign $line index clock length]
+  if {[info exists seen(chain,$index)] || $index < 0 || $index >= $chain_count} {
+    fail "chain $index is listed once and numbered below $chain_count"
+    continue
+  }
+  set seen(chain,$index) 1
+  if {[llength $names] != $length || $length == 0} {
+    fail "chain $index lists $length registers ([llength $names])"
+    continue
+  }
+  lappend lengths($clock) $length
+  incr listed $length
+  if {[dict exists $SCAN_CLOCK_CHAINS $clock] && $index ni [dict get $SCAN_CLOCK_CHAINS $clock]} {
+    fail "chain $index of $clock is one that the constraints time on $clock"
+  }
+
+  # Follow the chain through the layout
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set broken ""
+  set clocks {}
+  foreach name $names {
+    if {![info exists by_name($name)]} {
+      set broken "register $name is missing"
+      break
+    }
+    set inst $by_name($name)
+    if {[info exists seen($name)]} {
+      set broken "register $name is on two chains"
+      break
+    }
+    set seen($name) 1
+    set data [$inst findITerm SCD]
+    set found [expr {$net eq "NULL" ? -1 : [lsearch -exact -index 0 [loads_through_buffers $net] $data]}]
+    if {$found < 0} {
+      set broken "register $name does not follow its predecessor"
+      break
+    }
+    if {[lindex [loads_through_buffers $net] $found 1] % 2 != 0} {
+      set broken "register $name gets its predecessor's data inverted"
+      break
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm CLK_N]
+    }
+    lappend clocks [clock_root [$clock_pin getNet]]
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$broken ne ""} {
+    fail "chain $index: $broken"
+    continue
+  }
+  expect {[lsort -unique $clocks] eq $clock} "chain $index of $length registers runs on $clock alone ([lsort -unique $clocks])"
+
+  # The last register ends on a gate with test_mode, and that on scan_out
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set gate ""
+  foreach load [load_objects $net] {
+    if {![string match *ITerm* $load]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [register_of $load]} {
+      fail "chain $index ends on [lindex $names end], which feeds register [$inst getName] straight as a synchronizer's first stage does"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $port in [load_objects [$iterm getNet]]} {
+        set gate $inst
+      }
+    }
+  }
+  expect {$gate ne "" && [string match *and* [[$gate getMaster] getName]] && $gate in $test_mode_loads} "chain $index ends through an AND with test_mode on scan_out\[$index\]"
+}
+expect {$listed == $registers} "chains hold every scan register once ($listed of $registers)"
+foreach clock [array names lengths] {
+  set longest [tcl::mathfunc::max {*}$lengths($clock)]
+  set shortest [tcl::mathfunc::min {*}$lengths($clock)]
+  expect {($longest - $shortest) <= $chain_balance * $longest} "chains on $clock are balanced within [expr {round($chain_balance * 100)}] % ($shortest to $longest)"
+}
+
+finish
