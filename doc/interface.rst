@@ -399,8 +399,9 @@ arrived. The port therefore keeps one write data phase:
   ERR_STATUS.UNSUPPORTED_H2D.
 * From the arrival of a write DMA Setup until its phase closes, no command is
   sent to the drive.
-* NCQ error recovery and a drive reset close the phase and drop the pending
-  one. A write DMA Setup for a context that is not AFFILIATED is dropped and
+* NCQ error recovery and a drive reset close the phase, drop the pending
+  one, and drop the Data FIS in the host-to-drive buffer that have not started
+  on ``sataN_tx``. A write DMA Setup for a context that is not AFFILIATED is dropped and
   starts a drive reset.
 
 Frames are not interleaved on ``sataN_tx``: between frames the next one is

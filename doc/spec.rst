@@ -32,8 +32,12 @@ stpb_tagmap            1 a port   32 entries of {valid, owner context, initiator
 stpb_sata_tx           1 a port   frame multiplexer toward the drive, output registers
 stpb_sata_rx           1 a port   input registers, classification of the drive's frames
 stpb_sas_tx            1 a port   frames toward the initiators in drive order, reject answers
+stpb_write_phase       1 a port   the write data phase: pending and open phase, its owner and
+                                  length, the hold on issue, the flush of host data
 stpb_fis_buf           2 a port   SRAM FIFO with frame descriptors and skid registers,
                                   ``u_h2d_buf`` and ``u_d2h_buf``
+stpb_sdb_queue         1 a port   per-context SActive vectors of the SDBs staged in the
+                                  drive-to-host buffer
 stpb_sram_512x32       8          wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0
                                   writes and port 1 reads; instance ``u_sram``, macro ``u_macro``
 stpb_regs              1          AXI4-Lite protocol engine on cfg_clk, register file on core_clk
