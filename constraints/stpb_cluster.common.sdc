@@ -92,18 +92,25 @@ dict for {clock members} $chains {
 # Resets
 set core_reset [get_ports core_rst_n]
 set cfg_reset [get_ports cfg_rst_n]
-# core_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so its
-# pin needs only a bound of one core_clk period to the synchronizer (to every register while
-# test_mode bypasses it), with no clock latency in it.
-set_max_delay $core_period -ignore_clock_latency -from $core_reset
-# The release of core_rst_n is resynchronized, so there is no hold or removal relation to the pin
-set_false_path -hold -from $core_reset
-# cfg_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so its
-# pin needs only a bound of one cfg_clk period to the synchronizer (to every register while
-# test_mode bypasses it), with no clock latency in it.
-set_max_delay $cfg_period -ignore_clock_latency -from $cfg_reset
-# The release of cfg_rst_n is resynchronized, so there is no hold or removal relation to the pin
-set_false_path -hold -from $cfg_reset
+if {$sdc_mode eq "shift"} {
+    # In test mode the tester drives both resets directly, past the bypassed synchronizers,
+    # in step with the shift clocks
+    set_input_delay {*}$core_outside -max $test_budget $core_reset
+    set_input_delay {*}$core_outside -min 0.0 $core_reset
+    set_input_delay {*}$cfg_outside -max $test_budget $cfg_reset
+    set_input_delay {*}$cfg_outside -min 0.0 $cfg_reset
+} else {
+    # core_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so
+    # its pin needs only a bound of one core_clk period to the synchronizer, with no clock latency
+    set_max_delay $core_period -ignore_clock_latency -from $core_reset
+    # The release of core_rst_n is resynchronized, so there is no hold or removal relation to the pin
+    set_false_path -hold -from $core_reset
+    # cfg_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so
+    # its pin needs only a bound of one cfg_clk period to the synchronizer, with no clock latency
+    set_max_delay $cfg_period -ignore_clock_latency -from $cfg_reset
+    # The release of cfg_rst_n is resynchronized, so there is no hold or removal relation to the pin
+    set_false_path -hold -from $cfg_reset
+}
 
 # Slew limit for the whole design. The SRAM Liberty's 0.04 ns limit on its address, mask and
 # select inputs, which no approved cell meets, is removed in the run-time copy, and those pins are
