@@ -148,7 +148,7 @@ Data                   46h   1 + n    payload from dword 1 on; any length
 Connections and affiliations
 ----------------------------
 
-Each port has ``NUM_CONTEXTS`` initiator contexts (4 in this build; 3 to 6 are
+Each port has ``NUM_CONTEXTS`` initiator contexts (3 in this build; 3 to 6 are
 supported). A context is FREE, AFFILIATED with one initiator's SAS address, or
 RELEASING. The connection manager opens a connection with ``sasN_open_req``.
 The block answers at the edge at which ``sasN_open_ack`` rises, at most 8 cycles

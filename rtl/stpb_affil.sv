@@ -3,7 +3,7 @@
 module stpb_affil
   import stpb_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 3
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

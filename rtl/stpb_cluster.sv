@@ -1,7 +1,7 @@
 // STP/SATA bridge cluster
 
 module stpb_cluster #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 3
 ) (
   // clocks and resets
   input  logic        core_clk,

@@ -3,7 +3,7 @@
 module stpb_regs
   import stpb_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 3
 ) (
   input  logic                                 core_clk,
   input  logic                                 cfg_clk,

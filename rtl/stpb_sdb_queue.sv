@@ -3,7 +3,7 @@
 module stpb_sdb_queue
   import stpb_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 4,
+  parameter int NUM_CONTEXTS = 3,
   parameter int DEPTH        = SDB_QUEUE_DEPTH
 ) (
   input  logic                                clk,

@@ -92,7 +92,9 @@ proc open_stage {previous} {
 proc save_stage {} {
   write_db $::RESULTS_DIR/$::flow_stage.odb
   write_def $::RESULTS_DIR/$::flow_stage.def
-  progress "written $::RESULTS_DIR/$::flow_stage.odb and .def"
+  # Write the logical netlist for the equivalence check, without the well taps
+  write_verilog -remove_cells [list $::TAP_CELL] $::RESULTS_DIR/$::flow_stage.v
+  progress "written $::RESULTS_DIR/$::flow_stage.odb, .def and .v"
 }
 
 # Reads an SDC into a mode and records every object query that found nothing.
