@@ -1,0 +1,44 @@
+# stpb_cluster build
+#
+#   make lib              restricted cell views under build/lib
+#   make synth            synthesized netlist
+#   make gplace           flow through global placement and scan stitching
+#   make place            flow through detailed placement
+#   make picture          layout picture of the latest placed database
+#   make bench            top-level testbench in the sign-off simulator and in the four-state simulator
+#   make model            protocol models (outside CI)
+#   make test             everything CI runs
+#   make signoff-early    sign-off's early checks on the placed DEF
+
+SHELL := /bin/bash
+BUILD ?= build
+NUM_CONTEXTS ?= 3
+export BUILD NUM_CONTEXTS
+
+.DEFAULT_GOAL := help
+help:
+	@sed -n '3,12p' Makefile
+
+include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/stpb_cluster.toml
+
+# sign-off checks that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff-early: gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/5_scan_stitch.def --out $(BUILD)/signoff/early
+
+# everything CI runs, with a closing count of passed and failed steps
+test:
+	bash scripts/run_tests.sh
+
+.PHONY: help signoff-function signoff-early test
+
+# both simulators
+bench: bench-verilator bench-poppy
+.PHONY: bench

@@ -1,0 +1,66 @@
+# Sign-off configuration of stpb_cluster
+include = "signoff/stpb_cluster.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/synth/stpb_cluster.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# functional mode is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/stpb_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stpb_cluster.shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# address, mask, data and select inputs of every SRAM
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/din0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
+reason = "the SRAM view limits these inputs to 0.04 ns at the slow corner, which no approved cell meets even at the 6.9 fF pin; the constraints set their own limit"
+
+# test ports in functional mode: scan_in reaches the scan flops' data pins even with scan_en held
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+
+# shift mode at 20 MHz: every port gets a fifth of the 50 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan chains are stitched by the flow after the first global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan output gates are added after synthesis"
+
+# both resets assert asynchronously and are released through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizers so that the tester drives the resets"
