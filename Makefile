@@ -40,5 +40,5 @@ test:
 .PHONY: help signoff-function signoff-early test
 
 # both simulators
-bench: bench-verilator bench-poppy
+bench: bench-verilator bench-four-state
 .PHONY: bench

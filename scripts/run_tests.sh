@@ -49,8 +49,8 @@ after() {
 step restricted_library make --no-print-directory lib
 ( step signoff_function signoff run "$config" --only "$function_checks" --out "$build/signoff/function" ) &
 function_job=$!
-( step bench_four_state make --no-print-directory bench-poppy ) &
-poppy_job=$!
+( step bench_four_state make --no-print-directory bench-four-state ) &
+four_state_job=$!
 
 after restricted_library banned_cell_check_cases make --no-print-directory test-check-cells
 after restricted_library synthesis make --no-print-directory synth
@@ -62,7 +62,7 @@ after global_placement equivalence make --no-print-directory eqcheck NETLIST="$b
 after global_placement signoff_early signoff run "$config" --early "$build/pnr/5_scan_stitch.def" --out "$build/signoff/early"
 
 wait $function_job
-wait $poppy_job
+wait $four_state_job
 
 passed=$(grep -l '^pass$' "$logs"/*.status | wc -l)
 failed=$(grep -l '^fail$' "$logs"/*.status | wc -l)
