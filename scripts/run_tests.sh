@@ -58,7 +58,7 @@ after synthesis banned_cells_synthesis make --no-print-directory check-cells
 after synthesis global_placement make --no-print-directory gplace
 after global_placement floorplan_targets make --no-print-directory check-floorplan CHECK_STAGE=5_scan_stitch
 after global_placement banned_cells_placed make --no-print-directory check-cells NETLIST="$build/pnr/5_scan_stitch.v" DEF="$build/pnr/5_scan_stitch.def"
-after global_placement equivalence make --no-print-directory eqcheck NETLIST="$build/pnr/5_scan_stitch.v" SCAN=1
+after global_placement equivalence make --no-print-directory equivalence NETLIST="$build/pnr/5_scan_stitch.v" SCAN=1
 after global_placement signoff_early signoff run "$config" --early "$build/pnr/5_scan_stitch.def" --out "$build/signoff/early"
 
 wait $function_job

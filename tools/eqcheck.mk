@@ -1,13 +1,13 @@
 # Equivalence of a netlist with the RTL
 #
-#   make eqcheck NETLIST=FILE [SCAN=1]   prove FILE equal to the RTL; exit 0 only on a proof
-#   make test-eqcheck                    the check, seen to fail on a netlist with one gate changed
+#   make equivalence NETLIST=FILE [SCAN=1]   prove FILE equal to the RTL; exit 0 only on a proof
+#   make test-equivalence                    the check, seen to fail on a netlist with one gate changed
 #
 # SCAN=1 is for the placed netlist with stitched chains: scan_en and test_mode are held at 0 and
 # scan_out is left out of both designs. EQ_HINTS names the synthesis hints (none for other netlists).
 
 BUILD ?= build
-NUM_CONTEXTS ?= 4
+NUM_CONTEXTS ?= 3
 SYNTH_TOP ?= stpb_cluster
 SYNTH_DIR ?= $(BUILD)/synth
 RESTRICTED_LIB_DIR ?= $(BUILD)/lib
@@ -38,9 +38,9 @@ EQ_REMOVE_SCAN_OUT = perl -0777 -i -pe '\
     die "eqcheck: scan_out is not in the port list\n" unless @all == @kept + 1; $$1 . join(",", @kept) . ");"/se \
   or die "eqcheck: no module $(SYNTH_TOP) in the netlist\n";'
 
-.PHONY: eqcheck test-eqcheck
+.PHONY: equivalence test-equivalence
 
-eqcheck:
+equivalence:
 	@test -s "$(NETLIST)" || { echo "eqcheck: FAIL: no netlist at '$(NETLIST)'"; exit 1; }
 	@test -n "$(EQ_FILES)" || { echo "eqcheck: FAIL: no RTL found"; exit 1; }
 	@for lib in $(EQ_LIBERTY); do test -s $$lib || { echo "eqcheck: FAIL: $$lib missing (make lib)"; exit 1; }; done
@@ -75,17 +75,17 @@ eqcheck:
 	@echo "eqcheck: PASS"
 
 # Change one gate of the synthesized netlist, which the check must find (exit 1 of the checker)
-test-eqcheck:
-	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-eqcheck: FAIL: run make synth first"; exit 1; }
+test-equivalence:
+	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-equivalence: FAIL: run make synth first"; exit 1; }
 	rm -rf $(BUILD)/eqcheck/test && mkdir -p $(BUILD)/eqcheck/test
 	perl -0777 -pe 's/sky130_fd_sc_hd__nand2_1(\s)/sky130_fd_sc_hd__and2_1$$1/ or die "test-eqcheck: no nand2_1 to change\n"; \
 	  s/(sky130_fd_sc_hd__and2_1\s+\S+\s*\((?:[^;]*?))\.Y\(/$$1.X(/s or die "test-eqcheck: no output pin to rename\n";' \
 	  $(SYNTH_DIR)/$(SYNTH_TOP).v > $(BUILD)/eqcheck/test/changed.v
-	-$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck NETLIST=$(BUILD)/eqcheck/test/changed.v \
+	-$(MAKE) --no-print-directory -f tools/eqcheck.mk equivalence NETLIST=$(BUILD)/eqcheck/test/changed.v \
 	  EQ_DIR=$(BUILD)/eqcheck/test/run EQ_HINTS=$(SYNTH_DIR)/hints EQ_BUDGET_S=600
 	@status=$$(cat $(BUILD)/eqcheck/test/run/exit_status 2>/dev/null); \
 	if [ "$$status" = 1 ]; then \
 	  echo "test-eqcheck: PASS (the changed netlist was found not equivalent)"; \
 	else \
-	  echo "test-eqcheck: FAIL: the checker ended with '$$status', not 1"; exit 1; \
+	  echo "test-equivalence: FAIL: the checker ended with '$$status', not 1"; exit 1; \
 	fi
