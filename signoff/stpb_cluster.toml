@@ -64,3 +64,8 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers so that the tester drives the resets"
+
+# cfg_phase stuck: each register write is applied twice and same-cycle events are lost
+[[fault]]
+patch = "tests/faults/cfg_phase_stuck.patch"
+fails = "bench"

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it. Each
+row gives the failing case they showed, its severity, the fix that the plan
+and the specification now carry, and the test or run that covers it. A cover
+marked open has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR1
+     - The drive sends a DMA Setup for an initiator whose connection opens
+       late; the non-data path held about 6 dwords, so the drive was held off
+       before its Data FIS entered the empty SRAM. With two DMA Setups staged,
+       the data took the owner of the latest one.
+     - high
+     - Every drive FIS passes in order through the drive-to-host buffer with a
+       descriptor (type, owner); the owner is taken at arrival; frames go out
+       strictly in drive order.
+     - Bench run ``test=staging`` (owner's connection opens after 600 cycles,
+       ``sataN_rx_ready`` held high to 512 staged dwords, two owners' data in
+       drive order). Message model, old rule DR1, fails as expected.
+   * - DR2
+     - An event on a cfg-aligned core edge was lost by a status register on
+       cfg_clk, and a two-cycle write strobe could undo an affiliation.
+     - high
+     - Every register, counter and status bit is on core_clk; writes become
+       one core-cycle strobe by ``cfg_phase``; read data and ``axi_irq`` are
+       held across the cfg edge.
+     - Bench run ``test=events`` (every error event on both phases, W1C and
+       counter clears against same-cycle events, release by register against
+       an open on the same edge). Planted fault
+       ``tests/faults/cfg_phase_stuck.patch`` under ``[[fault]]``; the unit
+       bench of the register file fails with it. The top-level bench's catch
+       is judged by the sign-off faults check, which has not run yet: open.
+   * - DR3
+     - A DMA Setup for drive tag 7 was looked up with dword 0 bits 4:0.
+     - medium
+     - The lookup uses dword 1, the cycle after it is registered; dword 0
+       enters the buffer and is read out only once the lookup gives its owner.
+     - Bench run ``test=translation`` (drive tag 7, context 2, initiator tag
+       19; an SDB with bits of two contexts). Unit bench of the tag map.
+   * - DR4
+     - A 10,000-cycle window counted from the first dword offered gave 999.
+     - medium
+     - Each stream is counted from its first delivered dword to its last over
+       at least 20,000 cycles, with no idle cycle between frames.
+     - Bench run ``test=workload`` prints ``FIGURE dwords_per_kcycle 1000``
+       (21,074 dwords in 21,074 cycles on each stream). The run on the
+       reference model alone and the double-length run are open.
+   * - DR5
+     - After an NCQ error the drive takes only READ LOG EXT, which the plan held
+       behind the outstanding queued commands; the port hung. A non-queued
+       command starved behind queued ones.
+     - high
+     - NCQ error recovery reads log page 10h itself, answers the owners and
+       frees all tags; a non-queued command at any head stops queued issue.
+     - Bench run ``test=recovery``: with three contexts a port at most 24
+       tags can be outstanding, so the run has 23 outstanding, not 31.
+       Message model, old rule DR5, fails (a command is never answered).
+       Unit bench of the serializer with 31 tags.
+   * - DR6
+     - A full context queue held ``sasN_rx_ready`` low mid-frame while the
+       drive waited for another initiator's write data.
+     - high
+     - 8 commands a context, advertised in IDENTIFY DEVICE word 75; a command
+       beyond it or with a duplicate tag is answered at once and never holds
+       the stream.
+     - Bench run ``test=full`` (every context full, rejects answered at once).
+       Message model, old rule DR6, deadlocks.
+   * - DR7
+     - A released context's drive tags reached the next initiator; after a core
+       reset the first command reused a live tag.
+     - high
+     - Release only at zero active commands and no buffered frames; a drive
+       reset after core reset, nothing sent until the signature; unallocated
+       tags dropped with a drive reset.
+     - Bench run ``test=release`` (release with commands active; core reset
+       with tags active against a drive that keeps its queue until COMRESET).
+       Message model, old rules DR7 release and reset, fail as expected.
+   * - DR8
+     - A cfg reset changed configuration read by core flops, and during a core
+       reset the AXI slave answered for logic held in reset.
+     - medium
+     - Configuration lives on core_clk; AXI ready outputs are low during either
+       reset; signals between the domains are used only while both are out of
+       reset.
+     - Bench run ``test=resets`` (cfg reset in mid-traffic with port 2
+       disabled; accesses during each reset and in the first cycle after it).
+   * - DR9
+     - The stock clock tree estimates 5.3 to 5.6 ns against the 3.5 ns
+       insertion limit.
+     - high
+     - A tree designed level by level, judged at ss_100C_1v60.
+     - The project's insertion report at ss, tt and ff after the first tree on
+       the full netlist: open.
+   * - DR10
+     - The SRAM Liberty's 0.04 ns limit on address, mask and select pins fails
+       176 pins; the pin faces were misstated.
+     - medium
+     - The flow reads a run-time Liberty copy without that limit, the
+       constraints set 0.75 ns, each pin is listed under
+       ``[[timing.macro_pin]]``, the run-time LEF adds antenna gate area, and
+       the floorplan uses the LEF's pin faces.
+     - Sign-off timing on the routed design, electrical items at ss: open.
+   * - DR11
+     - Without delays in shift mode, ``scan_out`` was unconstrained and scan
+       inputs had no hold check.
+     - low
+     - The shift constraints give every test port a delay against its chain's
+       clock, and the resets are timed as tester inputs there; ``scan_out``
+       is held low by ``test_mode`` in functional mode.
+     - The flow check at global placement (no unconstrained endpoint in either
+       mode, in CI) and sign-off's early run (``constrained`` passes in both
+       modes). Bench checks ``scan_out`` low in functional mode.
+   * - DR12
+     - The lock's ``cells = 78000`` was read as loosening the size check.
+     - none
+     - Not changed: the 39,000 cells are an estimate and the lock's figure a
+       ceiling.
+     - The project's cell count at each setting of ``NUM_CONTEXTS`` in the
+       run records: 70,559 at three contexts, the setting chosen.

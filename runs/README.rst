@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at
+ss_100C_1v60 with ideal clocks until a clock tree is built; hold is judged
+from the clock tree on. Overflow and DRC count need a global and a detailed
+route. Area is the standard-cell area that the placer reports, taps and
+repair buffers included, and utilization counts the SRAMs too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Contexts
+     - Stage reached
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Utilization
+   * - `trial_placement_4`_
+     - RTL before 17cd063
+     - 4
+     - detailed placement
+     - +0.735
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1.438
+     - 52.1%
+   * - `contexts`_
+     - 17cd063
+     - 3, 4, 5
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.830, 0.999, 1.172
+     - 
+   * - `trial_placement_3`_
+     - 3e8b941
+     - 3
+     - detailed placement
+     - +0.011
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1.196
+     - 51.4%
+
+.. _trial_placement_4: trial_placement_4.rst
+.. _contexts: contexts.rst
+.. _trial_placement_3: trial_placement_3.rst
