@@ -56,10 +56,15 @@ after restricted_library banned_cell_check_cases make --no-print-directory test-
 after restricted_library synthesis make --no-print-directory synth
 after synthesis banned_cells_synthesis make --no-print-directory check-cells
 after synthesis global_placement make --no-print-directory gplace
+# Checks of the placed design, side by side
+( after global_placement equivalence make --no-print-directory equivalence NETLIST="$build/pnr/5_scan_stitch.v" SCAN=1 ) &
+equivalence_job=$!
+( after global_placement signoff_early signoff run "$config" --early "$build/pnr/5_scan_stitch.def" --out "$build/signoff/early" ) &
+early_job=$!
 after global_placement floorplan_targets make --no-print-directory check-floorplan CHECK_STAGE=5_scan_stitch
 after global_placement banned_cells_placed make --no-print-directory check-cells NETLIST="$build/pnr/5_scan_stitch.v" DEF="$build/pnr/5_scan_stitch.def"
-after global_placement equivalence make --no-print-directory equivalence NETLIST="$build/pnr/5_scan_stitch.v" SCAN=1
-after global_placement signoff_early signoff run "$config" --early "$build/pnr/5_scan_stitch.def" --out "$build/signoff/early"
+wait $equivalence_job
+wait $early_job
 
 wait $function_job
 wait $four_state_job
