@@ -6,6 +6,7 @@
 #   make place            flow through detailed placement
 #   make picture          layout picture of the latest placed database
 #   make bench            top-level testbench in the sign-off simulator and in the four-state simulator
+#   make reset-x          four-state check that no control output is unknown after reset
 #   make model            protocol models (outside CI)
 #   make test             everything CI runs
 #   make signoff-early    sign-off's early checks on the placed DEF
@@ -17,7 +18,7 @@ export BUILD NUM_CONTEXTS
 
 .DEFAULT_GOAL := help
 help:
-	@sed -n '3,12p' Makefile
+	@sed -n '3,13p' Makefile
 
 include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk
