@@ -17,8 +17,13 @@ FLOW_HOME   ?= /opt/orfs/flow
 TECH_LEF    ?= $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SC_LEF      ?= $(LIB_DIR)/sky130_fd_sc_hd.lef
 RC_FILE     ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-MACRO_LEFS  ?= $(or $(wildcard $(LIB_DIR)/sram/*.lef),$(wildcard $(LIB_DIR)/sky130_sram_*.lef))
-MACRO_LIBS  ?= $(or $(wildcard $(LIB_DIR)/sram/*.lib),$(wildcard $(LIB_DIR)/sky130_sram_*.lib))
+# The SRAM views exist only after make lib, so an empty value from an outer make is found again
+ifeq ($(strip $(MACRO_LEFS)),)
+MACRO_LEFS   = $(or $(wildcard $(LIB_DIR)/sram/*.lef),$(wildcard $(LIB_DIR)/sky130_sram_*.lef))
+endif
+ifeq ($(strip $(MACRO_LIBS)),)
+MACRO_LIBS   = $(or $(wildcard $(LIB_DIR)/sram/*.lib),$(wildcard $(LIB_DIR)/sky130_sram_*.lib))
+endif
 OPENROAD    ?= openroad
 
 export RESULTS_DIR = $(PNR_DIR)
@@ -27,11 +32,18 @@ export LIB_DIR NETLIST SDC_FUNC SDC_SHIFT TECH_LEF SC_LEF RC_FILE MACRO_LEFS MAC
 
 SDC_FILES    = $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))$(DESIGN).*.sdc))
 FLOW_DIR     = flow/$(DESIGN)
-FLOW_COMMON  = $(wildcard flow/lib/*.tcl) $(FLOW_DIR)/setup.tcl
+# Procedures that only the stages after placement read
+LATE_COMMON  = flow/lib/clock.tcl flow/lib/slack.tcl
+FLOW_COMMON  = $(filter-out $(LATE_COMMON),$(wildcard flow/lib/*.tcl)) $(FLOW_DIR)/setup.tcl
 LIB_VIEWS    = $(sort $(wildcard $(LIB_DIR)/*.lib) $(MACRO_LEFS) $(MACRO_LIBS) $(LIB_DIR)/dont_use.txt)
 DESIGN_VIEWS = $(TECH_LEF) $(SC_LEF) $(RC_FILE) $(LIB_VIEWS)
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
+ROUTE_STAGES = 7_cts 8_groute
+
+# The clock stage may read the placed database of another run's folder
+PLACE_DIR ?= $(PNR_DIR)
+export PLACE_DIR
 
 # stage inputs besides the previous stage's database
 1_floorplan_INPUTS   = $(NETLIST) $(FLOW_DIR)/floorplan.tcl
@@ -40,6 +52,8 @@ STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
 4_gplace_INPUTS      = $(PNR_DIR)/3_scan_swap.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
 5_scan_stitch_INPUTS = $(PNR_DIR)/4_gplace.odb $(FLOW_DIR)/scan.tcl $(SDC_FILES)
 6_place_INPUTS       = $(PNR_DIR)/5_scan_stitch.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
+7_cts_INPUTS         = $(PLACE_DIR)/6_place.odb $(FLOW_DIR)/clock.tcl $(SDC_FILES) $(LATE_COMMON)
+8_groute_INPUTS      = $(PNR_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON)
 
 1_floorplan_SCRIPT   = floorplan.tcl
 2_pdn_SCRIPT         = pdn.tcl
@@ -47,8 +61,10 @@ STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
 4_gplace_SCRIPT      = place.tcl
 5_scan_stitch_SCRIPT = scan.tcl
 6_place_SCRIPT       = place.tcl
+7_cts_SCRIPT         = clock.tcl
+8_groute_SCRIPT      = route.tcl
 
-.PHONY: floorplan pdn scan-swap gplace place picture check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan-swap gplace place cts groute clock-report picture check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -58,6 +74,8 @@ gplace: $(PNR_DIR)/5_scan_stitch.odb
 	  || { echo "gplace: flow check of 5_scan_stitch did not pass, see $(REPORTS_DIR)/5_scan_stitch.checks"; exit 1; }
 	@echo "gplace: flow check of 5_scan_stitch passed"
 place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/7_cts.odb
+groute: $(PNR_DIR)/8_groute.odb
 
 # A stage reruns only when the checksum of its inputs changes: the sum file is
 # rewritten, and so dated anew, only when its content differs.
@@ -80,7 +98,24 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
 	exit $$$$status
 	@test -s $$@ || { echo "$(1): no database written" >&2; exit 1; }
 endef
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $(call stage_rules,$(stage))))
+
+# Clock insertion at the three corners, one session each
+CLOCK_STAGE   ?= 8_groute
+CLOCK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_FIGURES  = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/$(CLOCK_STAGE).clock.$(corner))
+CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,global_routing)
+clock-report: scripts/clock_report.tcl
+	@test -s $(PNR_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no database $(PNR_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner; \
+	  CLOCK_DB=$(PNR_DIR)/$(CLOCK_STAGE).odb CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	    CLOCK_OUT=$(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner \
+	    $(PNR) -log $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner.log scripts/clock_report.tcl > /dev/null || exit 1; \
+	  grep "^clock report" $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner.log; \
+	done
+	tclsh scripts/clock_report.tcl $(CLOCK_FIGURES) | tee $(REPORTS_DIR)/$(CLOCK_STAGE).clock.rpt; exit $${PIPESTATUS[0]}
 
 # Layout picture
 $(PNR_DIR)/layout.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
