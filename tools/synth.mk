@@ -7,7 +7,7 @@
 
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
-NUM_CONTEXTS ?= 4
+NUM_CONTEXTS ?= 3
 SYNTH_THREADS ?= 4
 
 SYNTH_TOP ?= stpb_cluster
