@@ -1,0 +1,273 @@
+# stpb_cluster clock trees
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/stage.tcl
+source [file dirname [info script]]/../lib/checks.tcl
+source [file dirname [info script]]/../lib/reports.tcl
+source [file dirname [info script]]/../lib/clock.tcl
+source [file dirname [info script]]/../lib/slack.tcl
+
+stage_begin 7_cts
+file delete $REPORTS_DIR/7_cts.slack
+
+# Read the placed database, which may come from another run's folder
+set place_dir [expr {[info exists ::env(PLACE_DIR)] ? $::env(PLACE_DIR) : $RESULTS_DIR}]
+require_files "placed database" [list $place_dir/6_place.odb]
+read_timing_views
+read_db $place_dir/6_place.odb
+apply_restricted_list
+source $RC_FILE
+progress "$place_dir/6_place.odb read"
+
+# Leave scan_en and test_mode free, so that hold repair covers the shift paths
+set ::env(TEST_CONTROLS_FREE) 1
+read_constraints func $SDC_FUNC
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-met4
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Copy every clock gate that drives more than 16 registers or spread ones
+# Each copy takes a compact group of the registers and stands at its centre,
+# so that no gate needs a buffer behind it. Every gate gets drive 4 to keep
+# the last stage of the tree short.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_fanout 16
+set gate_span 150.0
+set copies 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set net [$gated getNet]
+  set loads [clock_loads $net]
+  set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
+  set groups [split_by_location $located $gate_fanout $gate_span]
+  $inst swapMaster $gate_master
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $copy_net
+      move_loads [lmap item $group {lindex $item 2}] $copy_net
+      incr copies
+    }
+    lassign [centroid $group] x y
+    $gate setLocation [expr {[micron $x] - [$gate_master getWidth] / 2}] [micron $y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+progress "$copies clock gate copies added"
+
+# Find the SRAM rows, the gaps between their columns and the logic bands
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
+}
+set south_lo [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+set north_hi [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+set south_row {}
+set north_lo $north_hi
+foreach box $boxes {
+  if {[lindex $box 1] == $south_lo} {
+    lappend south_row $box
+  } else {
+    set north_lo [expr {min($north_lo, [lindex $box 1])}]
+  }
+}
+set south_row [lsort -real -index 0 $south_row]
+set south_hi [lindex $south_row 0 3]
+set gap_x {}
+foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  lappend gap_x [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+}
+if {[llength $gap_x] != 3} {
+  error "clock: expected three gaps between four SRAM columns, found [llength $gap_x]"
+}
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set channel_y [expr {($south_hi + $north_lo) / 2}]
+set band_y [list [expr {($core_ly + $south_lo) / 2}] [expr {($north_hi + $core_uy) / 2}]]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+
+# Lay out the trunk
+# The trunk climbs the centre gap from the pin to the channel between the SRAM
+# rows. There four cells each drive a branch along the channel to the west or
+# east gap and up or down that gap to the middle of a logic band. The sinks of
+# core_clk are shared among these four band points and the two sides of each,
+# and each side's sinks are cut into compact groups of similar size. A tap
+# buffer for each group stands on the band branch where it passes nearest to
+# the group, in the channel for the write registers and at the band point for
+# most others.
+set west_x [lindex $gap_x 0]
+set east_x [lindex $gap_x 2]
+set points {}
+foreach {side gap_middle outer_edge offset} [list west $west_x $core_lx -4.0 east $east_x $core_ux 4.0] {
+  foreach band {south north} y $band_y band_offset {-3.0 3.0} {
+    lappend points [list ${side}_$band $gap_middle $y [expr {$pin_x + $offset}] [expr {$channel_y + $band_offset}] $outer_edge]
+  }
+}
+
+# Share the sinks among the sides of the band points
+set core_net [[$block findBTerm core_clk] getNet]
+set root_loads [clock_loads $core_net]
+array set side_loads {}
+foreach iterm $root_loads {
+  lassign [location_of $iterm] x y
+  set best ""
+  foreach point $points {
+    lassign $point name point_x point_y branch_x branch_y outer_edge
+    foreach far [list $outer_edge $pin_x] direction {outer inner} {
+      set centre_x [expr {($point_x + $far) / 2}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $point_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best ${name}_$direction
+        set best_distance $distance
+      }
+    }
+  }
+  lappend side_loads($best) [concat [location_of $iterm] [list $iterm]]
+}
+
+# Build the trunk from drive-8 cells
+# The root and the band branches are inverters, which are about 0.2 ns faster
+# than buffers of the same drive at the slow corner but load their driver
+# five times as much. Below them the tree is built from buffers, with one
+# more pair of inverters at the branch and leaf levels, so every sink sees
+# the clock upright.
+set trunk_inverter sky130_fd_sc_hd__clkinv_8
+set tap_buffer sky130_fd_sc_hd__clkbuf_8
+set tap_sinks 130
+set tap_span 900.0
+set root [add_clock_buffer clock_trunk_root $trunk_inverter $pin_x [expr {$core_ly + 3.0}]]
+[$root findITerm A] connect $core_net
+set trunk_nets [list $core_net [clock_output $root]]
+set taps {}
+foreach point $points {
+  lassign $point name point_x point_y branch_x branch_y
+  set branch [add_clock_buffer clock_trunk_$name $trunk_inverter $branch_x $branch_y]
+  [$branch findITerm A] connect [clock_output $root]
+  lappend trunk_nets [clock_output $branch]
+  foreach direction {outer inner} offset {-4.0 4.0} {
+    if {![info exists side_loads(${name}_$direction)]} {
+      continue
+    }
+    set index 0
+    foreach group [split_by_location $side_loads(${name}_$direction) $tap_sinks $tap_span] {
+      lassign [centroid $group] group_x group_y
+      lassign [nearest_on_path $group_x $group_y [list $branch_x $branch_y $point_x $branch_y $point_x $point_y]] tap_x tap_y
+      set tap [add_clock_buffer clock_tap_${name}_${direction}_$index $tap_buffer \
+        [expr {$tap_x + $offset}] [expr {$tap_y + 2.72 * $index}]]
+      [$tap findITerm A] connect [clock_output $branch]
+      move_loads [lmap item $group {lindex $item 2}] [clock_output $tap]
+      lappend taps $tap
+      incr index
+    }
+  }
+}
+progress "[llength $points] band points, [llength $taps] taps"
+
+# Build the levels below each tap and on cfg_clk
+set leaf_fanout 16
+set leaf_span 150.0
+set branch_fanout 8
+set branch_span 500.0
+set branch_inverter sky130_fd_sc_hd__clkinv_8
+set leaf_inverter sky130_fd_sc_hd__clkinv_4
+set pad_buffer sky130_fd_sc_hd__clkbuf_2
+set total_leaves 0
+set total_branches 0
+foreach tap $taps {
+  lassign [build_clock_levels [clock_output $tap] [$tap getName] $leaf_fanout $leaf_span \
+    $branch_fanout $branch_span $branch_inverter $leaf_inverter $pad_buffer] branches leaves
+  incr total_branches $branches
+  incr total_leaves $leaves
+}
+progress "$total_branches branches and $total_leaves leaves below the taps"
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+lassign [build_clock_levels $cfg_net clock_cfg $leaf_fanout $leaf_span $branch_fanout $branch_span \
+  $branch_inverter $leaf_inverter $pad_buffer] branches leaves
+progress "cfg_clk: $leaves leaves, $branches branches"
+
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+global_connect
+legalize_placement
+set_propagated_clock [all_clocks]
+
+# Report the arrival at the taps
+estimate_parasitics -placement
+set tap_arrivals [lmap tap $taps {get_property [get_pins [$tap getName]/A] arrival_max_rise}]
+progress [format "tap arrival %.3f to %.3f ns" [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
+set core_mean [mean [clock_arrivals core_clk]]
+set cfg_mean [mean [clock_arrivals cfg_clk]]
+progress [format "late mean arrival: core_clk %.3f ns, cfg_clk %.3f ns" $core_mean $cfg_mean]
+
+# Delay cfg_clk to 0.3 ns before the mean arrival of core_clk
+# The paths from the register bus into the core have the least slack, so
+# cfg_clk arrives a little early, well inside the 0.5 ns allowed. The chain
+# stands at the pin and grows by one buffer at a time until the means lie
+# within half a buffer of that aim.
+set cfg_lead 0.3
+set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set cfg_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}]
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set step 0.0
+set count 0
+while {$cfg_mean + $step / 2 < $core_mean - $cfg_lead} {
+  set loads [clock_loads $cfg_net]
+  set inst [add_clock_buffer clock_cfg_delay_$count $delay_buffer $cfg_x [expr {$core_ly + 3.0 + 3.0 * $count}]]
+  move_loads $loads [clock_output $inst]
+  [$inst findITerm A] connect $cfg_net
+  incr count
+  estimate_parasitics -placement
+  set previous $cfg_mean
+  set cfg_mean [mean [clock_arrivals cfg_clk]]
+  set step [expr {$cfg_mean - $previous}]
+  if {$count > 40 || $step <= 0} {
+    error "clock: the cfg_clk delay chain does not converge"
+  }
+}
+progress [format "cfg_clk delayed by %d buffers to a late mean arrival of %.3f ns" $count $cfg_mean]
+global_connect
+legalize_placement
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_constraints func $SDC_FUNC
+estimate_parasitics -placement
+report_corner_slack "after the tree"
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup
+progress "setup repaired"
+repair_timing -hold -hold_margin 0.05
+progress "hold repaired"
+legalize_placement
+
+# Report, check and save
+estimate_parasitics -placement
+report_corner_slack "after repair"
+report_stage_figures
+check_flow_state 1
+save_stage
