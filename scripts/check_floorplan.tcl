@@ -545,8 +545,23 @@ foreach line $lines {
       continue
     }
     set inst [$load getInst]
+    # A synchronizer's first stage feeds its second stage straight, and the
+    # two stand on different clocks or the first one samples a constant
     if {[[$load getMTerm] getName] eq "D" && [register_of $load]} {
-      fail "chain $index ends on [lindex $names end], which feeds register [$inst getName] straight as a synchronizer's first stage does"
+      set load_clock_pin [$inst findITerm CLK]
+      set load_clock [expr {$load_clock_pin eq "NULL" ? "" : [clock_root [$load_clock_pin getNet]]}]
+      set end_data [[$by_name([lindex $names end]) findITerm D] getNet]
+      set constant [expr {$end_data eq "NULL"}]
+      if {!$constant} {
+        foreach term [$end_data getITerms] {
+          if {[$term isOutputSignal] && [string match *conb* [[[$term getInst] getMaster] getName]]} {
+            set constant 1
+          }
+        }
+      }
+      if {$load_clock ne [lindex $clocks end] || $constant} {
+        fail "chain $index ends on [lindex $names end], which feeds register [$inst getName] straight as a synchronizer's first stage does"
+      }
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $port in [load_objects [$iterm getNet]]} {
