@@ -54,7 +54,19 @@ repair buffers included, and utilization counts the SRAMs too.
      - not run
      - 1.196
      - 51.4%
+   * - `clock_tree_1`_
+     - ce7f18a
+     - 3
+     - global route
+     - -0.788
+     - -2.75
+     - +0.077
+     - 222
+     - not run
+     - 
+     - 52.5%
 
 .. _trial_placement_4: trial_placement_4.rst
 .. _contexts: contexts.rst
 .. _trial_placement_3: trial_placement_3.rst
+.. _clock_tree_1: clock_tree_1.rst
