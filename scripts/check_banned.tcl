@@ -70,9 +70,17 @@ proc netlist_instances {path} {
 # Components of a DEF as {instance cell} pairs
 proc def_instances {path} {
     set text [read_text $path]
-    if {![regexp {(?:^|\n)\s*COMPONENTS\s+(\d+)\s*;(.*?)\n\s*END\s+COMPONENTS} $text -> declared body]} {
+    # Find the section by plain search, since a regular expression over a large DEF is slow
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text $start]
+    if {$start < 0 || $end < 0} {
         fail "$path has no COMPONENTS section"
     }
+    set head_end [string first ";" $text $start]
+    if {![regexp {^\s*COMPONENTS\s+(\d+)\s*$} [string range $text $start [expr {$head_end - 1}]] -> declared]} {
+        fail "$path: cannot parse the COMPONENTS line"
+    }
+    set body [string range $text [expr {$head_end + 1}] $end]
     set found {}
     foreach statement [split $body \;] {
         set statement [string trim $statement]
