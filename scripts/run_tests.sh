@@ -11,7 +11,7 @@ logs=$build/tests
 mkdir -p "$logs"
 rm -f "$logs"/*.status
 config=signoff/stpb_cluster.toml
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # Run one step: its log goes to $logs/NAME.log and its verdict to $logs/NAME.status
 step() {
