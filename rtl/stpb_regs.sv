@@ -110,18 +110,21 @@ module stpb_regs
   logic [5:0]  write_offset;
   logic [5:0]  read_offset;
   logic        read_load;
-  logic        read_hold_low_clk;
-  logic        read_hold_high_clk;
   logic [31:0] read_value;
-  logic [15:0] read_hold_low;
-  logic [15:0] read_hold_high;
-  logic [31:0] read_hold;
 
   // global registers
   logic [31:0]                scratch;
   logic [3:0]                 scratch_clk;
   logic [NUM_PORTS-1:0]       irq_status;
-  logic [NUM_PORTS*32-1:0]    page_read;
+
+  // held read words
+  logic [31:0]                global_value;
+  logic                       global_hold_low_clk;
+  logic                       global_hold_high_clk;
+  logic [15:0]                global_hold_low;
+  logic [15:0]                global_hold_high;
+  logic [31:0]                global_hold;
+  logic [NUM_PORTS*32-1:0]    page_hold;
 
   // AXI engine on cfg_clk
 
@@ -239,7 +242,7 @@ module stpb_regs
     read_addr <= axi_araddr[11:2];
   end
 
-  // load read data as rvalid rises
+  // load the addressed held word as rvalid rises
   stpb_clock_gate u_read_data_low_gate (
     .clk       (cfg_clk),
     .enable    (read_pending),
@@ -258,7 +261,7 @@ module stpb_regs
     if (!cfg_rst_n) begin
       read_data_low <= '0;
     end else begin
-      read_data_low <= read_hold[15:0];
+      read_data_low <= read_value[15:0];
     end
   end
 
@@ -266,7 +269,7 @@ module stpb_regs
     if (!cfg_rst_n) begin
       read_data_high <= '0;
     end else begin
-      read_data_high <= read_hold[31:16];
+      read_data_high <= read_value[31:16];
     end
   end
 
@@ -310,6 +313,12 @@ module stpb_regs
   assign write_offset = write_addr[5:0];
   assign read_offset = read_addr[5:0];
 
+  // The read multiplexer is split over two core cycles, because one cycle
+  // does not reach across the die. Every page and the global registers hold
+  // their selected word at the core edge in the middle of the cfg cycle, and
+  // the engine takes the addressed one at the next cfg edge.
+  assign read_load = read_pending & ~cfg_phase;
+
   // global registers
 
   // scratch, one gate per byte
@@ -350,6 +359,10 @@ module stpb_regs
     logic                    error_enable_clk;
     logic [NUM_ERRORS-1:0]   error_enable;
     logic [31:0]             page_value;
+    logic                    page_hold_low_clk;
+    logic                    page_hold_high_clk;
+    logic [15:0]             page_hold_low;
+    logic [15:0]             page_hold_high;
 
     assign page_write = write_strobe && write_addr[9:6] == 4'(port + 1);
     assign page_write_next = write_next && write_addr[9:6] == 4'(port + 1);
@@ -494,72 +507,108 @@ module stpb_regs
       end
     end
 
-    assign page_read[port*32 +: 32] = page_value;
+    // hold the page word near its port
+    stpb_clock_gate u_page_hold_low_gate (
+      .clk       (core_clk),
+      .enable    (read_load),
+      .scan_en   (scan_en),
+      .gated_clk (page_hold_low_clk)
+    );
+
+    stpb_clock_gate u_page_hold_high_gate (
+      .clk       (core_clk),
+      .enable    (read_load),
+      .scan_en   (scan_en),
+      .gated_clk (page_hold_high_clk)
+    );
+
+    always_ff @(posedge page_hold_low_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        page_hold_low <= '0;
+      end else begin
+        page_hold_low <= page_value[15:0];
+      end
+    end
+
+    always_ff @(posedge page_hold_high_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        page_hold_high <= '0;
+      end else begin
+        page_hold_high <= page_value[31:16];
+      end
+    end
+
+    assign page_hold[port*32 +: 32] = {page_hold_high, page_hold_low};
   end
 
   // read path
 
-  // select the global word or a port page
+  // select the global word
   always_comb begin
-    read_value = '0;
-    case (read_addr)
-      ADDR_ID: begin
-        read_value = ID_VALUE;
+    global_value = '0;
+    case (read_offset)
+      ADDR_ID[5:0]: begin
+        global_value = ID_VALUE;
       end
-      ADDR_CONFIG: begin
-        read_value = CONFIG_VALUE;
+      ADDR_CONFIG[5:0]: begin
+        global_value = CONFIG_VALUE;
       end
-      ADDR_IRQ_STATUS: begin
-        read_value[NUM_PORTS-1:0] = irq_status;
+      ADDR_IRQ_STATUS[5:0]: begin
+        global_value[NUM_PORTS-1:0] = irq_status;
       end
-      ADDR_SCRATCH: begin
-        read_value = scratch;
+      ADDR_SCRATCH[5:0]: begin
+        global_value = scratch;
       end
       default: begin
-        read_value = '0;
+        global_value = '0;
       end
     endcase
+  end
+
+  // hold the global word
+  stpb_clock_gate u_global_hold_low_gate (
+    .clk       (core_clk),
+    .enable    (read_load),
+    .scan_en   (scan_en),
+    .gated_clk (global_hold_low_clk)
+  );
+
+  stpb_clock_gate u_global_hold_high_gate (
+    .clk       (core_clk),
+    .enable    (read_load),
+    .scan_en   (scan_en),
+    .gated_clk (global_hold_high_clk)
+  );
+
+  always_ff @(posedge global_hold_low_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      global_hold_low <= '0;
+    end else begin
+      global_hold_low <= global_value[15:0];
+    end
+  end
+
+  always_ff @(posedge global_hold_high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      global_hold_high <= '0;
+    end else begin
+      global_hold_high <= global_value[31:16];
+    end
+  end
+
+  assign global_hold = {global_hold_high, global_hold_low};
+
+  // select the held word of the addressed page
+  always_comb begin
+    read_value = '0;
+    if (read_addr[9:6] == 4'd0) begin
+      read_value = global_hold;
+    end
     for (int port = 0; port < NUM_PORTS; port++) begin
       if (read_addr[9:6] == 4'(port + 1)) begin
-        read_value = page_read[port*32 +: 32];
+        read_value = page_hold[port*32 +: 32];
       end
     end
   end
-
-  // Load the read value at the core edge in the middle of the cfg cycle and
-  // hold it across the cfg edge at which the engine takes it.
-  assign read_load = read_pending & ~cfg_phase;
-
-  stpb_clock_gate u_read_hold_low_gate (
-    .clk       (core_clk),
-    .enable    (read_load),
-    .scan_en   (scan_en),
-    .gated_clk (read_hold_low_clk)
-  );
-
-  stpb_clock_gate u_read_hold_high_gate (
-    .clk       (core_clk),
-    .enable    (read_load),
-    .scan_en   (scan_en),
-    .gated_clk (read_hold_high_clk)
-  );
-
-  always_ff @(posedge read_hold_low_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_hold_low <= '0;
-    end else begin
-      read_hold_low <= read_value[15:0];
-    end
-  end
-
-  always_ff @(posedge read_hold_high_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_hold_high <= '0;
-    end else begin
-      read_hold_high <= read_value[31:16];
-    end
-  end
-
-  assign read_hold = {read_hold_high, read_hold_low};
 
 endmodule
