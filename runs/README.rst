@@ -65,8 +65,20 @@ repair buffers included, and utilization counts the SRAMs too.
      - not run
      - 
      - 52.5%
+   * - `read_path_split`_
+     - 5b944a7
+     - 3
+     - detailed placement
+     - +1.005
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1.192
+     - 51.3%
 
 .. _trial_placement_4: trial_placement_4.rst
 .. _contexts: contexts.rst
 .. _trial_placement_3: trial_placement_3.rst
 .. _clock_tree_1: clock_tree_1.rst
+.. _read_path_split: read_path_split.rst
