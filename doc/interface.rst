@@ -428,9 +428,10 @@ core_rst_n alone           All port state, the configuration, status and counter
                            ``arready`` are low, so no port accepts a transfer. A write whose
                            effect falls during the reset is lost.
 cfg_rst_n alone            The AXI protocol engine is reset: the AXI ready and valid outputs
-                           are low, while it is active and for the two cfg_clk synchronizer
-                           cycles after its release, and a transaction in progress is
-                           dropped. ``axi_irq`` is low. Traffic continues with the
+                           are low while it is active, and a transaction in progress is
+                           dropped. The synchronizer releases the engine at the second
+                           cfg_clk edge after cfg_rst_n rises, and from that edge the
+                           engine answers as an idle slave does. ``axi_irq`` is low. Traffic continues with the
                            configuration in force, which lives on core_clk.
 =========================  =================================================================
 
