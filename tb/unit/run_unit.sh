@@ -1,12 +1,12 @@
 #!/bin/sh
-# Port unit testbenches
+# Unit testbenches
 
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/${UNIT_BUILD:-rtl_unit}"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-benches="${*:-stpb_fis_buf_tb stpb_d2h_path_tb stpb_h2d_path_tb stpb_port_phase_tb}"
+benches="${*:-stpb_fis_buf_tb stpb_d2h_path_tb stpb_h2d_path_tb stpb_port_phase_tb stpb_tagmap_tb stpb_ncq_tb stpb_regs_tb}"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 test -f "$sram" || { echo "FAIL: SRAM model not found: $sram"; exit 1; }
@@ -21,9 +21,11 @@ cd "$root"
 for bench in $benches; do
   # the port bench runs the whole port with a serializer stand-in
   extra=""
-  if [ "$bench" = stpb_port_phase_tb ]; then
-    extra="rtl/stpb_write_phase.sv rtl/stpb_port.sv tb/unit/stpb_ncq_stand_in.sv"
-  fi
+  case "$bench" in
+    stpb_port_phase_tb) extra="rtl/stpb_write_phase.sv rtl/stpb_port.sv tb/unit/stpb_ncq_stand_in.sv" ;;
+    stpb_ncq_tb) extra="rtl/stpb_ncq.sv" ;;
+    stpb_regs_tb) extra="rtl/stpb_reset_sync.sv rtl/stpb_regs.sv rtl/stpb_counters.sv" ;;
+  esac
 
   # build one bench, one thread
   echo "unit: building $bench"
@@ -40,7 +42,7 @@ for bench in $benches; do
   echo "unit: running $bench"
   "$build/$bench/V$bench" > "$build/$bench.log" 2>&1 || true
   grep -v "Reading \|Writing " "$build/$bench.log" | grep -v "^- " || true
-  if grep -q "^UNIT PASS" "$build/$bench.log" && ! grep -q "UNIT FAIL\|Assertion failed\|%Error" "$build/$bench.log"; then
+  if grep -q "^UNIT PASS\|^BENCH PASS" "$build/$bench.log" && ! grep -q "UNIT FAIL\|BENCH FAIL\|Assertion failed\|%Error" "$build/$bench.log"; then
     echo "unit: $bench passed"
   else
     echo "FAIL: $bench"
