@@ -100,8 +100,10 @@ marked open has not run yet.
        insertion limit.
      - high
      - A tree designed level by level, judged at ss_100C_1v60.
-     - The project's insertion report at ss, tt and ff after the first tree on
-       the full netlist: open.
+     - The project's insertion report (``make clock-report``) at ss, tt and
+       ff on the full netlist: it passes on the first tree (3.33 ns at most)
+       and fails on global routes (4.05 ns at most, cfg_clk 0.63 ns early),
+       run clock_tree_1. Open.
    * - DR10
      - The SRAM Liberty's 0.04 ns limit on address, mask and select pins fails
        176 pins; the pin faces were misstated.

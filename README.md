@@ -11,48 +11,60 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 ![Placed layout: the SRAM double row across the middle, logic bands north and south, colored by placement density](doc/images/layout.png)
 
 The picture is the detailed placement of run
-[trial_placement_3](runs/trial_placement_3.rst), made by `make picture`.
+[read_path_split](runs/read_path_split.rst), made by `make picture`.
 
 ## Status
 
-The RTL, the testbench and the flow through detailed placement are in place.
-No clock tree, routing or GDS has been built yet, and the design is **not
-signed off**. Figures below come from the runs named, on the commits named
-there; the bench figures are from commit 4f0d905.
+The RTL, the testbench and the flow through detailed placement are in place
+and checked in CI. A first clock tree and global route have run, but no
+detailed route or GDS has been built, and the design is **not signed off**.
+Figures come from the runs named, on the commits named there; the bench,
+coverage and mutant figures are from commit 94ebcc4.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60 | 13.333 ns, slack >= 0 | +0.011 ns, placed, ideal clock | [trial_placement_3](runs/trial_placement_3.rst) |
-| cfg_clk setup at ss_100C_1v60 | 26.667 ns, slack >= 0 | +3.219 ns, placed, ideal clock | [trial_placement_3](runs/trial_placement_3.rst) |
-| Hold at ff_n40C_1v95 | slack >= 0 | not judged (no clock tree) | |
-| core_clk insertion at ss | at most 3.5 ns | not built | |
-| Standard cells | about 39,000 | 70,559 synthesized at three contexts | [contexts](runs/contexts.rst) |
+| core_clk setup at ss_100C_1v60 | 13.333 ns, slack >= 0 | +1.005 ns placed, ideal clock; -0.788 ns on global routes before the read path split | [read_path_split](runs/read_path_split.rst), [clock_tree_1](runs/clock_tree_1.rst) |
+| cfg_clk setup at ss_100C_1v60 | 26.667 ns, slack >= 0 | +6.422 ns placed, ideal clock | [read_path_split](runs/read_path_split.rst) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.077 ns on global routes | [clock_tree_1](runs/clock_tree_1.rst) |
+| core_clk insertion at ss | at most 3.5 ns | 3.34 ns mean, 4.05 ns max on global routes | [clock_tree_1](runs/clock_tree_1.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.63 ns | [clock_tree_1](runs/clock_tree_1.rst) |
+| Standard cells | about 39,000 | 70,798 synthesized at three contexts | [contexts](runs/contexts.rst), [read_path_split](runs/read_path_split.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization | 3345.58 x 2088.96 um (1.602), 46.00% | [trial_placement_3](runs/trial_placement_3.rst) |
+| Outline | 1.6:1, 46% starting utilization | 3345.58 x 2091.68 um (1.599), 46.00% | [read_path_split](runs/read_path_split.rst) |
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Signal layers | met1 to met4 | not routed | |
+| Global route overflow | none | 222 gcell edges | [clock_tree_1](runs/clock_tree_1.rst) |
+| Signal layers | met1 to met4 | not detail-routed | |
 | Static IR drop | at most 2% per rail | not run | |
-| Banned cells | none | none in the synthesized and placed netlists | `make check-cells` |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the whole run has not been made | `signoff run` |
+| Banned cells | none | none in the synthesized and placed netlists and DEF | `make check-cells` |
+| Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and the early checks pass; the whole run has not been made | `signoff run` |
 
 Closed: the specification and interface, the protocol models, the RTL at
-full size, the self-checking testbench in both simulators, the restricted
-library and banned-cell check, the constraints for both modes, synthesis, and
-the flow through detailed placement with scan chains and its checks.
+full size, the self-checking testbench in both simulators, the four-state
+reset check, the restricted library and banned-cell check, the constraints
+for both modes, synthesis, equivalence of the placed netlist with the RTL,
+and the flow through detailed placement with scan chains and its checks.
 
 Open:
 
-- Clock trees (DR9), hold repair, routing, antenna repair, fill and GDS.
-- The whole sign-off run, the shift-mode scan flush simulation, the four-state
-  reset check, coverage, and the sign-off faults check of the planted
-  `cfg_phase` fault.
+- Clock insertion (DR9) and the cfg_clk match, global route overflow, then
+  detailed route, antenna repair, fill and GDS.
+- The whole sign-off run, the shift-mode scan flush simulation, and the
+  sign-off faults check of the planted `cfg_phase` fault.
 - The cell count is 1.8 times the plan's estimate; see
   [contexts](runs/contexts.rst) for where the cells go.
-- The register read path (cfg_clk to core_clk, one core period) has no setup
-  margin at placement.
+- Four mutants survive the bench: the reject queue's per-entry live check on
+  port 2, the write phase's close on a Data FIS's last dword on port 1 (its
+  trace matches the correct design's, so it may change no output), frame
+  classification while `sas0_rx_valid` is low (reachable perhaps by a close in
+  the middle of a frame, which the interface does not specify), and the
+  drive-to-host routing strobe on port 0.
 - DR4's run on the reference model alone and its double-length run; DR5's run
   has 23 tags outstanding, as three contexts hold at most 24.
+- The bench pins the cfg reset release to the edge the RTL shows; the
+  interface states the release edge but not the idle slave's answer time.
 
 ## Using it
 
