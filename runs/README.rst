@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `global_route_mouths`_
+     - after ce7f18a
+     - 3
+     - global route
+     - -1.262
+     - -2.912
+     - +0.050
+     - 18 gcells
+     - not run
+     - 1.264
+     - 52.4%
    * - `trial_placement_4`_
      - RTL before 17cd063
      - 4
@@ -77,6 +88,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - 1.192
      - 51.3%
 
+.. _global_route_mouths: global_route_mouths.rst
 .. _trial_placement_4: trial_placement_4.rst
 .. _contexts: contexts.rst
 .. _trial_placement_3: trial_placement_3.rst

@@ -108,20 +108,23 @@ set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
 # Lay out the trunk
-# The trunk climbs the centre gap from the pin to the channel between the SRAM
-# rows. There four cells each drive a branch along the channel to the west or
-# east gap and up or down that gap to the middle of a logic band. The sinks of
-# core_clk are shared among these four band points and the two sides of each,
-# and each side's sinks are cut into compact groups of similar size. A tap
-# buffer for each group stands on the band branch where it passes nearest to
-# the group, in the channel for the write registers and at the band point for
-# most others.
+# Four cells each drive a branch to the middle of a logic band at the west or
+# east gap. The north branches start in the channel between the SRAM rows,
+# where the trunk climbs the centre gap from the pin, and run along the
+# channel and up the gap. The south branches start beside the pin and run
+# along the south band, because the way through the channel took them about
+# 1.5 mm further and made them the slowest nets of the tree on global routes.
+# The sinks of core_clk are shared among these four band points and the two
+# sides of each, and each side's sinks are cut into compact groups of similar
+# size. A tap buffer for each group stands on the band branch where it passes
+# nearest to the group.
 set west_x [lindex $gap_x 0]
 set east_x [lindex $gap_x 2]
 set points {}
 foreach {side gap_middle outer_edge offset} [list west $west_x $core_lx -4.0 east $east_x $core_ux 4.0] {
   foreach band {south north} y $band_y band_offset {-3.0 3.0} {
-    lappend points [list ${side}_$band $gap_middle $y [expr {$pin_x + $offset}] [expr {$channel_y + $band_offset}] $outer_edge]
+    set branch_y [expr {$band eq "south" ? $y : $channel_y + $band_offset}]
+    lappend points [list ${side}_$band $gap_middle $y [expr {$pin_x + $offset}] $branch_y $outer_edge]
   }
 }
 

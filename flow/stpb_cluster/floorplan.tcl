@@ -155,6 +155,28 @@ foreach {gap_lx gap_ux} $gap_edges {
   }
 }
 
+# Thin the cells at the mouths of the gaps and in the channel
+# Wires between the bands and the channel turn into the gaps at their mouths,
+# where global routes overflowed beside dense cells. Up to about 300 wires
+# cross the SRAM rows in one gap, and at some 3 horizontal tracks per um they
+# need about 100 um of band height to turn. The partial blockages steer only
+# global placement: the placement stage removes them before legalizing,
+# because the legalizer counts the taps beneath them as faults.
+set mouth_depth 100.0
+set mouth_flare 40.0
+set mouth_density 30
+set channel_density 50
+foreach {gap_lx gap_ux} $gap_edges {
+  if {$gap_ux - $gap_lx <= 1.0} {
+    continue
+  }
+  set lx [expr {max($core_lx, $gap_lx - $mouth_flare)}]
+  set ux [expr {min($core_ux, $gap_ux + $mouth_flare)}]
+  create_blockage -region [list $lx [expr {$south_y - $mouth_depth}] $ux $south_y] -max_density $mouth_density
+  create_blockage -region [list $lx [expr {$north_y + $macro_height}] $ux [expr {$north_y + $macro_height + $mouth_depth}]] -max_density $mouth_density
+}
+create_blockage -region [list $core_lx [expr {$south_y + $macro_height}] $core_ux $north_y] -max_density $channel_density
+
 # Cut rows and place taps
 tapcell -distance 14 -tapcell_master $TAP_CELL -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 

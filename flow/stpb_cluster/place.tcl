@@ -42,7 +42,12 @@ progress "design repaired"
 repair_timing -setup
 progress "setup repaired"
 
-# Legalize
+# Remove the partial blockages of the floorplan, then legalize
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 legalize_placement
 
 # Report, check and save
