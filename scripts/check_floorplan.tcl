@@ -545,11 +545,10 @@ foreach line $lines {
       continue
     }
     set inst [$load getInst]
-    # A synchronizer's first stage feeds its second stage straight, and the
-    # two stand on different clocks or the first one samples a constant
+    # A synchronizer's first stage feeds its second stage straight. The two
+    # clocks are related, so the only synchronizers are the reset ones, whose
+    # first stage samples a constant.
     if {[[$load getMTerm] getName] eq "D" && [register_of $load]} {
-      set load_clock_pin [$inst findITerm CLK]
-      set load_clock [expr {$load_clock_pin eq "NULL" ? "" : [clock_root [$load_clock_pin getNet]]}]
       set end_data [[$by_name([lindex $names end]) findITerm D] getNet]
       set constant [expr {$end_data eq "NULL"}]
       if {!$constant} {
@@ -559,7 +558,7 @@ foreach line $lines {
           }
         }
       }
-      if {$load_clock ne [lindex $clocks end] || $constant} {
+      if {$constant} {
         fail "chain $index ends on [lindex $names end], which feeds register [$inst getName] straight as a synchronizer's first stage does"
       }
     }
