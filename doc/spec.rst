@@ -196,3 +196,97 @@ own limit on those pins. The run-time copy of the SRAM LEF adds antenna gate
 area to the inputs, as the kit's LEF has none. The SRAMs have a typical
 Liberty view only, so their timing carries a 10% derate, and every figure
 that rests on it is an estimate.
+
+Timing budgets
+--------------
+
+The slow corner (ss_100C_1v60) sets the setup margin and the fast corner
+(ff_n40C_1v95) the hold margin. Every path carries 0.4 ns of setup
+uncertainty and 0.05 ns of hold uncertainty, and a derate of 5% early and
+late on cells and nets. The SRAMs have only a typical view, so their own
+delays carry 10% instead, and every figure that rests on that view is an
+estimate.
+
+=============  ==========================  =======================================
+Interface      Budget outside the block    Left inside the block at 13.333 ns
+=============  ==========================  =======================================
+SAS streams    7.3 ns in and out           5.6 ns after uncertainty
+SATA streams   4.7 ns in and out           8.2 ns after uncertainty
+AXI4-Lite      12 ns of 26.667 ns          14.3 ns after uncertainty
+=============  ==========================  =======================================
+
+The budgets count from the mean clock arrival at the block's registers, so
+the port registers stand near their edge and the clock tree keeps their
+arrivals close to the mean. The SAS inputs leave the least, so each SAS input
+goes straight into a register and each SAS output comes straight from one.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as tall. Its starting
+utilization is 46%, counted as the standard-cell area of the synthesized
+netlist plus the eight SRAMs, over the core area. The floorplan stage derives
+the outline from the netlist it reads. For the netlist of three contexts:
+
+===============================  ==================================
+Quantity                         Value
+===============================  ==================================
+Standard cells                   830,874 um2
+SRAMs, 8 x 683.1 x 416.54 um     2,276,308 um2
+Core area at 46%                 6,754,743 um2
+Core                             3302.34 x 2045.44 um
+Margin, core to die              21.6 um (eight rows) on each side
+Die                              3345.58 x 2088.96 um, ratio 1.602
+===============================  ==================================
+
+The die is derived again, and frozen, at RTL freeze.
+
+The SRAMs form a double row across the middle of the die, four to a row:
+
+.. code-block:: text
+
+   north band: ports 0 and 1 (SAS side west, tag maps mid, SATA side east)
+   row N:  [p0 d2h] [p1 d2h] | gap | [p1 h2d] [p0 h2d]   read data pins face north
+   central channel: write registers, din0 and wmask0 pins of both rows
+   row S:  [p3 d2h] [p2 d2h] | gap | [p2 h2d] [p3 h2d]   read data pins face south
+   south band: ports 2 and 3, registers and counters at the centre, test and clocks
+
+Each SRAM sits near the side that reads it: the drive-to-host buffers, read
+by the SAS side, in the west half, and the host-to-drive buffers in the east
+half. Read data has half a cycle and write data a whole one, so ``dout1``
+faces the logic bands and ``din0`` and ``wmask0`` face the channel. The
+orientations are R0, MX, MY and R180 only, so that the SRAMs' met4 supply
+stripes stay vertical under the met5 straps. The sizes follow from the SRAMs
+and the wiring that must pass them:
+
+=================================  ==============================================
+Quantity                           Value and reason
+=================================  ==============================================
+Row width                          4 x 683.1 + 60 + 120 + 60 = 2972.4 um, leaving
+                                   a strip of about 165 um at each side of the core
+Gaps between columns               60 um, and 120 um at the centre for the clock
+                                   trunk and the north-south register and test wires
+Channel                            80.26 um, with each row's top edge 0.8 um above a
+                                   multiple of 6.9 um
+Bands                              about 563 um south and 569 um north of the rows
+Halo                               10 um around each SRAM
+Density at the gap mouths          at most 30% for 100 um into the band, and 50% in
+                                   the channel, because some 300 wires turn into a
+                                   gap at about 3 horizontal tracks per um
+=================================  ==============================================
+
+The west pins (about 820) of ports 0 and 1 lie beside the north band and
+those of ports 2 and 3 beside the south band, in port order from north to
+south, on met3. The east pins (about 300) follow the same order. The south
+pins (145) are on met2 around the centre gap, with core_clk in the middle.
+
+Power
+-----
+
+The rails are on met1 (0.48 um). Straps run on met4 (1.6 um wide, 27.14 um
+pitch, vertical) and met5 (1.6 um wide, 27.2 um pitch, horizontal), and the
+met5 straps run out to the die edge as the block's supply pins, where the
+chip's straps continue them. The SRAMs' own met4 supply stripes join the met5
+straps above them through a macro grid. Signals use met1 to met4 only. Static
+IR drop must stay within 2% on each rail at the typical corner with 6 mW per
+SRAM; the drop of the chip's grid adds to it.
