@@ -7,6 +7,7 @@
 #   make picture          layout picture of the latest placed database
 #   make bench            top-level testbench in the sign-off simulator and in the four-state simulator
 #   make reset-x          four-state check that no control output is unknown after reset
+#   make scan-flush       shift a pattern through every scan chain of the placed netlist
 #   make model            protocol models (outside CI)
 #   make test             everything CI runs
 #   make signoff-early    sign-off's early checks on the placed DEF
@@ -18,10 +19,11 @@ export BUILD NUM_CONTEXTS
 
 .DEFAULT_GOAL := help
 help:
-	@sed -n '3,13p' Makefile
+	@sed -n '3,14p' Makefile
 
 include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk
+include flow/scan.mk
 include tb/bench.mk
 include model/model.mk
 

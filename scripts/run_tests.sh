@@ -63,10 +63,14 @@ after synthesis global_placement make --no-print-directory gplace
 equivalence_job=$!
 ( after global_placement signoff_early signoff run "$config" --early "$build/pnr/5_scan_stitch.def" --out "$build/signoff/early" ) &
 early_job=$!
+( after global_placement scan_flush make --no-print-directory scan-flush ) &
+scan_job=$!
 after global_placement floorplan_targets make --no-print-directory check-floorplan CHECK_STAGE=5_scan_stitch
 after global_placement banned_cells_placed make --no-print-directory check-cells NETLIST="$build/pnr/5_scan_stitch.v" DEF="$build/pnr/5_scan_stitch.def"
 wait $equivalence_job
 wait $early_job
+wait $scan_job
+step scan_flush_bad_input make --no-print-directory test-scan-flush
 
 wait $function_job
 wait $four_state_job
