@@ -1,4 +1,4 @@
-# Physical flow of stpb_cluster through detailed placement
+# Physical flow of stpb_cluster
 
 ifndef PNR
 include tools/pnr.mk
@@ -17,6 +17,9 @@ FLOW_HOME   ?= /opt/orfs/flow
 TECH_LEF    ?= $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SC_LEF      ?= $(LIB_DIR)/sky130_fd_sc_hd.lef
 RC_FILE     ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+LYT_FILE    ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS    ?= $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS    ?= $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 # The SRAM views exist only after make lib, so an empty value from an outer make is found again
 ifeq ($(strip $(MACRO_LEFS)),)
 MACRO_LEFS   = $(or $(wildcard $(LIB_DIR)/sram/*.lef),$(wildcard $(LIB_DIR)/sky130_sram_*.lef))
@@ -39,7 +42,7 @@ LIB_VIEWS    = $(sort $(wildcard $(LIB_DIR)/*.lib) $(MACRO_LEFS) $(MACRO_LIBS) $
 DESIGN_VIEWS = $(TECH_LEF) $(SC_LEF) $(RC_FILE) $(LIB_VIEWS)
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
-ROUTE_STAGES = 7_cts 8_groute
+ROUTE_STAGES = 7_cts 8_groute 9_route
 
 # The clock stage may read the placed database of another run's folder
 PLACE_DIR ?= $(PNR_DIR)
@@ -54,6 +57,7 @@ export PLACE_DIR
 6_place_INPUTS       = $(PNR_DIR)/5_scan_stitch.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
 7_cts_INPUTS         = $(PLACE_DIR)/6_place.odb $(FLOW_DIR)/clock.tcl $(SDC_FILES) $(LATE_COMMON)
 8_groute_INPUTS      = $(PNR_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON)
+9_route_INPUTS       = $(PNR_DIR)/8_groute.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON) $(LIB_DIR)/approved.txt
 
 1_floorplan_SCRIPT   = floorplan.tcl
 2_pdn_SCRIPT         = pdn.tcl
@@ -63,8 +67,9 @@ export PLACE_DIR
 6_place_SCRIPT       = place.tcl
 7_cts_SCRIPT         = clock.tcl
 8_groute_SCRIPT      = route.tcl
+9_route_SCRIPT       = route.tcl
 
-.PHONY: floorplan pdn scan-swap gplace place cts groute clock-report picture check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan-swap gplace place cts groute route gds clock-report picture check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -76,6 +81,8 @@ gplace: $(PNR_DIR)/5_scan_stitch.odb
 place: $(PNR_DIR)/6_place.odb
 cts: $(PNR_DIR)/7_cts.odb
 groute: $(PNR_DIR)/8_groute.odb
+route: $(PNR_DIR)/9_route.odb
+gds: $(PNR_DIR)/$(DESIGN).gds
 
 # A stage reruns only when the checksum of its inputs changes: the sum file is
 # rewritten, and so dated anew, only when its content differs.
@@ -104,7 +111,7 @@ $(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $(call stage_rules,$(stage))))
 CLOCK_STAGE   ?= 8_groute
 CLOCK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_FIGURES  = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/$(CLOCK_STAGE).clock.$(corner))
-CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,global_routing)
+CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,$(if $(filter 9_route,$(CLOCK_STAGE)),$(PNR_DIR)/9_route.spef,global_routing))
 clock-report: scripts/clock_report.tcl
 	@test -s $(PNR_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no database $(PNR_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
 	@mkdir -p $(REPORTS_DIR)
@@ -116,6 +123,20 @@ clock-report: scripts/clock_report.tcl
 	  grep "^clock report" $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner.log; \
 	done
 	tclsh scripts/clock_report.tcl $(CLOCK_FIGURES) | tee $(REPORTS_DIR)/$(CLOCK_STAGE).clock.rpt; exit $${PIPESTATUS[0]}
+
+# Merge the routed DEF with the cells' and SRAMs' GDS
+# The run-time copy of the technology file names the LEFs by absolute path.
+$(PNR_DIR)/$(DESIGN).lyt: $(LYT_FILE) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	@for input in $^; do test -s $$input || { echo "gds: missing input $$input" >&2; exit 1; }; done
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $(LYT_FILE) > $@
+	@grep -q '<lef-files>$(abspath $(TECH_LEF))</lef-files>' $@ || { echo "gds: no LEF paths set in $@" >&2; rm -f $@; exit 1; }
+
+$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/9_route.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW_DIR)/gds.py $(CELL_GDS) $(SRAM_GDS)
+	@echo "== gds: merging $(PNR_DIR)/9_route.def"
+	rm -f $@
+	GDS_DEF=$(PNR_DIR)/9_route.def GDS_LYT=$(PNR_DIR)/$(DESIGN).lyt GDS_CELLS="$(CELL_GDS) $(SRAM_GDS)" GDS_OUT=$@ \
+	  python3 $(FLOW_DIR)/gds.py
+	@test -s $@ || { echo "gds: no GDS written" >&2; exit 1; }
 
 # Layout picture
 $(PNR_DIR)/layout.png: $(PNR_DIR)/6_place.odb flow/picture.tcl

@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `band_branches_route`_
+     - after 7363d50
+     - 3
+     - GDS
+     - +0.506
+     - 0
+     - +0.056
+     - 13 gcells
+     - 0
+     - 1.249
+     - 52.1%
    * - `global_route_mouths`_
      - after ce7f18a
      - 3
@@ -88,6 +99,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - 1.192
      - 51.3%
 
+.. _band_branches_route: band_branches_route.rst
 .. _global_route_mouths: global_route_mouths.rst
 .. _trial_placement_4: trial_placement_4.rst
 .. _contexts: contexts.rst

@@ -4,10 +4,15 @@ design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the flow's folders; a run on another build gives -D pnr=... -D synth=...
+[vars]
+pnr = "build/pnr"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/stpb_cluster.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$synth/stpb_cluster.v"
+def = "$pnr/9_route.def"
+gds = "$pnr/stpb_cluster.gds"
 
 # functional mode is the main mode
 [[mode]]

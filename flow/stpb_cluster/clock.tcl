@@ -27,9 +27,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Copy every clock gate that drives more than 16 registers or spread ones
-# Each copy takes a compact group of the registers and stands at its centre,
-# so that no gate needs a buffer behind it. Every gate gets drive 4 to keep
-# the last stage of the tree short.
+# Each gate and copy takes a compact group of the registers and stands at its
+# centre, so that no gate needs a buffer behind it. A gate left where the
+# placer put it drove its registers over 1 mm of wire (1.05 ns slew). Every
+# gate gets drive 4 to keep the last stage of the tree short.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_fanout 16
 set gate_span 150.0
@@ -44,9 +45,6 @@ foreach inst [$block getInsts] {
   set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
   set groups [split_by_location $located $gate_fanout $gate_span]
   $inst swapMaster $gate_master
-  if {[llength $groups] == 1} {
-    continue
-  }
   set index 0
   foreach group $groups {
     set gate $inst
@@ -108,16 +106,20 @@ set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
 # Lay out the trunk
-# Four cells each drive a branch to the middle of a logic band at the west or
-# east gap. The north branches start in the channel between the SRAM rows,
-# where the trunk climbs the centre gap from the pin, and run along the
-# channel and up the gap. The south branches start beside the pin and run
-# along the south band, because the way through the channel took them about
-# 1.5 mm further and made them the slowest nets of the tree on global routes.
-# The sinks of core_clk are shared among these four band points and the two
-# sides of each, and each side's sinks are cut into compact groups of similar
-# size. A tap buffer for each group stands on the band branch where it passes
-# nearest to the group.
+# Two roots at the pin drive the south and the north band branches. Each side
+# of a gap between SRAM columns, in each logic band, gets a band branch of its
+# own. The north branches start in the channel between the SRAM rows, where
+# the trunk climbs the centre gap from the pin. The south branches start
+# beside the pin and run along the south band, because the way through the
+# channel took them about 1.5 mm further. The outer branches run to the gap
+# and on along the band as far as the centre of their farthest tap group,
+# and the north inner branches climb the centre gap and run along the north
+# band to the gap. One branch for both sides of a gap drove over 40 taps and
+# 0.56 pF, and its taps stood in a column at the gap, from where they drove
+# single branch cells up to 900 um away, about 1 ns a stage.
+# The sinks of core_clk are shared among the sides, and each side's sinks are
+# cut into compact groups of similar size. A tap buffer for each group stands
+# on its branch where the branch passes nearest to the group.
 set west_x [lindex $gap_x 0]
 set east_x [lindex $gap_x 2]
 set points {}
@@ -157,25 +159,37 @@ foreach iterm $root_loads {
 # the clock upright.
 set trunk_inverter sky130_fd_sc_hd__clkinv_8
 set tap_buffer sky130_fd_sc_hd__clkbuf_8
-set tap_sinks 130
-set tap_span 900.0
-set root [add_clock_buffer clock_trunk_root $trunk_inverter $pin_x [expr {$core_ly + 3.0}]]
-[$root findITerm A] connect $core_net
-set trunk_nets [list $core_net [clock_output $root]]
+set tap_sinks 260
+set tap_span 450.0
+set trunk_nets [list $core_net]
+foreach band {south north} offset {0.0 2.72} {
+  set root($band) [add_clock_buffer clock_trunk_root_$band $trunk_inverter $pin_x [expr {$core_ly + 3.0 + $offset}]]
+  [$root($band) findITerm A] connect $core_net
+  lappend trunk_nets [clock_output $root($band)]
+}
 set taps {}
 foreach point $points {
-  lassign $point name point_x point_y branch_x branch_y
-  set branch [add_clock_buffer clock_trunk_$name $trunk_inverter $branch_x $branch_y]
-  [$branch findITerm A] connect [clock_output $root]
-  lappend trunk_nets [clock_output $branch]
+  lassign $point name point_x point_y branch_x branch_y outer_edge
   foreach direction {outer inner} offset {-4.0 4.0} {
     if {![info exists side_loads(${name}_$direction)]} {
       continue
     }
+    set groups [split_by_location $side_loads(${name}_$direction) $tap_sinks $tap_span]
+    set centres [lmap group $groups {centroid $group}]
+    if {$direction eq "outer"} {
+      set ends [concat $point_x [lmap centre $centres {lindex $centre 0}]]
+      set outer_end [expr {$outer_edge < $point_x ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
+      set path [list $branch_x $branch_y $point_x $branch_y $point_x $point_y $outer_end $point_y]
+    } else {
+      set path [list $branch_x $branch_y $branch_x $point_y $point_x $point_y]
+    }
+    set branch [add_clock_buffer clock_trunk_${name}_$direction $trunk_inverter $branch_x [expr {$branch_y + $offset}]]
+    [$branch findITerm A] connect [clock_output $root([lindex [split $name _] 1])]
+    lappend trunk_nets [clock_output $branch]
     set index 0
-    foreach group [split_by_location $side_loads(${name}_$direction) $tap_sinks $tap_span] {
-      lassign [centroid $group] group_x group_y
-      lassign [nearest_on_path $group_x $group_y [list $branch_x $branch_y $point_x $branch_y $point_x $point_y]] tap_x tap_y
+    foreach group $groups centre $centres {
+      lassign $centre group_x group_y
+      lassign [nearest_on_path $group_x $group_y $path] tap_x tap_y
       set tap [add_clock_buffer clock_tap_${name}_${direction}_$index $tap_buffer \
         [expr {$tap_x + $offset}] [expr {$tap_y + 2.72 * $index}]]
       [$tap findITerm A] connect [clock_output $branch]
@@ -185,7 +199,7 @@ foreach point $points {
     }
   }
 }
-progress "[llength $points] band points, [llength $taps] taps"
+progress "[expr {[llength $trunk_nets] - 3}] band branches, [llength $taps] taps"
 
 # Build the levels below each tap and on cfg_clk
 set leaf_fanout 16
@@ -226,15 +240,14 @@ set core_mean [mean [clock_arrivals core_clk]]
 set cfg_mean [mean [clock_arrivals cfg_clk]]
 progress [format "late mean arrival: core_clk %.3f ns, cfg_clk %.3f ns" $core_mean $cfg_mean]
 
-# Delay cfg_clk to 0.3 ns before the mean arrival of core_clk
-# The paths from the register bus into the core have the least slack, so
-# cfg_clk arrives a little early, well inside the 0.5 ns allowed. The chain
-# stands at the pin and grows by one buffer at a time until the means lie
-# within half a buffer of that aim.
-set cfg_lead 0.3
+# Delay cfg_clk to 0.1 ns before the mean arrival of core_clk
+# The chain stands at the pin and grows by one buffer at a time until the
+# means lie within half a buffer of that aim. Its buffers are drive 8, because
+# a clkbuf_2 at the head of the cfg_clk tree added 0.9 ns in one step.
+set cfg_lead 0.1
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set cfg_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}]
-set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set delay_buffer sky130_fd_sc_hd__clkbuf_8
 set step 0.0
 set count 0
 while {$cfg_mean + $step / 2 < $core_mean - $cfg_lead} {
@@ -247,7 +260,7 @@ while {$cfg_mean + $step / 2 < $core_mean - $cfg_lead} {
   set previous $cfg_mean
   set cfg_mean [mean [clock_arrivals cfg_clk]]
   set step [expr {$cfg_mean - $previous}]
-  if {$count > 40 || $step <= 0} {
+  if {$count > 40} {
     error "clock: the cfg_clk delay chain does not converge"
   }
 }

@@ -6,8 +6,90 @@ source [file dirname [info script]]/../lib/checks.tcl
 source [file dirname [info script]]/../lib/reports.tcl
 source [file dirname [info script]]/../lib/slack.tcl
 
-if {$::env(STAGE) ne "8_groute"} {
-  error "route: unknown stage $::env(STAGE)"
+set stage $::env(STAGE)
+
+if {$stage eq "9_route"} {
+  stage_begin 9_route
+  file delete $REPORTS_DIR/9_route.slack
+  open_stage 8_groute
+  set ::env(TEST_CONTROLS_FREE) 1
+  set ::clock_tree_built 1
+  read_constraints func $SDC_FUNC
+
+  # Route on the tracks along the global routes
+  # The time limit stops a route that does not converge, with its violations
+  # left in the report.
+  set drc_report $REPORTS_DIR/9_route.drc.rpt
+  file delete $drc_report
+  set route_time_limit 4800
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
+  progress "detailed route done"
+
+  # Repair the antenna faults that the router left
+  set antenna_report $REPORTS_DIR/9_route.antenna.rpt
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  if {$antenna_nets > 0} {
+    progress "$antenna_nets antenna faults after routing"
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+      -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
+    set antenna_nets [check_antennas -report_file $antenna_report]
+  }
+  progress "$antenna_nets antenna faults"
+
+  # Count the violations left
+  # The router leaves the report empty when none are left.
+  if {![file exists $drc_report]} {
+    error "route: no violation report $drc_report"
+  }
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  progress "$violations routing violations"
+
+  # Time on extracted parasitics, kept for the clock report
+  extract_parasitics -ext_model_file [file dirname $RC_FILE]/rcx_patterns.rules
+  write_spef $RESULTS_DIR/9_route.spef
+  read_spef $RESULTS_DIR/9_route.spef
+  report_corner_slack "extracted"
+  report_stage_figures
+
+  # Fill the rows with the approved filler and decap cells
+  # decap_12 is left out, as the restricted library bars it.
+  set approved_file $LIB_DIR/approved.txt
+  require_files "approved cell list" [list $approved_file]
+  set channel [open $approved_file]
+  set fillers {}
+  foreach name [split [read $channel] "\n"] {
+    set name [string trim $name]
+    if {[regexp {^sky130_fd_sc_hd__(fill|decap)_[0-9]+$} $name] && $name ne "sky130_fd_sc_hd__decap_12"} {
+      lappend fillers $name
+    }
+  }
+  close $channel
+  if {[llength $fillers] == 0} {
+    error "route: no filler cell in $approved_file"
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  progress "rows filled with [join $fillers {, }]"
+
+  # Check and save
+  check_flow_state 1
+  set channel [open $REPORTS_DIR/9_route.route w]
+  puts $channel "violations $violations"
+  puts $channel "antenna $antenna_nets"
+  puts $channel "setup [format %.3f [worst_slack -max -scene $SLOW_CORNER]]"
+  puts $channel "hold [format %.3f [worst_slack -min -scene $FAST_CORNER]]"
+  close $channel
+  save_stage
+  exit
+}
+
+if {$stage ne "8_groute"} {
+  error "route: unknown stage $stage"
 }
 
 stage_begin 8_groute
@@ -29,9 +111,12 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.0
 
 # Route on the gcell grid
+# The router's early end stopped the rounds against overflow after seven,
+# with 142 gcell edges one track over, while they were still gaining. A fixed
+# limit of rounds turns the early end off, and 26 rounds left 9 edges.
 set congestion $REPORTS_DIR/8_groute.congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 progress "global route done"
 
 # Protect long wires into gates with diodes
