@@ -26,7 +26,8 @@ proc clock_loads {net} {
 }
 
 # Places a buffer or inverter at x y (um) with a new net on its output, named
-# as the cell, and leaves its input open.
+# as the cell with _net added, and leaves its input open. A net named exactly
+# as its cell stops netlist readers that keep both in one name space.
 proc add_clock_buffer {name master_name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -34,7 +35,7 @@ proc add_clock_buffer {name master_name x y} {
     error "clock: no master $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -47,7 +48,7 @@ proc add_clock_buffer {name master_name x y} {
 }
 
 proc clock_output {inst} {
-  return [[ord::get_db_block] findNet [$inst getName]]
+  return [[ord::get_db_block] findNet [$inst getName]_net]
 }
 
 proc move_loads {iterms net} {
