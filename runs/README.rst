@@ -22,7 +22,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - Cell area (mm2)
      - Utilization
    * - `band_branches_route`_
-     - after 7363d50
+     - a09950f
      - 3
      - GDS
      - +0.506

@@ -3,7 +3,7 @@ Band branches by gap side and the first detailed route
 
 The flow from the floorplan to the GDS on the netlist after the read path
 split (70,798 cells, three contexts), with eight threads, on the flow of
-commit 7363d50 with the changes below. The core_clk tree now meets 3.5 ns at
+commit a09950f, which holds the changes below. The core_clk tree now meets 3.5 ns at
 ss_100C_1v60 on global routes and after detailed routing, and the detailed
 route closed with no violations. Global route still ends with 13 gcells one
 track over the adjusted capacity, all with free tracks.

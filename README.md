@@ -8,51 +8,54 @@ in the drive's order. Data FIS payload passes through one 512x32 SRAM per
 direction and port. The block is built on sky130hd under a restricted cell
 list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
-![Placed layout: the SRAM double row across the middle, logic bands north and south, colored by placement density](doc/images/layout.png)
+![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the detailed placement of run
-[read_path_split](runs/read_path_split.rst), made by `make picture`.
+The picture is the routed layout of run
+[band_branches_route](runs/band_branches_route.rst), drawn by `flow/picture.tcl`.
 
 ## Status
 
-The RTL, the testbench and the flow through detailed placement are in place
-and checked in CI. A first clock tree and global route have run, but no
-detailed route or GDS has been built, and the design is **not signed off**.
-Figures come from the runs named, on the commits named there; the bench,
-coverage and mutant figures are from commit 94ebcc4.
+The RTL, the testbench and the flow to GDS are in place, and the flow
+through global placement is checked in CI. The first routed layout has no
+routing violation and meets setup and hold on extracted parasitics in the
+flow's own timing, but the design is **not signed off**: the whole sign-off
+run is the next step. Figures come from the runs named, on the commits named
+there; the bench, coverage and mutant figures are from commit 94ebcc4.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60 | 13.333 ns, slack >= 0 | +1.005 ns placed, ideal clock; -0.788 ns on global routes before the read path split | [read_path_split](runs/read_path_split.rst), [clock_tree_1](runs/clock_tree_1.rst) |
-| cfg_clk setup at ss_100C_1v60 | 26.667 ns, slack >= 0 | +6.422 ns placed, ideal clock | [read_path_split](runs/read_path_split.rst) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.077 ns on global routes | [clock_tree_1](runs/clock_tree_1.rst) |
-| core_clk insertion at ss | at most 3.5 ns | 3.34 ns mean, 4.05 ns max on global routes | [clock_tree_1](runs/clock_tree_1.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.63 ns | [clock_tree_1](runs/clock_tree_1.rst) |
+| core_clk setup at ss_100C_1v60 | 13.333 ns, slack >= 0 | +0.506 ns routed, extracted, in the flow | [band_branches_route](runs/band_branches_route.rst) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.056 ns routed, extracted, in the flow | [band_branches_route](runs/band_branches_route.rst) |
+| core_clk insertion at ss | at most 3.5 ns | 2.62 ns mean, 3.23 ns max, routed | [band_branches_route](runs/band_branches_route.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.30 ns, routed | [band_branches_route](runs/band_branches_route.rst) |
 | Standard cells | about 39,000 | 70,798 synthesized at three contexts | [contexts](runs/contexts.rst), [read_path_split](runs/read_path_split.rst) |
 | SRAMs | eight 512x32 | 8 | |
 | Outline | 1.6:1, 46% starting utilization | 3345.58 x 2091.68 um (1.599), 46.00% | [read_path_split](runs/read_path_split.rst) |
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Global route overflow | none | 222 gcell edges | [clock_tree_1](runs/clock_tree_1.rst) |
-| Signal layers | met1 to met4 | not detail-routed | |
-| Static IR drop | at most 2% per rail | not run | |
-| Banned cells | none | none in the synthesized and placed netlists and DEF | `make check-cells` |
+| Global route overflow | none | 13 gcells over the planning capacity, none short of tracks | [band_branches_route](runs/band_branches_route.rst) |
+| Routing | met1 to met4, no violation | 0 violations, 0 antenna faults | [band_branches_route](runs/band_branches_route.rst) |
+| Static IR drop | at most 2% per rail | not yet judged | |
+| Banned cells | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and the early checks pass; the whole run has not been made | `signoff run` |
 
 Closed: the specification and interface, the protocol models, the RTL at
 full size, the self-checking testbench in both simulators, the four-state
-reset check, the restricted library and banned-cell check, the constraints
-for both modes, synthesis, equivalence of the placed netlist with the RTL,
-and the flow through detailed placement with scan chains and its checks.
+reset check, the scan flush of all 16 chains, the restricted library and
+banned-cell check, the constraints for both modes, synthesis, equivalence of
+the placed netlist with the RTL, and the flow through detailed placement with
+its checks.
 
 Open:
 
-- Clock insertion (DR9) and the cfg_clk match, global route overflow, then
-  detailed route, antenna repair, fill and GDS.
-- The whole sign-off run, the shift-mode scan flush simulation, and the
-  sign-off faults check of the planted `cfg_phase` fault.
+- The whole sign-off run on the routed layout, with every miss in
+  `signoff/pending`; DRC, LVS and IR drop have not been judged.
+- Equivalence of the routed netlist: the check ran out of its 1,800 s budget
+  undecided (1,144 registers unpaired, the clock gate copies among them).
+- Global route still leaves 13 gcells over the planning capacity.
+- RTL freeze and the frozen outline.
 - The cell count is 1.8 times the plan's estimate; see
   [contexts](runs/contexts.rst) for where the cells go.
 - Four mutants survive the bench: the reject queue's per-entry live check on
@@ -65,6 +68,8 @@ Open:
   has 23 tags outstanding, as three contexts hold at most 24.
 - The bench pins the cfg reset release to the edge the RTL shows; the
   interface states the release edge but not the idle slave's answer time.
+- The clock tree's trunk and branch levels use clkinv_8 and clkinv_4 where
+  the plan names clkbuf_8, for about 0.2 ns a level.
 
 ## Using it
 
@@ -79,6 +84,8 @@ protocol models also need the Debian package `rumur`.
 | `make lib` | restricted library views under `build/lib` |
 | `make synth` | synthesized netlist and cell count |
 | `make gplace`, `make place` | flow through global or detailed placement |
+| `make cts`, `make groute`, `make route`, `make gds` | clock trees, global route, detailed route, GDS |
+| `make clock-report`, `make scan-flush`, `make reset-x` | insertion and skew, scan chains, four-state reset check |
 | `make bench` | the top-level testbench in both simulators |
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
