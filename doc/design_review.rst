@@ -101,9 +101,10 @@ marked open has not run yet.
      - high
      - A tree designed level by level, judged at ss_100C_1v60.
      - The project's insertion report (``make clock-report``) at ss, tt and
-       ff on the full netlist: it passes on the first tree (3.33 ns at most)
-       and fails on global routes (4.05 ns at most, cfg_clk 0.63 ns early),
-       run clock_tree_1. Open.
+       ff on the full netlist. It failed on the first tree's global routes
+       (4.05 ns at most, run clock_tree_1) and passes on the routed layout of
+       run band_branches_route (3.23 ns at most, 2.62 ns mean, cfg_clk
+       0.30 ns early). Sign-off's clocks check on that layout: open.
    * - DR10
      - The SRAM Liberty's 0.04 ns limit on address, mask and select pins fails
        176 pins; the pin faces were misstated.
