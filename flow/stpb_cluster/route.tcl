@@ -26,16 +26,22 @@ if {$stage eq "9_route"} {
     -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
   progress "detailed route done"
 
-  # Repair the antenna faults that the router left
+  # Repair the antenna faults that the router left, and the nets near the limit
+  # Sign-off's fresh reading of the DEF found seven nets up to 3.5% over the
+  # ratio where this session's check found none, so every net within the
+  # margin gets a diode and the changed nets are routed again.
   set antenna_report $REPORTS_DIR/9_route.antenna.rpt
   set antenna_nets [check_antennas -report_file $antenna_report]
-  if {$antenna_nets > 0} {
-    progress "$antenna_nets antenna faults after routing"
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  progress "$antenna_nets antenna faults after routing"
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  set diodes [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+  progress "$diodes diodes added within a 30% margin"
+  if {$diodes > 0} {
     detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
       -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
-    set antenna_nets [check_antennas -report_file $antenna_report]
   }
+  set antenna_nets [check_antennas -report_file $antenna_report]
   progress "$antenna_nets antenna faults"
 
   # Count the violations left
