@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `route_names_antenna`_
+     - 934667f
+     - 3
+     - GDS
+     - +0.506
+     - 0
+     - +0.056
+     - 13 gcells
+     - 0
+     - 1.249
+     - 52.1%
    * - `band_branches_route`_
      - a09950f
      - 3
@@ -106,3 +117,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _trial_placement_3: trial_placement_3.rst
 .. _clock_tree_1: clock_tree_1.rst
 .. _read_path_split: read_path_split.rst
+.. _route_names_antenna: route_names_antenna.rst
