@@ -74,3 +74,15 @@ reason = "test mode bypasses the synchronizers so that the tester drives the res
 [[fault]]
 patch = "tests/faults/cfg_phase_stuck.patch"
 fails = "bench"
+
+# the slave answers every access with OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the interface specifies every AXI response as OKAY (00); unmapped addresses read zero and ignore writes"
+
+# registers are 32-bit words, so the byte offset within a word is not decoded
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the interface ignores address bits 1:0; every register is a 32-bit word and byte lanes are chosen by the strobes"
