@@ -113,7 +113,10 @@ marked open has not run yet.
        constraints set 0.75 ns, each pin is listed under
        ``[[timing.macro_pin]]``, the run-time LEF adds antenna gate area, and
        the floorplan uses the LEF's pin faces.
-     - Sign-off timing on the routed design, electrical items at ss: open.
+     - Sign-off's electrical check on the routed layout (run signoff_1)
+       holds the 456 listed SRAM pins to the constraints' limit and finds
+       none of them over; it fails on clock tap pins and port buffers, which
+       are not this finding's. Open until that check passes.
    * - DR11
      - Without delays in shift mode, ``scan_out`` was unconstrained and scan
        inputs had no hold check.

@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_1`_
+     - 934667f
+     - 3
+     - sign-off, incomplete
+     - passes
+     - 0
+     - passes (removal in shift -0.570)
+     - 13 gcells
+     - 0 (antenna: 7 nets)
+     - 1.249
+     - 52.1%
    * - `route_names_antenna`_
      - 934667f
      - 3
@@ -118,3 +129,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _clock_tree_1: clock_tree_1.rst
 .. _read_path_split: read_path_split.rst
 .. _route_names_antenna: route_names_antenna.rst
+.. _signoff_1: signoff_1.rst

@@ -16,16 +16,20 @@ The picture is the routed layout of run
 ## Status
 
 The RTL, the testbench and the flow to GDS are in place, and the flow
-through global placement is checked in CI. The first routed layout has no
-routing violation and meets setup and hold on extracted parasitics in the
-flow's own timing, but the design is **not signed off**: the whole sign-off
-run is the next step. Figures come from the runs named, on the commits named
+through global placement is checked in CI. A first whole sign-off run on the
+routed layout passed setup and hold in both modes at all three corners,
+equivalence, gate-level simulation, crossings, power and the placement and
+grid checks, and failed removal in shift mode, slew, port buffers, antennas
+and structure; it did not finish, so routing, IR drop, DRC, LVS and clocks
+are not judged. The design is **not signed off**; every miss stands in
+`signoff/pending`. Figures come from the runs named, on the commits named
 there; the bench, coverage and mutant figures are from commit 94ebcc4.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60 | 13.333 ns, slack >= 0 | +0.506 ns routed, extracted, in the flow | [band_branches_route](runs/band_branches_route.rst) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.056 ns routed, extracted, in the flow | [band_branches_route](runs/band_branches_route.rst) |
+| Setup, both modes, three corners | slack >= 0 | passes at sign-off; +0.506 ns at ss in the flow | [signoff_1](runs/signoff_1.rst), [route_names_antenna](runs/route_names_antenna.rst) |
+| Hold, both modes, three corners | slack >= 0 | passes at sign-off; removal in shift mode fails, -0.570 ns at ss | [signoff_1](runs/signoff_1.rst) |
+| Slew, capacitance, port buffers | the constraints' and Liberty's limits | 82 pins over 0.75 ns at ss (clock tap nets), 60 ports without a buffer | [signoff_1](runs/signoff_1.rst) |
 | core_clk insertion at ss | at most 3.5 ns | 2.62 ns mean, 3.23 ns max, routed | [band_branches_route](runs/band_branches_route.rst) |
 | cfg_clk mean against core_clk's | within 0.5 ns | -0.30 ns, routed | [band_branches_route](runs/band_branches_route.rst) |
 | Standard cells | about 39,000 | 70,798 synthesized at three contexts | [contexts](runs/contexts.rst), [read_path_split](runs/read_path_split.rst) |
@@ -34,12 +38,12 @@ there; the bench, coverage and mutant figures are from commit 94ebcc4.
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
 | Global route overflow | none | 13 gcells over the planning capacity, none short of tracks | [band_branches_route](runs/band_branches_route.rst) |
-| Routing | met1 to met4, no violation | 0 violations, 0 antenna faults | [band_branches_route](runs/band_branches_route.rst) |
+| Routing | met1 to met4, no violation | 0 violations in the flow; sign-off's antenna check fails 7 nets | [signoff_1](runs/signoff_1.rst) |
 | Static IR drop | at most 2% per rail | not yet judged | |
 | Banned cells | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and the early checks pass; the whole run has not been made | `signoff run` |
+| Sign-off | SIGNOFF PASS | first whole run incomplete: 15 checks pass, 4 fail, 12 not reported | [signoff_1](runs/signoff_1.rst) |
 
 Closed: the specification and interface, the protocol models, the RTL at
 full size, the self-checking testbench in both simulators, the four-state
@@ -50,8 +54,9 @@ its checks.
 
 Open:
 
-- The whole sign-off run on the routed layout, with every miss in
-  `signoff/pending`; DRC, LVS and IR drop have not been judged.
+- Sign-off misses of the first whole run (`signoff/pending`): removal of the
+  reset pins in shift mode, slew on the west-north clock tap nets, buffers
+  at the ports, seven antenna nets, and the checks that did not report.
 - Equivalence of the routed netlist: the check ran out of its 1,800 s budget
   undecided (1,144 registers unpaired, the clock gate copies among them).
 - Global route still leaves 13 gcells over the planning capacity.
