@@ -4,9 +4,8 @@ First whole sign-off run
 ``signoff run signoff/stpb_cluster.toml -D pnr=build/pnr_r4 -D synth=build/synth_r3``
 on the routed layout and GDS of `route_names_antenna`_ (commit 934667f),
 started at 03:27. The session ended before the run did, so the checks below
-are those reported by then; the rest (rtl, routing, ir, drc, lvs, clocks,
-sdc, constrained, exceptions, goals, faults, record) did not report and are
-not judged.
+are those reported by 04:12; the rest (rtl, drc, lvs, goals, faults, record)
+did not report and are not judged.
 
 ===========  ========  ==============================================================
 Check        Verdict   Lines from the report
@@ -37,6 +36,17 @@ antenna      FAIL      7 nets over the ratio, worst ``net10415`` on met4 at
                        ``rebuffer10416/A``, 3424.71 against 3308.48
 structure    FAIL      4 of 6: ``axi_bresp`` and ``axi_rresp`` constant,
                        ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` unread
+sdc          PASS      21 of 21
+constrained  PASS      19 of 19
+exceptions   PASS      3 of 3
+ir           PASS      2 of 2; 0.05% worst static drop on each rail, fed over the
+                       225 met5 pin shapes, SRAMs at 6 mW each (an estimate)
+routing      PASS      6 of 6
+clocks       FAIL      13 of 16: port-register skew of core_clk at ss 0.812 ns
+                       against 0.5 (376 of 1607 port registers over, worst
+                       ``u_port2.u_sata_rx.setup_seen`` at 1.906 ns, mean 2.719 ns);
+                       clock-pin slew at tt 250 ps against 150 ps (9,451 of 24,512
+                       pins), worst ``u_port3.u_affil.g_ctx[0].address_q[60]/CLK``
 ===========  ========  ==============================================================
 
 Causes and fixes for the next layout run:
@@ -52,6 +62,11 @@ Causes and fixes for the next layout run:
   more drive-8 level there.
 - Port buffers: the flow inserts no buffer at the ports. ``buffer_ports``
   belongs before global placement.
+- Clock slew and port skew: the leaf nets behind the clock gates are slow
+  at the typical corner (the gates are sdlclkp_4 driving up to 16 flops
+  spread by placement), and the port registers stand at different depths of
+  the tree. The leaf level needs a gate size or span bound for 150 ps, and
+  the port registers a matched branch.
 - Removal in shift mode: the tester holds both resets inactive for the whole
   shift, so the reset pins never change near a shift edge. The shift
   constraints can take removal and hold from the reset pins off with that

@@ -18,10 +18,10 @@ The picture is the routed layout of run
 The RTL, the testbench and the flow to GDS are in place, and the flow
 through global placement is checked in CI. A first whole sign-off run on the
 routed layout passed setup and hold in both modes at all three corners,
-equivalence, gate-level simulation, crossings, power and the placement and
-grid checks, and failed removal in shift mode, slew, port buffers, antennas
-and structure; it did not finish, so routing, IR drop, DRC, LVS and clocks
-are not judged. The design is **not signed off**; every miss stands in
+equivalence, gate-level simulation, crossings, power, IR drop (0.05%),
+routing, constraints and the placement and grid checks, and failed removal
+in shift mode, slew, port buffers, antennas, clock slew and port skew, and
+structure; it did not finish, so DRC, LVS and the RTL check are not judged. The design is **not signed off**; every miss stands in
 `signoff/pending`. Figures come from the runs named, on the commits named
 there; the bench, coverage and mutant figures are from commit 94ebcc4.
 
@@ -39,11 +39,11 @@ there; the bench, coverage and mutant figures are from commit 94ebcc4.
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
 | Global route overflow | none | 13 gcells over the planning capacity, none short of tracks | [band_branches_route](runs/band_branches_route.rst) |
 | Routing | met1 to met4, no violation | 0 violations in the flow; sign-off's antenna check fails 7 nets | [signoff_1](runs/signoff_1.rst) |
-| Static IR drop | at most 2% per rail | not yet judged | |
+| Static IR drop | at most 2% per rail | 0.05% on each rail, SRAMs at 6 mW (estimate) | [signoff_1](runs/signoff_1.rst) |
 | Banned cells | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS | first whole run incomplete: 15 checks pass, 4 fail, 12 not reported | [signoff_1](runs/signoff_1.rst) |
+| Sign-off | SIGNOFF PASS | first whole run incomplete: 20 checks pass, 5 fail, 6 not reported | [signoff_1](runs/signoff_1.rst) |
 
 Closed: the specification and interface, the protocol models, the RTL at
 full size, the self-checking testbench in both simulators, the four-state
@@ -56,7 +56,8 @@ Open:
 
 - Sign-off misses of the first whole run (`signoff/pending`): removal of the
   reset pins in shift mode, slew on the west-north clock tap nets, buffers
-  at the ports, seven antenna nets, and the checks that did not report.
+  at the ports, seven antenna nets, clock-pin slew at the typical corner and
+  port-register skew, and the checks that did not report (DRC, LVS, RTL).
 - Equivalence of the routed netlist: the check ran out of its 1,800 s budget
   undecided (1,144 registers unpaired, the clock gate copies among them).
 - Global route still leaves 13 gcells over the planning capacity.
