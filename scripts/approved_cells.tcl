@@ -238,6 +238,25 @@ foreach cell [lef_macros $target] {
 }
 puts "approved_cells: wrote $target ([llength [lef_macros $target]] macros, $removed removed)"
 
+# Drop the gate area that the kit's LEF gives the diode's own pin
+# The diode has no gate. With that area counted, the router's repair saw a
+# diode as lowering a net's ratio, and left nets that fail the antenna rule
+# once the diode is counted by its diffusion alone.
+set lines {}
+set dropped 0
+set macro ""
+foreach line [split [read_text $target] \n] {
+    regexp {^\s*MACRO\s+(\S+)} $line -> macro
+    if {[string match ${prefix}diode_* $macro] && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        incr dropped
+        continue
+    }
+    lappend lines $line
+}
+if {!$dropped} { fail "no antenna gate area on a diode in $target" }
+write_text $target [join $lines \n]
+puts "approved_cells: dropped the gate area of $dropped diode pins in $target"
+
 # SRAM Liberty copy without the input slew limit that no approved cell meets
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set source [file join $sram_kit lib ${sram}_TT_1p8V_25C.lib]
