@@ -38,7 +38,10 @@ for path in cell_paths:
     macro_layouts.append(layout)
     progress(f"{layout.cells()} cells read from {path}")
 config.macro_layouts = macro_layouts
-config.macro_resolution_mode = 0
+# Take every macro's layout by its name. By default the reader does so only
+# for a LEF macro with a FOREIGN statement, which the SRAM's LEF lacks, and
+# the SRAM was drawn from its LEF pins and obstructions.
+config.macro_resolution_mode = 2
 
 # Leave out placement blockages and regions, which have no layer in the kit
 config.produce_placement_blockages = False
@@ -65,7 +68,23 @@ placed = {instance.cell.name for instance in top_cell.each_inst()}
 missing = sorted(name for name in placed if name not in given and not name.startswith("VIA_"))
 if missing:
     sys.exit(f"gds: {len(missing)} placed cells have no layout in the GDS, such as {', '.join(missing[:5])}")
-progress(f"{len(placed)} distinct cells placed, each with a layout")
+
+# Check that each placed cell holds its layout, not its LEF view
+sources = {}
+for layout in macro_layouts:
+    for cell in layout.each_cell():
+        sources[cell.name] = cell
+drawn_from_lef = []
+for name in sorted(placed):
+    if name.startswith("VIA_"):
+        continue
+    source = sources[name]
+    merged = top.cell(name)
+    if merged.child_cells() != source.child_cells() or merged.dbbox() != source.dbbox():
+        drawn_from_lef.append(name)
+if drawn_from_lef:
+    sys.exit(f"gds: {len(drawn_from_lef)} placed cells differ from their GDS, such as {', '.join(drawn_from_lef[:5])}")
+progress(f"{len(placed)} distinct cells placed, each with its own layout")
 
 # Copy the top's pin shapes to the drawing layers
 # The DEF's pins land on datatype 16 only, which DRC and the wires of a
