@@ -33,6 +33,46 @@ open_stage 5_scan_stitch
 read_constraints func $SDC_FUNC
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# Buffer every port that switches
+# The ports are buffered only now, after the scan chains have been stitched to
+# scan_in and scan_out, so that each buffer drives the port's final loads.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+progress "[expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] port buffers added"
+
+# Buffer the ports that buffer_ports leaves out, and keep every port buffer
+# It skips outputs that case analysis holds, such as scan_out behind its
+# test_mode gate, and a later repair folded one input buffer into a gate.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+proc port_cells {bterm clock_ports} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    return {}
+  }
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {[lsearch -regexp [lmap inst $cells {[$inst getMaster] getName}] {__conb_}] >= 0} {
+    return {}
+  }
+  return $cells
+}
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set cells [port_cells $bterm $clock_ports]
+  if {[llength $cells] > 1 || ([llength $cells] == 1 && ![regexp {__(buf|clkbuf)_[0-9]+$} [[[lindex $cells 0] getMaster] getName]])} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]] -buffer_name port_buffer
+    incr added
+  }
+}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set cells [port_cells $bterm $clock_ports]
+  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_[0-9]+$} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    lappend port_buffers [lindex $cells 0]
+  }
+}
+progress "$added more port buffers added, [llength $port_buffers] kept from repair"
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
