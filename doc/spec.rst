@@ -225,21 +225,38 @@ Floorplan
 
 The outline is a rectangle 1.6 times as wide as tall. Its starting
 utilization is 46%, counted as the standard-cell area of the synthesized
-netlist plus the eight SRAMs, over the core area. The floorplan stage derives
-the outline from the netlist it reads. For the netlist of three contexts:
+netlist plus the eight SRAMs, over the core area. The core keeps a margin m
+of eight rows on every side, so that the pins' wires can turn into the core.
+With the aspect ratio a and the target core area A, the die height H follows
+from (aH - 2m)(H - 2m) = A:
+
+.. code-block:: text
+
+   H = (m (a + 1) + sqrt(m^2 (a - 1)^2 + a A)) / a
+
+The core height is then rounded to whole rows (2.72 um) and the core width
+to whole sites (0.46 um).
+
+The RTL is frozen, and the outline with it, at the RTL of commit 5b944a7
+(three contexts a port). For its synthesized netlist:
 
 ===============================  ==================================
 Quantity                         Value
 ===============================  ==================================
-Standard cells                   830,874 um2
+Standard cells                   835,162 um2
 SRAMs, 8 x 683.1 x 416.54 um     2,276,308 um2
-Core area at 46%                 6,754,743 um2
-Core                             3302.34 x 2045.44 um
-Margin, core to die              21.6 um (eight rows) on each side
-Die                              3345.58 x 2088.96 um, ratio 1.602
+Target core area at 46%          6,764,065 um2
+Margin, core to die              21.62 um (x) and 21.76 um (y)
+Core                             3302.34 x 2048.16 um, 6,763,721 um2
+Die                              3345.58 x 2091.68 um, 6,997,883 um2
+Aspect ratio of the die          1.599
+Starting utilization             46.00%
 ===============================  ==================================
 
-The die is derived again, and frozen, at RTL freeze.
+The floorplan stage still derives the outline from the netlist it reads and
+reports it, but places every later netlist in this frozen core. The
+floorplan check holds the die to these figures. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 The SRAMs form a double row across the middle of the die, four to a row:
 

@@ -2,6 +2,7 @@
 
 # Targets
 set target_aspect 1.6
+set frozen_die {3345.58 2091.68}
 set target_utilization 46.0
 set utilization_tolerance 0.5
 set placed_utilization_limit 60.0
@@ -93,6 +94,9 @@ set die [$floorplan getDieArea]
 set core [$floorplan getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {abs($aspect - $target_aspect) <= 0.01} [format "die width over height %.3f is %.1f" $aspect $target_aspect]
+lassign $frozen_die frozen_width frozen_height
+expect {abs([um [$die dx]] - $frozen_width) < 0.005 && abs([um [$die dy]] - $frozen_height) < 0.005} \
+  [format "die %.2f x %.2f um is the frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 set area 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
@@ -106,9 +110,13 @@ expect {abs($utilization - $target_utilization) <= $utilization_tolerance} [form
 # Placed utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
+# Fill and decap cells, added last, fill the rows and are left out
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {__(fill|decap)_[0-9]+$} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
@@ -318,19 +326,28 @@ if {[info exists core_clk_x] && [info exists gap_centre]} {
 # Routing layers
 expect {$MIN_ROUTING_LAYER eq [lindex $signal_layers 0] && $MAX_ROUTING_LAYER eq [lindex $signal_layers end]} "flow routes signals on $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER"
 expect {$PDN_TOP_LAYER eq $supply_layer} "flow puts the grid's top on $PDN_TOP_LAYER"
+# Read the layer of every wire of the signal nets from the DEF
 set signal_wires 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-      incr signal_wires
+set routed_wires 0
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS\s} $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    # A via statement names its bottom layer, li1 at the cells' pins, and has no second point
+    foreach {all layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)\s+(?:\([^)]*\)\s+\(|\([^)]*\)\s+RECT)} $line] {
+      incr routed_wires
+      if {$layer ni $signal_layers} {
+        incr signal_wires
+      }
     }
   }
 }
-expect {$signal_wires == 0} "no signal wire leaves $signal_layers ($signal_wires found)"
+close $channel
+expect {$signal_wires == 0} "no signal wire leaves $signal_layers ($signal_wires of $routed_wires found)"
 set special_signal 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]] > 0} {
@@ -380,10 +397,11 @@ proc loads_through_buffers {net {inversions 0}} {
     set inst [$iterm getInst]
     set output [single_output $inst]
     set master [[$inst getMaster] getName]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(buf|clkbuf|dlygate)} $master]} {
-      lappend loads {*}[loads_through_buffers [$output getNet] $inversions]
-    } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(inv|clkinv)_} $master]} {
+    # bufinv is an inverter with a buffered input
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(inv|clkinv|bufinv)_} $master]} {
       lappend loads {*}[loads_through_buffers [$output getNet] [expr {$inversions + 1}]]
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {__(buf|clkbuf|dlygate)} $master]} {
+      lappend loads {*}[loads_through_buffers [$output getNet] $inversions]
     } else {
       lappend loads [list $iterm $inversions]
     }

@@ -61,6 +61,21 @@ set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {round(($core_target / $core_height) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+progress [format "outline derived from this netlist: core %.2f x %.2f um" $core_width $core_height]
+
+# Keep the outline frozen at RTL freeze
+# The core was derived as above from the frozen netlist (835,162 um2 of cells),
+# and a later netlist is placed in the same outline.
+set frozen_core_width 3302.34
+set frozen_core_height 2048.16
+if {abs($core_width - $frozen_core_width) > 0.01 || abs($core_height - $frozen_core_height) > 0.01} {
+  progress [format "this netlist would give another outline; the frozen core %.2f x %.2f um is kept" \
+    $frozen_core_width $frozen_core_height]
+}
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
