@@ -24,6 +24,7 @@ help:
 include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk
 include flow/scan.mk
+include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk
 

@@ -1,0 +1,33 @@
+# Sign-off of the routed layout
+
+SIGNOFF_DIR  ?= $(BUILD)/signoff
+OUTLINE_DEF  ?= $(PNR_DIR)/9_route.def
+OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+.PHONY: check-outline test-check-outline
+
+# Outline and starting utilization of the synthesized netlist in the routed die
+check-outline:
+	tclsh scripts/check_outline.tcl $(addprefix -lef ,$(OUTLINE_LEFS)) $(NETLIST) $(OUTLINE_DEF)
+
+# The check, seen to fail on a die made a quarter wider and on a core without its north half
+OUTLINE_TEST_DIR = $(SIGNOFF_DIR)/outline_test
+test-check-outline:
+	@test -s $(OUTLINE_DEF) || { echo "test-check-outline: FAIL: missing $(OUTLINE_DEF)"; exit 1; }
+	@mkdir -p $(OUTLINE_TEST_DIR)
+	awk '/^(COMPONENTS|PINS) / { exit } { print } END { print "END DESIGN" }' $(OUTLINE_DEF) > $(OUTLINE_TEST_DIR)/clean.def
+	awk '/^DIEAREA/ { count = 0; for (field = 1; field <= NF; field++) if ($$field ~ /^-?[0-9]+$$/ && count++ % 2 == 0) $$field = int($$field * 1.25) } { print }' \
+	  $(OUTLINE_TEST_DIR)/clean.def > $(OUTLINE_TEST_DIR)/wide.def
+	awk '/^DIEAREA/ { middle = $$8 / 2 } !/^ROW / || $$5 < middle { print }' $(OUTLINE_TEST_DIR)/clean.def > $(OUTLINE_TEST_DIR)/half.def
+	@check="tclsh scripts/check_outline.tcl $(addprefix -lef ,$(OUTLINE_LEFS)) $(NETLIST)"; \
+	$$check $(OUTLINE_TEST_DIR)/clean.def > $(OUTLINE_TEST_DIR)/clean.out \
+	  || { cat $(OUTLINE_TEST_DIR)/clean.out; echo "test-check-outline: FAIL: the routed die failed"; exit 1; }; \
+	for case in "wide|FAIL  die" "half|FAIL  starting utilization"; do \
+	  name=$${case%%|*}; expected=$${case#*|}; \
+	  if $$check $(OUTLINE_TEST_DIR)/$$name.def > $(OUTLINE_TEST_DIR)/$$name.out; then \
+	    cat $(OUTLINE_TEST_DIR)/$$name.out; echo "test-check-outline: FAIL: $$name passed"; exit 1; \
+	  fi; \
+	  grep -F "$$expected" $(OUTLINE_TEST_DIR)/$$name.out \
+	    || { cat $(OUTLINE_TEST_DIR)/$$name.out; echo "test-check-outline: FAIL: $$name was not reported"; exit 1; }; \
+	done
+	@echo "test-check-outline: PASS (the wide die and the short core were reported)"
