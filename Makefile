@@ -11,6 +11,7 @@
 #   make model            protocol models (outside CI)
 #   make test             everything CI runs
 #   make signoff-early    sign-off's early checks on the placed DEF
+#   make signoff          build to GDS, then the whole sign-off and the own checks on the routed layout
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -19,7 +20,7 @@ export BUILD NUM_CONTEXTS
 
 .DEFAULT_GOAL := help
 help:
-	@sed -n '3,14p' Makefile
+	@sed -n '3,/^$$/p' Makefile
 
 include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk

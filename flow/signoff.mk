@@ -1,10 +1,17 @@
 # Sign-off of the routed layout
 
 SIGNOFF_DIR  ?= $(BUILD)/signoff
+SIGNOFF_ONLY ?=
 OUTLINE_DEF  ?= $(PNR_DIR)/9_route.def
 OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
-.PHONY: check-outline test-check-outline
+.PHONY: signoff check-outline test-check-outline
+
+# Build to GDS, then run the sign-off command and the own checks on the routed layout.
+# SIGNOFF_ONLY=CHECKS narrows the sign-off command for a trial, whose verdict then fails.
+signoff:
+	BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(NETLIST) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_ONLY=$(SIGNOFF_ONLY) scripts/signoff_all.sh
 
 # Outline and starting utilization of the synthesized netlist in the routed die
 check-outline:
