@@ -12,6 +12,7 @@
 #   make test             everything CI runs
 #   make signoff-early    sign-off's early checks on the placed DEF
 #   make signoff          build to GDS, then the whole sign-off and the own checks on the routed layout
+#   make handoff          GDS, abstract, netlists, SPEF, SDC and timing models under build/handoff
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -26,6 +27,7 @@ include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk
 include flow/scan.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
 
