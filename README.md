@@ -96,6 +96,9 @@ protocol models also need the Debian package `rumur`.
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
 | `make equivalence NETLIST=... SCAN=1` | equivalence of a netlist with the RTL |
+| `make signoff` | builds to GDS, then runs the whole sign-off command and the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset) on the routed layout, with a line per check; logs under `build/signoff` |
+| `make handoff` | GDS, abstract LEF, routed netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes and a timing model per corner, under `build/handoff` |
+| `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
 
 `make test` runs sign-off's lock, design, bench and mutant checks and the
 four-state bench beside the chain of restricted library, synthesis, global
