@@ -17,9 +17,12 @@ HANDOFF_SDC   = $(HANDOFF_WORK)/constraints/$(notdir $(SDC_FUNC))
 
 .PHONY: handoff handoff-views test-handoff
 
-# The restricted views must exist before the flow's make reads its folder
+# The restricted views, the netlist and the layout are made in turn, since the
+# flow's make reads the views' folder once and its first stage does not make
+# the netlist. A netlist from another folder is taken as it is.
 handoff:
 	$(MAKE) --no-print-directory lib
+	$(if $(filter $(abspath $(SYNTH_DIR)/$(SYNTH_TOP).v),$(abspath $(NETLIST))),$(MAKE) --no-print-directory synth)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory handoff-views
 

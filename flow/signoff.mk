@@ -10,8 +10,8 @@ OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 # Build to GDS, then run the sign-off command and the own checks on the routed layout.
 # SIGNOFF_ONLY=CHECKS narrows the sign-off command for a trial, whose verdict then fails.
 signoff:
-	BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(NETLIST) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
-	  SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_ONLY=$(SIGNOFF_ONLY) scripts/signoff_all.sh
+	BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(NETLIST) SYNTH_TARGET=$(SYNTH_DIR)/$(SYNTH_TOP).v \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_ONLY=$(SIGNOFF_ONLY) scripts/signoff_all.sh
 
 # Outline and starting utilization of the synthesized netlist in the routed die
 check-outline:

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 pnr=${PNR_DIR:-$build/pnr}
-synth_netlist=${SYNTH_NETLIST:-$build/synth/stpb_cluster.v}
+synth_target=${SYNTH_TARGET:-$build/synth/stpb_cluster.v}
+synth_netlist=${SYNTH_NETLIST:-$synth_target}
 out=${SIGNOFF_DIR:-$build/signoff}
 config=${SIGNOFF_CONFIG:-signoff/stpb_cluster.toml}
 only=${SIGNOFF_ONLY:-}
@@ -50,9 +51,18 @@ after_build() {
 # that no stage sees changed inputs and runs again.
 flow=(PNR_DIR="$pnr" NETLIST="$synth_netlist")
 
-# The restricted views must exist before the flow's make reads their folder
+# Build the restricted views, the netlist and the layout in turn, since the
+# flow's make reads the views' folder once and its first stage does not make
+# the netlist. A netlist from another folder is taken as it is.
 build_layout() {
-  make --no-print-directory lib && make --no-print-directory gds "${flow[@]}"
+  make --no-print-directory lib || return 1
+  if [ "$(realpath -m "$synth_netlist")" = "$(realpath -m "$synth_target")" ]; then
+    make --no-print-directory synth || return 1
+  else
+    echo "signoff: taking the netlist $synth_netlist as it is"
+    test -s "$synth_netlist" || { echo "signoff: missing netlist $synth_netlist"; return 1; }
+  fi
+  make --no-print-directory gds "${flow[@]}"
 }
 
 # Four-state reset check of the routed netlist with the kit's cell models

@@ -74,8 +74,8 @@ set corner $::env(HANDOFF_CORNER)
 stage_begin handoff_$corner
 
 # Read this corner alone
-# With several corners loaded, a model of the fast corner was seen to get the
-# slow corner's clock-to-output delays.
+# With several corners loaded, the fast model can get the slow corner's
+# clock-to-output delays.
 set libraries [concat [glob -nocomplain $LIB_DIR/sky130_fd_sc_hd__$corner.lib] $MACRO_LIBS]
 require_files "Liberty of $corner" $libraries
 foreach path $libraries {
