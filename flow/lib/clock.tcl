@@ -126,6 +126,8 @@ proc mean {values} {
 # groups of up to branch_fanout leaves. A register or macro clock pin is
 # reached one cell sooner than the registers behind a clock gate, so its leaf
 # gets a small buffer in front as a stand-in for the gate.
+# Buffers in place of the branch and leaf inverters were about 0.2 ns slower
+# a level at ss.
 proc build_clock_levels {net prefix leaf_fanout leaf_span branch_fanout branch_span branch_master leaf_master pad_master} {
   set gate_pins {}
   set direct_pins {}
@@ -169,4 +171,136 @@ proc build_clock_levels {net prefix leaf_fanout leaf_span branch_fanout branch_s
     incr index
   }
   return [list [llength $branches] [llength $leaf_inputs]]
+}
+
+# Point of a path, given as a list of corners x y ..., at a distance along it
+proc point_at_position {path position} {
+  set walked 0.0
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$walked + $length >= $position && $length > 0} {
+      set share [expr {($position - $walked) / $length}]
+      return [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lrange $path end-1 end]
+}
+
+# Distance along a path, given as a list of corners x y ..., to its point
+# nearest to x y.
+proc path_position {x y path} {
+  set best ""
+  set walked 0.0
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    set px [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
+    set py [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set position [expr {$walked + abs($px - $x1) + abs($py - $y1)}]
+    }
+    set walked [expr {$walked + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  return $position
+}
+
+# Pin name as the timer prints it, without escapes
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Register and macro clock pins below a clock cell, through the buffers,
+# inverters and clock gates of the tree
+proc clock_sinks {inst} {
+  set sinks {}
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [clock_loads $net] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [plain_name [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival at every register and macro clock pin of a clock, by plain name
+proc arrival_by_pin {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    dict set arrivals [plain_name [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Delays the clock cells whose registers see the clock early
+# The aim is the given quantile of the cells' mean register arrivals, taken
+# once before any delay is added, so that an overshoot does not raise it.
+# Each round puts delay buffers in front of every cell whose mean is more
+# than the threshold below the aim, one for each step of the shortfall and at
+# least one, and times the tree again. Returns the aim, the spread of the
+# means before and after, and the buffers added.
+proc balance_clock_cells {cells clock delay_master quantile step threshold rounds} {
+  set sinks [dict create]
+  foreach cell $cells {
+    set below [clock_sinks $cell]
+    if {[llength $below]} {
+      dict set sinks $cell $below
+    }
+  }
+  set aim ""
+  set added 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [arrival_by_pin $clock]
+    set means [dict create]
+    dict for {cell below} $sinks {
+      set known [lmap pin $below { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
+      if {[llength $known] != [llength $below]} {
+        error "clock: [expr {[llength $below] - [llength $known]}] registers below [$cell getName] have no arrival"
+      }
+      dict set means $cell [mean $known]
+    }
+    set sorted [lsort -real [dict values $means]]
+    set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    if {$aim eq ""} {
+      set aim [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+      set first_spread $spread
+      progress "clock: latest cell means before delays [join [lmap {cell value} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {format "%s %.3f" [$cell getName] $value}] {, }]"
+    }
+    if {$round == $rounds} {
+      break
+    }
+    set early [dict keys [dict filter $means script {cell value} { expr {$value < $aim - $threshold} }]]
+    if {![llength $early]} {
+      break
+    }
+    foreach cell $early {
+      set count [expr {max(1, int(($aim - [dict get $means $cell]) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [$cell findITerm A]
+        set feed [$input getNet]
+        lassign [location_of $input] x y
+        set delay [add_clock_buffer [$cell getName]_delay_${round}_$index $delay_master $x [expr {$y + 2.72}]]
+        [$delay findITerm A] connect $feed
+        $input disconnect
+        $input connect [clock_output $delay]
+        incr added
+      }
+    }
+  }
+  return [list $aim $first_spread $spread $added]
 }

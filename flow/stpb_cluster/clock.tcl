@@ -26,14 +26,16 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-met
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Copy every clock gate that drives more than 16 registers or spread ones
+# Copy every clock gate that drives more than 9 registers or spread ones
 # Each gate and copy takes a compact group of the registers and stands at its
 # centre, so that no gate needs a buffer behind it. A gate left where the
 # placer put it drove its registers over 1 mm of wire (1.05 ns slew). Every
-# gate gets drive 4 to keep the last stage of the tree short.
+# gate gets drive 4 to keep the last stage of the tree short. Gates with 14 to
+# 16 registers over 150 um reached 250 ps of slew at the typical corner, where
+# the limit is 150 ps, and 10 registers over 100 um still reached 155 ps.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gate_fanout 16
-set gate_span 150.0
+set gate_fanout 9
+set gate_span 80.0
 set copies 0
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -161,11 +163,28 @@ set trunk_inverter sky130_fd_sc_hd__clkinv_8
 set tap_buffer sky130_fd_sc_hd__clkbuf_8
 set tap_sinks 260
 set tap_span 450.0
+set segment_taps 12
+set segment_length 1000.0
+set express_distance 500.0
+set express_repeat 1500.0
+set root_fanout 5
 set trunk_nets [list $core_net]
-foreach band {south north} offset {0.0 2.72} {
-  set root($band) [add_clock_buffer clock_trunk_root_$band $trunk_inverter $pin_x [expr {$core_ly + 3.0 + $offset}]]
-  [$root($band) findITerm A] connect $core_net
-  lappend trunk_nets [clock_output $root($band)]
+set roots {}
+
+# Root inverter of a band with room for one more load, added at the pin when all are full
+proc band_root {band} {
+  global roots trunk_nets core_net pin_x core_ly trunk_inverter root_fanout
+  foreach root $roots {
+    if {[string match *_${band}_* [$root getName]_] && [llength [[clock_output $root] getITerms]] <= $root_fanout} {
+      return $root
+    }
+  }
+  set index [llength $roots]
+  set root [add_clock_buffer clock_trunk_root_${band}_$index $trunk_inverter $pin_x [expr {$core_ly + 3.0 + 2.72 * $index}]]
+  [$root findITerm A] connect $core_net
+  lappend trunk_nets [clock_output $root]
+  lappend roots $root
+  return $root
 }
 set taps {}
 foreach point $points {
@@ -184,26 +203,80 @@ foreach point $points {
       set path [list $branch_x $branch_y $branch_x $point_y $point_x $point_y]
     }
     set branch [add_clock_buffer clock_trunk_${name}_$direction $trunk_inverter $branch_x [expr {$branch_y + $offset}]]
-    [$branch findITerm A] connect [clock_output $root([lindex [split $name _] 1])]
+    set band [lindex [split $name _] 1]
+    [$branch findITerm A] connect [clock_output [band_root $band]]
     lappend trunk_nets [clock_output $branch]
-    set index 0
+
+    # Order the taps along the branch
+    set stops {}
     foreach group $groups centre $centres {
       lassign $centre group_x group_y
       lassign [nearest_on_path $group_x $group_y $path] tap_x tap_y
+      lappend stops [list [path_position $tap_x $tap_y $path] $tap_x $tap_y $group]
+    }
+    set stops [lsort -real -index 0 $stops]
+
+    # Share the taps among branch drivers, in order along the branch
+    # One drive-8 inverter for the 18 taps of the west-north outer branch
+    # gave 1.31 ns of slew at their inputs at ss, against the 0.75 ns limit.
+    # Repeaters in series along the branch cut the slew but cost about 0.5 ns
+    # each at the far end, and parallel drivers at the start still drove the
+    # whole length of wire. So a far segment gets an inverter at the start
+    # that drives only an express wire to the segment's own buffer.
+    set feed [clock_output $branch]
+    set segment_start 0.0
+    set segment_count 0
+    set segment 0
+    set index 0
+    foreach stop $stops {
+      lassign $stop position tap_x tap_y group
+      if {$segment_count >= $segment_taps || $position - $segment_start > $segment_length} {
+        incr segment
+        set start_inverter [add_clock_buffer clock_trunk_${name}_${direction}_start_$segment $trunk_inverter \
+          $branch_x [expr {$branch_y + $offset + 2.72 * $segment}]]
+        [$start_inverter findITerm A] connect [clock_output [band_root $band]]
+        if {$position > $express_distance} {
+          lappend trunk_nets [clock_output $start_inverter]
+          set express [clock_output $start_inverter]
+          set segment_master $tap_buffer
+          if {$position > $express_repeat} {
+            # An express wire of about 2 mm to the far west-north segment
+            # reached 0.76 ns of slew. An inverter halfway, and an inverter
+            # in place of the segment's buffer, cost less than a buffer halfway.
+            lassign [point_at_position $path [expr {$position / 2}]] middle_x middle_y
+            set repeater [add_clock_buffer clock_trunk_${name}_${direction}_express_$segment $trunk_inverter \
+              [expr {$middle_x - $offset}] $middle_y]
+            [$repeater findITerm A] connect $express
+            set express [clock_output $repeater]
+            lappend trunk_nets $express
+            set segment_master $trunk_inverter
+          }
+          set driver [add_clock_buffer clock_trunk_${name}_${direction}_$segment $segment_master \
+            [expr {$tap_x - $offset}] $tap_y]
+          [$driver findITerm A] connect $express
+        } else {
+          set driver $start_inverter
+        }
+        set feed [clock_output $driver]
+        lappend trunk_nets $feed
+        set segment_start $position
+        set segment_count 0
+      }
       set tap [add_clock_buffer clock_tap_${name}_${direction}_$index $tap_buffer \
         [expr {$tap_x + $offset}] [expr {$tap_y + 2.72 * $index}]]
-      [$tap findITerm A] connect [clock_output $branch]
+      [$tap findITerm A] connect $feed
       move_loads [lmap item $group {lindex $item 2}] [clock_output $tap]
       lappend taps $tap
+      incr segment_count
       incr index
     }
   }
 }
-progress "[expr {[llength $trunk_nets] - 3}] band branches, [llength $taps] taps"
+progress "[llength $roots] roots, [llength $trunk_nets] trunk nets, [llength $taps] taps"
 
 # Build the levels below each tap and on cfg_clk
-set leaf_fanout 16
-set leaf_span 150.0
+set leaf_fanout 12
+set leaf_span 120.0
 set branch_fanout 8
 set branch_span 500.0
 set branch_inverter sky130_fd_sc_hd__clkinv_8
@@ -223,14 +296,26 @@ lassign [build_clock_levels $cfg_net clock_cfg $leaf_fanout $leaf_span $branch_f
   $branch_inverter $leaf_inverter $pad_buffer] branches leaves
 progress "cfg_clk: $leaves leaves, $branches branches"
 
-# Give the trunk double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Give the trunk double spacing
+# Double width added capacitance where the drive, not the wire's resistance,
+# limits these nets.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 legalize_placement
 set_propagated_clock [all_clocks]
+
+# Delay the taps whose registers see the clock early
+# Taps near the pin fed their registers up to 1.3 ns before those at the end of
+# the west-north branch, and the port registers among them broke the 0.5 ns
+# bound around the mean arrival.
+lassign [balance_clock_cells $taps core_clk sky130_fd_sc_hd__clkbuf_1 1.0 0.25 0.1 8] aim spread_before spread_after added
+progress [format "taps balanced to %.3f ns with %d delay buffers, spread of their means %.3f to %.3f ns" \
+  $aim $added $spread_before $spread_after]
+global_connect
+legalize_placement
 
 # Report the arrival at the taps
 estimate_parasitics -placement
@@ -279,6 +364,18 @@ repair_timing -setup
 progress "setup repaired"
 repair_timing -hold -hold_margin 0.05
 progress "hold repaired"
+
+# Repair removal at the reset synchronizers in shift mode
+# In test mode the tester drives the resets straight to the synchronizers'
+# own flops, and the functional constraints have no hold or removal check
+# from the reset pins.
+read_constraints shift $SDC_SHIFT
+if {[llength [get_scenes -modes shift]] < 2} {
+  define_scene shift_$FAST_CORNER -mode shift -liberty [concat $FAST_LIBS $MACRO_LIBS]
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+progress "shift-mode hold and removal repaired"
 legalize_placement
 
 # Report, check and save
