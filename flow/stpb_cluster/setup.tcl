@@ -21,8 +21,10 @@ set FAST_CORNER ff_n40C_1v95
 
 # library cells
 # Low-power cells want supplies or isolation that this block lacks, so the
-# flow bars them beside the restricted list.
-set FLOW_DONT_USE {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8}
+# flow bars them beside the restricted list. Repair also brought in and2_0,
+# whose npc layer breaks npc.2 against a neighbouring decap, o21ai_0 or
+# clkbuf_1 (35 markers in the routed layout), so it is barred too.
+set FLOW_DONT_USE {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__and2_0}
 set PLACE_SITE unithd
 set TAP_CELL sky130_fd_sc_hd__tapvpwrvgnd_1
 set TIE_CELL sky130_fd_sc_hd__conb_1
