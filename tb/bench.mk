@@ -27,3 +27,43 @@ bench-verilator: $(BENCH_DIR)/verilator/stpb_tb
 	tb/run_bench.sh $(BENCH_DIR)/verilator/logs $(BENCH_PERIOD_NS) "$(BENCH_RUNS)" $(BENCH_DIR)/verilator/stpb_tb
 
 include tools/bench.mk
+
+# Runs outside CI's default list
+.PHONY: bench-model bench-long test-bench-checks
+
+# The workload with the reference model in the design's place
+BENCH_MODEL_DIR = $(BENCH_DIR)/model_only
+BENCH_MODEL_FILES = tb/stpb_ref_model.sv tb/stpb_drive_model.sv tb/stpb_cluster_model.sv tb/stpb_tb.sv
+BENCH_MODEL_RUNS ?= test=workload,expect_figure=1000
+
+$(BENCH_MODEL_DIR)/stpb_tb: $(BENCH_MODEL_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module stpb_tb \
+	  $(BENCH_MODEL_FILES) --Mdir $(BENCH_MODEL_DIR) -o stpb_tb -j $(BENCH_BUILD_JOBS)
+
+bench-model: $(BENCH_MODEL_DIR)/stpb_tb
+	tb/run_bench.sh $(BENCH_MODEL_DIR)/logs $(BENCH_PERIOD_NS) "$(BENCH_MODEL_RUNS)" $<
+
+# The workload at double length on the RTL
+BENCH_LONG_RUNS ?= test=workload,frames=164,min_span=40000,expect_figure=1000
+
+bench-long: $(BENCH_DIR)/verilator/stpb_tb
+	tb/run_bench.sh $(BENCH_DIR)/verilator/logs $(BENCH_PERIOD_NS) "$(BENCH_LONG_RUNS)" $<
+
+# Each check of these runs, seen to fail on a wrong expectation: build, run, message
+BENCH_CHECKS_DIR = $(BENCH_DIR)/checks
+BENCH_CHECK_CASES = \
+  "verilator test=workload,expect_figure=999 throughput figure 1000, expected 999" \
+  "model_only test=workload,expect_figure=999 throughput figure 1000, expected 999" \
+  "verilator test=workload,min_span=40000 cycles, 40000 required"
+
+test-bench-checks: $(BENCH_DIR)/verilator/stpb_tb $(BENCH_MODEL_DIR)/stpb_tb
+	@mkdir -p $(BENCH_CHECKS_DIR)
+	@set -e; for case in $(BENCH_CHECK_CASES); do \
+	  set -- $$case; build=$$1; run=$$2; shift 2; \
+	  log=$(BENCH_CHECKS_DIR)/$$build-$$(echo $$run | tr '=,' '-_').log; \
+	  if $(BENCH_DIR)/$$build/stpb_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "test-bench-checks: FAIL: $$build $$run passed"; exit 1; fi; \
+	  grep -q "$$*" $$log || { echo "test-bench-checks: FAIL: $$build $$run did not report '$$*'"; exit 1; }; \
+	  echo "test-bench-checks: $$build $$run failed as expected: $$*"; \
+	done
