@@ -29,7 +29,7 @@ bench-verilator: $(BENCH_DIR)/verilator/stpb_tb
 include tools/bench.mk
 
 # Runs outside CI's default list
-.PHONY: bench-model bench-long test-bench-checks
+.PHONY: bench-model bench-long bench-contexts4 test-bench-checks
 
 # The workload with the reference model in the design's place
 BENCH_MODEL_DIR = $(BENCH_DIR)/model_only
@@ -49,12 +49,30 @@ BENCH_LONG_RUNS ?= test=workload,frames=164,min_span=40000,expect_figure=1000
 bench-long: $(BENCH_DIR)/verilator/stpb_tb
 	tb/run_bench.sh $(BENCH_DIR)/verilator/logs $(BENCH_PERIOD_NS) "$(BENCH_LONG_RUNS)" $<
 
+# Four contexts a port. The testbench instantiates the block with its
+# default parameters, so this build compiles a copy whose instance sets them.
+BENCH_CONTEXTS4_DIR = $(BENCH_DIR)/contexts4
+BENCH_CONTEXTS4_RUNS ?= test=recovery,outstanding=31 $(BENCH_RUNS)
+
+$(BENCH_CONTEXTS4_DIR)/stpb_tb.sv: tb/stpb_tb.sv
+	mkdir -p $(@D)
+	sed 's/^  stpb_cluster dut (/  stpb_cluster #(.NUM_CONTEXTS(4)) dut (/' $< > $@
+	grep -q 'NUM_CONTEXTS(4)) dut' $@
+
+$(BENCH_CONTEXTS4_DIR)/stpb_tb: $(BENCH_RTL) $(BENCH_SRAM) $(filter-out tb/stpb_tb.sv,$(BENCH_TB)) $(BENCH_CONTEXTS4_DIR)/stpb_tb.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module stpb_tb \
+	  $^ --Mdir $(BENCH_CONTEXTS4_DIR) -o stpb_tb -j $(BENCH_BUILD_JOBS)
+
+bench-contexts4: $(BENCH_CONTEXTS4_DIR)/stpb_tb
+	tb/run_bench.sh $(BENCH_CONTEXTS4_DIR)/logs $(BENCH_PERIOD_NS) "$(BENCH_CONTEXTS4_RUNS)" $<
+
 # Each check of these runs, seen to fail on a wrong expectation: build, run, message
 BENCH_CHECKS_DIR = $(BENCH_DIR)/checks
 BENCH_CHECK_CASES = \
   "verilator test=workload,expect_figure=999 throughput figure 1000, expected 999" \
   "model_only test=workload,expect_figure=999 throughput figure 1000, expected 999" \
-  "verilator test=workload,min_span=40000 cycles, 40000 required"
+  "verilator test=workload,min_span=40000 cycles, 40000 required" \
+  "verilator test=recovery,outstanding=31 23 tags outstanding at the NCQ error, 31 required"
 
 test-bench-checks: $(BENCH_DIR)/verilator/stpb_tb $(BENCH_MODEL_DIR)/stpb_tb
 	@mkdir -p $(BENCH_CHECKS_DIR)
