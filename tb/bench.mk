@@ -29,7 +29,7 @@ bench-verilator: $(BENCH_DIR)/verilator/stpb_tb
 include tools/bench.mk
 
 # Runs outside CI's default list
-.PHONY: bench-model bench-long bench-contexts4 test-bench-checks
+.PHONY: bench-model bench-long bench-contexts4 test-bench-checks test-bench-faults
 
 # The workload with the reference model in the design's place
 BENCH_MODEL_DIR = $(BENCH_DIR)/model_only
@@ -84,4 +84,30 @@ test-bench-checks: $(BENCH_DIR)/verilator/stpb_tb $(BENCH_MODEL_DIR)/stpb_tb
 	    echo "test-bench-checks: FAIL: $$build $$run passed"; exit 1; fi; \
 	  grep -q "$$*" $$log || { echo "test-bench-checks: FAIL: $$build $$run did not report '$$*'"; exit 1; }; \
 	  echo "test-bench-checks: $$build $$run failed as expected: $$*"; \
+	done
+
+# Planted faults, each on a patched copy of the RTL and caught by the run named: fault, run, message
+BENCH_FAULTS = reject_live_index write_close_early dma_setup_late_route
+BENCH_FAULT_CASES = \
+  "reject_live_index test=release reject answers not sent" \
+  "write_close_early test=misc command issued during a write data phase" \
+  "dma_setup_late_route test=workload cycles behind a DMA Setup"
+
+$(BENCH_DIR)/fault_%/stpb_tb: tests/faults/%.patch $(BENCH_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	cd $(@D) && patch -s -p1 < $(CURDIR)/$<
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module stpb_tb \
+	  $(addprefix $(@D)/,$(BENCH_RTL)) $(BENCH_SRAM) $(BENCH_TB) --Mdir $(@D) -o stpb_tb -j $(BENCH_BUILD_JOBS)
+
+test-bench-faults: $(patsubst %,$(BENCH_DIR)/fault_%/stpb_tb,$(BENCH_FAULTS))
+	@set -e; for case in $(BENCH_FAULT_CASES); do \
+	  set -- $$case; fault=$$1; run=$$2; shift 2; \
+	  log=$(BENCH_DIR)/fault_$$fault/$$(echo $$run | tr '=,' '-_').log; \
+	  if $(BENCH_DIR)/fault_$$fault/stpb_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "test-bench-faults: FAIL: $$run passed with $$fault"; exit 1; fi; \
+	  grep -q "$$*" $$log || { echo "test-bench-faults: FAIL: $$run did not report '$$*' with $$fault"; exit 1; }; \
+	  echo "test-bench-faults: $$run caught $$fault: $$(grep -m1 "$$*" $$log | sed 's/.*BENCH FAIL: //')"; \
 	done
