@@ -54,8 +54,13 @@ marked open has not run yet.
      - Each stream is counted from its first delivered dword to its last over
        at least 20,000 cycles, with no idle cycle between frames.
      - Bench run ``test=workload`` prints ``FIGURE dwords_per_kcycle 1000``
-       (21,074 dwords in 21,074 cycles on each stream). The run on the
-       reference model alone and the double-length run are open.
+       (21,074 dwords in 21,074 cycles on each stream). ``make bench-model``
+       runs the same workload with the reference model in the block's place,
+       so no RTL is in the data path, and prints 1000 (21,074 dwords in
+       21,074 cycles on each stream). ``make bench-long`` runs 164 frames on
+       the RTL and prints 1000 (42,148 dwords in 42,148 cycles on each
+       stream). Both fail unless the figure is 1000, and the long run unless
+       every stream spans at least 40,000 cycles.
    * - DR5
      - After an NCQ error the drive takes only READ LOG EXT, which the plan held
        behind the outstanding queued commands; the port hung. A non-queued
@@ -64,9 +69,13 @@ marked open has not run yet.
      - NCQ error recovery reads log page 10h itself, answers the owners and
        frees all tags; a non-queued command at any head stops queued issue.
      - Bench run ``test=recovery``: with three contexts a port at most 24
-       tags can be outstanding, so the run has 23 outstanding, not 31.
-       Message model, old rule DR5, fails (a command is never answered).
-       Unit bench of the serializer with 31 tags.
+       tags can be outstanding, so the run has 23 outstanding.
+       ``make bench-contexts4`` builds the block with four contexts and runs
+       it with 31 tags outstanding when the drive reports the error, a count
+       that the run requires of the reference model's tag table; the run and
+       every default run pass at four contexts. Message model, old rule DR5,
+       fails (a command is never answered). Unit bench of the serializer
+       with 31 tags.
    * - DR6
      - A full context queue held ``sasN_rx_ready`` low mid-frame while the
        drive waited for another initiator's write data.
