@@ -168,7 +168,6 @@ module stpb_cluster #(
   output logic        axi_irq
 );
 
-
   import stpb_ref_pkg::*;
 
   // Pins gathered by port number
