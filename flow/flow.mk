@@ -139,7 +139,8 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/9_route.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW
 	@test -s $@ || { echo "gds: no GDS written" >&2; exit 1; }
 
 # Layout picture
-$(PNR_DIR)/layout.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
+$(PNR_DIR)/layout.png: flow/picture.tcl
+	@test -s $(PNR_DIR)/6_place.def || { echo "picture: no layout $(PNR_DIR)/6_place.def"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_place.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
 
@@ -147,7 +148,10 @@ picture: $(PNR_DIR)/layout.png
 
 # Floorplan and scan targets
 CHECK_STAGE ?= 5_scan_stitch
-check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb
+# The checks read a built stage and never build one: a stage rule called
+# here with another netlist would route the layout again from that netlist.
+check-floorplan:
+	@test -s $(PNR_DIR)/$(CHECK_STAGE).def || { echo "check-floorplan: no layout $(PNR_DIR)/$(CHECK_STAGE).def"; exit 1; }
 	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def \
 	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
