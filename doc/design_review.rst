@@ -111,9 +111,12 @@ marked open has not run yet.
      - A tree designed level by level, judged at ss_100C_1v60.
      - The project's insertion report (``make clock-report``) at ss, tt and
        ff on the full netlist. It failed on the first tree's global routes
-       (4.05 ns at most, run clock_tree_1) and passes on the routed layout of
-       run band_branches_route (3.23 ns at most, 2.62 ns mean, cfg_clk
-       0.30 ns early). Sign-off's clocks check on that layout: open.
+       (4.05 ns at most, run clock_tree_1) and passed on the routed layout of
+       run band_branches_route (3.23 ns at most, 2.62 ns mean), whose tree
+       then failed sign-off's clock-slew and port-skew items. The balanced
+       tree of run clock_balance passes those items but misses the limit:
+       3.56 ns mean and 3.92 ns at most on the routed layout, cfg_clk 0.10 ns
+       early. Listed as a miss in signoff/pending.
    * - DR10
      - The SRAM Liberty's 0.04 ns limit on address, mask and select pins fails
        176 pins; the pin faces were misstated.
@@ -122,10 +125,11 @@ marked open has not run yet.
        constraints set 0.75 ns, each pin is listed under
        ``[[timing.macro_pin]]``, the run-time LEF adds antenna gate area, and
        the floorplan uses the LEF's pin faces.
-     - Sign-off's electrical check on the routed layout (run signoff_1)
-       holds the 456 listed SRAM pins to the constraints' limit and finds
-       none of them over; it fails on clock tap pins and port buffers, which
-       are not this finding's. Open until that check passes.
+     - Sign-off's electrical check on the routed layout holds the 456 listed
+       SRAM pins to the constraints' limit and finds none of them over; the
+       whole check passes in run signoff_2 (19 of 19 items). From that run
+       on, the GDS holds the SRAM's own layout; before, the merge drew the
+       SRAM's LEF view, because the LEF has no FOREIGN statement.
    * - DR11
      - Without delays in shift mode, ``scan_out`` was unconstrained and scan
        inputs had no hold check.

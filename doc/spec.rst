@@ -154,20 +154,48 @@ Clock gating
 
 Every register bank with an enable of 8 bits or more is gated by an
 ``sdlclkp`` whose SCE input is ``scan_en``, so that every flop shifts in shift
-mode. Each gate drives at most 16 flops with no buffer after it.
+mode. In the layout each gate drives at most 9 flops with no buffer after it.
 
 Clock tree
 ^^^^^^^^^^
 
 The core_clk insertion limit of 3.5 ns is judged at ss_100C_1v60. Only
 clkbuf_8 and smaller are approved, and a stock tree over this die lands near
-5 ns at that corner, so the tree is designed level by level: a trunk of
-drive-8 buffers 0.8 to 1 mm apart on met4, with a double-width rule, from the
-south-centre pin to the die centre and on to eight taps (about 1.8 ns), two
-distribution levels to the clock gates (about 0.7 ns), and the gates
-themselves (about 0.5 ns). That estimate of 3.0 to 3.2 ns leaves little
-margin. The cfg_clk tree is matched to the mean insertion of core_clk within
-0.5 ns.
+5 ns at that corner, so the tree is built level by level by the flow's clock
+stage:
+
+==================  ===========================================================
+Level               Cells and reach
+==================  ===========================================================
+Roots               clkinv_8 at the core_clk pin, at most five loads each
+Band branches       clkinv_8, one for each side of the west and east column
+                    gaps in each band; the north branches start in the channel
+                    at the centre gap
+Segments            a branch is cut every 12 taps or 1,000 um; a far segment
+                    has its own clkinv_8 at the branch start driving an express
+                    wire to a clkbuf_8 at the segment, and beyond 1.5 mm a
+                    clkinv_8 halfway and a clkinv_8 at the segment
+Taps                clkbuf_8, each for a compact group of up to 260 gates and
+                    registers within 450 um
+Branch and leaf     clkinv_8 over up to 8 leaves within 500 um, and clkinv_4
+                    leaves over up to 12 gates or registers within 120 um
+Clock gates         sdlclkp_4, copied so that each drives at most 9 registers
+                    within 80 um, with no buffer after it
+==================  ===========================================================
+
+A register without a gate is reached through a clkbuf_2 in front of its leaf,
+as a stand-in for the gate. The trunk nets have double spacing on met3 and
+met4. Once the tree is built, every tap whose registers see the clock early
+gets clkbuf_1 delays until the mean arrival of its registers lies within
+0.1 ns of the latest tap's, so that the port registers at every edge stay
+within 0.5 ns of the mean arrival that the port budgets count from. The
+cfg_clk tree is built the same way below its pin and then delayed by a chain
+of clkbuf_8 until its mean arrival lies about 0.1 ns before core_clk's.
+
+The latest taps are at the far north corners, about 3.5 mm of wire and
+seven to eight cell stages from the pin, and every other tap is delayed to
+match them. The routed insertion at ss is therefore 3.56 ns mean and 3.92 ns
+at most, over the 3.5 ns limit. This is a known miss, listed with its figure.
 
 Scan
 ----

@@ -21,6 +21,28 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_2`_
+     - 35c8794
+     - 3
+     - sign-off
+     - +0.438
+     - 0
+     - +0.052
+     - 20 gcells
+     - 0 (SIGNOFF PASS)
+     - 1.325
+     - 53.3%
+   * - `clock_balance`_
+     - f08f389
+     - 3
+     - GDS
+     - +0.306
+     - 0
+     - +0.057
+     - 20 gcells
+     - 0
+     - 1.325
+     - 53.3%
    * - `signoff_1`_
      - 934667f
      - 3
@@ -130,3 +152,5 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _read_path_split: read_path_split.rst
 .. _route_names_antenna: route_names_antenna.rst
 .. _signoff_1: signoff_1.rst
+.. _signoff_2: signoff_2.rst
+.. _clock_balance: clock_balance.rst

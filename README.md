@@ -11,71 +11,78 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 ![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
 The picture is the routed layout of run
-[band_branches_route](runs/band_branches_route.rst), drawn by `flow/picture.tcl`.
+[clock_balance](runs/clock_balance.rst), drawn by `flow/picture.tcl`.
 
 ## Status
 
-The RTL, the testbench and the flow to GDS are in place, and the flow
-through global placement is checked in CI. A first whole sign-off run on the
-routed layout passed setup and hold in both modes at all three corners,
-equivalence, gate-level simulation, crossings, power, IR drop (0.05%),
-routing, constraints and the placement and grid checks, and failed removal
-in shift mode, slew, port buffers, antennas, clock slew and port skew, and
-structure; it did not finish, so DRC, LVS and the RTL check are not judged. The design is **not signed off**; every miss stands in
-`signoff/pending`. Figures come from the runs named, on the commits named
-there; the bench, coverage and mutant figures are from commit 94ebcc4.
+The RTL is frozen, and the outline with it (see the specification's
+Floorplan section). The flow builds the layout from a clean checkout to GDS
+in about 4 minutes at 8 threads, and `make signoff` runs the sign-off
+command and the own checks on it. The second whole run of the sign-off command,
+on commit 35c8794, gives **SIGNOFF PASS** ([signoff_2](runs/signoff_2.rst)).
+The design is still **not signed off**, because the project's own clock
+report fails: the core_clk insertion delay misses the specification's
+3.5 ns. That miss stands in `signoff/pending`. Figures come from that run
+and its layout (the layout of [clock_balance](runs/clock_balance.rst), as
+`make gds` builds it) unless the table names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, three corners | slack >= 0 | passes at sign-off; +0.506 ns at ss in the flow | [signoff_1](runs/signoff_1.rst), [route_names_antenna](runs/route_names_antenna.rst) |
-| Hold, both modes, three corners | slack >= 0 | passes at sign-off; removal in shift mode fails, -0.570 ns at ss | [signoff_1](runs/signoff_1.rst) |
-| Slew, capacitance, port buffers | the constraints' and Liberty's limits | 82 pins over 0.75 ns at ss (clock tap nets), 60 ports without a buffer | [signoff_1](runs/signoff_1.rst) |
-| core_clk insertion at ss | at most 3.5 ns | 2.62 ns mean, 3.23 ns max, routed | [band_branches_route](runs/band_branches_route.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.30 ns, routed | [band_branches_route](runs/band_branches_route.rst) |
-| Standard cells | about 39,000 | 70,798 synthesized at three contexts | [contexts](runs/contexts.rst), [read_path_split](runs/read_path_split.rst) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | [signoff_2](runs/signoff_2.rst) |
+| Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_2](runs/signoff_2.rst) |
+| Setup, both modes, three corners | slack >= 0 | +0.438 ns at ss (func), the worst | [signoff_2](runs/signoff_2.rst) |
+| Hold, both modes, three corners | slack >= 0 | +0.052 ns at ff, the worst | [signoff_2](runs/signoff_2.rst) |
+| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_2](runs/signoff_2.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | 0.479 ns | [signoff_2](runs/signoff_2.rst) |
+| Clock-pin slew at tt | at most 150 ps | 128 ps | [signoff_2](runs/signoff_2.rst) |
+| core_clk insertion at ss | at most 3.5 ns | **3.56 ns mean, 3.92 ns max: missed** | [clock_balance](runs/clock_balance.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.10 ns | [clock_balance](runs/clock_balance.rst) |
+| Standard cells | about 39,000 | 70,790 synthesized at three contexts | [contexts](runs/contexts.rst), [signoff_2](runs/signoff_2.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization | 3345.58 x 2091.68 um (1.599), 46.00% | [read_path_split](runs/read_path_split.rst) |
-| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` |
+| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% | doc/spec.rst, Floorplan |
+| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone and at double length | bench runs `test=workload`, `make bench-model`, `make bench-long` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Global route overflow | none | 13 gcells over the planning capacity, none short of tracks | [band_branches_route](runs/band_branches_route.rst) |
-| Routing | met1 to met4, no violation | 0 violations in the flow; sign-off's antenna check fails 7 nets | [signoff_1](runs/signoff_1.rst) |
-| Static IR drop | at most 2% per rail | 0.05% on each rail, SRAMs at 6 mW (estimate) | [signoff_1](runs/signoff_1.rst) |
-| Banned cells | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells` |
-| Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS | first whole run incomplete: 20 checks pass, 5 fail, 6 not reported | [signoff_1](runs/signoff_1.rst) |
+| Global route overflow | none | 20 gcells over the planning capacity, none short of tracks | [clock_balance](runs/clock_balance.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers, LVS passes | [signoff_2](runs/signoff_2.rst) |
+| Static IR drop | at most 2% per rail | 0.05% on each rail, SRAMs at 6 mW (estimate) | [signoff_2](runs/signoff_2.rst) |
+| Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_2](runs/signoff_2.rst) |
+| Coverage | 90% lines and branches | 97.4% lines, 94.9% branches | [signoff_2](runs/signoff_2.rst) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | [signoff_2](runs/signoff_2.rst), [bench_mutants](runs/bench_mutants.rst) |
 
 Closed: the specification and interface, the protocol models, the RTL at
-full size, the self-checking testbench in both simulators, the four-state
-reset check, the scan flush of all 16 chains, the restricted library and
-banned-cell check, the constraints for both modes, synthesis, equivalence of
-the placed netlist with the RTL, and the flow through detailed placement with
-its checks.
+full size and its freeze, the self-checking testbench in both simulators,
+DR4's runs on the reference model alone and at double length, DR5's run
+with 31 tags outstanding at four contexts, the four-state reset check on the
+RTL and the routed netlist, the scan flush of all 16 chains of the routed
+netlist, the restricted library and banned-cell check, the constraints for
+both modes, synthesis, equivalence of the placed netlist with the RTL, the
+flow to GDS with its checks, and the hand-off views.
 
 Open:
 
-- Sign-off misses of the first whole run (`signoff/pending`): removal of the
-  reset pins in shift mode, slew on the west-north clock tap nets, buffers
-  at the ports, seven antenna nets, clock-pin slew at the typical corner and
-  port-register skew, and the checks that did not report (DRC, LVS, RTL).
-- Equivalence of the routed netlist: the check ran out of its 1,800 s budget
-  undecided (1,144 registers unpaired, the clock gate copies among them).
-- Global route still leaves 13 gcells over the planning capacity.
-- RTL freeze and the frozen outline.
+- core_clk insertion at ss, 3.56 ns mean and 3.92 ns max against 3.5 ns.
+  Every tap is delayed to the latest one, at the far north corners, so that
+  the port registers stay within 0.5 ns of the mean arrival. Seven branch
+  structures were tried ([clock_balance](runs/clock_balance.rst)).
+- Equivalence of the routed netlist in the project's own run: the check ran
+  out of its 1,800 s budget undecided (1,144 registers unpaired, the clock
+  gate copies among them). Sign-off's equivalence check of the final
+  netlist against the synthesized one passes.
+- Global route leaves 20 gcells over the planning capacity, none short of
+  tracks; detailed routing ends with no violation.
 - The cell count is 1.8 times the plan's estimate; see
   [contexts](runs/contexts.rst) for where the cells go.
-- Four mutants survive the bench: the reject queue's per-entry live check on
-  port 2, the write phase's close on a Data FIS's last dword on port 1 (its
-  trace matches the correct design's, so it may change no output), frame
-  classification while `sas0_rx_valid` is low (reachable perhaps by a close in
-  the middle of a frame, which the interface does not specify), and the
-  drive-to-host routing strobe on port 0.
-- DR4's run on the reference model alone and its double-length run; DR5's run
-  has 23 tags outstanding, as three contexts hold at most 24.
+- One mutant survives the bench, frame classification while
+  `sas0_rx_valid` is low. It changes no output: while `frame_cut` is high
+  the class is already forced to ignore, so the `~in_valid` term is
+  redundant, and a proof of `stpb_sas_rx` shows every register and output
+  equal ([bench_mutants](runs/bench_mutants.rst)).
+- The three faults planted for the new bench checks (`tests/faults`) are
+  run by `make test-bench-faults`, not yet by sign-off's faults check.
 - The bench pins the cfg reset release to the edge the RTL shows; the
   interface states the release edge but not the idle slave's answer time.
-- The clock tree's trunk and branch levels use clkinv_8 and clkinv_4 where
-  the plan names clkbuf_8, for about 0.2 ns a level.
+- The SRAM timing and power views are typical only, so paths and power
+  through them are estimates.
 
 ## Using it
 
