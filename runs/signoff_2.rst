@@ -112,8 +112,8 @@ Not run: the project's own equivalence run on the routed netlist, whose
 last try ran out of its budget undecided. Sign-off's equiv check compares
 the final netlist with the synthesized one, and its rtl check compares it
 with the RTL, 68 compare points by random cycles only. The three faults
-added for the bench checks are run by ``make test-bench-faults``; the
-faults check of this run does not list them.
+added for the bench checks were listed under ``[[fault]]`` after this run;
+``signoff run --only faults`` then passed 4 of 4 items in 421 s.
 
 .. _clock_balance: clock_balance.rst
 .. _signoff_1: signoff_1.rst

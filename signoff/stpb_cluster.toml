@@ -75,6 +75,21 @@ reason = "test mode bypasses the synchronizers so that the tester drives the res
 patch = "tests/faults/cfg_phase_stuck.patch"
 fails = "bench"
 
+# the reject queue reads the live bit of the wrong entry
+[[fault]]
+patch = "tests/faults/reject_live_index.patch"
+fails = "bench"
+
+# the write data phase closes before a zero-length transfer's Data FIS
+[[fault]]
+patch = "tests/faults/write_close_early.patch"
+fails = "bench"
+
+# a DMA Setup is routed at its last dword, late for the data behind it
+[[fault]]
+patch = "tests/faults/dma_setup_late_route.patch"
+fails = "bench"
+
 # the slave answers every access with OKAY
 [[allow]]
 what = "constant_output"

@@ -77,8 +77,10 @@ Open:
   the class is already forced to ignore, so the `~in_valid` term is
   redundant, and a proof of `stpb_sas_rx` shows every register and output
   equal ([bench_mutants](runs/bench_mutants.rst)).
-- The three faults planted for the new bench checks (`tests/faults`) are
-  run by `make test-bench-faults`, not yet by sign-off's faults check.
+- The three faults planted for the new bench checks (`tests/faults`) were
+  listed under `[[fault]]` after the whole run; `signoff run --only faults`
+  on commit 35c8794 with them passed 4 of 4, and a whole run has not yet
+  judged them.
 - The bench pins the cfg reset release to the edge the RTL shows; the
   interface states the release edge but not the idle slave's answer time.
 - The SRAM timing and power views are typical only, so paths and power
