@@ -102,6 +102,8 @@ protocol models also need the Debian package `rumur`.
 | `make cts`, `make groute`, `make route`, `make gds` | clock trees, global route, detailed route, GDS |
 | `make clock-report`, `make scan-flush`, `make reset-x` | insertion and skew, scan chains, four-state reset check |
 | `make bench` | the top-level testbench in both simulators |
+| `make bench-model`, `make bench-long`, `make bench-contexts4` | the workload on the reference model alone and at double length, and the block at four contexts with the NCQ error at 31 tags |
+| `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on three planted faults, each seen to fail |
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
 | `make equivalence NETLIST=... SCAN=1` | equivalence of a netlist with the RTL |
