@@ -9,23 +9,23 @@ alone. Bit and byte numbering is little-endian: byte 0 of a dword is bits 7:0.
 Clocks and resets
 -----------------
 
-=============  =========  ==============================================================
+============== =========  ==============================================================
 Port           Direction  Description
-=============  =========  ==============================================================
+============== =========  ==============================================================
 core_clk       in         Core clock, 75 MHz (13.333 ns). Every register of the block
                           except the AXI4-Lite protocol engine.
 cfg_clk        in         Register bus clock, core_clk divided by two outside the block,
                           rising edges aligned with core_clk rising edges.
 core_rst_n     in         Core reset, low active. Asserts asynchronously, released
                           through a two-flop synchronizer on core_clk.
-cfg_rst_n      in         Register bus reset, low active. Asserts asynchronously,
-                          released through a two-flop synchronizer on cfg_clk.
+cfg_rst_n      in         Register bus reset, low active. Sampled on cfg_clk by a
+                          two-flop synchronizer, on assertion as well as release.
 test_mode      in         0 in functional mode. 1 bypasses both reset synchronizers and
                           enables the scan outputs.
 scan_en        in         Scan shift enable. 0 in functional mode.
 scan_in[15:0]  in         Scan chain inputs. Unused in functional mode.
 scan_out[15:0] out        Scan chain outputs. Held low while test_mode is 0.
-=============  =========  ==============================================================
+============== =========  ==============================================================
 
 Streams
 -------
@@ -35,24 +35,30 @@ rising core_clk edge when ``valid`` and ``ready`` are both high. ``sof`` marks
 the first dword of a frame and ``eof`` its last; a one-dword frame has both.
 ``sof``, ``eof`` and the data are meaningful only while ``valid`` is high.
 ``valid`` may fall inside a frame. Once the block raises ``valid`` it holds the
-dword and its flags until the transfer. Every ``ready`` output of the block is
+dword and its flags until the transfer, with one exception: a frame on
+``sasN_tx`` whose context is released before its first dword is taken is
+withdrawn (see Connections and affiliations). Every ``ready`` output of the block is
 driven directly by a register.
 
 In the tables, ``N`` is the port number, 0 to 3.
 
 SAS side, toward the expander's connection manager (west edge):
 
-===================  =========  ========================================================
+==================== =========  ========================================================
 Port                 Direction  Description
-===================  =========  ========================================================
+==================== =========  ========================================================
 sasN_rx_data[31:0]   in         Frames from the initiator of the open connection.
 sasN_rx_sof          in         First dword.
 sasN_rx_eof          in         Last dword.
+sasN_rx_err          in         With ``sasN_rx_eof``: the frame was received with an error
+                                (CRC or a link error).
 sasN_rx_valid        in         Dword present.
 sasN_rx_ready        out        Dword accepted.
-sasN_open_req        in         Connection request. Held high with the address until the
-                                cycle after ``sasN_open_ack``.
-sasN_open_addr[63:0] in         SAS address of the initiator that opens the connection.
+sasN_open_req        in         Connection request, for every connection of the port,
+                                whichever side opened it. Held high with the address until
+                                the cycle after ``sasN_open_ack``.
+sasN_open_addr[63:0] in         SAS address of the initiator at the other end of the
+                                connection.
 sasN_open_ack        out        One cycle: the request is answered.
 sasN_open_accept     out        With ``sasN_open_ack``: 1 accepted, 0 rejected.
 sasN_close           in         One cycle: the open connection is closed and its
@@ -67,16 +73,18 @@ sasN_tx_err          out        With ``sasN_tx_eof``: the drive's link layer fla
 sasN_tx_valid        out        Dword present.
 sasN_tx_ready        in         Dword taken. The connection manager holds it low until
                                 the connection to ``sasN_tx_addr`` is open.
-===================  =========  ========================================================
+==================== =========  ========================================================
 
 SATA side, toward the drive's link layer (east edge):
 
-===================  =========  ========================================================
+==================== =========  ========================================================
 Port                 Direction  Description
-===================  =========  ========================================================
+==================== =========  ========================================================
 sataN_tx_data[31:0]  out        Frames toward the drive.
 sataN_tx_sof         out        First dword.
 sataN_tx_eof         out        Last dword.
+sataN_tx_err         out        With ``sataN_tx_eof``: the link layer must end this frame
+                                with an invalid CRC, so that the drive sees a bad frame.
 sataN_tx_valid       out        Dword present.
 sataN_tx_ready       in         Dword taken.
 sataN_rx_data[31:0]  in         Frames from the drive.
@@ -87,13 +95,13 @@ sataN_rx_err         in         With ``sataN_rx_eof``: the frame was received wi
 sataN_rx_valid       in         Dword present.
 sataN_rx_ready       out        Dword accepted.
 sataN_reset_req      out        One cycle: the link layer must reset the drive (COMRESET).
-===================  =========  ========================================================
+==================== =========  ========================================================
 
 AXI4-Lite slave (south edge, on cfg_clk):
 
-===============  =========  ==============================================================
+================ =========  ==============================================================
 Port             Direction  Description
-===============  =========  ==============================================================
+================ =========  ==============================================================
 axi_awaddr[11:0] in         Write address (byte address, bits 1:0 ignored).
 axi_awvalid      in
 axi_awready      out
@@ -112,7 +120,7 @@ axi_rresp[1:0]   out        Always OKAY (00).
 axi_rvalid       out
 axi_rready       in
 axi_irq          out        Interrupt, high level. Changes only at cfg_clk rising edges.
-===============  =========  ==============================================================
+================ =========  ==============================================================
 
 The slave takes one write and one read at a time. It accepts a write only when
 address and data are both valid, raising ``axi_awready`` and ``axi_wready``
@@ -150,11 +158,22 @@ Connections and affiliations
 
 Each port has ``NUM_CONTEXTS`` initiator contexts (3 in this build; 3 to 6 are
 supported). A context is FREE, AFFILIATED with one initiator's SAS address, or
-RELEASING. The connection manager opens a connection with ``sasN_open_req``.
-The block answers at the edge at which ``sasN_open_ack`` rises, at most 8 cycles
-after it first sees the request, and decides in this order:
+RELEASING. The connection manager presents every connection of the port with
+``sasN_open_req`` and the address of the initiator at the other end, whether
+the initiator opened it or the connection manager opened it toward the
+initiator to deliver frames from ``sasN_tx``. It does so before it passes on
+any frame received on that connection, and it holds ``sasN_tx_ready`` low
+until the connection to ``sasN_tx_addr`` has been presented and accepted.
+The receive stream carries no source address, so this is how the block
+learns which initiator sends the frames that follow.
 
-1. If the port is disabled (CTRL.ENABLE is 0), the request is rejected.
+The block answers at the edge at which ``sasN_open_ack`` rises, at most 8
+cycles after it first sees the request, and decides in this order:
+
+1. If the port is disabled (CTRL.ENABLE is 0), the request is rejected,
+   unless it is for the address on ``sasN_tx_addr`` while ``sasN_tx_valid`` is
+   high and an AFFILIATED context holds that address. The block always
+   accepts the initiator that it is sending to.
 2. If an AFFILIATED context holds the requested address, the connection is
    accepted on that context.
 3. Otherwise the lowest-numbered FREE context is affiliated with the address and
@@ -165,19 +184,34 @@ An accepted connection stays open until ``sasN_close``, a release of its
 context, or the next open request of the port, whether accepted or not. Frames
 on ``sasN_rx`` belong to the initiator of the open connection. A frame that
 arrives with no open connection is dropped and sets ERR_STATUS.NO_CONNECTION.
+An initiator that sends a frame on a connection that the connection manager
+opened toward it is therefore credited like one that opened the connection
+itself.
 
 ``sasN_close`` and a write of 1 to bit c of RELEASE both release a context
 (the close releases the context of the open connection, and does nothing while
 no connection is open). A release closes the connection if it is open on that
 context, and discards the context's queued commands, which never reach the
-drive and get no answer. The context becomes FREE at once if none of its
-commands is active at the drive, and RELEASING otherwise. A RELEASING context
-is never matched by an open request and never affiliated again until its last
-active command completes, is aborted, or the drive is reset, and no frame for
-it is left in the drive-to-host buffer; it then becomes FREE. Answers for a
-RELEASING context's commands are consumed and dropped, and so are its reject
-answers still waiting, so no initiator receives another initiator's data or
-status. A release counts as the answer to the commands it discards. If the
+drive and get no answer. It also discards every frame for the context in the
+drive-to-host buffer, its SDB pieces included, and its reject and log answers
+still waiting. A frame for the context already shown on ``sasN_tx`` whose first
+dword has not been taken is withdrawn: ``sasN_tx_valid`` falls without a
+transfer at most 2 core cycles after the release edge. A frame whose first
+dword was taken before that is finished as usual.
+
+The context becomes FREE at once if none of its commands is active at the
+drive and no frame for it is left in the drive-to-host buffer, and RELEASING
+otherwise. A RELEASING context is never matched by an open request and never
+affiliated again until its last active command completes, is aborted, or the
+drive is reset, and its last frame has left the buffer; it then becomes FREE.
+Answers for a RELEASING context's commands are consumed and dropped, so no
+initiator receives another initiator's data or status. A release counts as the
+answer to the commands it discards.
+
+A release is also how software clears a context whose initiator has left the
+fabric. The connection to that initiator can no longer open, so its frames
+would hold ``sasN_tx`` and every other initiator of the port behind them; the
+release withdraws them and the port carries the others' frames again. If the
 released context owns the pending or open write data phase (see Host-to-drive data), the
 drive waits for data that will never come, so a drive reset starts.
 
@@ -194,6 +228,11 @@ commands, carrying the initiator's tag in dword 3 bits 7:3. Every other command
 is non-queued. A Register H2D FIS with C = 0, a Register H2D FIS that is not
 exactly 5 dwords, and any frame type other than 27h and 46h are dropped and set
 ERR_STATUS.UNSUPPORTED_H2D.
+
+A frame that ends with ``sasN_rx_err`` high sets ERR_STATUS.HOST_FRAME_ERROR,
+together with any other bit that applies to it. A command so flagged is
+dropped: it is not queued, not answered and not checked. A Data FIS so
+flagged is handled as in Host-to-drive data.
 
 Each context holds at most 8 commands: those queued in the bridge plus those
 active at the drive. The bridge advertises this depth to the initiators (see
@@ -223,6 +262,45 @@ Reject answers wait in a queue of 4 per port and are sent between frames on
 ``sasN_tx``. Their order against the drive's frames is free. When that queue
 is full, the answer is dropped and ERR_STATUS.REJECT_LOST is set. The same
 queue carries the answer to a non-queued command aborted by a drive reset.
+
+READ LOG EXT (2Fh) and READ LOG DMA EXT (47h) for the NCQ command error log
+(log page 10h, dword 1 bits 7:0) are answered by the port itself, from the
+page that its last NCQ error recovery read (see NCQ error recovery). Such a
+command is not queued, not checked against the depth and never sent to the
+drive. Each context keeps one log answer waiting; a second request before it
+is sent gets no answer of its own. Log answers go out on ``sasN_tx`` between
+frames, like reject answers, and their order against the drive's frames is
+free. A log answer is dropped if its context is released first.
+
+==============  ===========================================================
+Command         Answer frames
+==============  ===========================================================
+2Fh             PIO Setup FIS ``32'h0058_605F``, ``0``, ``0``,
+                ``32'h5000_0001``, ``32'h0000_0200`` (status 58h, I and D
+                set, ending status 50h, 512 bytes), then the log's Data FIS
+47h             the log's Data FIS, then Register D2H FIS ``32'h0050_4034``,
+                ``0``, ``0``, ``0``, ``0``
+==============  ===========================================================
+
+The log's Data FIS has 129 dwords: ``32'h0000_0046`` and 128 payload dwords.
+
+=================  ==========================================================
+Payload dword      Value
+=================  ==========================================================
+0, bits 7:0        for the context that owned the failed tag in the last
+                   recovery, 000b and that initiator's tag (NQ = 0); for every
+                   other context, 80h (NQ = 1)
+0, bits 31:8       as kept from the drive's page
+1 to 4             as kept from the drive's page (bytes 4 to 19)
+5 to 126           0
+127                bits 31:24 the checksum, so that the 512 bytes sum to zero
+                   modulo 256; bits 23:0 zero
+=================  ==========================================================
+
+The port keeps payload dwords 0 to 4 of the page; they are zero after a core
+reset. The record of the failed tag's owner is cleared by the next recovery,
+by a release of that context and by a core reset. The drive's vendor-specific
+bytes are not kept.
 
 Issue to the drive
 ------------------
@@ -348,26 +426,46 @@ When the drive reports an NCQ error, the port sets ERR_STATUS.NCQ_ERROR and:
    frame in progress;
 2. sends READ LOG EXT for log page 10h: dwords ``32'h002F_8027``,
    ``32'h0000_0010``, ``0``, ``32'h0000_0001``, ``0``;
-3. consumes the drive's PIO Setup FIS and the Data FIS that follows. The first
-   payload dword holds the failed tag in bits 4:0, NQ in bit 7 and the error
-   in bits 31:24. A Data FIS flagged with ``sataN_rx_err`` counts as NQ = 1;
-4. sends to the owner of the failed tag (if NQ = 0 and the tag is allocated)
-   an SDB ``{error, 41h, 40h, A1h}`` with that initiator tag's bit, then to
-   every context with other allocated tags (the failed tag's owner included),
-   in ascending order, an SDB ``32'h0441_40A1`` holding those initiator tags.
+3. consumes the drive's PIO Setup FIS and the Data FIS that follows, and
+   keeps payload dwords 0 to 4 of the page for the log answers (see Commands).
+   The first payload dword holds the failed tag in bits 4:0, NQ in bit 7 and
+   the error in bits 31:24. A Data FIS flagged with ``sataN_rx_err`` counts as
+   NQ = 1;
+4. consumes the drive's clean-up SDB. Having sent the log, the drive aborts its
+   queue and sends an SDB with ERR = 0 and SActive ``32'hFFFF_FFFF``. During
+   recovery every SDB with ERR = 0 is taken as this one: it completes no tag,
+   is not split or forwarded, and its SActive bits are not checked against
+   the tag map, so it neither sets UNALLOCATED_TAG nor starts a drive reset.
+   It may arrive before or after the log's Data FIS;
+5. once both the log's Data FIS and the clean-up SDB have arrived, sends to
+   the owner of the failed tag (if NQ = 0 and the tag is allocated) an SDB
+   ``{error, 41h, 40h, A1h}`` with that initiator tag's bit. Every context
+   that owns an allocated tag (the failed one included) then loses the
+   commands waiting in its queue: they never reach the drive. In ascending
+   order, each such context that has other allocated tags or lost queued
+   commands gets an SDB ``32'h0441_40A1`` holding those initiator tags.
    Answers for RELEASING contexts are not sent;
-5. frees all 32 tags, sets every active count to zero, and resumes issuing.
+6. frees all 32 tags, sets every active count to zero, and resumes issuing.
+
+Under the ATA rules an initiator that sees ERR regards every command it has
+outstanding as aborted, the ones still waiting in the bridge included, and
+reads log page 10h to find the failed one. Step 5 therefore discards those
+waiting commands instead of issuing them, and the port answers the log read
+itself with the initiator's own tag. A non-queued command discarded in step 5
+gets no answer, since an initiator must not send one while its queued
+commands are outstanding. Contexts that receive no SDB with ERR keep their
+queues.
 
 Frames from the drive during recovery other than the expected PIO Setup and
-Data FIS are dropped with ERR_STATUS.UNEXPECTED_D2H.
+Data FIS and the clean-up SDB are dropped with ERR_STATUS.UNEXPECTED_D2H.
 
 Drive reset
 ^^^^^^^^^^^
 
 A drive reset starts at the end of a core reset, on a write of 1 to
 CTRL.DRIVE_RESET, and on an unallocated tag. The port then raises
-``sataN_reset_req`` for one cycle, sends abort SDBs as in step 4 of recovery
-(with no failed tag) for every allocated tag, answers an active non-queued
+``sataN_reset_req`` for one cycle, sends abort SDBs as in step 5 of recovery
+(with no failed tag, and with the same discard of waiting commands), answers an active non-queued
 command with a Register D2H ``32'h0441_4034`` through the reject answer queue,
 frees all tags, clears the active counts, the in-flight state, the write data
 phase and any recovery, drops the Data FIS in the host-to-drive buffer that
@@ -395,6 +493,11 @@ arrived. The port therefore keeps one write data phase:
   through the host-to-drive buffer to ``sataN_tx``, in arrival order, and its
   payload dwords count against the length. The phase closes at the end of the
   Data FIS in which the length is reached.
+* A Data FIS that ends with ``sasN_rx_err`` high is handled the same way, and
+  its last dword on ``sataN_tx`` carries ``sataN_tx_err``. Most of a long frame
+  has gone to the drive before its end arrives, so the drive's link layer
+  must end it with an invalid CRC, and the drive fails the command. Every
+  other frame on ``sataN_tx`` ends with ``sataN_tx_err`` low.
 * Any other Data FIS on ``sasN_rx`` is dropped and sets
   ERR_STATUS.UNSUPPORTED_H2D.
 * From the arrival of a write DMA Setup until its phase closes, no command is
@@ -427,17 +530,26 @@ core_rst_n alone           All port state, the configuration, status and counter
                            output, ``sasN_open_ack`` and the AXI ``awready``, ``wready`` and
                            ``arready`` are low, so no port accepts a transfer. A write whose
                            effect falls during the reset is lost.
-cfg_rst_n alone            The AXI protocol engine is reset: the AXI ready and valid outputs
-                           are low while it is active, and a transaction in progress is
-                           dropped. The synchronizer releases the engine at the second
-                           cfg_clk edge after cfg_rst_n rises, and from that edge the
-                           engine answers as an idle slave does. ``axi_irq`` is low. Traffic continues with the
-                           configuration in force, which lives on core_clk.
+cfg_rst_n alone            The AXI protocol engine is reset synchronously. It enters reset at
+                           the third cfg_clk edge after cfg_rst_n falls: from that edge the
+                           AXI ready and valid outputs and ``axi_irq`` are low, and a
+                           transaction still in progress is dropped. A handshake before that
+                           edge completes as usual. The synchronizer releases the engine at
+                           the second cfg_clk edge after cfg_rst_n rises, and from that edge
+                           the engine answers as an idle slave does. Traffic continues with
+                           the configuration in force, which lives on core_clk.
 =========================  =================================================================
 
 Signals between the two domains are used only while both are out of reset. An
 access in the first cycle after a reset ends is accepted once the synchronizers
 have released the logic behind it.
+
+The cfg reset has no asynchronous path into the engine. An AXI write crossing
+to the register file is held in cfg_clk flops (strobe, address and data) that
+the core samples; if the reset cleared them between cfg_clk edges, a core edge
+could capture some of them cleared and the others not, and store a value that
+nobody wrote. Every signal from the engine into the core domain therefore
+changes only at a timed cfg_clk edge.
 
 Registers
 ---------
@@ -463,9 +575,9 @@ Address  Name        Type  Reset        Fields
 
 Port registers, at 100h + 100h * N:
 
-===========  ==========  ====  =====  ==================================================
+===========  =========== ====  =====  ==================================================
 Offset       Name        Type  Reset  Fields
-===========  ==========  ====  =====  ==================================================
+===========  =========== ====  =====  ==================================================
 00h          CTRL        RW    1      0 ENABLE: open requests are accepted; 1
                                       DRIVE_RESET (write 1 to start a drive reset,
                                       reads 0)
@@ -483,7 +595,7 @@ Offset       Name        Type  Reset  Fields
 44h + 10h*c  CTX_ADDR_HI RO    0      bits 63:32
 48h + 10h*c  CTX_STATE   RO    0      1:0 state (0 FREE, 1 AFFILIATED, 2 RELEASING),
                                       7:4 queued commands, 11:8 active commands
-===========  ==========  ====  =====  ==================================================
+===========  =========== ====  =====  ==================================================
 
 The counters are 32 bits and wrap. Any write to a counter clears it. An event
 in the same cycle as the write is counted, so the counter then reads 1.
@@ -503,6 +615,7 @@ Bit  Name                Event
 7    DRIVE_FRAME_ERROR   frame from the drive flagged with ``sataN_rx_err``
 8    UNEXPECTED_D2H      frame from the drive that the port's state does not expect
 9    OPEN_REJECTED       open request rejected
+10   HOST_FRAME_ERROR    frame on ``sasN_rx`` ended with ``sasN_rx_err``
 ===  ==================  ===========================================================
 
 When an event and a write of 1 meet on one bit in the same core cycle, the
@@ -522,6 +635,11 @@ Two releases of one context                       the second does nothing
 SDB completion and a new command on its tag       the tag is freed at the SDB; the command
                                                   may take it at the same edge or later
 Close and a frame on ``sasN_rx`` in one cycle     the dword belongs to the closing connection
+Release and its context's frame on ``sasN_tx``    withdrawn unless its first dword is taken
+                                                  first; a started frame is finished
+Open for ``sasN_tx_addr``, port disabled          accepted on the AFFILIATED context that
+                                                  holds the address
+Clean-up SDB and the log's Data FIS               either order; recovery ends after both
 Drive-to-host buffer full                         ``sataN_rx_ready`` low until room
 Host-to-drive buffer full                         ``sasN_rx_ready`` low until room
 Buffer empty                                      ``valid`` low at the output

@@ -141,7 +141,11 @@ single core-cycle strobe in the core cycle that ends on a cfg edge. Read data
 and the interrupt are held stable across that edge. So no event is lost or
 applied twice, whichever core edge it falls on.
 
-Each domain has its own reset synchronizer. During a core reset, the stream
+Each domain has its own reset synchronizer. The core one asserts
+asynchronously and releases through two flops. The cfg one samples cfg_rst_n
+through two flops on assertion as well as release, and resets the AXI engine
+synchronously, so that the write strobe, address and data that the core
+samples change only at cfg_clk edges. During a core reset, the stream
 ``ready`` and ``valid`` outputs and the AXI ``ready`` outputs are low, and
 after it each port requests a drive reset and keeps its SATA side closed
 until the drive's signature FIS. During a cfg reset, the AXI ``ready`` outputs
