@@ -19,7 +19,8 @@ cfg_clk        in         Register bus clock, core_clk divided by two outside th
 core_rst_n     in         Core reset, low active. Asserts asynchronously, released
                           through a two-flop synchronizer on core_clk.
 cfg_rst_n      in         Register bus reset, low active. Sampled on cfg_clk by a
-                          two-flop synchronizer, on assertion as well as release.
+                          two-flop synchronizer, on assertion as well as release,
+                          so it must stay low for at least three cfg_clk edges.
 test_mode      in         0 in functional mode. 1 bypasses both reset synchronizers and
                           enables the scan outputs.
 scan_en        in         Scan shift enable. 0 in functional mode.
@@ -536,8 +537,10 @@ cfg_rst_n alone            The AXI protocol engine is reset synchronously. It en
                            transaction still in progress is dropped. A handshake before that
                            edge completes as usual. The synchronizer releases the engine at
                            the second cfg_clk edge after cfg_rst_n rises, and from that edge
-                           the engine answers as an idle slave does. Traffic continues with
-                           the configuration in force, which lives on core_clk.
+                           the engine answers as an idle slave does. At power-up the
+                           engine's outputs are unknown until it enters reset. Traffic
+                           continues with the configuration in force, which lives on
+                           core_clk.
 =========================  =================================================================
 
 Signals between the two domains are used only while both are out of reset. An
