@@ -212,7 +212,11 @@ module stpb_cluster #(
     .rst_out_n (core_rst_sync_n)
   );
 
-  stpb_reset_sync u_cfg_reset_sync (
+  // The cfg reset also asserts through its synchronizer, so that the AXI
+  // engine's signals into the core domain move only at a cfg_clk edge.
+  stpb_reset_sync #(
+    .ASYNCHRONOUS_ASSERT (1'b0)
+  ) u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),

@@ -76,7 +76,6 @@ module stpb_regs
   // AXI engine state, cfg_clk
   logic        cfg_toggle;
   logic        core_ready;
-  logic        ready_rst_n;
   logic        write_ready;
   logic        write_accept;
   logic        write_pending;
@@ -93,6 +92,7 @@ module stpb_regs
   logic        read_accept;
   logic        read_pending;
   logic        read_response;
+  logic        read_data_enable;
   logic        read_capture_clk;
   logic        read_data_low_clk;
   logic        read_data_high_clk;
@@ -128,8 +128,11 @@ module stpb_regs
 
   // AXI engine on cfg_clk
 
+  // The cfg reset is synchronous throughout the engine, so that nothing the
+  // core samples from here moves between cfg edges.
+
   // toggle on every cfg edge as the phase reference
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_toggle <= 1'b0;
     end else begin
@@ -138,7 +141,7 @@ module stpb_regs
   end
 
   // sample the core reset so that a handshake starts only after it ends
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       core_ready <= 1'b0;
     end else begin
@@ -146,12 +149,14 @@ module stpb_regs
     end
   end
 
-  // The ready flops are also reset by the core reset, so that they fall as
-  // soon as it asserts. Their outputs stay free of gates toward the pins.
-  assign ready_rst_n = cfg_rst_n & core_rst_n;
-
-  always_ff @(posedge cfg_clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // The ready flops are also cleared asynchronously by the core reset, so
+  // that they fall as soon as it asserts. Their outputs stay free of gates
+  // toward the pins.
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else if (!cfg_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
@@ -167,7 +172,7 @@ module stpb_regs
   assign read_accept = read_ready & axi_arvalid;
 
   // write channel
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_pending <= 1'b0;
       write_response <= 1'b0;
@@ -200,8 +205,8 @@ module stpb_regs
   );
 
   // The captured request has no reset. It is read by the core only while
-  // write_pending is high, and keeping it out of the cfg reset means an
-  // asynchronous cfg reset never moves the data under a core write.
+  // write_pending is high, and keeping it out of the cfg reset means the
+  // reset never moves the data under a core write.
   always_ff @(posedge write_capture_clk) begin
     write_addr <= axi_awaddr[11:2];
     write_strb <= axi_wstrb;
@@ -221,7 +226,7 @@ module stpb_regs
   assign axi_bresp = 2'b00;
 
   // read channel
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       read_pending <= 1'b0;
       read_response <= 1'b0;
@@ -242,22 +247,25 @@ module stpb_regs
     read_addr <= axi_araddr[11:2];
   end
 
-  // load the addressed held word as rvalid rises
+  // Load the addressed held word as rvalid rises. The gates also open in
+  // reset, because the read data flops clear only on a clock edge.
+  assign read_data_enable = read_pending | ~cfg_rst_n;
+
   stpb_clock_gate u_read_data_low_gate (
     .clk       (cfg_clk),
-    .enable    (read_pending),
+    .enable    (read_data_enable),
     .scan_en   (scan_en),
     .gated_clk (read_data_low_clk)
   );
 
   stpb_clock_gate u_read_data_high_gate (
     .clk       (cfg_clk),
-    .enable    (read_pending),
+    .enable    (read_data_enable),
     .scan_en   (scan_en),
     .gated_clk (read_data_high_clk)
   );
 
-  always_ff @(posedge read_data_low_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge read_data_low_clk) begin
     if (!cfg_rst_n) begin
       read_data_low <= '0;
     end else begin
@@ -265,7 +273,7 @@ module stpb_regs
     end
   end
 
-  always_ff @(posedge read_data_high_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge read_data_high_clk) begin
     if (!cfg_rst_n) begin
       read_data_high <= '0;
     end else begin
@@ -279,7 +287,7 @@ module stpb_regs
   assign axi_rresp = 2'b00;
 
   // interrupt
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       axi_irq <= 1'b0;
     end else begin

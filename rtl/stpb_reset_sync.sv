@@ -1,6 +1,8 @@
 // Reset synchronizer
 
-module stpb_reset_sync (
+module stpb_reset_sync #(
+  parameter bit ASYNCHRONOUS_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -10,13 +12,21 @@ module stpb_reset_sync (
   logic stage1;
   logic stage2;
 
-  // assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASYNCHRONOUS_ASSERT) begin : g_asynchronous
+    // assert at once, release after two edges
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_synchronous
+    // sample assertion and release alike, two edges late
+    always_ff @(posedge clk) begin
+      stage1 <= rst_in_n;
       stage2 <= stage1;
     end
   end

@@ -79,7 +79,9 @@ module stpb_regs_tb;
     .rst_out_n (core_rst_n)
   );
 
-  stpb_reset_sync u_cfg_reset_sync (
+  stpb_reset_sync #(
+    .ASYNCHRONOUS_ASSERT (1'b0)
+  ) u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_pin_n),
     .test_mode (1'b0),
@@ -375,26 +377,33 @@ module stpb_regs_tb;
     end
   end
 
-  // axi_irq may change only at cfg edges
+  // axi_irq may change only at cfg edges, in and out of either reset
   logic irq_previous = 1'b0;
-  logic resets_previous = 1'b0;
 
   always @(posedge core_clk) begin
     #1;
-    if (resets_previous && core_rst_pin_n && cfg_rst_pin_n && edge_count % 2 == 1 && axi_irq != irq_previous) begin
+    if (edge_count % 2 == 1 && axi_irq != irq_previous) begin
       fail("axi_irq changed at a core edge between cfg edges");
     end
     irq_previous = axi_irq;
-    resets_previous = core_rst_pin_n && cfg_rst_pin_n;
   end
 
-  // ready outputs must stay low in either reset
+  // count the cfg edges that sampled cfg_rst_pin_n low in a row
+  int cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_edges = cfg_rst_pin_n ? 0 : cfg_reset_edges + 1;
+  end
+
+  // The AXI ready outputs fall at once in a core reset. In a cfg reset the
+  // engine's outputs are low from the third cfg edge that samples it.
   always @(posedge core_clk) begin
     #0.5;
-    if (!core_rst_pin_n || !cfg_rst_pin_n) begin
-      if (axi_awready || axi_wready || axi_arready) begin
-        fail("AXI ready high during a reset");
-      end
+    if (!core_rst_pin_n && (axi_awready || axi_wready || axi_arready)) begin
+      fail("AXI ready high during a core reset");
+    end
+    if (cfg_reset_edges >= 3 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_irq)) begin
+      fail("AXI ready, valid or irq high in the engine's cfg reset");
     end
   end
 
@@ -746,11 +755,14 @@ module stpb_regs_tb;
     check_read(12'h30C);
   endtask
 
-  // cfg reset alone: configuration, status and counters stay, the interrupt
-  // falls, then a write issued as the reset ends must land.
+  // cfg reset alone: configuration, status and counters stay. The engine
+  // enters reset at the third cfg edge after the fall (E3): a write taken at
+  // E1 completes, a read taken at E2 is dropped, and the interrupt falls at
+  // E3. Then a write issued as the reset ends must land.
   task automatic test_cfg_reset(input int phase);
     logic [31:0] data;
-    $display("test cfg_reset: release on core edge parity %0d", phase);
+    int first_edge;
+    $display("test cfg_reset: enter and release on core edge parity %0d", phase);
     axi_write(12'h100, 32'h0, 4'hF);
     axi_write(12'h300, 32'h0, 4'hF);
     model_enable[0] = 1'b0;
@@ -764,11 +776,60 @@ module stpb_regs_tb;
     if (!axi_irq) begin
       fail("axi_irq low before the cfg reset");
     end
-    #3;
+
+    // offer a write to port 1's CTRL so that awready rises at the cfg edge before the fall
+    while (edge_count % 2 != 1) begin
+      wait_edge(edge_count + 1);
+    end
+    axi_awaddr = 12'h200;
+    axi_wdata = 32'(phase);
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    wait_edge(edge_count + 1);
+    if (!axi_awready) begin
+      fail("awready did not rise before the cfg reset");
+    end
+
+    // drop the reset pin between edges of the given parity
+    if (phase == 1) begin
+      wait_edge(edge_count + 1);
+    end
+    #2;
     cfg_rst_pin_n = 1'b0;
-    #1;
-    if (axi_irq) begin
-      fail("axi_irq high in cfg reset");
+    first_edge = edge_count + 2 - edge_count % 2;
+    axi_araddr = 12'h228;
+    axi_arvalid = 1'b1;
+
+    // take the write at E1
+    wait_edge(first_edge);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!axi_arready) begin
+      fail("arready did not rise at the first cfg edge in reset");
+    end
+    if (!axi_irq) begin
+      fail("axi_irq fell at the first cfg edge in reset");
+    end
+
+    // take the read at E2, with the write's response
+    wait_edge(first_edge + 2);
+    axi_arvalid = 1'b0;
+    if (!axi_bvalid) begin
+      fail("bvalid did not rise for the write taken before the engine's reset");
+    end
+    if (cfg_enable[1] != phase[0]) begin
+      fail("the write taken before the engine's reset did not take effect");
+    end
+    model_enable[1] = phase[0];
+    if (!axi_irq) begin
+      fail("axi_irq fell at the second cfg edge in reset");
+    end
+
+    // see the engine in reset from E3
+    wait_edge(first_edge + 4);
+    if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_irq) begin
+      fail("AXI ready, valid or irq high after the third cfg edge in reset");
     end
     pulse_counter(1, 2, edge_count + 3);
     pulse_counter(1, 2, edge_count + 2);
@@ -776,9 +837,11 @@ module stpb_regs_tb;
     if (axi_bvalid || axi_rvalid || axi_irq) begin
       fail("AXI valid or irq high in cfg reset");
     end
-    if (cfg_enable != 4'b1010) begin
+    if (cfg_enable != model_enable) begin
       fail("cfg reset changed CTRL.ENABLE");
     end
+
+    // release, then write and read at once
     while (edge_count % 2 != phase) begin
       wait_edge(edge_count + 1);
     end
@@ -798,6 +861,7 @@ module stpb_regs_tb;
       fail("axi_irq did not return after the cfg reset");
     end
     check_read(12'h100);
+    check_read(12'h200);
     check_read(12'h300);
     check_read(12'h308);
     axi_write(12'h308, 32'h0000_0010, 4'hF);
