@@ -7,6 +7,7 @@
 #   make picture          layout picture of the latest placed database
 #   make bench            top-level testbench in the sign-off simulator and in the four-state simulator
 #   make reset-x          four-state check that no control output is unknown after reset
+#   make check-cfg-reset  no flop on cfg_clk takes the cfg reset asynchronously
 #   make scan-flush       shift a pattern through every scan chain of the placed netlist
 #   make model            protocol models (outside CI)
 #   make test             everything CI runs
@@ -26,6 +27,7 @@ help:
 include $(filter-out tools/bench.mk,$(sort $(wildcard tools/*.mk)))
 include flow/flow.mk
 include flow/scan.mk
+include flow/cfg_reset.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tb/bench.mk
