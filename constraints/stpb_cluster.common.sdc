@@ -105,10 +105,10 @@ if {$sdc_mode eq "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from $core_reset
     # The release of core_rst_n is resynchronized, so there is no hold or removal relation to the pin
     set_false_path -hold -from $core_reset
-    # cfg_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so
-    # its pin needs only a bound of one cfg_clk period to the synchronizer, with no clock latency
+    # cfg_rst_n reaches only its own two-flop synchronizer, which samples both edges, so its pin
+    # needs only a bound of one cfg_clk period to the first stage, with no clock latency
     set_max_delay $cfg_period -ignore_clock_latency -from $cfg_reset
-    # The release of cfg_rst_n is resynchronized, so there is no hold or removal relation to the pin
+    # Both edges of cfg_rst_n are resynchronized, so there is no hold relation to the pin
     set_false_path -hold -from $cfg_reset
 }
 
