@@ -55,6 +55,8 @@ four_state_job=$!
 after restricted_library banned_cell_check_cases make --no-print-directory test-check-cells
 step reset_four_state make --no-print-directory reset-x
 step reset_four_state_bad_input make --no-print-directory test-reset-x
+step cfg_reset_structure make --no-print-directory check-cfg-reset
+step cfg_reset_structure_bad_input make --no-print-directory test-check-cfg-reset
 after restricted_library synthesis make --no-print-directory synth
 after synthesis banned_cells_synthesis make --no-print-directory check-cells
 after synthesis global_placement make --no-print-directory gplace

@@ -110,11 +110,12 @@ protocol models also need the Debian package `rumur`.
 | `make signoff` | builds to GDS, then runs the whole sign-off command and the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset) on the routed layout, with a line per check; logs under `build/signoff` |
 | `make handoff` | GDS, abstract LEF, routed netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes and a timing model per corner, under `build/handoff` |
 | `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
+| `make check-cfg-reset`, `make test-check-cfg-reset` | no flop on cfg_clk takes the cfg reset asynchronously, and the check seen to fail on a bad input |
 
 `make test` runs sign-off's lock, design, bench and mutant checks and the
 four-state bench beside the chain of restricted library, synthesis, global
 placement with the flow's checks, the floorplan and banned-cell checks,
-equivalence of the placed netlist and sign-off's early checks, and closes
+the cfg reset structure check, equivalence of the placed netlist and sign-off's early checks, and closes
 with a count of passed and failed steps.
 
 ## Contents
