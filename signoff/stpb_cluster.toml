@@ -57,12 +57,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan output gates are added after synthesis"
 
-# both resets assert asynchronously and are released through two-flop synchronizers
+# core_rst_n asserts asynchronously and is released through its two-flop synchronizer
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, asserted asynchronously and released by a synchronizer in each domain"
+reason = "outside reset pin, asserted asynchronously and released by a two-flop synchronizer on core_clk"
+
+# cfg_rst_n is sampled on assertion and release by a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pin, taken on both edges by a two-flop synchronizer on cfg_clk whose output resets the AXI engine synchronously"
 
 [[crossing]]
 scheme = "other"
