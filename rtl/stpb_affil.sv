@@ -27,6 +27,7 @@ module stpb_affil
   input  logic [2:0]                          issue_ctx,
   input  logic [NUM_CONTEXTS*4-1:0]           done_count,
   input  logic                                active_clear,
+  input  logic [NUM_CONTEXTS-1:0]             queue_flush,
 
   // frames and SDB pieces of each context in the drive-to-host buffer
   input  logic                                frame_enter,
@@ -242,6 +243,8 @@ module stpb_affil
         active[ctx] <= active_after;
         if (release_now[ctx]) begin
           queued[ctx] <= '0;
+        end else if (queue_flush[ctx]) begin
+          queued[ctx] <= {3'd0, queue_push & (queue_push_ctx == 3'(ctx))};
         end else begin
           queued[ctx] <= queued[ctx] + {3'd0, queue_push & (queue_push_ctx == 3'(ctx))}
                        - {3'd0, issue_valid & (issue_ctx == 3'(ctx))};

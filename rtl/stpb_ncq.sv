@@ -40,6 +40,11 @@ module stpb_ncq
   output logic [NUM_CONTEXTS*4-1:0]   done_count,
   output logic                        active_clear,
 
+  // Queues discarded at the coming edge, at the end of an abort, for
+  // every context that received an SDB with ERR. A command queued at
+  // that edge is kept.
+  output logic [NUM_CONTEXTS-1:0]     queue_flush,
+
   // Drive reset: the register strobe in, the one-cycle COMRESET request out.
   input  logic                        cfg_drive_reset,
   output logic                        sata_reset_req,
@@ -58,6 +63,12 @@ module stpb_ncq
   input  logic [NUM_CONTEXTS*32-1:0]  split_vector,
   input  logic [NUM_CONTEXTS*4-1:0]   split_count,
   input  logic                        split_freed,
+
+  // Initiator tags of the discarded queued commands, added to the abort
+  // answer's split, and the cycle in which the error answer's split
+  // comes back.
+  output logic [NUM_CONTEXTS*32-1:0]  split_extra,
+  output logic                        error_split,
 
   // Register H2D frames toward the drive. tx_data and the marks come
   // from registers and are held until tx_ready, which is combinational
@@ -91,7 +102,9 @@ module stpb_ncq
   // the command in flight, NCQ error by Register D2H or by SDB (its
   // completions arrive later through split_done), end of the Data FIS
   // after a PIO Setup with D = 1, an unallocated tag (drive reset), and
-  // the log page's first payload dword (rx_log_error: counts as NQ = 1).
+  // the log page's first payload dword (rx_log_error: counts as NQ = 1),
+  // and the drive's clean-up SDB. log_wait is set while the log page is
+  // awaited.
   input  logic                        rx_signature,
   input  logic                        rx_d2h_done,
   input  logic                        rx_ncq_error,
@@ -101,6 +114,8 @@ module stpb_ncq
   input  logic                        rx_log_valid,
   input  logic                        rx_log_error,
   input  logic [31:0]                 rx_log_dword,
+  input  logic                        rx_cleanup,
+  output logic                        log_wait,
 
   // Answer SDBs for the initiators (error and aborts), held until
   // gen_ack. The receive side writes gen_dword0 in drive order and has
@@ -305,6 +320,10 @@ module stpb_ncq
         head <= '0;
         tail <= '0;
         count <= '0;
+      end else if (queue_flush[ctx]) begin
+        head <= tail;
+        tail <= tail + {2'd0, push};
+        count <= {3'd0, push};
       end else begin
         if (push) begin
           tail <= tail + 3'd1;
@@ -320,7 +339,7 @@ module stpb_ncq
     // names: completions, and the error and abort answers, which cover
     // every active command before the tags are freed.
     assign held_set = cmd_tag_select & {32{push & cmd_queued}};
-    assign held_clear = split_vector[ctx*32 +: 32] & {32{split_done}};
+    assign held_clear = (split_vector[ctx*32 +: 32] | split_extra[ctx*32 +: 32]) & {32{split_done}};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -335,6 +354,7 @@ module stpb_ncq
     assign held[ctx*32 +: 32] = held_q;
 
     full_queue_push: assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 4'(QUEUE_DEPTH)));
+    no_issue_at_flush: assert property (@(posedge clk) disable iff (!rst_n) !(pop && queue_flush[ctx]));
   end
 
   // issue conditions
@@ -523,6 +543,37 @@ module stpb_ncq
     end
   end
 
+  // The drive answers READ LOG EXT with the log page and then aborts its
+  // queue with a clean-up SDB, in either order. Recovery goes on once
+  // both have arrived.
+  logic log_seen;
+  logic log_now;
+  logic cleanup_seen;
+  logic cleanup_now;
+  logic log_done;
+
+  assign log_now = rx_log_valid & (phase == PHASE_LOG_WAIT) & ~log_seen;
+  assign cleanup_now = rx_cleanup & ((phase == PHASE_LOG_SEND) | (phase == PHASE_LOG_WAIT));
+  assign log_done = (log_seen | log_now) & (cleanup_seen | cleanup_now);
+  assign log_wait = (phase == PHASE_LOG_WAIT) & ~log_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_seen <= 1'b0;
+      cleanup_seen <= 1'b0;
+    end else if (phase == PHASE_IDLE) begin
+      log_seen <= 1'b0;
+      cleanup_seen <= 1'b0;
+    end else begin
+      if (log_now) begin
+        log_seen <= 1'b1;
+      end
+      if (cleanup_now) begin
+        cleanup_seen <= 1'b1;
+      end
+    end
+  end
+
   // NCQ error log, from its first payload dword
   logic       log_clk;
   logic [4:0] failed_tag;
@@ -532,7 +583,7 @@ module stpb_ncq
 
   stpb_clock_gate u_log_gate (
     .clk       (clk),
-    .enable    (rx_log_valid & (phase == PHASE_LOG_WAIT)),
+    .enable    (log_now),
     .scan_en   (scan_en),
     .gated_clk (log_clk)
   );
@@ -562,6 +613,38 @@ module stpb_ncq
   assign free_all = drain_end;
   assign active_clear = drain_end;
 
+  // track the error answer's split
+  logic [SPLIT_LATENCY-1:0] error_delay;
+  logic [NUM_CONTEXTS-1:0]  error_owner;
+  logic [NUM_CONTEXTS-1:0]  piece_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_delay <= '0;
+      error_owner <= '0;
+    end else begin
+      error_delay <= {error_delay[SPLIT_LATENCY-2:0], gen_ack & (phase == PHASE_ERROR)};
+      if (error_split) begin
+        error_owner <= piece_any;
+      end else if (drain_end) begin
+        error_owner <= '0;
+      end
+    end
+  end
+
+  assign error_split = error_delay[SPLIT_LATENCY-1];
+
+  // The abort's split returns at drain_end. Its owners and the owner of
+  // the failed tag lose their queues, and the abort also names their
+  // queued tags, since held covers the active and the queued ones.
+  always_comb begin
+    for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
+      piece_any[ctx] = split_vector[ctx*32 +: 32] != 32'd0;
+      queue_flush[ctx] = drain_end & (piece_any[ctx] | error_owner[ctx]);
+      split_extra[ctx*32 +: 32] = held[ctx*32 +: 32] & {32{queue_flush[ctx]}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -590,7 +673,7 @@ module stpb_ncq
           if (reset_start) begin
             phase <= PHASE_ABORT;
             abort_skips_failed <= 1'b0;
-          end else if (rx_log_valid) begin
+          end else if (log_done) begin
             phase <= PHASE_LOG_CHECK;
           end
         end
@@ -659,6 +742,7 @@ module stpb_ncq
   issue_needs_free_tag: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && !any_free));
   one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issue_grant));
   abort_split_returned: assert property (@(posedge clk) disable iff (!rst_n) !(drain_end && !split_done));
+  error_split_returned: assert property (@(posedge clk) disable iff (!rst_n) !(error_split && !split_done));
   no_issue_at_clear: assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && free_all));
 
 endmodule

@@ -209,6 +209,14 @@ module stpb_port
   logic [31:0]                         gen_mask;
   logic                                gen_ack;
 
+  // NCQ error recovery and the log answers
+  logic [NUM_CONTEXTS-1:0]             queue_flush;
+  logic [NUM_CONTEXTS*32-1:0]          split_extra;
+  logic                                error_split;
+  logic                                log_wait;
+  logic                                rx_cleanup;
+  logic [159:0]                        log_payload;
+
   // error events
   logic                                event_no_connection;
   logic                                event_unsupported;
@@ -239,6 +247,7 @@ module stpb_port
     .issue_ctx           (issue_ctx),
     .done_count          (done_count),
     .active_clear        (active_clear),
+    .queue_flush         (queue_flush),
     .frame_enter         (frame_enter),
     .frame_enter_ctx     (frame_enter_ctx),
     .frame_leave         (frame_leave),
@@ -346,6 +355,7 @@ module stpb_port
     .issue_ctx          (issue_ctx),
     .done_count         (done_count),
     .active_clear       (active_clear),
+    .queue_flush        (queue_flush),
     .cfg_drive_reset    (drive_reset),
     .sata_reset_req     (sata_reset_req),
     .alloc_valid        (alloc_valid),
@@ -358,6 +368,8 @@ module stpb_port
     .split_vector       (split_vector),
     .split_count        (split_count),
     .split_freed        (split_freed),
+    .split_extra        (split_extra),
+    .error_split        (error_split),
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_sof             (tx_sof),
@@ -385,6 +397,8 @@ module stpb_port
     .rx_log_valid       (rx_log_valid),
     .rx_log_error       (rx_log_error),
     .rx_log_dword       (rx_log_dword),
+    .rx_cleanup         (rx_cleanup),
+    .log_wait           (log_wait),
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
@@ -478,6 +492,9 @@ module stpb_port
     .rx_log_valid       (rx_log_valid),
     .rx_log_error       (rx_log_error),
     .rx_log_dword       (rx_log_dword),
+    .rx_cleanup         (rx_cleanup),
+    .log_wait           (log_wait),
+    .log_payload        (log_payload),
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
@@ -493,6 +510,7 @@ module stpb_port
     .split_vector       (split_vector),
     .split_freed        (split_freed),
     .split_unallocated  (split_unallocated),
+    .split_extra        (split_extra),
     .ctx_affiliated     (ctx_affiliated),
     .ctx_epoch          (ctx_epoch),
     .release_now        (release_now),

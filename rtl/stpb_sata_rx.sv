@@ -26,6 +26,7 @@ module stpb_sata_rx
   input  logic                                nonqueued_active,
   input  logic [2:0]                          nonqueued_ctx,
   input  logic                                nonqueued_identify,
+  input  logic                                log_wait,
 
   // frame events to the serializer
   output logic                                rx_signature,
@@ -37,6 +38,10 @@ module stpb_sata_rx
   output logic                                rx_log_valid,
   output logic                                rx_log_error,
   output logic [31:0]                         rx_log_dword,
+  output logic                                rx_cleanup,
+
+  // payload dwords 0 to 4 of the last log page read in recovery
+  output logic [159:0]                        log_payload,
 
   // answers made up by the serializer
   input  logic                                gen_valid,
@@ -56,6 +61,7 @@ module stpb_sata_rx
   input  logic [NUM_CONTEXTS*32-1:0]          split_vector,
   input  logic                                split_freed,
   input  logic                                split_unallocated,
+  input  logic [NUM_CONTEXTS*32-1:0]          split_extra,
 
   // contexts
   input  logic [NUM_CONTEXTS-1:0]             ctx_affiliated,
@@ -102,6 +108,7 @@ module stpb_sata_rx
     CLASS_SIGNATURE,
     CLASS_NCQ_ERROR,
     CLASS_LOG,
+    CLASS_CLEANUP,
     CLASS_UNEXPECTED,
     CLASS_D2H,
     CLASS_SDB,
@@ -198,6 +205,8 @@ module stpb_sata_rx
         class_start = CLASS_CONSUME;
       end else if (fis_type == FIS_DATA) begin
         class_start = CLASS_LOG;
+      end else if (fis_type == FIS_SDB && !in_data[16]) begin
+        class_start = CLASS_CLEANUP;
       end
     end else begin
       case (fis_type)
@@ -301,7 +310,7 @@ module stpb_sata_rx
   always_comb begin
     case (class_now)
       CLASS_SIGNATURE, CLASS_NCQ_ERROR, CLASS_D2H, CLASS_PIO: length_ok = index == 8'd4;
-      CLASS_SDB:                                              length_ok = index == 8'd1;
+      CLASS_SDB, CLASS_CLEANUP:                               length_ok = index == 8'd1;
       CLASS_DMA_SETUP:                                        length_ok = index == 8'd6;
       CLASS_ACTIVATE:                                         length_ok = index == 8'd0;
       default:                                                length_ok = 1'b1;
@@ -385,7 +394,7 @@ module stpb_sata_rx
 
   // split vectors for contexts still affiliated
   always_comb begin
-    sdb_push_vector = split_vector;
+    sdb_push_vector = split_vector | split_extra;
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
       if (!ctx_affiliated[ctx]) begin
         sdb_push_vector[ctx*32 +: 32] = 32'd0;
@@ -406,8 +415,8 @@ module stpb_sata_rx
   end
 
   // frame state
-  logic log_clk;
-  logic [31:0] log_dword;
+  logic frame_log_kept;
+  logic log_kept_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -423,6 +432,7 @@ module stpb_sata_rx
       frame_status_err <= 1'b0;
       frame_pio_in <= 1'b0;
       frame_identify <= 1'b0;
+      frame_log_kept <= 1'b0;
       identify_delta <= '0;
       split_pending <= '0;
     end else begin
@@ -442,6 +452,7 @@ module stpb_sata_rx
         frame_status_err <= in_data[16];
         frame_pio_in <= in_data[13];
         frame_identify <= nonqueued_identify;
+        frame_log_kept <= log_kept_now;
       end
       if (in_valid & (class_now == CLASS_DMA_SETUP) & (index == 8'd1)) begin
         frame_hit <= lookup_hit;
@@ -453,16 +464,31 @@ module stpb_sata_rx
     end
   end
 
-  // first payload dword of the log page
-  stpb_clock_gate u_log_gate (
-    .clk       (clk),
-    .enable    (in_valid & (class_now == CLASS_LOG) & (index == 8'd1)),
-    .scan_en   (scan_en),
-    .gated_clk (log_clk)
-  );
+  // Keep payload dwords 0 to 4 of the log page that recovery awaits,
+  // flagged or not. They stay until the next log page and are zero after
+  // a core reset.
+  assign log_kept_now = in_sof ? log_wait & (class_start == CLASS_LOG) : frame_log_kept;
 
-  always_ff @(posedge log_clk) begin
-    log_dword <= in_data;
+  for (genvar dword = 0; dword < 5; dword++) begin : g_log
+    logic        keep_clk;
+    logic [31:0] keep_q;
+
+    stpb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid & (class_now == CLASS_LOG) & log_kept_now & (index == 8'(dword + 1))),
+      .scan_en   (scan_en),
+      .gated_clk (keep_clk)
+    );
+
+    always_ff @(posedge keep_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        keep_q <= '0;
+      end else begin
+        keep_q <= in_data;
+      end
+    end
+
+    assign log_payload[dword*32 +: 32] = keep_q;
   end
 
   // transfer count of a DMA Setup
@@ -546,9 +572,10 @@ module stpb_sata_rx
   assign rx_sdb_error = sdb_commit & frame_status_err;
   assign rx_pio_done = frame_last & ~in_err & (class_now == CLASS_DATA) & pio_pending;
   assign rx_unallocated = event_unallocated;
-  assign rx_log_valid = frame_last & (class_now == CLASS_LOG);
+  assign rx_log_valid = frame_last & (class_now == CLASS_LOG) & log_kept_now;
   assign rx_log_error = in_err;
-  assign rx_log_dword = (index == 8'd1) ? in_data : log_dword;
+  assign rx_log_dword = (index == 8'd1) ? in_data : log_payload[31:0];
+  assign rx_cleanup = frame_ok & (class_now == CLASS_CLEANUP);
 
   // error events
   logic dma_unallocated;
@@ -558,7 +585,8 @@ module stpb_sata_rx
   assign event_ncq_error = rx_ncq_error | rx_sdb_error;
   assign event_frame_error = frame_last & in_err;
   assign event_unexpected = frame_last & ~in_err
-                          & ((class_now == CLASS_UNEXPECTED) | ((written | (class_now == CLASS_NCQ_ERROR)) & ~length_ok));
+                          & ((class_now == CLASS_UNEXPECTED)
+                             | ((written | (class_now == CLASS_NCQ_ERROR) | (class_now == CLASS_CLEANUP)) & ~length_ok));
 
   // invariants
   split_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(split_done && split_pending == 2'd0));

@@ -84,6 +84,7 @@ module stpb_h2d_path_tb;
     .issue_ctx           (3'd0),
     .done_count          ('0),
     .active_clear        (1'b0),
+    .queue_flush         ('0),
     .frame_enter         (1'b0),
     .frame_enter_ctx     (3'd0),
     .frame_leave         (1'b0),

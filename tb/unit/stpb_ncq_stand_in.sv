@@ -24,6 +24,7 @@ module stpb_ncq
   output logic [2:0]                  issue_ctx,
   output logic [NUM_CONTEXTS*4-1:0]   done_count,
   output logic                        active_clear,
+  output logic [NUM_CONTEXTS-1:0]     queue_flush,
   input  logic                        cfg_drive_reset,
   output logic                        sata_reset_req,
   output logic                        alloc_valid,
@@ -36,6 +37,8 @@ module stpb_ncq
   input  logic [NUM_CONTEXTS*32-1:0]  split_vector,
   input  logic [NUM_CONTEXTS*4-1:0]   split_count,
   input  logic                        split_freed,
+  output logic [NUM_CONTEXTS*32-1:0]  split_extra,
+  output logic                        error_split,
   output logic                        tx_valid,
   output logic [31:0]                 tx_data,
   output logic                        tx_sof,
@@ -63,6 +66,8 @@ module stpb_ncq
   input  logic                        rx_log_valid,
   input  logic                        rx_log_error,
   input  logic [31:0]                 rx_log_dword,
+  input  logic                        rx_cleanup,
+  output logic                        log_wait,
   output logic                        gen_valid,
   output logic [31:0]                 gen_dword0,
   output logic [31:0]                 gen_mask,
@@ -80,10 +85,37 @@ module stpb_ncq
   logic [2:0] bench_alloc_ctx = 3'd0;
   logic [4:0] bench_alloc_itag = 5'd0;
   logic       bench_command = 1'b0;
+  logic       bench_log_wait = 1'b0;
+  logic        bench_gen = 1'b0;
+  logic [31:0] bench_gen_dword0 = '0;
+  logic [31:0] bench_gen_mask = '0;
 
   // seen by the testbench
   int         reset_requests = 0;
   int         busy_issues = 0;
+  int         cleanups = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && rx_cleanup) cleanups++;
+  end
+
+  // one answer SDB, taken as the error answer; its split returns two
+  // cycles after the acknowledge
+  logic [1:0] gen_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_delay <= '0;
+    end else begin
+      gen_delay <= {gen_delay[0], gen_ack};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && gen_ack) bench_gen <= 1'b0;
+  end
+
+  assign error_split = gen_delay[1];
 
   // drive reset: one cycle after the request, and once after reset
   logic reset_done;
@@ -180,9 +212,12 @@ module stpb_ncq
   assign nonqueued_active = bench_nonqueued;
   assign nonqueued_ctx = bench_nonqueued_ctx;
   assign nonqueued_identify = 1'b0;
-  assign gen_valid = 1'b0;
-  assign gen_dword0 = '0;
-  assign gen_mask = '0;
+  assign gen_valid = bench_gen;
+  assign gen_dword0 = bench_gen_dword0;
+  assign gen_mask = bench_gen_mask;
+  assign queue_flush = '0;
+  assign split_extra = '0;
+  assign log_wait = bench_log_wait;
   assign stat_drive_ready = ~wait_signature;
 
 endmodule

@@ -29,6 +29,7 @@ module stpb_ncq_tb;
   logic [2:0]                 issue_ctx;
   logic [NUM_CONTEXTS*4-1:0]  done_count;
   logic                       active_clear;
+  logic [NUM_CONTEXTS-1:0]    queue_flush;
   logic                       cfg_drive_reset = 1'b0;
   logic                       sata_reset_req;
 
@@ -52,6 +53,8 @@ module stpb_ncq_tb;
   logic [NUM_CONTEXTS*4-1:0]  split_count;
   logic                       split_freed;
   logic                       split_unallocated;
+  logic [NUM_CONTEXTS*32-1:0] split_extra;
+  logic                       error_split;
 
   // drive side
   logic                       tx_valid;
@@ -81,6 +84,8 @@ module stpb_ncq_tb;
   logic                       rx_log_valid = 1'b0;
   logic                       rx_log_error = 1'b0;
   logic [31:0]                rx_log_dword = '0;
+  logic                       rx_cleanup = 1'b0;
+  logic                       log_wait;
   logic                       gen_valid;
   logic [31:0]                gen_dword0;
   logic [31:0]                gen_mask;
@@ -117,6 +122,7 @@ module stpb_ncq_tb;
     .issue_ctx          (issue_ctx),
     .done_count         (done_count),
     .active_clear       (active_clear),
+    .queue_flush        (queue_flush),
     .cfg_drive_reset    (cfg_drive_reset),
     .sata_reset_req     (sata_reset_req),
     .alloc_valid        (alloc_valid),
@@ -129,6 +135,8 @@ module stpb_ncq_tb;
     .split_vector       (split_vector),
     .split_count        (split_count),
     .split_freed        (split_freed),
+    .split_extra        (split_extra),
+    .error_split        (error_split),
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_sof             (tx_sof),
@@ -156,6 +164,8 @@ module stpb_ncq_tb;
     .rx_log_valid       (rx_log_valid),
     .rx_log_error       (rx_log_error),
     .rx_log_dword       (rx_log_dword),
+    .rx_cleanup         (rx_cleanup),
+    .log_wait           (log_wait),
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
@@ -221,7 +231,13 @@ module stpb_ncq_tb;
           fail($sformatf("active count of context %0d falls below zero", ctx));
         end
         active_count[ctx] <= (active_clear ? 4'd0 : active_count[ctx] - done_count[ctx*4 +: 4]) + 4'(issued);
-        queued_count[ctx] <= ctx_release[ctx] ? 4'd0 : queued_count[ctx] + 4'(pushed) - 4'(issued);
+        if (ctx_release[ctx]) begin
+          queued_count[ctx] <= 4'd0;
+        end else if (queue_flush[ctx]) begin
+          queued_count[ctx] <= 4'(pushed);
+        end else begin
+          queued_count[ctx] <= queued_count[ctx] + 4'(pushed) - 4'(issued);
+        end
       end
     end
   end
@@ -248,6 +264,9 @@ module stpb_ncq_tb;
     logic [NUM_CONTEXTS*4-1:0]  count;
     logic                       freed;
     logic                       answer;
+    logic [NUM_CONTEXTS*32-1:0] extra;
+    logic [NUM_CONTEXTS-1:0]    flush;
+    logic                       error;
   } split_t;
 
   issue_t      issues[$];
@@ -321,6 +340,9 @@ module stpb_ncq_tb;
         entry.count = split_count;
         entry.freed = split_freed;
         entry.answer = split_kinds.pop_front();
+        entry.extra = split_extra;
+        entry.flush = queue_flush;
+        entry.error = error_split;
         splits.push_back(entry);
       end
       if (sata_reset_req) begin
@@ -338,6 +360,12 @@ module stpb_ncq_tb;
       end
       if (free_all) begin
         clears++;
+      end
+      if (queue_flush != '0 && !free_all) begin
+        fail("queue discarded outside the end of an abort");
+      end
+      if (split_extra != '0 && !split_done) begin
+        fail("queued tags given without a split");
       end
       if (issue_valid && (recovery || wait_signature)) begin
         fail("issue while the drive is not ready");
@@ -411,6 +439,21 @@ module stpb_ncq_tb;
     sdb_request = 1'b0;
     sdb_mask = '0;
     rx_sdb_error = 1'b0;
+  endtask
+
+  task automatic cleanup();
+    rx_cleanup = 1'b1;
+    step();
+    rx_cleanup = 1'b0;
+  endtask
+
+  task automatic log_page(input logic [31:0] dword, input logic flagged = 1'b0);
+    rx_log_valid = 1'b1;
+    rx_log_error = flagged;
+    rx_log_dword = dword;
+    step();
+    rx_log_valid = 1'b0;
+    rx_log_error = 1'b0;
   endtask
 
   task automatic signature();
@@ -693,11 +736,15 @@ module stpb_ncq_tb;
     if (issues.size() != 31 || gens.size() != 0) begin
       fail("serializer not stopped in recovery");
     end
-    rx_log_valid = 1'b1;
-    rx_log_dword = 32'h8400_0004;
-    step();
-    rx_log_valid = 1'b0;
+    if (!log_wait) begin
+      fail("log page not awaited after READ LOG EXT");
+    end
+    cleanup();
+    log_page(32'h8400_0004);
     live = allocated();
+    if (log_wait) begin
+      fail("log page still awaited after it arrived");
+    end
     steps(10);
     if (gens.size() != 2 || gens[0] != {32'h8441_40A1, 32'h0000_0010} || gens[1] != {ABORT_DWORD0, 32'hFFFF_FFEF}) begin
       fail("error and abort answers wrong");
@@ -706,17 +753,25 @@ module stpb_ncq_tb;
         || splits[0].vector != pieces_of(32'h0000_0004)) begin
       fail("completion of tag 2 not split ahead of the answers");
     end
-    if (splits.size() == 3 && (splits[1].vector != pieces_of(32'h0000_0010) || splits[1].freed
+    if (splits.size() == 3 && (splits[1].vector != pieces_of(32'h0000_0010) || splits[1].freed || !splits[1].error
         || splits[2].vector != pieces_of(live & ~32'h0000_0010) || splits[2].count != '0)) begin
       fail("answers not split to the owners of the failed and the other tags");
     end
-    if (!(tag_free == 32'hFFFF_FFFF && !recovery && ctx_active == '0)) begin
-      fail("tags and counts not cleared after recovery");
+    if (splits.size() == 3 && (splits[2].flush != 4'b1111
+        || splits[2].extra != (pieces_of(live & ~32'h0000_0010) | ((NUM_CONTEXTS*32)'(1) << (3*32 + 21))))) begin
+      fail("abort did not discard every queue and name the queued tag 21 of context 3");
+    end
+    if (!(tag_free == 32'hFFFF_FFFF && !recovery && ctx_active == '0 && ctx_queued == '0)) begin
+      fail("tags, counts and queues not cleared after recovery");
     end
     write_phase_busy = 1'b0;
     wait_until_idle();
-    if (issues.size() != 32 || issues[31].ctx != 3'd3 || issues[31].tag != 5'd0) begin
-      fail("queued command not issued after recovery");
+    if (issues.size() != 31) begin
+      fail("discarded command issued after recovery");
+    end
+    command(3, 1'b1, 21);
+    if (rejects_dup != 1) begin
+      fail("discarded tag 21 still held");
     end
     command(0, 1'b1, 8);
     if (rejects_dup != 1) begin
@@ -733,12 +788,8 @@ module stpb_ncq_tb;
     step();
     rx_ncq_error = 1'b0;
     steps(10);
-    rx_log_valid = 1'b1;
-    rx_log_error = 1'b1;
-    rx_log_dword = 32'h8400_0000;
-    step();
-    rx_log_valid = 1'b0;
-    rx_log_error = 1'b0;
+    log_page(32'h8400_0000, 1'b1);
+    cleanup();
     steps(10);
     if (gens.size() != 1 || gens[0] != {ABORT_DWORD0, 32'hFFFF_FFFF} || tag_free != 32'hFFFF_FFFF) begin
       fail("recovery with NQ = 1 did not abort every tag");
@@ -811,11 +862,9 @@ module stpb_ncq_tb;
     step();
     rx_ncq_error = 1'b0;
     steps(10);
+    cleanup();
     gen_enable = 1'b0;
-    rx_log_valid = 1'b1;
-    rx_log_dword = 32'h1100_0001;
-    step();
-    rx_log_valid = 1'b0;
+    log_page(32'h1100_0001);
     steps(2);
     gen_enable = 1'b1;
     step();
@@ -832,6 +881,114 @@ module stpb_ncq_tb;
     end
     signature();
     wait_until_idle();
+    clear_logs();
+
+    $display("ncq: recovery waits for the clean-up SDB after the log page");
+    command(0, 1'b1, 1);
+    command(1, 1'b1, 2);
+    wait_until_idle();
+    rx_ncq_error = 1'b1;
+    step();
+    rx_ncq_error = 1'b0;
+    steps(10);
+    log_page(32'h2200_0000);
+    log_page(32'h3300_0001);
+    steps(20);
+    if (!recovery || gens.size() != 0 || tag_free == 32'hFFFF_FFFF) begin
+      fail("recovery went on without the clean-up SDB");
+    end
+    cleanup();
+    steps(10);
+    if (gens.size() != 2 || gens[0] != {32'h2241_40A1, 32'h0000_0001} || gens[1] != {ABORT_DWORD0, 32'hFFFF_FFFE}
+        || recovery || tag_free != 32'hFFFF_FFFF) begin
+      fail("answers after the clean-up SDB wrong, or the second log page was taken");
+    end
+    wait_until_idle();
+    clear_logs();
+
+    $display("ncq: a clean-up SDB ahead of READ LOG EXT still counts");
+    command(2, 1'b1, 4);
+    wait_until_idle();
+    rx_ncq_error = 1'b1;
+    step();
+    rx_ncq_error = 1'b0;
+    if (u_ncq.phase != 1) begin
+      fail("READ LOG EXT not waiting to be sent");
+    end
+    cleanup();
+    steps(10);
+    log_page(32'h0500_0000);
+    steps(10);
+    if (gens.size() != 2 || gens[0] != {32'h0541_40A1, 32'h0000_0001} || gens[1] != {ABORT_DWORD0, 32'hFFFF_FFFE}
+        || recovery) begin
+      fail("recovery did not end with the early clean-up SDB");
+    end
+    wait_until_idle();
+    clear_logs();
+
+    $display("ncq: recovery discards the queues of the contexts answered with ERR");
+    command(1, 1'b1, 3);
+    command(0, 1'b1, 4);
+    wait_until_idle();
+    write_phase_busy = 1'b1;
+    command(1, 1'b1, 6);
+    command(1, 1'b1, 7);
+    command(1, 1'b0, 9, 8'h25);
+    command(0, 1'b1, 10);
+    command(2, 1'b1, 11);
+    command(2, 1'b1, 12);
+    rx_ncq_error = 1'b1;
+    step();
+    rx_ncq_error = 1'b0;
+    steps(10);
+    log_page(32'h0000_0000);
+    cleanup();
+    steps(10);
+    if (gens.size() != 2 || gens[0] != {32'h0041_40A1, 32'h0000_0001} || gens[1] != {ABORT_DWORD0, 32'hFFFF_FFFE}) begin
+      fail("error and abort answers wrong");
+    end
+    if (splits.size() != 2 || !splits[0].error || splits[0].vector != {64'd0, 32'h0000_0008, 32'd0}
+        || splits[1].flush != 4'b0011 || splits[1].extra != {64'd0, 32'h0000_00C0, 32'h0000_0410}) begin
+      fail("the failed tag's owner and the abort's owner did not lose their queues");
+    end
+    if (ctx_queued != {4'd0, 4'd2, 4'd0, 4'd0}) begin
+      fail($sformatf("queued counts %h after recovery", ctx_queued));
+    end
+    write_phase_busy = 1'b0;
+    wait_until_idle();
+    check_issue_order("kept queue", '{1, 0, 2, 2}, '{0, 1, 0, 1});
+    clear_logs();
+    command(1, 1'b1, 6);
+    command(0, 1'b1, 10);
+    if (rejects_dup != 1) begin
+      fail("discarded tags still held");
+    end
+    complete_all();
+    clear_logs();
+
+    $display("ncq: a drive reset discards the queues of the contexts with active tags");
+    command(0, 1'b1, 1);
+    wait_until_idle();
+    write_phase_busy = 1'b1;
+    command(0, 1'b1, 2);
+    command(3, 1'b1, 3);
+    cfg_drive_reset = 1'b1;
+    step();
+    cfg_drive_reset = 1'b0;
+    steps(8);
+    if (splits.size() != 1 || splits[0].flush != 4'b0001 || splits[0].extra != {96'd0, 32'h0000_0006}) begin
+      fail("reset did not discard context 0's queue with its tags");
+    end
+    if (ctx_queued != {4'd1, 4'd0, 4'd0, 4'd0}) begin
+      fail($sformatf("queued counts %h after the reset", ctx_queued));
+    end
+    signature();
+    write_phase_busy = 1'b0;
+    wait_until_idle();
+    if (issues.size() != 2 || issues[1].ctx != 3'd3) begin
+      fail("kept queue of context 3 not issued after the reset");
+    end
+    complete_all();
     clear_logs();
 
     $display("ncq: DMA Setup lookup of drive tag 7 owned by context 2 with initiator tag 19");
