@@ -13,6 +13,7 @@
     "rtl/stpb_write_phase.sv",
     "rtl/stpb_sas_rx.sv",
     "rtl/stpb_sas_tx.sv",
+    "rtl/stpb_log_answer.sv",
     "rtl/stpb_sata_rx.sv",
     "rtl/stpb_sata_tx.sv",
     "rtl/stpb_port.sv",

@@ -11,10 +11,12 @@ package stpb_pkg;
   localparam logic [7:0] FIS_PIO_SETUP    = 8'h5F;
   localparam logic [7:0] FIS_DATA         = 8'h46;
 
-  // ATA commands
+  // ATA commands and the NCQ error log page
   localparam logic [7:0] CMD_READ_FPDMA   = 8'h60;
   localparam logic [7:0] CMD_WRITE_FPDMA  = 8'h61;
   localparam logic [7:0] CMD_READ_LOG_EXT = 8'h2F;
+  localparam logic [7:0] CMD_READ_LOG_DMA = 8'h47;
+  localparam logic [7:0] LOG_PAGE_NCQ     = 8'h10;
   localparam logic [7:0] CMD_IDENTIFY     = 8'hEC;
 
   // Sizes

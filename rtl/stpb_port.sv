@@ -216,6 +216,16 @@ module stpb_port
   logic                                log_wait;
   logic                                rx_cleanup;
   logic [159:0]                        log_payload;
+  logic                                log_request;
+  logic [2:0]                          log_request_ctx;
+  logic                                log_request_dma;
+  logic                                answer_valid;
+  logic [2:0]                          answer_ctx;
+  logic [31:0]                         answer_data;
+  logic                                answer_sof;
+  logic                                answer_eof;
+  logic                                answer_last;
+  logic                                answer_take;
 
   // error events
   logic                                event_no_connection;
@@ -298,6 +308,9 @@ module stpb_port
     .cmd_fields          (cmd_fields),
     .cmd_full            (cmd_full),
     .cmd_dup             (cmd_dup),
+    .log_request         (log_request),
+    .log_request_ctx     (log_request_ctx),
+    .log_request_dma     (log_request_dma),
     .reject_push         (reject_push),
     .reject_ctx          (reject_ctx),
     .reject_epoch        (reject_epoch),
@@ -623,8 +636,39 @@ module stpb_port
     .reject_tag        (reject_tag),
     .abort_push        (nq_abort_valid),
     .abort_ctx         (nq_abort_ctx),
+    .answer_valid      (answer_valid),
+    .answer_ctx        (answer_ctx),
+    .answer_data       (answer_data),
+    .answer_sof        (answer_sof),
+    .answer_eof        (answer_eof),
+    .answer_last       (answer_last),
+    .answer_take       (answer_take),
     .event_reject_lost (event_reject_lost),
     .event_d2h_frame   (event_d2h_frame)
+  );
+
+  // NCQ error log answers
+  stpb_log_answer #(
+    .NUM_CONTEXTS (NUM_CONTEXTS)
+  ) u_log_answer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .request      (log_request),
+    .request_ctx  (log_request_ctx),
+    .request_dma  (log_request_dma),
+    .release_now  (release_now),
+    .log_payload  (log_payload),
+    .recovery     (recovery),
+    .error_split  (error_split),
+    .error_vector (sdb_push_vector),
+    .answer_valid (answer_valid),
+    .answer_ctx   (answer_ctx),
+    .answer_data  (answer_data),
+    .answer_sof   (answer_sof),
+    .answer_eof   (answer_eof),
+    .answer_last  (answer_last),
+    .answer_take  (answer_take)
   );
 
   // write data phase

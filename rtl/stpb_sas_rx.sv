@@ -44,6 +44,12 @@ module stpb_sas_rx
   input  logic                                cmd_full,
   input  logic                                cmd_dup,
 
+  // READ LOG EXT or READ LOG DMA EXT of the NCQ error log, answered by
+  // the port
+  output logic                                log_request,
+  output logic [2:0]                          log_request_ctx,
+  output logic                                log_request_dma,
+
   // reject answers
   output logic                                reject_push,
   output logic [2:0]                          reject_ctx,
@@ -204,17 +210,25 @@ module stpb_sas_rx
   logic command_end;
   logic command_ok;
   logic connection_kept;
+  logic log_page;
 
   assign frame_end = in_valid & in_eof;
   assign command_end = frame_end & (class_now == CLASS_COMMAND);
   assign connection_kept = conn_open & (conn_ctx == frame_ctx);
   assign command_ok = command_end & (index == 3'd4) & command_bit & connection_kept;
 
-  assign cmd_valid = command_ok;
+  assign cmd_valid = command_ok & ~log_page;
   assign cmd_ctx = frame_ctx;
   assign cmd_queued = (command_word[7:0] == CMD_READ_FPDMA) | (command_word[7:0] == CMD_WRITE_FPDMA);
   assign cmd_tag = command_dword3[7:3];
   assign cmd_fields = {command_dword3, command_dword2, command_dword1, command_word};
+
+  // intercept the NCQ error log page
+  assign log_page = ((command_word[7:0] == CMD_READ_LOG_EXT) | (command_word[7:0] == CMD_READ_LOG_DMA))
+                  & (command_dword1[7:0] == LOG_PAGE_NCQ);
+  assign log_request = command_ok & log_page;
+  assign log_request_ctx = frame_ctx;
+  assign log_request_dma = command_word[7:0] == CMD_READ_LOG_DMA;
 
   // reject answer for the command of the previous cycle
   logic                   pending_valid;

@@ -55,6 +55,15 @@ module stpb_sas_tx
   input  logic                                abort_push,
   input  logic [2:0]                          abort_ctx,
 
+  // NCQ error log answers, sent whole between frames
+  input  logic                                answer_valid,
+  input  logic [2:0]                          answer_ctx,
+  input  logic [31:0]                         answer_data,
+  input  logic                                answer_sof,
+  input  logic                                answer_eof,
+  input  logic                                answer_last,
+  output logic                                answer_take,
+
   // events
   output logic                                event_reject_lost,
   output logic                                event_d2h_frame
@@ -67,7 +76,8 @@ module stpb_sas_tx
     MODE_FORWARD,
     MODE_SKIP,
     MODE_SDB,
-    MODE_REJECT
+    MODE_REJECT,
+    MODE_ANSWER
   } mode_t;
 
   // reject answer queue
@@ -261,6 +271,7 @@ module stpb_sas_tx
     sdb_pop = 1'b0;
     sdb_latch = 1'b0;
     sdb_mark = 1'b0;
+    answer_take = 1'b0;
     case (mode)
       MODE_IDLE: begin
         if (reject_valid) begin
@@ -272,6 +283,15 @@ module stpb_sas_tx
             load_sof = 1'b1;
             load_ctx = reject_head_ctx;
             mode_next = MODE_REJECT;
+          end
+        end else if (answer_valid) begin
+          if (take) begin
+            load = 1'b1;
+            load_data = answer_data;
+            load_sof = 1'b1;
+            load_ctx = answer_ctx;
+            answer_take = 1'b1;
+            mode_next = MODE_ANSWER;
           end
         end else if (buf_rd_valid) begin
           if (buf_rd_user[D2H_USER_WIDTH-1] == D2H_KIND_SDB) begin
@@ -349,6 +369,19 @@ module stpb_sas_tx
           load_ctx = reject_head_ctx;
           if (reject_index == 3'd4) begin
             reject_pop = 1'b1;
+            mode_next = MODE_IDLE;
+          end
+        end
+      end
+      MODE_ANSWER: begin
+        if (take & answer_valid) begin
+          load = 1'b1;
+          load_data = answer_data;
+          load_sof = answer_sof;
+          load_eof = answer_eof;
+          load_ctx = answer_ctx;
+          answer_take = 1'b1;
+          if (answer_last) begin
             mode_next = MODE_IDLE;
           end
         end

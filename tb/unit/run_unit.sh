@@ -14,7 +14,7 @@ mkdir -p "$build"
 
 rtl="rtl/stpb_pkg.sv rtl/stpb_clock_gate.sv rtl/stpb_sram_512x32.sv rtl/stpb_fis_buf.sv
      rtl/stpb_sdb_queue.sv rtl/stpb_tagmap.sv rtl/stpb_affil.sv rtl/stpb_sas_rx.sv
-     rtl/stpb_sas_tx.sv rtl/stpb_sata_rx.sv rtl/stpb_sata_tx.sv"
+     rtl/stpb_sas_tx.sv rtl/stpb_log_answer.sv rtl/stpb_sata_rx.sv rtl/stpb_sata_tx.sv"
 
 status=0
 cd "$root"

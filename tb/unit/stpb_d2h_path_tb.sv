@@ -281,6 +281,13 @@ module stpb_d2h_path_tb;
     .reject_tag        (5'd0),
     .abort_push        (1'b0),
     .abort_ctx         (3'd0),
+    .answer_valid      (1'b0),
+    .answer_ctx        (3'd0),
+    .answer_data       (32'd0),
+    .answer_sof        (1'b0),
+    .answer_eof        (1'b0),
+    .answer_last       (1'b0),
+    .answer_take       (),
     .event_reject_lost (event_reject_lost),
     .event_d2h_frame   (event_d2h_frame)
   );

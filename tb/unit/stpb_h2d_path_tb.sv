@@ -66,6 +66,9 @@ module stpb_h2d_path_tb;
   logic                                event_h2d_frame;
   logic                                event_open_rejected;
   logic                                event_command;
+  logic                                log_request;
+  logic [2:0]                          log_request_ctx;
+  logic                                log_request_dma;
 
   stpb_affil #(.NUM_CONTEXTS(NUM_CONTEXTS)) u_affil (
     .clk                 (clk),
@@ -132,6 +135,9 @@ module stpb_h2d_path_tb;
     .cmd_fields          (cmd_fields),
     .cmd_full            (1'b0),
     .cmd_dup             (1'b0),
+    .log_request         (log_request),
+    .log_request_ctx     (log_request_ctx),
+    .log_request_dma     (log_request_dma),
     .reject_push         (),
     .reject_ctx          (),
     .reject_epoch        (),
@@ -212,6 +218,8 @@ module stpb_h2d_path_tb;
   int     unsupported_events = 0;
   int     rejected_opens = 0;
   int     commands = 0;
+  int     log_requests = 0;
+  int     log_dma_requests = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -220,6 +228,12 @@ module stpb_h2d_path_tb;
     if (event_unsupported) unsupported_events++;
     if (event_open_rejected) rejected_opens++;
     if (cmd_valid) commands++;
+    if (log_request && log_request_ctx == 3'd0) log_requests++;
+    if (log_request && log_request_dma) log_dma_requests++;
+    if (log_request && cmd_valid) begin
+      $display("ERROR: a log request also reached the serializer");
+      errors++;
+    end
   end
 
   always @(posedge clk) begin
@@ -345,6 +359,21 @@ module stpb_h2d_path_tb;
     send(32'h0000_00A1, 1'b1, 1'b1, sent);
     repeat (5) step();
 
+    // the port answers the NCQ error log page itself, other pages go on
+    $display("h2d: READ LOG EXT and READ LOG DMA EXT of page 10h are kept from the serializer");
+    for (int command = 0; command < 3; command++) begin
+      send((command == 1) ? 32'h0047_8027 : 32'h002F_8027, 1'b1, 1'b0, sent);
+      send((command == 2) ? 32'h0000_0011 : 32'h0000_0010, 1'b0, 1'b0, sent);
+      send(32'h0000_0000, 1'b0, 1'b0, sent);
+      send(32'h0000_0001, 1'b0, 1'b0, sent);
+      send(32'h0000_0000, 1'b0, 1'b1, sent);
+    end
+    repeat (5) step();
+    if (log_requests != 2 || log_dma_requests != 1) begin
+      $display("ERROR: %0d log requests from context 0 (%0d DMA), expected 2 (1)", log_requests, log_dma_requests);
+      errors++;
+    end
+
     // no write data phase, so the Data FIS is dropped
     $display("h2d: Data FIS outside a write data phase is dropped");
     phase_open = 1'b0;
@@ -385,8 +414,8 @@ module stpb_h2d_path_tb;
     end
     repeat (10) step();
 
-    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 1) begin
-      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d, expected 1 2 1 1",
+    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 2) begin
+      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d, expected 1 2 1 2",
                no_connection_events, unsupported_events, rejected_opens, commands);
       errors++;
     end

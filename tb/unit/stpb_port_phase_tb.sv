@@ -111,12 +111,16 @@ module stpb_port_phase_tb;
   int errors = 0;
   int unsupported_events = 0;
   int reject_lost_events = 0;
+  int unexpected_events = 0;
+  int serializer_commands = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk) begin
     if (rst_n && event_error[ERR_UNSUPPORTED_H2D]) unsupported_events++;
     if (rst_n && event_error[ERR_REJECT_LOST]) reject_lost_events++;
+    if (rst_n && event_error[ERR_UNEXPECTED_D2H]) unexpected_events++;
+    if (rst_n && u_port.cmd_valid) serializer_commands++;
   end
 
   // frames toward the initiators, whole
@@ -269,6 +273,15 @@ module stpb_port_phase_tb;
     host_send(32'h0000_0000, 1'b0, 1'b1, accepted);
   endtask
 
+  task automatic host_log(input logic [7:0] command);
+    int accepted;
+    host_send({8'h00, command, 16'h8027}, 1'b1, 1'b0, accepted);
+    host_send(32'h0000_0010, 1'b0, 1'b0, accepted);
+    host_send(32'h0000_0000, 1'b0, 1'b0, accepted);
+    host_send(32'h0000_0001, 1'b0, 1'b0, accepted);
+    host_send(32'h0000_0000, 1'b0, 1'b1, accepted);
+  endtask
+
   task automatic open_connection(input logic [63:0] addr, input int want_ctx);
     open_req = 1'b1;
     open_addr = addr;
@@ -378,6 +391,22 @@ module stpb_port_phase_tb;
   int          resets;
   int          unsupported;
   logic [31:0] setup_words[$];
+
+  // log page kept from the drive, and the answer built from it
+  logic [31:0] log_kept[5] = '{32'h8400_0006, 32'h1111_2222, 32'h3333_4444, 32'h5555_6666, 32'h7777_8888};
+
+  function automatic void log_answer_data(input logic [7:0] first_byte, output logic [31:0] words[$]);
+    logic [7:0] sum;
+    sum = 8'd0;
+    words = {32'h0000_0046};
+    for (int payload = 0; payload < 127; payload++) begin
+      logic [31:0] dword;
+      dword = (payload == 0) ? {log_kept[0][31:8], first_byte} : (payload < 5) ? log_kept[payload] : 32'd0;
+      sum += dword[7:0] + dword[15:8] + dword[23:16] + dword[31:24];
+      words.push_back(dword);
+    end
+    words.push_back({8'd0 - sum, 24'd0});
+  endfunction
 
   initial begin
     #1;
@@ -570,6 +599,96 @@ module stpb_port_phase_tb;
       setup_words = {REJECT_DWORD0, 32'd0, 32'd0, 32'(tag) << 3, 32'd0};
       expect_host_frame(ADDR_A, setup_words);
     end
+    settle();
+
+    section("recovery keeps the log page and consumes the clean-up SDB");
+    allocate(6, 0, 13);
+    u_port.u_ncq.bench_recovery = 1'b1;
+    u_port.u_ncq.bench_log_wait = 1'b1;
+    repeat (2) step();
+    unsupported = unexpected_events;
+    setup_words = {32'h0000_405F, 32'd0, 32'd0, 32'd0, 32'h0000_0200};
+    drive_frame(setup_words);
+    setup_words = {32'h0000_0046, log_kept[0], log_kept[1], log_kept[2], log_kept[3], log_kept[4]};
+    for (int payload = 5; payload < 128; payload++) setup_words.push_back($urandom());
+    drive_frame(setup_words);
+    u_port.u_ncq.bench_log_wait = 1'b0;
+    setup_words = {32'h0000_0046, 32'hDEAD_0001, 32'hDEAD_0002, 32'hDEAD_0003, 32'hDEAD_0004, 32'hDEAD_0005};
+    drive_frame(setup_words);
+    setup_words = {32'h0000_00A1, 32'hFFFF_FFFF};
+    drive_frame(setup_words);
+    setup_words = {32'h0001_00A1, 32'h0000_0040};
+    drive_frame(setup_words);
+    settle();
+    check_count("clean-up SDBs", u_port.u_ncq.cleanups, 1);
+    check_count("UNEXPECTED_D2H events", unexpected_events - unsupported, 1);
+    check_count("frames toward the initiators", host_frames.size(), 0);
+    if (u_port.log_payload != {log_kept[4], log_kept[3], log_kept[2], log_kept[1], log_kept[0]}) begin
+      fail($sformatf("kept log payload %h", u_port.log_payload));
+    end
+
+    section("the error answer names the owner of the failed tag");
+    u_port.u_ncq.bench_gen_dword0 = 32'h8441_40A1;
+    u_port.u_ncq.bench_gen_mask = 32'h0000_0040;
+    u_port.u_ncq.bench_gen = 1'b1;
+    setup_words = {32'h8441_40A1, 32'h0000_2000};
+    expect_host_frame(ADDR_A, setup_words);
+    u_port.u_ncq.bench_recovery = 1'b0;
+    settle();
+
+    section("READ LOG EXT of page 10h is answered by the port with the owner's tag");
+    unsupported = serializer_commands;
+    host_log(CMD_READ_LOG_EXT);
+    setup_words = {32'h0058_605F, 32'd0, 32'd0, 32'h5000_0001, 32'h0000_0200};
+    expect_host_frame(ADDR_A, setup_words);
+    log_answer_data(8'h0D, setup_words);
+    expect_host_frame(ADDR_A, setup_words);
+
+    section("READ LOG DMA EXT from another initiator reads NQ = 1");
+    open_connection(ADDR_B, 1);
+    host_log(CMD_READ_LOG_DMA);
+    log_answer_data(8'h80, setup_words);
+    expect_host_frame(ADDR_B, setup_words);
+    setup_words = {32'h0050_4034, 32'd0, 32'd0, 32'd0, 32'd0};
+    expect_host_frame(ADDR_B, setup_words);
+
+    section("a second request before the answer is sent gets no answer of its own");
+    sas_tx_ready = 1'b0;
+    open_connection(ADDR_A, 0);
+    host_log(CMD_READ_LOG_EXT);
+    host_log(CMD_READ_LOG_DMA);
+    settle();
+    sas_tx_ready = 1'b1;
+    setup_words = {32'h0058_605F, 32'd0, 32'd0, 32'h5000_0001, 32'h0000_0200};
+    expect_host_frame(ADDR_A, setup_words);
+    log_answer_data(8'h0D, setup_words);
+    expect_host_frame(ADDR_A, setup_words);
+    settle();
+    check_count("frames after the single answer", host_frames.size(), 0);
+
+    // The answer to B holds sas_tx while the answer to A waits behind it.
+    section("a release drops the waiting answer and the owner record");
+    sas_tx_ready = 1'b0;
+    open_connection(ADDR_B, 1);
+    host_log(CMD_READ_LOG_DMA);
+    open_connection(ADDR_A, 0);
+    host_log(CMD_READ_LOG_EXT);
+    settle();
+    release_context(0);
+    sas_tx_ready = 1'b1;
+    log_answer_data(8'h80, setup_words);
+    expect_host_frame(ADDR_B, setup_words);
+    setup_words = {32'h0050_4034, 32'd0, 32'd0, 32'd0, 32'd0};
+    expect_host_frame(ADDR_B, setup_words);
+    settle();
+    check_count("answers sent after the release", host_frames.size(), 0);
+    open_connection(ADDR_A, 0);
+    host_log(CMD_READ_LOG_EXT);
+    setup_words = {32'h0058_605F, 32'd0, 32'd0, 32'h5000_0001, 32'h0000_0200};
+    expect_host_frame(ADDR_A, setup_words);
+    log_answer_data(8'h80, setup_words);
+    expect_host_frame(ADDR_A, setup_words);
+    check_count("log requests passed to the serializer", serializer_commands - unsupported, 0);
     settle();
 
     section("one phase of 20,000 dwords, ten back-to-back Data FIS of 2,000 dwords");
