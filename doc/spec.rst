@@ -32,6 +32,9 @@ stpb_tagmap            1 a port   32 entries of {valid, owner context, initiator
 stpb_sata_tx           1 a port   frame multiplexer toward the drive, output registers
 stpb_sata_rx           1 a port   input registers, classification of the drive's frames
 stpb_sas_tx            1 a port   frames toward the initiators in drive order, reject answers
+stpb_log_answer        1 a port   answers to READ LOG EXT and READ LOG DMA EXT of the NCQ error
+                                  log page, built from the five dwords kept from the last
+                                  recovery, with a running checksum
 stpb_write_phase       1 a port   the write data phase: pending and open phase, its owner and
                                   length, the hold on issue, the flush of host data
 stpb_fis_buf           2 a port   SRAM FIFO with frame descriptors and skid registers,
