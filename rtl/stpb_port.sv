@@ -209,6 +209,24 @@ module stpb_port
   logic [31:0]                         gen_mask;
   logic                                gen_ack;
 
+  // NCQ error recovery and the log answers
+  logic [NUM_CONTEXTS-1:0]             queue_flush;
+  logic [NUM_CONTEXTS*32-1:0]          split_extra;
+  logic                                error_split;
+  logic                                log_wait;
+  logic                                rx_cleanup;
+  logic [159:0]                        log_payload;
+  logic                                log_request;
+  logic [2:0]                          log_request_ctx;
+  logic                                log_request_dma;
+  logic                                answer_valid;
+  logic [2:0]                          answer_ctx;
+  logic [31:0]                         answer_data;
+  logic                                answer_sof;
+  logic                                answer_eof;
+  logic                                answer_last;
+  logic                                answer_take;
+
   // error events
   logic                                event_no_connection;
   logic                                event_unsupported;
@@ -239,6 +257,7 @@ module stpb_port
     .issue_ctx           (issue_ctx),
     .done_count          (done_count),
     .active_clear        (active_clear),
+    .queue_flush         (queue_flush),
     .frame_enter         (frame_enter),
     .frame_enter_ctx     (frame_enter_ctx),
     .frame_leave         (frame_leave),
@@ -289,6 +308,9 @@ module stpb_port
     .cmd_fields          (cmd_fields),
     .cmd_full            (cmd_full),
     .cmd_dup             (cmd_dup),
+    .log_request         (log_request),
+    .log_request_ctx     (log_request_ctx),
+    .log_request_dma     (log_request_dma),
     .reject_push         (reject_push),
     .reject_ctx          (reject_ctx),
     .reject_epoch        (reject_epoch),
@@ -346,6 +368,7 @@ module stpb_port
     .issue_ctx          (issue_ctx),
     .done_count         (done_count),
     .active_clear       (active_clear),
+    .queue_flush        (queue_flush),
     .cfg_drive_reset    (drive_reset),
     .sata_reset_req     (sata_reset_req),
     .alloc_valid        (alloc_valid),
@@ -358,6 +381,8 @@ module stpb_port
     .split_vector       (split_vector),
     .split_count        (split_count),
     .split_freed        (split_freed),
+    .split_extra        (split_extra),
+    .error_split        (error_split),
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_sof             (tx_sof),
@@ -385,6 +410,8 @@ module stpb_port
     .rx_log_valid       (rx_log_valid),
     .rx_log_error       (rx_log_error),
     .rx_log_dword       (rx_log_dword),
+    .rx_cleanup         (rx_cleanup),
+    .log_wait           (log_wait),
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
@@ -478,6 +505,9 @@ module stpb_port
     .rx_log_valid       (rx_log_valid),
     .rx_log_error       (rx_log_error),
     .rx_log_dword       (rx_log_dword),
+    .rx_cleanup         (rx_cleanup),
+    .log_wait           (log_wait),
+    .log_payload        (log_payload),
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
@@ -493,6 +523,7 @@ module stpb_port
     .split_vector       (split_vector),
     .split_freed        (split_freed),
     .split_unallocated  (split_unallocated),
+    .split_extra        (split_extra),
     .ctx_affiliated     (ctx_affiliated),
     .ctx_epoch          (ctx_epoch),
     .release_now        (release_now),
@@ -605,8 +636,39 @@ module stpb_port
     .reject_tag        (reject_tag),
     .abort_push        (nq_abort_valid),
     .abort_ctx         (nq_abort_ctx),
+    .answer_valid      (answer_valid),
+    .answer_ctx        (answer_ctx),
+    .answer_data       (answer_data),
+    .answer_sof        (answer_sof),
+    .answer_eof        (answer_eof),
+    .answer_last       (answer_last),
+    .answer_take       (answer_take),
     .event_reject_lost (event_reject_lost),
     .event_d2h_frame   (event_d2h_frame)
+  );
+
+  // NCQ error log answers
+  stpb_log_answer #(
+    .NUM_CONTEXTS (NUM_CONTEXTS)
+  ) u_log_answer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .request      (log_request),
+    .request_ctx  (log_request_ctx),
+    .request_dma  (log_request_dma),
+    .release_now  (release_now),
+    .log_payload  (log_payload),
+    .recovery     (recovery),
+    .error_split  (error_split),
+    .error_vector (sdb_push_vector),
+    .answer_valid (answer_valid),
+    .answer_ctx   (answer_ctx),
+    .answer_data  (answer_data),
+    .answer_sof   (answer_sof),
+    .answer_eof   (answer_eof),
+    .answer_last  (answer_last),
+    .answer_take  (answer_take)
   );
 
   // write data phase
