@@ -38,7 +38,8 @@ package stpb_pkg;
   localparam int ERR_DRIVE_FRAME_ERROR = 7;
   localparam int ERR_UNEXPECTED_D2H    = 8;
   localparam int ERR_OPEN_REJECTED     = 9;
-  localparam int NUM_ERRORS            = 10;
+  localparam int ERR_HOST_FRAME_ERROR  = 10;
+  localparam int NUM_ERRORS            = 11;
 
   // Fixed answers
   localparam logic [31:0] REJECT_DWORD0 = 32'h0441_4034;

@@ -13,6 +13,7 @@ module stpb_port
   input  logic [31:0]                  sas_rx_data,
   input  logic                         sas_rx_sof,
   input  logic                         sas_rx_eof,
+  input  logic                         sas_rx_err,
   input  logic                         sas_rx_valid,
   output logic                         sas_rx_ready,
   input  logic                         sas_open_req,
@@ -32,6 +33,7 @@ module stpb_port
   output logic [31:0]                  sata_tx_data,
   output logic                         sata_tx_sof,
   output logic                         sata_tx_eof,
+  output logic                         sata_tx_err,
   output logic                         sata_tx_valid,
   input  logic                         sata_tx_ready,
   input  logic [31:0]                  sata_rx_data,
@@ -126,11 +128,13 @@ module stpb_port
   logic [31:0]                         h2d_wr_data;
   logic                                h2d_wr_open;
   logic                                h2d_wr_commit;
+  logic                                h2d_wr_err;
   logic                                h2d_wr_room;
   logic                                h2d_rd_valid;
   logic [31:0]                         h2d_rd_data;
   logic                                h2d_rd_sof;
   logic                                h2d_rd_eof;
+  logic                                h2d_rd_err;
   logic                                h2d_rd_ready;
 
   // drive-to-host buffer and split vectors
@@ -212,6 +216,7 @@ module stpb_port
   // error events
   logic                                event_no_connection;
   logic                                event_unsupported;
+  logic                                event_host_error;
   logic                                event_reject_lost;
   logic                                event_unallocated;
   logic                                event_ncq_error;
@@ -267,6 +272,7 @@ module stpb_port
     .sas_rx_data         (sas_rx_data),
     .sas_rx_sof          (sas_rx_sof),
     .sas_rx_eof          (sas_rx_eof),
+    .sas_rx_err          (sas_rx_err),
     .sas_rx_valid        (sas_rx_valid),
     .sas_rx_ready        (sas_rx_ready),
     .conn_open           (conn_open),
@@ -281,6 +287,7 @@ module stpb_port
     .buf_wr_data         (h2d_wr_data),
     .buf_wr_open         (h2d_wr_open),
     .buf_wr_commit       (h2d_wr_commit),
+    .buf_wr_err          (h2d_wr_err),
     .buf_wr_room         (h2d_wr_room),
     .cmd_valid           (cmd_valid),
     .cmd_ctx             (cmd_ctx),
@@ -295,10 +302,11 @@ module stpb_port
     .reject_tag          (reject_tag),
     .event_no_connection (event_no_connection),
     .event_unsupported   (event_unsupported),
+    .event_frame_error   (event_host_error),
     .event_h2d_frame     (event_h2d_frame)
   );
 
-  // host-to-drive buffer
+  // host-to-drive buffer, with each frame's error flag
   stpb_fis_buf #(
     .USER_WIDTH (1),
     .DESC_DEPTH (DESCRIPTOR_DEPTH),
@@ -313,13 +321,13 @@ module stpb_port
     .wr_commit  (h2d_wr_commit),
     .wr_pending (1'b0),
     .wr_route   (1'b0),
-    .wr_user    (1'b0),
+    .wr_user    (h2d_wr_err),
     .wr_room    (h2d_wr_room),
     .rd_valid   (h2d_rd_valid),
     .rd_data    (h2d_rd_data),
     .rd_sof     (h2d_rd_sof),
     .rd_eof     (h2d_rd_eof),
-    .rd_user    (),
+    .rd_user    (h2d_rd_err),
     .rd_ready   (h2d_rd_ready)
   );
 
@@ -428,12 +436,14 @@ module stpb_port
     .sata_tx_data  (sata_tx_data),
     .sata_tx_sof   (sata_tx_sof),
     .sata_tx_eof   (sata_tx_eof),
+    .sata_tx_err   (sata_tx_err),
     .sata_tx_valid (sata_tx_valid),
     .sata_tx_ready (sata_tx_ready),
     .buf_rd_valid  (h2d_rd_valid),
     .buf_rd_data   (h2d_rd_data),
     .buf_rd_sof    (h2d_rd_sof),
     .buf_rd_eof    (h2d_rd_eof),
+    .buf_rd_err    (h2d_rd_err),
     .buf_rd_ready  (h2d_rd_ready),
     .buf_wr_open   (h2d_wr_open),
     .flush         (phase_flush),
@@ -661,6 +671,7 @@ module stpb_port
     event_error[ERR_DRIVE_FRAME_ERROR] = event_frame_error;
     event_error[ERR_UNEXPECTED_D2H] = event_unexpected;
     event_error[ERR_OPEN_REJECTED] = event_open_rejected;
+    event_error[ERR_HOST_FRAME_ERROR] = event_host_error;
   end
 
 endmodule

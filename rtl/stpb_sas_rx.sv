@@ -13,6 +13,7 @@ module stpb_sas_rx
   input  logic [31:0]                         sas_rx_data,
   input  logic                                sas_rx_sof,
   input  logic                                sas_rx_eof,
+  input  logic                                sas_rx_err,
   input  logic                                sas_rx_valid,
   output logic                                sas_rx_ready,
 
@@ -33,6 +34,7 @@ module stpb_sas_rx
   output logic [31:0]                         buf_wr_data,
   output logic                                buf_wr_open,
   output logic                                buf_wr_commit,
+  output logic                                buf_wr_err,
   input  logic                                buf_wr_room,
 
   // commands to the serializer
@@ -53,6 +55,7 @@ module stpb_sas_rx
   // events
   output logic                                event_no_connection,
   output logic                                event_unsupported,
+  output logic                                event_frame_error,
   output logic                                event_h2d_frame
 );
 
@@ -67,6 +70,7 @@ module stpb_sas_rx
   logic [31:0] in_data;
   logic        in_sof;
   logic        in_eof;
+  logic        in_err;
   logic        accept;
   logic        input_clk;
 
@@ -83,6 +87,7 @@ module stpb_sas_rx
     in_data <= sas_rx_data;
     in_sof <= sas_rx_sof;
     in_eof <= sas_rx_eof;
+    in_err <= sas_rx_err;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,6 +163,10 @@ module stpb_sas_rx
   assign buf_wr_open = buf_wr_valid & in_sof;
   assign buf_wr_commit = (buf_wr_valid & in_eof) | frame_cut;
 
+  // A flagged Data FIS still goes to the drive, and its last dword carries
+  // the flag so that the drive's link layer ends it with a bad CRC.
+  assign buf_wr_err = buf_wr_valid & in_eof & in_err;
+
   // payload counted against the write data phase
   assign data_payload = buf_wr_valid & ~in_sof;
   assign data_last = buf_wr_valid & in_eof;
@@ -208,7 +217,7 @@ module stpb_sas_rx
   assign frame_end = in_valid & in_eof;
   assign command_end = frame_end & (class_now == CLASS_COMMAND);
   assign connection_kept = conn_open & (conn_ctx == frame_ctx);
-  assign command_ok = command_end & (index == 3'd4) & command_bit & connection_kept;
+  assign command_ok = command_end & (index == 3'd4) & command_bit & connection_kept & ~in_err;
 
   assign cmd_valid = command_ok;
   assign cmd_ctx = frame_ctx;
@@ -250,6 +259,7 @@ module stpb_sas_rx
   assign event_no_connection = (in_valid & in_sof & ~conn_open) | (command_end & ~connection_kept & conn_open);
   assign event_unsupported = (in_valid & in_sof & conn_open & (start_unsupported | ((fis_type == FIS_DATA) & ~data_granted)))
                            | (command_end & connection_kept & ((index != 3'd4) | ~command_bit));
+  assign event_frame_error = frame_end & in_err;
   assign event_h2d_frame = frame_end;
 
   // invariants

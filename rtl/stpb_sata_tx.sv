@@ -11,6 +11,7 @@ module stpb_sata_tx
   output logic [31:0] sata_tx_data,
   output logic        sata_tx_sof,
   output logic        sata_tx_eof,
+  output logic        sata_tx_err,
   output logic        sata_tx_valid,
   input  logic        sata_tx_ready,
 
@@ -19,6 +20,7 @@ module stpb_sata_tx
   input  logic [31:0] buf_rd_data,
   input  logic        buf_rd_sof,
   input  logic        buf_rd_eof,
+  input  logic        buf_rd_err,
   output logic        buf_rd_ready,
   input  logic        buf_wr_open,
 
@@ -53,6 +55,7 @@ module stpb_sata_tx
   logic [31:0] load_data;
   logic        load_sof;
   logic        load_eof;
+  logic        load_err;
   logic        load_command;
   logic        out_command;
 
@@ -92,6 +95,7 @@ module stpb_sata_tx
     load_data = buf_rd_data;
     load_sof = buf_rd_sof;
     load_eof = buf_rd_eof;
+    load_err = buf_rd_eof & buf_rd_err;
     load_command = 1'b0;
     buf_rd_ready = 1'b0;
     tx_ready = 1'b0;
@@ -143,6 +147,7 @@ module stpb_sata_tx
       load_data = tx_data;
       load_sof = tx_sof;
       load_eof = tx_eof;
+      load_err = 1'b0;
       tx_ready = 1'b1;
       mode_next = tx_eof ? MODE_IDLE : MODE_COMMAND;
     end
@@ -168,6 +173,7 @@ module stpb_sata_tx
       sata_tx_valid <= 1'b0;
       sata_tx_sof <= 1'b0;
       sata_tx_eof <= 1'b0;
+      sata_tx_err <= 1'b0;
       out_command <= 1'b0;
     end else begin
       mode <= mode_next;
@@ -175,6 +181,7 @@ module stpb_sata_tx
         sata_tx_valid <= load;
         sata_tx_sof <= load_sof;
         sata_tx_eof <= load_eof;
+        sata_tx_err <= load & load_err;
         out_command <= load_command;
       end
     end

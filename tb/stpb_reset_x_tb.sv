@@ -13,6 +13,7 @@ module stpb_reset_x_tb;
   logic [31:0] sas0_rx_data;
   logic sas0_rx_sof;
   logic sas0_rx_eof;
+  logic sas0_rx_err;
   logic sas0_rx_valid;
   logic sas0_rx_ready;
   logic sas0_open_req;
@@ -30,6 +31,7 @@ module stpb_reset_x_tb;
   logic [31:0] sas1_rx_data;
   logic sas1_rx_sof;
   logic sas1_rx_eof;
+  logic sas1_rx_err;
   logic sas1_rx_valid;
   logic sas1_rx_ready;
   logic sas1_open_req;
@@ -47,6 +49,7 @@ module stpb_reset_x_tb;
   logic [31:0] sas2_rx_data;
   logic sas2_rx_sof;
   logic sas2_rx_eof;
+  logic sas2_rx_err;
   logic sas2_rx_valid;
   logic sas2_rx_ready;
   logic sas2_open_req;
@@ -64,6 +67,7 @@ module stpb_reset_x_tb;
   logic [31:0] sas3_rx_data;
   logic sas3_rx_sof;
   logic sas3_rx_eof;
+  logic sas3_rx_err;
   logic sas3_rx_valid;
   logic sas3_rx_ready;
   logic sas3_open_req;
@@ -81,6 +85,7 @@ module stpb_reset_x_tb;
   logic [31:0] sata0_tx_data;
   logic sata0_tx_sof;
   logic sata0_tx_eof;
+  logic sata0_tx_err;
   logic sata0_tx_valid;
   logic sata0_tx_ready;
   logic [31:0] sata0_rx_data;
@@ -93,6 +98,7 @@ module stpb_reset_x_tb;
   logic [31:0] sata1_tx_data;
   logic sata1_tx_sof;
   logic sata1_tx_eof;
+  logic sata1_tx_err;
   logic sata1_tx_valid;
   logic sata1_tx_ready;
   logic [31:0] sata1_rx_data;
@@ -105,6 +111,7 @@ module stpb_reset_x_tb;
   logic [31:0] sata2_tx_data;
   logic sata2_tx_sof;
   logic sata2_tx_eof;
+  logic sata2_tx_err;
   logic sata2_tx_valid;
   logic sata2_tx_ready;
   logic [31:0] sata2_rx_data;
@@ -117,6 +124,7 @@ module stpb_reset_x_tb;
   logic [31:0] sata3_tx_data;
   logic sata3_tx_sof;
   logic sata3_tx_eof;
+  logic sata3_tx_err;
   logic sata3_tx_valid;
   logic sata3_tx_ready;
   logic [31:0] sata3_rx_data;
@@ -145,7 +153,7 @@ module stpb_reset_x_tb;
   logic axi_rready;
   logic axi_irq;
 
-  localparam int CONTROLS = 58;
+  localparam int CONTROLS = 62;
 
   logic [CONTROLS-1:0] controls;
   string names [CONTROLS];
@@ -186,21 +194,25 @@ module stpb_reset_x_tb;
     sas3_tx_valid,
     sata0_tx_sof,
     sata0_tx_eof,
+    sata0_tx_err,
     sata0_tx_valid,
     sata0_rx_ready,
     sata0_reset_req,
     sata1_tx_sof,
     sata1_tx_eof,
+    sata1_tx_err,
     sata1_tx_valid,
     sata1_rx_ready,
     sata1_reset_req,
     sata2_tx_sof,
     sata2_tx_eof,
+    sata2_tx_err,
     sata2_tx_valid,
     sata2_rx_ready,
     sata2_reset_req,
     sata3_tx_sof,
     sata3_tx_eof,
+    sata3_tx_err,
     sata3_tx_valid,
     sata3_rx_ready,
     sata3_reset_req,
@@ -217,51 +229,55 @@ module stpb_reset_x_tb;
   };
 
   initial begin
-    names[57] = "sas0_rx_ready";
-    names[56] = "sas0_open_ack";
-    names[55] = "sas0_open_accept";
-    names[54] = "sas0_tx_sof";
-    names[53] = "sas0_tx_eof";
-    names[52] = "sas0_tx_err";
-    names[51] = "sas0_tx_valid";
-    names[50] = "sas1_rx_ready";
-    names[49] = "sas1_open_ack";
-    names[48] = "sas1_open_accept";
-    names[47] = "sas1_tx_sof";
-    names[46] = "sas1_tx_eof";
-    names[45] = "sas1_tx_err";
-    names[44] = "sas1_tx_valid";
-    names[43] = "sas2_rx_ready";
-    names[42] = "sas2_open_ack";
-    names[41] = "sas2_open_accept";
-    names[40] = "sas2_tx_sof";
-    names[39] = "sas2_tx_eof";
-    names[38] = "sas2_tx_err";
-    names[37] = "sas2_tx_valid";
-    names[36] = "sas3_rx_ready";
-    names[35] = "sas3_open_ack";
-    names[34] = "sas3_open_accept";
-    names[33] = "sas3_tx_sof";
-    names[32] = "sas3_tx_eof";
-    names[31] = "sas3_tx_err";
-    names[30] = "sas3_tx_valid";
-    names[29] = "sata0_tx_sof";
-    names[28] = "sata0_tx_eof";
-    names[27] = "sata0_tx_valid";
-    names[26] = "sata0_rx_ready";
-    names[25] = "sata0_reset_req";
-    names[24] = "sata1_tx_sof";
-    names[23] = "sata1_tx_eof";
-    names[22] = "sata1_tx_valid";
-    names[21] = "sata1_rx_ready";
-    names[20] = "sata1_reset_req";
-    names[19] = "sata2_tx_sof";
-    names[18] = "sata2_tx_eof";
-    names[17] = "sata2_tx_valid";
-    names[16] = "sata2_rx_ready";
-    names[15] = "sata2_reset_req";
-    names[14] = "sata3_tx_sof";
-    names[13] = "sata3_tx_eof";
+    names[61] = "sas0_rx_ready";
+    names[60] = "sas0_open_ack";
+    names[59] = "sas0_open_accept";
+    names[58] = "sas0_tx_sof";
+    names[57] = "sas0_tx_eof";
+    names[56] = "sas0_tx_err";
+    names[55] = "sas0_tx_valid";
+    names[54] = "sas1_rx_ready";
+    names[53] = "sas1_open_ack";
+    names[52] = "sas1_open_accept";
+    names[51] = "sas1_tx_sof";
+    names[50] = "sas1_tx_eof";
+    names[49] = "sas1_tx_err";
+    names[48] = "sas1_tx_valid";
+    names[47] = "sas2_rx_ready";
+    names[46] = "sas2_open_ack";
+    names[45] = "sas2_open_accept";
+    names[44] = "sas2_tx_sof";
+    names[43] = "sas2_tx_eof";
+    names[42] = "sas2_tx_err";
+    names[41] = "sas2_tx_valid";
+    names[40] = "sas3_rx_ready";
+    names[39] = "sas3_open_ack";
+    names[38] = "sas3_open_accept";
+    names[37] = "sas3_tx_sof";
+    names[36] = "sas3_tx_eof";
+    names[35] = "sas3_tx_err";
+    names[34] = "sas3_tx_valid";
+    names[33] = "sata0_tx_sof";
+    names[32] = "sata0_tx_eof";
+    names[31] = "sata0_tx_err";
+    names[30] = "sata0_tx_valid";
+    names[29] = "sata0_rx_ready";
+    names[28] = "sata0_reset_req";
+    names[27] = "sata1_tx_sof";
+    names[26] = "sata1_tx_eof";
+    names[25] = "sata1_tx_err";
+    names[24] = "sata1_tx_valid";
+    names[23] = "sata1_rx_ready";
+    names[22] = "sata1_reset_req";
+    names[21] = "sata2_tx_sof";
+    names[20] = "sata2_tx_eof";
+    names[19] = "sata2_tx_err";
+    names[18] = "sata2_tx_valid";
+    names[17] = "sata2_rx_ready";
+    names[16] = "sata2_reset_req";
+    names[15] = "sata3_tx_sof";
+    names[14] = "sata3_tx_eof";
+    names[13] = "sata3_tx_err";
     names[12] = "sata3_tx_valid";
     names[11] = "sata3_rx_ready";
     names[10] = "sata3_reset_req";
@@ -304,6 +320,7 @@ module stpb_reset_x_tb;
     sas0_rx_data = '0;
     sas0_rx_sof = '0;
     sas0_rx_eof = '0;
+    sas0_rx_err = '0;
     sas0_rx_valid = '0;
     sas0_open_req = '0;
     sas0_open_addr = '0;
@@ -312,6 +329,7 @@ module stpb_reset_x_tb;
     sas1_rx_data = '0;
     sas1_rx_sof = '0;
     sas1_rx_eof = '0;
+    sas1_rx_err = '0;
     sas1_rx_valid = '0;
     sas1_open_req = '0;
     sas1_open_addr = '0;
@@ -320,6 +338,7 @@ module stpb_reset_x_tb;
     sas2_rx_data = '0;
     sas2_rx_sof = '0;
     sas2_rx_eof = '0;
+    sas2_rx_err = '0;
     sas2_rx_valid = '0;
     sas2_open_req = '0;
     sas2_open_addr = '0;
@@ -328,6 +347,7 @@ module stpb_reset_x_tb;
     sas3_rx_data = '0;
     sas3_rx_sof = '0;
     sas3_rx_eof = '0;
+    sas3_rx_err = '0;
     sas3_rx_valid = '0;
     sas3_open_req = '0;
     sas3_open_addr = '0;

@@ -16,6 +16,7 @@ module stpb_h2d_path_tb;
   logic [31:0] sas_rx_data = '0;
   logic        sas_rx_sof = 1'b0;
   logic        sas_rx_eof = 1'b0;
+  logic        sas_rx_err = 1'b0;
   logic        sas_rx_valid = 1'b0;
   logic        sas_rx_ready;
   logic        open_req = 1'b0;
@@ -33,6 +34,7 @@ module stpb_h2d_path_tb;
   logic [31:0] sata_tx_data;
   logic        sata_tx_sof;
   logic        sata_tx_eof;
+  logic        sata_tx_err;
   logic        sata_tx_valid;
   logic        sata_tx_ready = 1'b1;
 
@@ -50,11 +52,13 @@ module stpb_h2d_path_tb;
   logic [31:0]                         buf_wr_data;
   logic                                buf_wr_open;
   logic                                buf_wr_commit;
+  logic                                buf_wr_err;
   logic                                buf_wr_room;
   logic                                buf_rd_valid;
   logic [31:0]                         buf_rd_data;
   logic                                buf_rd_sof;
   logic                                buf_rd_eof;
+  logic                                buf_rd_err;
   logic                                buf_rd_ready;
   logic                                cmd_valid;
   logic [2:0]                          cmd_ctx;
@@ -63,6 +67,7 @@ module stpb_h2d_path_tb;
   logic [111:0]                        cmd_fields;
   logic                                event_no_connection;
   logic                                event_unsupported;
+  logic                                event_frame_error;
   logic                                event_h2d_frame;
   logic                                event_open_rejected;
   logic                                event_command;
@@ -109,6 +114,7 @@ module stpb_h2d_path_tb;
     .sas_rx_data         (sas_rx_data),
     .sas_rx_sof          (sas_rx_sof),
     .sas_rx_eof          (sas_rx_eof),
+    .sas_rx_err          (sas_rx_err),
     .sas_rx_valid        (sas_rx_valid),
     .sas_rx_ready        (sas_rx_ready),
     .conn_open           (conn_open),
@@ -123,6 +129,7 @@ module stpb_h2d_path_tb;
     .buf_wr_data         (buf_wr_data),
     .buf_wr_open         (buf_wr_open),
     .buf_wr_commit       (buf_wr_commit),
+    .buf_wr_err          (buf_wr_err),
     .buf_wr_room         (buf_wr_room),
     .cmd_valid           (cmd_valid),
     .cmd_ctx             (cmd_ctx),
@@ -137,6 +144,7 @@ module stpb_h2d_path_tb;
     .reject_tag          (),
     .event_no_connection (event_no_connection),
     .event_unsupported   (event_unsupported),
+    .event_frame_error   (event_frame_error),
     .event_h2d_frame     (event_h2d_frame)
   );
 
@@ -154,13 +162,13 @@ module stpb_h2d_path_tb;
     .wr_commit  (buf_wr_commit),
     .wr_pending (1'b0),
     .wr_route   (1'b0),
-    .wr_user    (1'b0),
+    .wr_user    (buf_wr_err),
     .wr_room    (buf_wr_room),
     .rd_valid   (buf_rd_valid),
     .rd_data    (buf_rd_data),
     .rd_sof     (buf_rd_sof),
     .rd_eof     (buf_rd_eof),
-    .rd_user    (),
+    .rd_user    (buf_rd_err),
     .rd_ready   (buf_rd_ready)
   );
 
@@ -171,12 +179,14 @@ module stpb_h2d_path_tb;
     .sata_tx_data  (sata_tx_data),
     .sata_tx_sof   (sata_tx_sof),
     .sata_tx_eof   (sata_tx_eof),
+    .sata_tx_err   (sata_tx_err),
     .sata_tx_valid (sata_tx_valid),
     .sata_tx_ready (sata_tx_ready),
     .buf_rd_valid  (buf_rd_valid),
     .buf_rd_data   (buf_rd_data),
     .buf_rd_sof    (buf_rd_sof),
     .buf_rd_eof    (buf_rd_eof),
+    .buf_rd_err    (buf_rd_err),
     .buf_rd_ready  (buf_rd_ready),
     .buf_wr_open   (buf_wr_open),
     .flush         (1'b0),
@@ -196,6 +206,7 @@ module stpb_h2d_path_tb;
     logic [31:0] data;
     logic        sof;
     logic        eof;
+    logic        err;
     int          cycle;
   } dword_t;
 
@@ -211,6 +222,7 @@ module stpb_h2d_path_tb;
   int     unsupported_events = 0;
   int     rejected_opens = 0;
   int     commands = 0;
+  int     frame_error_events = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -219,6 +231,15 @@ module stpb_h2d_path_tb;
     if (event_unsupported) unsupported_events++;
     if (event_open_rejected) rejected_opens++;
     if (cmd_valid) commands++;
+    if (event_frame_error) frame_error_events++;
+  end
+
+  // the error flag only ever rides on a last dword
+  always @(posedge clk) begin
+    if (rst_n && sata_tx_err !== 1'b0 && !(sata_tx_valid && sata_tx_eof)) begin
+      $display("ERROR cycle %0d: sata_tx_err high with valid %b eof %b", cycle, sata_tx_valid, sata_tx_eof);
+      errors++;
+    end
   end
 
   always @(posedge clk) begin
@@ -232,9 +253,10 @@ module stpb_h2d_path_tb;
         errors++;
       end else begin
         head = expected.pop_front();
-        if (sata_tx_data !== head.data || sata_tx_sof !== head.sof || sata_tx_eof !== head.eof) begin
-          $display("ERROR cycle %0d: got %h sof %b eof %b, expected %h sof %b eof %b",
-                   cycle, sata_tx_data, sata_tx_sof, sata_tx_eof, head.data, head.sof, head.eof);
+        if (sata_tx_data !== head.data || sata_tx_sof !== head.sof || sata_tx_eof !== head.eof
+            || sata_tx_err !== head.err) begin
+          $display("ERROR cycle %0d: got %h sof %b eof %b err %b, expected %h sof %b eof %b err %b",
+                   cycle, sata_tx_data, sata_tx_sof, sata_tx_eof, sata_tx_err, head.data, head.sof, head.eof, head.err);
           errors++;
         end
         if (cycle - head.cycle < latency_min) latency_min = cycle - head.cycle;
@@ -249,10 +271,12 @@ module stpb_h2d_path_tb;
     #1;
   endtask
 
-  task automatic send(input logic [31:0] data, input logic sof, input logic eof, output int accepted);
+  task automatic send(input logic [31:0] data, input logic sof, input logic eof, output int accepted,
+                      input logic err = 1'b0);
     sas_rx_data = data;
     sas_rx_sof = sof;
     sas_rx_eof = eof;
+    sas_rx_err = err;
     sas_rx_valid = 1'b1;
     forever begin
       logic ready;
@@ -264,6 +288,7 @@ module stpb_h2d_path_tb;
     #1;
     accepted = cycle - 1;
     sas_rx_valid = 1'b0;
+    sas_rx_err = 1'b0;
   endtask
 
   task automatic open_connection(input logic [63:0] addr, output logic accepted);
@@ -285,17 +310,18 @@ module stpb_h2d_path_tb;
     end
   endtask
 
-  task automatic data_fis(input int payload, input logic expected_out);
+  task automatic data_fis(input int payload, input logic expected_out, input logic flagged = 1'b0);
     int accepted;
     logic [31:0] dword;
     dword_t item;
     for (int index = 0; index <= payload; index++) begin
       dword = (index == 0) ? 32'h0000_0046 : $urandom();
-      send(dword, index == 0, index == payload, accepted);
+      send(dword, index == 0, index == payload, accepted, flagged && index == payload);
       if (expected_out) begin
         item.data = dword;
         item.sof = index == 0;
         item.eof = index == payload;
+        item.err = flagged && index == payload;
         item.cycle = accepted;
         expected.push_back(item);
       end
@@ -344,6 +370,19 @@ module stpb_h2d_path_tb;
     send(32'h0000_00A1, 1'b1, 1'b1, sent);
     repeat (5) step();
 
+    // flagged frames from the initiator
+    $display("h2d: flagged Data FIS reaches the drive flagged, a flagged command is dropped");
+    data_fis(20, 1'b1, 1'b1);
+    data_fis(1, 1'b1, 1'b1);
+    data_fis(0, 1'b1, 1'b1);
+    data_fis(5, 1'b1);
+    send(32'h0061_8027, 1'b1, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b0, sent);
+    send(32'h0000_00A0, 1'b0, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b1, sent, 1'b1);
+    repeat (20) step();
+
     // no write data phase, so the Data FIS is dropped
     $display("h2d: Data FIS outside a write data phase is dropped");
     phase_open = 1'b0;
@@ -384,9 +423,10 @@ module stpb_h2d_path_tb;
     end
     repeat (10) step();
 
-    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 1) begin
-      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d, expected 1 2 1 1",
-               no_connection_events, unsupported_events, rejected_opens, commands);
+    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 1
+        || frame_error_events != 4) begin
+      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d frame_error %0d, expected 1 2 1 1 4",
+               no_connection_events, unsupported_events, rejected_opens, commands, frame_error_events);
       errors++;
     end
     if (expected.size() != 0) begin

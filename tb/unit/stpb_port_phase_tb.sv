@@ -19,6 +19,7 @@ module stpb_port_phase_tb;
   logic [31:0] sas_rx_data = '0;
   logic        sas_rx_sof = 1'b0;
   logic        sas_rx_eof = 1'b0;
+  logic        sas_rx_err = 1'b0;
   logic        sas_rx_valid = 1'b0;
   logic        sas_rx_ready;
   logic        open_req = 1'b0;
@@ -38,6 +39,7 @@ module stpb_port_phase_tb;
   logic [31:0] sata_tx_data;
   logic        sata_tx_sof;
   logic        sata_tx_eof;
+  logic        sata_tx_err;
   logic        sata_tx_valid;
   logic        sata_tx_ready = 1'b1;
   logic [31:0] sata_rx_data = '0;
@@ -61,6 +63,7 @@ module stpb_port_phase_tb;
     .sas_rx_data           (sas_rx_data),
     .sas_rx_sof            (sas_rx_sof),
     .sas_rx_eof            (sas_rx_eof),
+    .sas_rx_err            (sas_rx_err),
     .sas_rx_valid          (sas_rx_valid),
     .sas_rx_ready          (sas_rx_ready),
     .sas_open_req          (open_req),
@@ -78,6 +81,7 @@ module stpb_port_phase_tb;
     .sata_tx_data          (sata_tx_data),
     .sata_tx_sof           (sata_tx_sof),
     .sata_tx_eof           (sata_tx_eof),
+    .sata_tx_err           (sata_tx_err),
     .sata_tx_valid         (sata_tx_valid),
     .sata_tx_ready         (sata_tx_ready),
     .sata_rx_data          (sata_rx_data),
@@ -117,6 +121,14 @@ module stpb_port_phase_tb;
   always @(posedge clk) begin
     if (rst_n && event_error[ERR_UNSUPPORTED_H2D]) unsupported_events++;
     if (rst_n && event_error[ERR_REJECT_LOST]) reject_lost_events++;
+  end
+
+  // no frame here is flagged, so no frame may leave flagged
+  always @(posedge clk) begin
+    if (rst_n && sata_tx_err !== 1'b0) begin
+      $display("ERROR cycle %0d: sata_tx_err is %b with no flagged frame", cycle, sata_tx_err);
+      errors++;
+    end
   end
 
   // frames toward the initiators, whole
