@@ -225,8 +225,10 @@ module stpb_affil
     end
 
     // A context becomes free only with no active command and no frame
-    // left in the buffer, so a new owner never receives them.
-    assign settled = (active_after == 4'd0) & (buffered == '0);
+    // left in the buffer, so a new owner never receives them. A frame that
+    // enters at the release edge is not yet in the count, so it is checked
+    // on its own.
+    assign settled = (active_after == 4'd0) & (buffered == '0) & (entering == 2'd0);
 
     assign take_free = decide & accept & allocate & (chosen == 3'(ctx));
     assign active_after = (active_clear ? 4'd0 : active[ctx] - done_count[ctx*4 +: 4])

@@ -178,7 +178,8 @@ module stpb_sas_tx
 
   assign event_reject_lost = (reject_push & ~reject_store) | (abort_push & ~abort_store);
 
-  // owner checks
+  // owner checks, against the contexts that stay affiliated past this edge
+  logic [NUM_CONTEXTS-1:0] ctx_kept;
   logic [NUM_CONTEXTS-1:0] piece_pending;
   logic [NUM_CONTEXTS-1:0] sdb_sent;
   logic [2:0]              frame_ctx;
@@ -186,6 +187,7 @@ module stpb_sas_tx
   logic                    frame_owner_ok;
   logic                    reject_owner_ok;
 
+  assign ctx_kept = ctx_affiliated & ~release_now;
   assign frame_ctx = buf_rd_user[2:0];
   assign frame_epoch = buf_rd_user[EPOCH_WIDTH+2:3];
 
@@ -194,10 +196,10 @@ module stpb_sas_tx
     reject_owner_ok = 1'b0;
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
       if (frame_ctx == 3'(ctx)) begin
-        frame_owner_ok = ctx_affiliated[ctx] & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == frame_epoch);
+        frame_owner_ok = ctx_kept[ctx] & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == frame_epoch);
       end
       if (reject_head_ctx == 3'(ctx)) begin
-        reject_owner_ok = reject_live[reject_head] & ctx_affiliated[ctx]
+        reject_owner_ok = reject_live[reject_head] & ctx_kept[ctx]
                         & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == reject_head_epoch);
       end
     end
@@ -205,7 +207,7 @@ module stpb_sas_tx
 
   always_comb begin
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
-      piece_pending[ctx] = (sdb_head_vector[ctx*32 +: 32] != 32'd0) & ctx_affiliated[ctx]
+      piece_pending[ctx] = (sdb_head_vector[ctx*32 +: 32] != 32'd0) & ctx_kept[ctx]
                          & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == sdb_head_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH])
                          & ~sdb_sent[ctx];
     end
@@ -214,6 +216,7 @@ module stpb_sas_tx
   // lowest pending piece
   logic [2:0]              piece_ctx;
   logic [NUM_CONTEXTS-1:0] piece_after;
+  logic [2:0]              sdb_ctx;
 
   always_comb begin
     piece_ctx = '0;
@@ -222,8 +225,14 @@ module stpb_sas_tx
         piece_ctx = 3'(ctx);
       end
     end
+  end
+
+  // Count the pieces left beside the one being sent, not beside the
+  // lowest pending one. A release of the sent piece's context between its
+  // two dwords would otherwise hide the next piece and pop it unsent.
+  always_comb begin
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
-      piece_after[ctx] = piece_pending[ctx] & (piece_ctx != 3'(ctx));
+      piece_after[ctx] = piece_pending[ctx] & (sdb_ctx != 3'(ctx));
     end
   end
 
@@ -240,12 +249,28 @@ module stpb_sas_tx
   logic [2:0]  load_ctx;
   logic [2:0]  reject_index;
   logic        sdb_phase;
-  logic [2:0]  sdb_ctx;
   logic [31:0] sdb_dword0;
   logic        sdb_latch;
   logic        sdb_mark;
+  logic [2:0]  out_ctx;
+  logic        out_released;
+  logic        withdraw;
 
   assign take = ~sas_tx_valid | sas_tx_ready;
+
+  // A release withdraws its context's frame whose first dword is shown
+  // but not taken, because the connection to a lost initiator may never
+  // open and the frame would block every other initiator behind it.
+  always_comb begin
+    out_released = 1'b0;
+    for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
+      if (out_ctx == 3'(ctx)) begin
+        out_released = release_now[ctx];
+      end
+    end
+  end
+
+  assign withdraw = sas_tx_valid & sas_tx_sof & ~sas_tx_ready & out_released;
 
   always_comb begin
     mode_next = mode;
@@ -357,6 +382,15 @@ module stpb_sas_tx
         mode_next = MODE_IDLE;
       end
     endcase
+
+    // drop the rest of a withdrawn frame, and the withdrawn answer
+    if (withdraw) begin
+      if (mode == MODE_FORWARD) begin
+        mode_next = MODE_SKIP;
+      end else if (mode == MODE_REJECT) begin
+        mode_next = MODE_IDLE;
+      end
+    end
   end
 
   // sequencing
@@ -379,6 +413,8 @@ module stpb_sas_tx
         if (!sdb_phase) begin
           sdb_ctx <= piece_ctx;
         end
+      end else if (withdraw && mode == MODE_SDB) begin
+        sdb_phase <= 1'b0;
       end
       for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
         if (sdb_pop) begin
@@ -445,6 +481,18 @@ module stpb_sas_tx
       sas_tx_eof <= load_eof;
       sas_tx_err <= load_err;
       out_mark <= load_mark;
+    end else if (withdraw) begin
+      sas_tx_valid <= 1'b0;
+      out_mark <= 1'b0;
+    end
+  end
+
+  // context of the frame on the output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_ctx <= '0;
+    end else if (load & load_sof) begin
+      out_ctx <= load_ctx;
     end
   end
 

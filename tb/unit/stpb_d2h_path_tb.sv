@@ -53,6 +53,7 @@ module stpb_d2h_path_tb;
   logic [NUM_CONTEXTS-1:0]             ctx_affiliated = '1;
   logic [NUM_CONTEXTS*EPOCH_WIDTH-1:0] ctx_epoch = '0;
   logic [NUM_CONTEXTS*64-1:0]          ctx_addr;
+  logic [NUM_CONTEXTS-1:0]             release_now = '0;
 
   for (genvar ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin : g_addr
     assign ctx_addr[ctx*64 +: 64] = 64'h5000_C500_0000_0000 + 64'(ctx * 16'h1111);
@@ -148,7 +149,7 @@ module stpb_d2h_path_tb;
     .split_unallocated  (split_unallocated),
     .ctx_affiliated     (ctx_affiliated),
     .ctx_epoch          (ctx_epoch),
-    .release_now        ('0),
+    .release_now        (release_now),
     .frame_enter        (),
     .frame_enter_ctx    (),
     .sdb_enter          (),
@@ -270,7 +271,7 @@ module stpb_d2h_path_tb;
     .ctx_affiliated    (ctx_affiliated),
     .ctx_epoch         (ctx_epoch),
     .ctx_addr          (ctx_addr),
-    .release_now       ('0),
+    .release_now       (release_now),
     .reject_push       (1'b0),
     .reject_ctx        (3'd0),
     .reject_epoch      ('0),
@@ -518,6 +519,44 @@ module stpb_d2h_path_tb;
     repeat (30) step();
   endtask
 
+  // release a context as the contexts unit does: a one-cycle strobe, after
+  // which the context is no longer affiliated and has a new generation
+  task automatic release_context(input int ctx);
+    release_now[ctx] = 1'b1;
+    step();
+    release_now[ctx] = 1'b0;
+    ctx_affiliated[ctx] = 1'b0;
+    ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] = ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] + 1'b1;
+  endtask
+
+  // wait until the first dword of a frame to the context is shown
+  task automatic wait_shown(input int ctx);
+    int waited = 0;
+    while (!(sas_tx_valid && sas_tx_sof && sas_tx_addr == address_of(ctx)) && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (waited == 100) begin
+      $display("ERROR: no frame to context %0d shown on sas_tx", ctx);
+      errors++;
+    end
+  endtask
+
+  // the shown frame must fall within two cycles of the release edge
+  task automatic check_withdrawn();
+    int waited = 0;
+    while (sas_tx_valid && waited < 3) begin
+      step();
+      waited++;
+    end
+    if (sas_tx_valid) begin
+      $display("ERROR: the released context's frame is still shown 3 cycles after the release edge");
+      errors++;
+    end else begin
+      $display("d2h:   frame withdrawn %0d cycles after the release edge", waited);
+    end
+  endtask
+
   localparam logic [31:0] D2H_GOOD  = 32'h0050_4034;
   localparam logic [31:0] D2H_ERROR = 32'h0441_4034;
   localparam logic [31:0] PIO_IN    = 32'h0050_205F;
@@ -666,6 +705,60 @@ module stpb_d2h_path_tb;
     if (u_tagmap.tag_free[4] !== 1'b1 || u_tagmap.tag_free[6] !== 1'b1 || u_tagmap.tag_free[5] !== 1'b0) begin
       $display("ERROR: mixed SDB did not free exactly tags 4 and 6");
       errors++;
+    end
+
+    section("release while context 2's DMA Setup is shown: withdrawn, its Data and SDB piece dropped");
+    allocate(13, 2, 6);
+    allocate(14, 3, 11);
+    settle();
+    sas_tx_ready = 1'b0;
+    dma_setup(13, 1'b0, 2, 6, 1'b0);
+    data_fis(40, 1'b0, 2, 1'b0);
+    sdb(32'h0050_40A1, 32'h0000_6000, 1'b0);
+    expect_piece(32'h0050_40A1, 3, 32'h0000_0800);
+    wait_shown(2);
+    release_context(2);
+    check_withdrawn();
+    repeat (10) step();
+    sas_tx_ready = 1'b1;
+    settle();
+    ctx_affiliated[2] = 1'b1;
+
+    section("release while context 0's SDB piece is shown: withdrawn, context 1's piece follows");
+    allocate(15, 0, 7);
+    allocate(16, 1, 8);
+    settle();
+    sas_tx_ready = 1'b0;
+    sdb(32'h0050_40A1, 32'h0001_8000, 1'b0);
+    expect_piece(32'h0050_40A1, 1, 32'h0000_0100);
+    wait_shown(0);
+    release_context(0);
+    check_withdrawn();
+    repeat (5) step();
+    sas_tx_ready = 1'b1;
+    settle();
+    ctx_affiliated[0] = 1'b1;
+
+    section("release at the edge that takes the first dword of context 0's piece: the piece ends, context 1's follows");
+    allocate(17, 0, 9);
+    allocate(18, 1, 10);
+    settle();
+    sas_tx_ready = 1'b0;
+    sdb(32'h0050_40A1, 32'h0006_0000, 1'b0);
+    expect_piece(32'h0050_40A1, 0, 32'h0000_0200);
+    expect_piece(32'h0050_40A1, 1, 32'h0000_0400);
+    wait_shown(0);
+    sas_tx_ready = 1'b1;
+    release_context(0);
+    sas_tx_ready = 1'b0;
+    repeat (5) step();
+    sas_tx_ready = 1'b1;
+    settle();
+    ctx_affiliated[0] = 1'b1;
+    if (expected.size() != 0) begin
+      $display("ERROR: %0d dwords of the release sections not received", expected.size());
+      errors++;
+      expected.delete();
     end
 
     section("DMA Setup for tag 12 and a 600-dword Data FIS with sas_tx held off");

@@ -481,7 +481,7 @@ module stpb_port_phase_tb;
 
     // The PIO Setup has reached sas_tx's output register before the
     // release, so it is sent; the Data FIS behind it is discarded.
-    section("a release waits for the context's frames in the drive-to-host buffer");
+    section("a release waits for the context's frames in the drive-to-host buffer, and discards them");
     u_port.u_ncq.bench_nonqueued = 1'b1;
     u_port.u_ncq.bench_nonqueued_ctx = 3'd0;
     sas_tx_ready = 1'b0;
@@ -490,17 +490,15 @@ module stpb_port_phase_tb;
     setup_words = {32'h0000_0046, 32'd1, 32'd2, 32'd3};
     drive_frame(setup_words);
     settle();
+    if (!(sas_tx_valid && sas_tx_sof && sas_tx_addr == ADDR_A)) fail("the PIO Setup is not shown on sas_tx");
     release_context(0);
-    step();
+    if (sas_tx_valid) fail("the shown PIO Setup was not withdrawn at the release edge");
     check_state(0, CTX_RELEASING, "with two frames buffered");
     u_port.u_ncq.bench_nonqueued = 1'b0;
     settle();
-    check_state(0, CTX_RELEASING, "while sas_tx is held");
+    check_state(0, CTX_FREE, "once its frames were discarded, with sas_tx held");
     sas_tx_ready = 1'b1;
-    setup_words = {32'h0000_205F, 32'd0, 32'd0, 32'd0, 32'd0};
-    expect_host_frame(ADDR_A, setup_words);
     settle();
-    check_state(0, CTX_FREE, "after its frames were sent or discarded");
     check_count("frames sent for the released context", host_frames.size(), 0);
 
     section("a release drops its waiting reject answers");
@@ -530,6 +528,29 @@ module stpb_port_phase_tb;
     settle();
     check_count("reject answers sent after the release", host_frames.size(), 0);
     check_count("REJECT_LOST events", reject_lost_events, 0);
+
+    section("a frame that enters at the release edge keeps the context releasing until it is discarded");
+    u_port.u_ncq.bench_nonqueued = 1'b1;
+    u_port.u_ncq.bench_nonqueued_ctx = 3'd0;
+    sas_tx_ready = 1'b0;
+    fork
+      begin
+        setup_words = {32'h0000_205F, 32'd0, 32'd0, 32'd0, 32'd0};
+        drive_frame(setup_words);
+      end
+      begin
+        while (!u_port.frame_enter) step();
+        release_context(0);
+        check_state(0, CTX_RELEASING, "with a frame that entered at the release edge");
+      end
+    join
+    u_port.u_ncq.bench_nonqueued = 1'b0;
+    settle();
+    check_state(0, CTX_FREE, "once that frame was discarded");
+    sas_tx_ready = 1'b1;
+    settle();
+    check_count("frames sent for the released context", host_frames.size(), 0);
+    open_connection(ADDR_A, 0);
 
     section("closing the phase owner's connection starts a drive reset");
     allocate(3, 0, 5);
