@@ -16,6 +16,10 @@ module stpb_affil
   output logic                                open_accept,
   input  logic                                close,
 
+  // frame on the transmit stream, whose initiator is opened even while disabled
+  input  logic                                shown_valid,
+  input  logic [63:0]                         shown_addr,
+
   // configuration strobes
   input  logic                                cfg_enable,
   input  logic [NUM_CONTEXTS-1:0]             cfg_release,
@@ -90,6 +94,7 @@ module stpb_affil
   // open decision
   open_state_t             open_state;
   logic [NUM_CONTEXTS-1:0] match;
+  logic                    shown_match;
   logic [NUM_CONTEXTS-1:0] usable_match;
   logic [NUM_CONTEXTS-1:0] usable_free;
   logic                    decide;
@@ -125,7 +130,11 @@ module stpb_affil
     end
   end
 
-  assign accept = cfg_enable & ((usable_match != '0) | (usable_free != '0));
+  // A disabled port still accepts the connection that the connection
+  // manager opens for the frame on the transmit stream, so that the frame
+  // can leave, as long as an affiliated context holds that initiator.
+  assign accept = (cfg_enable & ((usable_match != '0) | (usable_free != '0)))
+                | (shown_match & (usable_match != '0));
 
   // latch the address once per request
   stpb_clock_gate u_request_gate (
@@ -145,6 +154,7 @@ module stpb_affil
     if (!rst_n) begin
       open_state <= OPEN_IDLE;
       match <= '0;
+      shown_match <= 1'b0;
       open_ack <= 1'b0;
       open_accept <= 1'b0;
     end else begin
@@ -161,6 +171,7 @@ module stpb_affil
           for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
             match[ctx] <= address[ctx] == request_addr;
           end
+          shown_match <= shown_valid & (shown_addr == request_addr);
         end
         OPEN_DECIDE: begin
           open_state <= OPEN_HOLD;

@@ -236,6 +236,8 @@ module stpb_port
     .open_ack            (sas_open_ack),
     .open_accept         (sas_open_accept),
     .close               (sas_close),
+    .shown_valid         (sas_tx_valid),
+    .shown_addr          (sas_tx_addr),
     .cfg_enable          (cfg_enable),
     .cfg_release         (cfg_release),
     .queue_push          (queue_push),

@@ -26,6 +26,10 @@ module stpb_h2d_path_tb;
   logic        close = 1'b0;
   logic        cfg_enable = 1'b1;
 
+  // frame shown toward the initiators, for the open exception
+  logic        shown_valid = 1'b0;
+  logic [63:0] shown_addr = '0;
+
   // write data phase stand-in
   logic        phase_open = 1'b1;
   logic [2:0]  phase_ctx = 3'd0;
@@ -81,6 +85,8 @@ module stpb_h2d_path_tb;
     .open_ack            (open_ack),
     .open_accept         (open_accept),
     .close               (close),
+    .shown_valid         (shown_valid),
+    .shown_addr          (shown_addr),
     .cfg_enable          (cfg_enable),
     .cfg_release         ('0),
     .queue_push          (1'b0),
@@ -423,9 +429,38 @@ module stpb_h2d_path_tb;
     end
     repeat (10) step();
 
-    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 1
+    // disabled port, open toward the initiator of the frame shown
+    $display("h2d: disabled port accepts the open for the shown frame's affiliated initiator only");
+    shown_addr = 64'h5000_C500_0000_00B2;
+    shown_valid = 1'b1;
+    open_connection(64'h5000_C500_0000_00B2, accepted);
+    if (!accepted || !conn_open || conn_ctx != 3'd1) begin
+      $display("ERROR: open for the shown frame's initiator not accepted on context 1");
+      errors++;
+    end
+    open_connection(64'h5000_C500_0000_00C3, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port accepted an initiator other than the shown one");
+      errors++;
+    end
+    shown_addr = 64'h5000_C500_0000_00D4;
+    open_connection(64'h5000_C500_0000_00D4, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port affiliated the shown initiator that no context holds");
+      errors++;
+    end
+    shown_addr = 64'h5000_C500_0000_00B2;
+    shown_valid = 1'b0;
+    open_connection(64'h5000_C500_0000_00B2, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port accepted the initiator with no frame shown");
+      errors++;
+    end
+    repeat (10) step();
+
+    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 4 || commands != 1
         || frame_error_events != 4) begin
-      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d frame_error %0d, expected 1 2 1 1 4",
+      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d frame_error %0d, expected 1 2 4 1 4",
                no_connection_events, unsupported_events, rejected_opens, commands, frame_error_events);
       errors++;
     end
