@@ -16,6 +16,10 @@ module stpb_affil
   output logic                                open_accept,
   input  logic                                close,
 
+  // frame on the transmit stream, whose initiator is opened even while disabled
+  input  logic                                shown_valid,
+  input  logic [63:0]                         shown_addr,
+
   // configuration strobes
   input  logic                                cfg_enable,
   input  logic [NUM_CONTEXTS-1:0]             cfg_release,
@@ -91,6 +95,7 @@ module stpb_affil
   // open decision
   open_state_t             open_state;
   logic [NUM_CONTEXTS-1:0] match;
+  logic                    shown_match;
   logic [NUM_CONTEXTS-1:0] usable_match;
   logic [NUM_CONTEXTS-1:0] usable_free;
   logic                    decide;
@@ -126,7 +131,11 @@ module stpb_affil
     end
   end
 
-  assign accept = cfg_enable & ((usable_match != '0) | (usable_free != '0));
+  // A disabled port still accepts the connection that the connection
+  // manager opens for the frame on the transmit stream, so that the frame
+  // can leave, as long as an affiliated context holds that initiator.
+  assign accept = (cfg_enable & ((usable_match != '0) | (usable_free != '0)))
+                | (shown_match & (usable_match != '0));
 
   // latch the address once per request
   stpb_clock_gate u_request_gate (
@@ -146,6 +155,7 @@ module stpb_affil
     if (!rst_n) begin
       open_state <= OPEN_IDLE;
       match <= '0;
+      shown_match <= 1'b0;
       open_ack <= 1'b0;
       open_accept <= 1'b0;
     end else begin
@@ -162,6 +172,7 @@ module stpb_affil
           for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
             match[ctx] <= address[ctx] == request_addr;
           end
+          shown_match <= shown_valid & (shown_addr == request_addr);
         end
         OPEN_DECIDE: begin
           open_state <= OPEN_HOLD;
@@ -226,8 +237,10 @@ module stpb_affil
     end
 
     // A context becomes free only with no active command and no frame
-    // left in the buffer, so a new owner never receives them.
-    assign settled = (active_after == 4'd0) & (buffered == '0);
+    // left in the buffer, so a new owner never receives them. A frame that
+    // enters at the release edge is not yet in the count, so it is checked
+    // on its own.
+    assign settled = (active_after == 4'd0) & (buffered == '0) & (entering == 2'd0);
 
     assign take_free = decide & accept & allocate & (chosen == 3'(ctx));
     assign active_after = (active_clear ? 4'd0 : active[ctx] - done_count[ctx*4 +: 4])

@@ -16,6 +16,7 @@ module stpb_h2d_path_tb;
   logic [31:0] sas_rx_data = '0;
   logic        sas_rx_sof = 1'b0;
   logic        sas_rx_eof = 1'b0;
+  logic        sas_rx_err = 1'b0;
   logic        sas_rx_valid = 1'b0;
   logic        sas_rx_ready;
   logic        open_req = 1'b0;
@@ -25,6 +26,10 @@ module stpb_h2d_path_tb;
   logic        close = 1'b0;
   logic        cfg_enable = 1'b1;
 
+  // frame shown toward the initiators, for the open exception
+  logic        shown_valid = 1'b0;
+  logic [63:0] shown_addr = '0;
+
   // write data phase stand-in
   logic        phase_open = 1'b1;
   logic [2:0]  phase_ctx = 3'd0;
@@ -33,6 +38,7 @@ module stpb_h2d_path_tb;
   logic [31:0] sata_tx_data;
   logic        sata_tx_sof;
   logic        sata_tx_eof;
+  logic        sata_tx_err;
   logic        sata_tx_valid;
   logic        sata_tx_ready = 1'b1;
 
@@ -50,11 +56,13 @@ module stpb_h2d_path_tb;
   logic [31:0]                         buf_wr_data;
   logic                                buf_wr_open;
   logic                                buf_wr_commit;
+  logic                                buf_wr_err;
   logic                                buf_wr_room;
   logic                                buf_rd_valid;
   logic [31:0]                         buf_rd_data;
   logic                                buf_rd_sof;
   logic                                buf_rd_eof;
+  logic                                buf_rd_err;
   logic                                buf_rd_ready;
   logic                                cmd_valid;
   logic [2:0]                          cmd_ctx;
@@ -63,6 +71,7 @@ module stpb_h2d_path_tb;
   logic [111:0]                        cmd_fields;
   logic                                event_no_connection;
   logic                                event_unsupported;
+  logic                                event_frame_error;
   logic                                event_h2d_frame;
   logic                                event_open_rejected;
   logic                                event_command;
@@ -79,6 +88,8 @@ module stpb_h2d_path_tb;
     .open_ack            (open_ack),
     .open_accept         (open_accept),
     .close               (close),
+    .shown_valid         (shown_valid),
+    .shown_addr          (shown_addr),
     .cfg_enable          (cfg_enable),
     .cfg_release         ('0),
     .queue_push          (1'b0),
@@ -113,6 +124,7 @@ module stpb_h2d_path_tb;
     .sas_rx_data         (sas_rx_data),
     .sas_rx_sof          (sas_rx_sof),
     .sas_rx_eof          (sas_rx_eof),
+    .sas_rx_err          (sas_rx_err),
     .sas_rx_valid        (sas_rx_valid),
     .sas_rx_ready        (sas_rx_ready),
     .conn_open           (conn_open),
@@ -127,6 +139,7 @@ module stpb_h2d_path_tb;
     .buf_wr_data         (buf_wr_data),
     .buf_wr_open         (buf_wr_open),
     .buf_wr_commit       (buf_wr_commit),
+    .buf_wr_err          (buf_wr_err),
     .buf_wr_room         (buf_wr_room),
     .cmd_valid           (cmd_valid),
     .cmd_ctx             (cmd_ctx),
@@ -144,6 +157,7 @@ module stpb_h2d_path_tb;
     .reject_tag          (),
     .event_no_connection (event_no_connection),
     .event_unsupported   (event_unsupported),
+    .event_frame_error   (event_frame_error),
     .event_h2d_frame     (event_h2d_frame)
   );
 
@@ -161,13 +175,13 @@ module stpb_h2d_path_tb;
     .wr_commit  (buf_wr_commit),
     .wr_pending (1'b0),
     .wr_route   (1'b0),
-    .wr_user    (1'b0),
+    .wr_user    (buf_wr_err),
     .wr_room    (buf_wr_room),
     .rd_valid   (buf_rd_valid),
     .rd_data    (buf_rd_data),
     .rd_sof     (buf_rd_sof),
     .rd_eof     (buf_rd_eof),
-    .rd_user    (),
+    .rd_user    (buf_rd_err),
     .rd_ready   (buf_rd_ready)
   );
 
@@ -178,12 +192,14 @@ module stpb_h2d_path_tb;
     .sata_tx_data  (sata_tx_data),
     .sata_tx_sof   (sata_tx_sof),
     .sata_tx_eof   (sata_tx_eof),
+    .sata_tx_err   (sata_tx_err),
     .sata_tx_valid (sata_tx_valid),
     .sata_tx_ready (sata_tx_ready),
     .buf_rd_valid  (buf_rd_valid),
     .buf_rd_data   (buf_rd_data),
     .buf_rd_sof    (buf_rd_sof),
     .buf_rd_eof    (buf_rd_eof),
+    .buf_rd_err    (buf_rd_err),
     .buf_rd_ready  (buf_rd_ready),
     .buf_wr_open   (buf_wr_open),
     .flush         (1'b0),
@@ -203,6 +219,7 @@ module stpb_h2d_path_tb;
     logic [31:0] data;
     logic        sof;
     logic        eof;
+    logic        err;
     int          cycle;
   } dword_t;
 
@@ -220,6 +237,7 @@ module stpb_h2d_path_tb;
   int     commands = 0;
   int     log_requests = 0;
   int     log_dma_requests = 0;
+  int     frame_error_events = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -232,6 +250,15 @@ module stpb_h2d_path_tb;
     if (log_request && log_request_dma) log_dma_requests++;
     if (log_request && cmd_valid) begin
       $display("ERROR: a log request also reached the serializer");
+      errors++;
+    end
+    if (event_frame_error) frame_error_events++;
+  end
+
+  // the error flag only ever rides on a last dword
+  always @(posedge clk) begin
+    if (rst_n && sata_tx_err !== 1'b0 && !(sata_tx_valid && sata_tx_eof)) begin
+      $display("ERROR cycle %0d: sata_tx_err high with valid %b eof %b", cycle, sata_tx_valid, sata_tx_eof);
       errors++;
     end
   end
@@ -247,9 +274,10 @@ module stpb_h2d_path_tb;
         errors++;
       end else begin
         head = expected.pop_front();
-        if (sata_tx_data !== head.data || sata_tx_sof !== head.sof || sata_tx_eof !== head.eof) begin
-          $display("ERROR cycle %0d: got %h sof %b eof %b, expected %h sof %b eof %b",
-                   cycle, sata_tx_data, sata_tx_sof, sata_tx_eof, head.data, head.sof, head.eof);
+        if (sata_tx_data !== head.data || sata_tx_sof !== head.sof || sata_tx_eof !== head.eof
+            || sata_tx_err !== head.err) begin
+          $display("ERROR cycle %0d: got %h sof %b eof %b err %b, expected %h sof %b eof %b err %b",
+                   cycle, sata_tx_data, sata_tx_sof, sata_tx_eof, sata_tx_err, head.data, head.sof, head.eof, head.err);
           errors++;
         end
         if (cycle - head.cycle < latency_min) latency_min = cycle - head.cycle;
@@ -264,10 +292,12 @@ module stpb_h2d_path_tb;
     #1;
   endtask
 
-  task automatic send(input logic [31:0] data, input logic sof, input logic eof, output int accepted);
+  task automatic send(input logic [31:0] data, input logic sof, input logic eof, output int accepted,
+                      input logic err = 1'b0);
     sas_rx_data = data;
     sas_rx_sof = sof;
     sas_rx_eof = eof;
+    sas_rx_err = err;
     sas_rx_valid = 1'b1;
     forever begin
       logic ready;
@@ -279,6 +309,7 @@ module stpb_h2d_path_tb;
     #1;
     accepted = cycle - 1;
     sas_rx_valid = 1'b0;
+    sas_rx_err = 1'b0;
   endtask
 
   task automatic open_connection(input logic [63:0] addr, output logic accepted);
@@ -300,17 +331,18 @@ module stpb_h2d_path_tb;
     end
   endtask
 
-  task automatic data_fis(input int payload, input logic expected_out);
+  task automatic data_fis(input int payload, input logic expected_out, input logic flagged = 1'b0);
     int accepted;
     logic [31:0] dword;
     dword_t item;
     for (int index = 0; index <= payload; index++) begin
       dword = (index == 0) ? 32'h0000_0046 : $urandom();
-      send(dword, index == 0, index == payload, accepted);
+      send(dword, index == 0, index == payload, accepted, flagged && index == payload);
       if (expected_out) begin
         item.data = dword;
         item.sof = index == 0;
         item.eof = index == payload;
+        item.err = flagged && index == payload;
         item.cycle = accepted;
         expected.push_back(item);
       end
@@ -373,6 +405,18 @@ module stpb_h2d_path_tb;
       $display("ERROR: %0d log requests from context 0 (%0d DMA), expected 2 (1)", log_requests, log_dma_requests);
       errors++;
     end
+    // flagged frames from the initiator
+    $display("h2d: flagged Data FIS reaches the drive flagged, a flagged command is dropped");
+    data_fis(20, 1'b1, 1'b1);
+    data_fis(1, 1'b1, 1'b1);
+    data_fis(0, 1'b1, 1'b1);
+    data_fis(5, 1'b1);
+    send(32'h0061_8027, 1'b1, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b0, sent);
+    send(32'h0000_00A0, 1'b0, 1'b0, sent);
+    send(32'h0000_0000, 1'b0, 1'b1, sent, 1'b1);
+    repeat (20) step();
 
     // no write data phase, so the Data FIS is dropped
     $display("h2d: Data FIS outside a write data phase is dropped");
@@ -414,9 +458,39 @@ module stpb_h2d_path_tb;
     end
     repeat (10) step();
 
-    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 1 || commands != 2) begin
-      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d, expected 1 2 1 2",
-               no_connection_events, unsupported_events, rejected_opens, commands);
+    // disabled port, open toward the initiator of the frame shown
+    $display("h2d: disabled port accepts the open for the shown frame's affiliated initiator only");
+    shown_addr = 64'h5000_C500_0000_00B2;
+    shown_valid = 1'b1;
+    open_connection(64'h5000_C500_0000_00B2, accepted);
+    if (!accepted || !conn_open || conn_ctx != 3'd1) begin
+      $display("ERROR: open for the shown frame's initiator not accepted on context 1");
+      errors++;
+    end
+    open_connection(64'h5000_C500_0000_00C3, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port accepted an initiator other than the shown one");
+      errors++;
+    end
+    shown_addr = 64'h5000_C500_0000_00D4;
+    open_connection(64'h5000_C500_0000_00D4, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port affiliated the shown initiator that no context holds");
+      errors++;
+    end
+    shown_addr = 64'h5000_C500_0000_00B2;
+    shown_valid = 1'b0;
+    open_connection(64'h5000_C500_0000_00B2, accepted);
+    if (accepted) begin
+      $display("ERROR: disabled port accepted the initiator with no frame shown");
+      errors++;
+    end
+    repeat (10) step();
+
+    if (no_connection_events != 1 || unsupported_events != 2 || rejected_opens != 4 || commands != 2
+        || frame_error_events != 4) begin
+      $display("ERROR: events no_connection %0d unsupported %0d open_rejected %0d commands %0d frame_error %0d, expected 1 2 4 2 4",
+               no_connection_events, unsupported_events, rejected_opens, commands, frame_error_events);
       errors++;
     end
     if (expected.size() != 0) begin
