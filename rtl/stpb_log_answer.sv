@@ -30,7 +30,8 @@ module stpb_log_answer
   output logic                       answer_sof,
   output logic                       answer_eof,
   output logic                       answer_last,
-  input  logic                       answer_take
+  input  logic                       answer_take,
+  input  logic                       answer_withdraw
 );
 
   // PIO Setup ahead of READ LOG EXT data, Register D2H after READ LOG DMA EXT data
@@ -131,7 +132,7 @@ module stpb_log_answer
       if (dropped) begin
         live <= 1'b0;
       end
-      if (dropped & ~started) begin
+      if ((dropped & ~started) | answer_withdraw) begin
         active <= 1'b0;
       end else if (answer_take) begin
         started <= 1'b1;

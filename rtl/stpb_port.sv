@@ -230,6 +230,7 @@ module stpb_port
   logic                                answer_eof;
   logic                                answer_last;
   logic                                answer_take;
+  logic                                answer_withdraw;
 
   // error events
   logic                                event_no_connection;
@@ -655,6 +656,7 @@ module stpb_port
     .answer_eof        (answer_eof),
     .answer_last       (answer_last),
     .answer_take       (answer_take),
+    .answer_withdraw   (answer_withdraw),
     .event_reject_lost (event_reject_lost),
     .event_d2h_frame   (event_d2h_frame)
   );
@@ -663,24 +665,25 @@ module stpb_port
   stpb_log_answer #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) u_log_answer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .request      (log_request),
-    .request_ctx  (log_request_ctx),
-    .request_dma  (log_request_dma),
-    .release_now  (release_now),
-    .log_payload  (log_payload),
-    .recovery     (recovery),
-    .error_split  (error_split),
-    .error_vector (sdb_push_vector),
-    .answer_valid (answer_valid),
-    .answer_ctx   (answer_ctx),
-    .answer_data  (answer_data),
-    .answer_sof   (answer_sof),
-    .answer_eof   (answer_eof),
-    .answer_last  (answer_last),
-    .answer_take  (answer_take)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .request         (log_request),
+    .request_ctx     (log_request_ctx),
+    .request_dma     (log_request_dma),
+    .release_now     (release_now),
+    .log_payload     (log_payload),
+    .recovery        (recovery),
+    .error_split     (error_split),
+    .error_vector    (sdb_push_vector),
+    .answer_valid    (answer_valid),
+    .answer_ctx      (answer_ctx),
+    .answer_data     (answer_data),
+    .answer_sof      (answer_sof),
+    .answer_eof      (answer_eof),
+    .answer_last     (answer_last),
+    .answer_take     (answer_take),
+    .answer_withdraw (answer_withdraw)
   );
 
   // write data phase

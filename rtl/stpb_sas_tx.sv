@@ -63,6 +63,7 @@ module stpb_sas_tx
   input  logic                                answer_eof,
   input  logic                                answer_last,
   output logic                                answer_take,
+  output logic                                answer_withdraw,
 
   // events
   output logic                                event_reject_lost,
@@ -422,9 +423,13 @@ module stpb_sas_tx
         mode_next = MODE_SKIP;
       end else if (mode == MODE_REJECT) begin
         mode_next = MODE_IDLE;
+      end else if (mode == MODE_ANSWER) begin
+        mode_next = MODE_IDLE;
       end
     end
   end
+
+  assign answer_withdraw = withdraw & (mode == MODE_ANSWER);
 
   // sequencing
   always_ff @(posedge clk or negedge rst_n) begin
