@@ -8,7 +8,7 @@ MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh model/r
 # a space
 MESSAGE_FAULTS = \
   DR1:ownership:_frame_of_one_initiator_reaches_another \
-  DR5:every_command_is_answered \
+  DR5:deadlock \
   DR6:deadlock \
   DR7_RELEASE:ownership: \
   DR7_RESET:command_on_a_live_drive_tag \
@@ -17,7 +17,10 @@ MESSAGE_FAULTS = \
   REJECT_RELEASE:frame_of_a_released_command_reaches_its_initiator \
   H2D_DATA:write_data \
   ISSUE_IN_WRITE:command_while_the_drive_answers_another \
-  RELEASE_WRITE:every_command_is_answered
+  RELEASE_WRITE:every_command_is_answered \
+  CLEANUP_SDB:SDB_bit_for_ \
+  RELEASE_KEEPS_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
+  ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive
 
 # Old rules of the pipeline model
 PIPELINE_FAULTS = \

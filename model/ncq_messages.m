@@ -5,7 +5,9 @@ const
   NUM_CTX: 2;
   NUM_DTAG: 2;
   NUM_ITAG: 2;
-  DEPTH: 1;
+  -- Context 0 holds two commands, so that one can wait in its queue while
+  -- another is active at the drive. Context 1 holds one.
+  DEPTH: 2;
   REJECT_SLOTS: 2;
   H2D_SLOTS: 1;
 
@@ -34,6 +36,11 @@ const
   OLD_ISSUE_IN_WRITE: 0;
   OLD_RELEASE_WRITE: 0;
 
+  -- Rules of the first interface text, replaced since
+  OLD_CLEANUP_SDB: 0;
+  OLD_RELEASE_KEEPS_FRAMES: 0;
+  OLD_ERROR_KEEPS_QUEUE: 0;
+
 type
   Init: scalarset(NUM_INIT);
   Ctx: 0..NUM_CTX - 1;
@@ -60,6 +67,7 @@ type
     kind: Kind;
     itag: ITag;
     ghost: Ghost;
+    aborted: boolean;
   end;
   Context: record
     state: CtxState;
@@ -90,7 +98,8 @@ type
     ghosts: array [ITag] of Ghost;
   end;
 
-  -- Frame as the drive sends it
+  -- Frame as the drive sends it. The log page is a Data FIS that names the
+  -- failed tag, and the clean-up SDB has every SActive bit set.
   DriveFrame: record
     kind: FrameType;
     tag: DTag;
@@ -98,6 +107,9 @@ type
     err: boolean;
     ghost: Ghost;
     ghosts: array [DTag] of Ghost;
+    log: boolean;
+    nq: boolean;
+    all: boolean;
   end;
 
   Reject: record
@@ -115,12 +127,13 @@ type
     ghost: Ghost;
   end;
 
-  Recovery: enum { REC_NONE, REC_SEND_LOG };
+  Recovery: enum { REC_NONE, REC_SEND_LOG, REC_WAIT };
 
 var
   -- initiators
   slot: array [Init] of array [ITag] of Slot;
   epoch: array [Init] of Epoch;
+  lost: array [Init] of boolean;
 
   -- port
   ctx: array [Ctx] of Context;
@@ -142,6 +155,10 @@ var
   flight_ctx: Ctx;
   drive_ready: boolean;
   recovery: Recovery;
+  log_received: boolean;
+  cleanup_received: boolean;
+  failed_valid: boolean;
+  failed_tag: DTag;
   data_owner: Ctx;
   write_expected: array [Ctx] of boolean;
   write_phase: boolean;
@@ -153,6 +170,8 @@ var
   drive_nq: boolean;
   drive_nq_ghost: Ghost;
   drive_failed: DTag;
+  drive_log: boolean;
+  drive_cleanup: boolean;
 
   rescues_left: 0..RESCUES;
 
@@ -206,6 +225,20 @@ begin
   return n;
 end;
 
+function depth(c: Ctx): 1..DEPTH;
+begin
+  return c = 0 ? DEPTH : 1;
+end;
+
+-- An initiator that has left the fabric still holds its context until the
+-- release.
+function stranded(): boolean;
+begin
+  return exists c: Ctx do
+    ctx[c].state = AFFILIATED & lost[ctx[c].addr]
+  endexists;
+end;
+
 function connected_init(): Init;
 begin
   return ctx[conn_ctx].addr;
@@ -222,7 +255,7 @@ begin
   for d: DTag do
     if drive_tag[d].state = T_NEW | drive_tag[d].state = T_XFER then return true; endif;
   endfor;
-  return drive_nq;
+  return drive_nq | drive_log;
 end;
 
 function drive_has_queued(): boolean;
@@ -231,6 +264,14 @@ begin
     if drive_tag[d].state != T_EMPTY then return true; endif;
   endfor;
   return false;
+end;
+
+procedure clear_frame(var df: DriveFrame);
+begin
+  undefine df;
+  df.log := false;
+  df.nq := false;
+  df.all := false;
 end;
 
 procedure close_connection();
@@ -254,7 +295,7 @@ end;
 procedure settle(c: Ctx);
 begin
   if ctx[c].state = RELEASING & ctx[c].active = 0 then
-    if OLD_FREE_WITH_FRAMES = 1 | buffered(c) = 0 then
+    if OLD_FREE_WITH_FRAMES = 1 | OLD_RELEASE_KEEPS_FRAMES = 1 | buffered(c) = 0 then
       free_context(c);
     endif;
   endif;
@@ -293,20 +334,47 @@ begin
   push(f);
 end;
 
--- Abort SDB pieces for every allocated tag, in ascending context order
+-- Abort SDB pieces for every allocated tag, in ascending context order. A
+-- context that gets an SDB with ERR also loses its queued commands, and
+-- their tags join its abort SDB.
 procedure push_aborts(failed_valid: boolean; failed: DTag);
 var f: Frame;
 var any: boolean;
+var hit: boolean;
 begin
   for c: Ctx do
     undefine f;
     any := false;
+    hit := false;
     for d: DTag do
-      if tagmap[d].valid & tagmap[d].ctx = c & !(failed_valid & d = failed) then
-        f.ghosts[tagmap[d].itag] := tagmap[d].ghost;
-        any := true;
+      if tagmap[d].valid & tagmap[d].ctx = c then
+        hit := true;
+        if !(failed_valid & d = failed) then
+          f.ghosts[tagmap[d].itag] := tagmap[d].ghost;
+          any := true;
+        endif;
       endif;
     endfor;
+
+    -- Flush the queue. The initiator takes an SDB with ERR as the abort of
+    -- all its queued commands, so the old rule marks those it keeps.
+    if hit & ctx[c].state = AFFILIATED then
+      for k: 0..DEPTH - 1 do
+        if k < ctx[c].count then
+          if OLD_ERROR_KEEPS_QUEUE = 1 then
+            ctx[c].queue[k].aborted := true;
+          elsif ctx[c].queue[k].kind != NONQUEUED then
+            f.ghosts[ctx[c].queue[k].itag] := ctx[c].queue[k].ghost;
+            any := true;
+          endif;
+        endif;
+      endfor;
+      if OLD_ERROR_KEEPS_QUEUE = 0 then
+        for k: 0..DEPTH - 1 do undefine ctx[c].queue[k]; endfor;
+        ctx[c].count := 0;
+      endif;
+    endif;
+
     if any & ctx[c].state = AFFILIATED then
       f.kind := SDB;
       f.owner := c;
@@ -339,9 +407,20 @@ begin
   undefine data_owner;
 end;
 
+procedure end_recovery();
+begin
+  recovery := REC_NONE;
+  log_received := false;
+  cleanup_received := false;
+  failed_valid := false;
+  undefine failed_tag;
+end;
+
 procedure reset_drive();
 begin
   drive_mode := DRV_SIGNATURE;
+  drive_log := false;
+  drive_cleanup := false;
   for d: DTag do
     drive_tag[d].state := T_EMPTY;
     undefine drive_tag[d].kind;
@@ -361,7 +440,7 @@ begin
     endif;
   endif;
   clear_tags();
-  recovery := REC_NONE;
+  end_recovery();
   drive_ready := false;
   if OLD_H2D_DATA = 0 then
     for k: 0..H2D_SLOTS - 1 do undefine h2d[k]; endfor;
@@ -378,6 +457,51 @@ begin
   undefine flight_ctx;
 end;
 
+-- End of recovery: answer the initiators and free every tag
+procedure finish_recovery();
+var m: MapEntry;
+var f: Frame;
+begin
+  if failed_valid then
+    m := tagmap[failed_tag];
+    if ctx[m.ctx].state = AFFILIATED then
+      undefine f;
+      f.kind := SDB;
+      f.owner := m.ctx;
+      f.resolved := true;
+      f.abort := true;
+      f.ghosts[m.itag] := m.ghost;
+      push(f);
+    endif;
+    push_aborts(true, failed_tag);
+  else
+    push_aborts(false, 0);
+  endif;
+  clear_tags();
+  end_recovery();
+  settle_all();
+end;
+
+-- Recovery ends once both the log page and the clean-up SDB are in. The old
+-- rule drops the clean-up SDB during recovery and ends at the log page.
+procedure recovery_frame(df: DriveFrame);
+begin
+  assert recovery = REC_WAIT "drive frame before READ LOG EXT";
+  if df.kind = DATA & df.log then
+    log_received := true;
+    failed_valid := !df.nq & tagmap[df.tag].valid;
+    if failed_valid then failed_tag := df.tag; endif;
+    if cleanup_received | OLD_CLEANUP_SDB = 1 then finish_recovery(); endif;
+  elsif df.kind = SDB & df.all & !df.err then
+    if OLD_CLEANUP_SDB = 0 then
+      cleanup_received := true;
+      if log_received then finish_recovery(); endif;
+    endif;
+  else
+    assert false "drive frame during recovery";
+  endif;
+end;
+
 -- Drive sends a frame: classification at arrival
 
 procedure arrive(df: DriveFrame);
@@ -390,7 +514,10 @@ begin
     if df.kind = REG_D2H then drive_ready := true; endif;
     return;
   endif;
-  assert recovery = REC_NONE "drive frame during recovery";
+  if recovery != REC_NONE then
+    recovery_frame(df);
+    return;
+  endif;
 
   undefine f;
   f.kind := df.kind;
@@ -424,8 +551,9 @@ begin
     unallocated := false;
     for c: Ctx do undefine pieces[c]; endfor;
     for d: DTag do
-      if !isundefined(df.ghosts[d].init) then
+      if df.all | !isundefined(df.ghosts[d].init) then
         if tagmap[d].valid then
+          assert !isundefined(df.ghosts[d].init) "SDB bit for a command that the drive did not finish";
           m := tagmap[d];
           pieces[m.ctx].ghosts[m.itag] := df.ghosts[d];
           tagmap[d].valid := false;
@@ -434,6 +562,7 @@ begin
           undefine tagmap[d].ghost;
           ctx[m.ctx].active := ctx[m.ctx].active - 1;
         else
+          assert OLD_DR7_RESET = 1 "SDB bit for an unallocated tag";
           unallocated := true;
         endif;
       endif;
@@ -577,6 +706,7 @@ end;
 
 procedure drive_command(d: DTag; e: Entry);
 begin
+  assert !e.aborted "aborted command reaches the drive";
   assert drive_mode = DRV_NORMAL "command while the drive is not ready";
   if e.kind != NONQUEUED then
     assert drive_tag[d].state = T_EMPTY "command on a live drive tag";
@@ -610,6 +740,24 @@ end;
 
 -- Release of a context
 
+procedure discard_frames(c: Ctx);
+var n: 0..D2H_SLOTS;
+begin
+  n := 0;
+  for k: 0..D2H_SLOTS - 1 do
+    if k < d2h_count then
+      if !(d2h[k].resolved & d2h[k].owner = c) then
+        if n < k then d2h[n] := d2h[k]; endif;
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for k: 0..D2H_SLOTS - 1 do
+    if k >= n then undefine d2h[k]; endif;
+  endfor;
+  d2h_count := n;
+end;
+
 procedure release(c: Ctx);
 var i: Init;
 begin
@@ -619,6 +767,10 @@ begin
   endif;
   for k: 0..DEPTH - 1 do undefine ctx[c].queue[k]; endfor;
   ctx[c].count := 0;
+
+  -- drop its frames, the one at the head included
+  if OLD_RELEASE_KEEPS_FRAMES = 0 then discard_frames(c); endif;
+
   if OLD_DR7_RELEASE = 1 then
     free_context(c);
   else
@@ -681,8 +833,8 @@ procedure receive_command(e: Entry);
 var c: Ctx;
 begin
   c := conn_ctx;
-  if ctx[c].count + ctx[c].active >= DEPTH | (e.kind != NONQUEUED & tag_held(c, e.itag)) then
-    if OLD_DR6 = 1 & ctx[c].count + ctx[c].active >= DEPTH then
+  if ctx[c].count + ctx[c].active >= depth(c) | (e.kind != NONQUEUED & tag_held(c, e.itag)) then
+    if OLD_DR6 = 1 & ctx[c].count + ctx[c].active >= depth(c) then
       stalled := true;
       stalled_entry := e;
     elsif reject_count < REJECT_SLOTS then
@@ -719,7 +871,7 @@ begin
   for k: 0..D2H_SLOTS - 1 do undefine d2h[k]; endfor;
   d2h_count := 0;
   clear_tags();
-  recovery := REC_NONE;
+  end_recovery();
 end;
 
 startstate
@@ -730,6 +882,7 @@ begin
       undefine slot[i][t].kind;
     endfor;
     epoch[i] := 0;
+    lost[i] := false;
   endfor;
   reset_port();
   reset_drive();
@@ -741,7 +894,7 @@ end;
 
 ruleset i: Init do
   rule "open request"
-    !stalled & !is_connected(i)
+    !stalled & !is_connected(i) & !lost[i]
   ==>
   var found: boolean;
   begin
@@ -767,7 +920,7 @@ ruleset i: Init do
 endruleset;
 
 rule "close"
-  conn_open & !stalled & rescues_left > 0 & d2h_count < D2H_LIMIT
+  conn_open & !stalled & rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
 ==>
 begin
   release(conn_ctx);
@@ -775,11 +928,27 @@ endrule;
 
 ruleset c: Ctx do
   rule "register release"
-    ctx[c].state = AFFILIATED & rescues_left > 0 & d2h_count < D2H_LIMIT
-    & !(stalled & conn_ctx = c)
+    ctx[c].state = AFFILIATED & rescues_left > 0 & !(stalled & conn_ctx = c)
+    & (lost[ctx[c].addr] | (d2h_count < D2H_LIMIT & !stranded()))
   ==>
   begin
     release(c);
+  endrule;
+endruleset;
+
+-- The initiator never opens again, so only the release of its context can
+-- clear its frames from the buffer. One initiator leaves in a run, while a
+-- frame for it waits, and no other rescue happens before that release.
+ruleset i: Init do
+  rule "initiator leaves the fabric"
+    !stalled & rescues_left > 0 & forall j: Init do !lost[j] endforall
+    & exists c: Ctx do
+        ctx[c].state = AFFILIATED & ctx[c].addr = i & buffered(c) > 0
+      endexists
+  ==>
+  begin
+    lost[i] := true;
+    if is_connected(i) then close_connection(); endif;
   endrule;
 endruleset;
 
@@ -797,6 +966,7 @@ ruleset i: Init; t: ITag; k: Kind do
     slot[i][t].kind := k;
     e.kind := k;
     e.itag := t;
+    e.aborted := false;
     e.ghost.init := i;
     e.ghost.itag := t;
     e.ghost.epoch := epoch[i];
@@ -824,7 +994,7 @@ ruleset i: Init; t: ITag do
 endruleset;
 
 rule "stalled command enters its queue"
-  stalled & ctx[conn_ctx].count + ctx[conn_ctx].active < DEPTH
+  stalled & ctx[conn_ctx].count + ctx[conn_ctx].active < depth(conn_ctx)
 ==>
 begin
   enqueue(conn_ctx, stalled_entry);
@@ -893,47 +1063,23 @@ begin
   drive_data(g);
 endrule;
 
--- NCQ error recovery: READ LOG EXT, the drive answers with PIO Setup and
--- Data, which the port consumes.
-ruleset nq: boolean do
-  rule "recovery reads the log"
-    recovery = REC_SEND_LOG & d2h_count < D2H_LIMIT
-    & (OLD_DR5 = 0 | allocated_count() = 0)
-  ==>
-  var failed: DTag;
-  var m: MapEntry;
-  var f: Frame;
-  begin
-    assert drive_mode = DRV_ERROR "READ LOG EXT while the drive has no error";
-    failed := drive_failed;
-    for d: DTag do
-      drive_tag[d].state := T_EMPTY;
-      undefine drive_tag[d].kind;
-      undefine drive_tag[d].ghost;
-    endfor;
-    undefine drive_failed;
-    drive_mode := DRV_NORMAL;
-
-    if !nq & tagmap[failed].valid then
-      m := tagmap[failed];
-      if ctx[m.ctx].state = AFFILIATED then
-        undefine f;
-        f.kind := SDB;
-        f.owner := m.ctx;
-        f.resolved := true;
-        f.abort := true;
-        f.ghosts[m.itag] := m.ghost;
-        push(f);
-      endif;
-      push_aborts(true, failed);
-    else
-      push_aborts(false, 0);
-    endif;
-    clear_tags();
-    recovery := REC_NONE;
-    settle_all();
-  endrule;
-endruleset;
+-- NCQ error recovery: READ LOG EXT. The drive aborts its queue, then sends
+-- the log page (PIO Setup and Data) and the clean-up SDB in either order.
+rule "recovery sends READ LOG EXT"
+  recovery = REC_SEND_LOG & (OLD_DR5 = 0 | allocated_count() = 0)
+==>
+begin
+  assert drive_mode = DRV_ERROR "READ LOG EXT while the drive has no error";
+  for d: DTag do
+    drive_tag[d].state := T_EMPTY;
+    undefine drive_tag[d].kind;
+    undefine drive_tag[d].ghost;
+  endfor;
+  drive_mode := DRV_NORMAL;
+  drive_log := true;
+  drive_cleanup := true;
+  recovery := REC_WAIT;
+endrule;
 
 -- Drive-to-host buffer toward the initiators
 
@@ -989,7 +1135,7 @@ rule "drive sends its signature"
 ==>
 var df: DriveFrame;
 begin
-  undefine df;
+  clear_frame(df);
   df.kind := REG_D2H;
   df.err := false;
   drive_mode := DRV_NORMAL;
@@ -1002,7 +1148,7 @@ ruleset d: DTag; err: boolean do
   ==>
   var df: DriveFrame;
   begin
-    undefine df;
+    clear_frame(df);
     df.kind := REG_D2H;
     df.err := err;
     df.ghost := drive_tag[d].ghost;
@@ -1023,7 +1169,7 @@ ruleset d: DTag do
   ==>
   var df: DriveFrame;
   begin
-    undefine df;
+    clear_frame(df);
     df.kind := DMA_SETUP;
     df.tag := d;
     df.write := drive_tag[d].kind = WRITE;
@@ -1034,7 +1180,7 @@ ruleset d: DTag do
     else
       drive_tag[d].state := T_DONE;
       arrive(df);
-      undefine df;
+      clear_frame(df);
       df.kind := DATA;
       df.ghost := drive_tag[d].ghost;
       arrive(df);
@@ -1054,7 +1200,7 @@ ruleset mask: 0..3; failed: 0..NUM_DTAG do
   ==>
   var df: DriveFrame;
   begin
-    undefine df;
+    clear_frame(df);
     df.kind := SDB;
     df.err := failed < NUM_DTAG;
     for d: DTag do
@@ -1083,12 +1229,12 @@ ruleset pio: boolean do
     g := drive_nq_ghost;
     drive_nq := false;
     undefine drive_nq_ghost;
-    undefine df;
+    clear_frame(df);
     df.ghost := g;
     if pio then
       df.kind := PIO_SETUP;
       arrive(df);
-      undefine df;
+      clear_frame(df);
       df.ghost := g;
       df.kind := DATA;
       arrive(df);
@@ -1100,10 +1246,41 @@ ruleset pio: boolean do
   endrule;
 endruleset;
 
+-- NQ selects a log page that names no queued tag
+ruleset nq: boolean do
+  rule "drive sends the log page"
+    drive_log & d2h_count < D2H_LIMIT
+  ==>
+  var df: DriveFrame;
+  begin
+    clear_frame(df);
+    df.kind := DATA;
+    df.log := true;
+    df.nq := nq;
+    df.tag := drive_failed;
+    drive_log := false;
+    undefine drive_failed;
+    arrive(df);
+  endrule;
+endruleset;
+
+rule "drive sends the clean-up SDB"
+  drive_cleanup & d2h_count < D2H_LIMIT
+==>
+var df: DriveFrame;
+begin
+  clear_frame(df);
+  df.kind := SDB;
+  df.err := false;
+  df.all := true;
+  drive_cleanup := false;
+  arrive(df);
+endrule;
+
 -- Resets
 
 rule "register drive reset"
-  rescues_left > 0 & d2h_count < D2H_LIMIT
+  rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
 ==>
 begin
   rescues_left := rescues_left - 1;
@@ -1111,7 +1288,7 @@ begin
 endrule;
 
 rule "core reset"
-  rescues_left > 0
+  rescues_left > 0 & !stranded()
 ==>
 begin
   rescues_left := rescues_left - 1;
