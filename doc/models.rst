@@ -30,9 +30,12 @@ Message model
 
 ``model/ncq_messages.m`` holds two initiators (a scalarset, so A and B are
 interchangeable), one port with two contexts, two drive tags, two initiator
-tags per initiator, a context depth of 1, a reject queue of 2, a host-to-drive
-buffer of 1 frame and a drive-to-host buffer that the drive fills while fewer
-than 2 frames wait. The port has one connection at a time.
+tags per initiator, a depth of 2 for context 0 and 1 for context 1, a reject
+queue of 2, a host-to-drive buffer of 1 frame and a drive-to-host buffer that
+the drive fills while fewer than 2 frames wait. The port has one connection at
+a time. Context 0 holds two commands so that one can wait in its queue while
+the other is active at the drive, which is the smallest size at which an
+error flush matters.
 
 ========================  ================================================================
 Part                      Messages and state
@@ -40,14 +43,17 @@ Part                      Messages and state
 Connection                open request (accept on the context of the address, else the
                           lowest FREE context, else reject), close, register release
 Initiator                 queued READ or WRITE FPDMA with its tag, non-queued command,
-                          write Data FIS; each tag is IDLE, SENT, SETUP or DONE
+                          write Data FIS, leaving the fabric; each tag is IDLE, SENT,
+                          SETUP or DONE
 Port                      context queues, tag map, active counts, in-flight and non-queued
-                          state, data owner, NCQ error recovery, reject queue, both buffers
+                          state, data owner, NCQ error recovery with the log page and the
+                          clean-up SDB received, reject queue, both buffers
 Drive                     Register D2H acceptance or NCQ error, DMA Setup with its Data
                           (read) or waiting for the host's Data (write), SDB with any set
                           of finished tags, SDB with ERR, PIO Setup and Data or Register
-                          D2H for a non-queued command, READ LOG EXT answer with NQ 0 or 1,
-                          signature after COMRESET
+                          D2H for a non-queued command, after READ LOG EXT the log page
+                          with NQ 0 or 1 and the clean-up SDB in either order, signature
+                          after COMRESET
 Resets                    register drive reset, core reset (the drive keeps its queue
                           unless the port resets it)
 ========================  ================================================================
@@ -63,13 +69,22 @@ that reaches it:
   received (read) or sent (write).
 
 The drive asserts that every command, READ LOG EXT and Data FIS that reaches
-it is one that its state expects. Invariants hold the active counts equal to
-the tag map, one AFFILIATED context per address and no allocated tag on a
-FREE context. The liveness property "every command is answered" requires
-that from every state each open initiator tag can still reach IDLE. A
-release or a reset could rescue any hang, so at most one of them happens in
-a run (``RESCUES``) and a hang shows in the states after it. Rumur's deadlock
-check runs as well.
+it is one that its state expects, and that no command reaches it after its
+initiator was sent an SDB with ERR while the command waited in the port. An
+initiator takes such an SDB as the abort of all its queued commands, as ATA
+requires. The port asserts that every SActive bit of an SDB names an
+allocated tag whose command the drive has finished. Invariants hold the
+active counts equal to the tag map, one AFFILIATED context per address and
+no allocated tag on a FREE context. The liveness property "every command is
+answered" requires that from every state each open initiator tag can still
+reach IDLE. A release or a reset could rescue any hang, so at most one of
+them happens in a run (``RESCUES``) and a hang shows in the states after it.
+Rumur's deadlock check runs as well.
+
+An initiator can leave the fabric while a frame for it waits in the
+drive-to-host buffer. It never opens a connection again, so its frames block
+the buffer until its context is released. One initiator leaves in a run, and
+no other release or reset happens before that release.
 
 Pipeline model
 --------------
@@ -112,38 +127,44 @@ model`` with two threads:
 ==============================  ==========  ======  ========================
 Model                           States      Time    Result
 ==============================  ==========  ======  ========================
-ncq_messages                    1,685,938   118 s   no error, liveness holds
-tagmap_pipeline                 43,504      13 s    no error
+ncq_messages                    3,744,292   193 s   no error, liveness holds
+tagmap_pipeline                 43,504      6 s     no error
 ==============================  ==========  ======  ========================
 
 Each old rule fails with the expected error under ``make model-faults``:
 
-==================  ==================================================  ==========
-Old rule            Error reported                                      States
-==================  ==================================================  ==========
-DR1                 A's Data reaches B                                  69,873
-DR5                 liveness: a command is never answered               1,403,066
-DR6                 deadlock                                            2,234
-DR7_RELEASE         frame of the released context reaches an            2,134
-                    initiator (B's frame to A, or to B's new
-                    affiliation, whichever thread finds first)
-DR7_RESET           command on a live drive tag                         15,118
-FREE_WITH_FRAMES    B's Register D2H reaches A                          12,636
-RESET_NONQUEUED     liveness: a non-queued command is never answered    1,688,714
-REJECT_RELEASE      reject answer reaches a new affiliation             377
-H2D_DATA            write data that the drive does not expect           97,774
-ISSUE_IN_WRITE      command during a write data phase                   13,366
-RELEASE_WRITE       liveness: the drive waits for ever                  1,679,172
-SPLIT_REREAD        stale tag map entry at the split                    246
-CLEAR_WINS          active count differs from the table                 418
-COUNT_PRIORITY      active count differs from the table                 100
-FREE_WHILE_STALLED  SDB bit for an unallocated tag                      1,924
-ISSUE_AT_CLEAR      tag at the drive not allocated                      2
-==================  ==================================================  ==========
+====================  ==================================================  ==========
+Old rule              Error reported                                      States
+====================  ==================================================  ==========
+DR1                   A's Data reaches B                                  50,850
+DR5                   deadlock: recovery waits for ever                   15,731
+DR6                   deadlock                                            788
+DR7_RELEASE           frame of the released context reaches an            2,005
+                      initiator (B's frame to A, or to B's new
+                      affiliation, whichever thread finds first)
+DR7_RESET             command on a live drive tag                         15,451
+FREE_WITH_FRAMES      B's Register D2H reaches A                          14,774
+RESET_NONQUEUED       liveness: a non-queued command is never answered    3,757,212
+REJECT_RELEASE        reject answer reaches a new affiliation             1,254
+H2D_DATA              write data that the drive does not expect           185,089
+ISSUE_IN_WRITE        command during a write data phase                   12,427
+RELEASE_WRITE         deadlock: the drive waits for ever                  25,189
+CLEANUP_SDB           SDB bit for an unallocated tag (the clean-up SDB    6,656
+                      after the end of recovery starts a drive reset)
+RELEASE_KEEPS_FRAMES  B's Register D2H reaches A on B's old context       6,881
+ERROR_KEEPS_QUEUE     aborted command reaches the drive                   14,469
+SPLIT_REREAD          stale tag map entry at the split                    108
+CLEAR_WINS            active count differs from the table                 298
+COUNT_PRIORITY        active count differs from the table                 54
+FREE_WHILE_STALLED    SDB bit for an unallocated tag                      1,008
+ISSUE_AT_CLEAR        tag at the drive not allocated                      2
+====================  ==================================================  ==========
 
 A safety error stops the search at once, so its state count varies from run
 to run with the two threads. A liveness error is reported only after the
-whole space has been searched, which takes about two minutes.
+whole space has been searched, which takes about three minutes. DR5 and
+RELEASE_WRITE stop as a deadlock: in the hang that the search finds first,
+the other initiator has left the fabric, so no rule is enabled at all.
 
 The sequences below are written as bench tests in ``tests/cases/``, one file
 for each, named in the last column of the rules tables.
@@ -207,6 +228,40 @@ RELEASE_WRITE       A drive reset starts when the context that owns the open wri
                     wait for ever.
 ==================  ================================================================  ==========================
 
+Three rules of the first interface text were replaced later, for NCQ error
+recovery and for the release of a context. Each is now in the interface
+document, and the old form is a switch:
+
+=====================  =============================================================  ==========================
+Switch                 Rule                                                           Bench test
+=====================  =============================================================  ==========================
+CLEANUP_SDB            After READ LOG EXT the drive aborts its queue and sends an     model_cleanup_sdb
+                       SDB with ERR = 0 and every SActive bit set, before or after
+                       the log page. During recovery the port consumes that SDB
+                       without completing a tag or checking its bits, and ends
+                       recovery only when both the log page and the clean-up SDB
+                       are in. Otherwise recovery ends at the log page, and the
+                       clean-up SDB that comes after it hits free tags (a drive
+                       reset) or a command issued in between (a false completion).
+RELEASE_KEEPS_FRAMES   A release discards every frame of its context in the           model_lost_initiator
+                       drive-to-host buffer at once, the one at the head included,
+                       and the context becomes FREE only when its last command and
+                       its last frame are gone. Otherwise an initiator that left the
+                       fabric blocks the buffer with frames it never takes, and once
+                       its count is zero its context is given to another initiator,
+                       which receives those frames.
+ERROR_KEEPS_QUEUE      At the end of recovery and at a drive reset, every context     model_error_flush
+                       that gets an SDB with ERR also loses the commands waiting in
+                       its queue, and their tags join its abort SDB. Otherwise a
+                       command that its initiator takes as aborted is issued to the
+                       drive after the error report.
+=====================  =============================================================  ==========================
+
+Under CLEANUP_SDB the search stops at the shortest sequence, in which the
+clean-up SDB finds both drive tags free and starts a drive reset. With both
+tags issued between the log page and the clean-up SDB it would complete both
+commands falsely instead.
+
 For H2D_DATA, the data phase that is open belongs to the last write DMA Setup
 that arrived, because the drive has one data phase at a time. A write DMA
 Setup that left the buffer while a later one still waits in it, or after a
@@ -257,8 +312,8 @@ models:
 * At the end of NCQ error recovery, every allocated tag other than the failed
   one gets an abort, the failed tag's owner included. The first interface text
   said "every other context", which would leave the owner's other tags without
-  an answer; the interface document now says so. At depth 1 the model cannot
-  show this.
+  an answer; the interface document now says so. Context 0 holds two commands,
+  so the model covers this.
 * A write DMA Setup is taken with auto-activate, so DMA Activate is not
   modelled. It is routed as Data and opens a data phase as the DMA Setup does.
 * The serializer's choice among eligible contexts is free in the model, which
@@ -272,18 +327,30 @@ What the models leave out
 * Dword timing, frame lengths, the hold register's dword 0 and the address
   merge. Frames are whole in the message model and two dwords long in the
   pipeline model.
-* More than two drive tags, initiators and contexts, a context depth of 8, and
-  a full reject queue (REJECT_LOST cannot occur with two initiator tags).
-  Tag exhaustion is reached only at two tags.
+* More than two drive tags, initiators and contexts, a context depth of 8 (or
+  2 on context 1), and a full reject queue (REJECT_LOST cannot occur with two
+  initiator tags). Tag exhaustion is reached only at two tags.
 * Starvation. The liveness property asks that an answer stays reachable, not
   that a fair schedule reaches it, so a non-queued command starving behind
   queued ones (the second part of DR5) is not checked.
-* More than one release or reset in a run.
+* More than one release or reset in a run, and more than one initiator leaving
+  the fabric. An initiator leaves only while a frame for it waits.
+* The withdrawal of a frame already shown on ``sasN_tx`` whose first dword has
+  not been taken. A frame is whole in the model, so it is in the buffer until
+  it is delivered or discarded.
+* A discarded non-queued command. An initiator sends one only when none of its
+  queued commands is open, so its context gets no SDB with ERR while it waits.
+* An SDB with ERR = 1 during recovery, and a log page flagged with
+  ``sataN_rx_err``. The drive sends only the log page and the clean-up SDB
+  then.
+* The port's own answer to READ LOG EXT page 10h from an initiator. The
+  initiators in the model do not send it.
 * Frames in the link between the port and the drive at COMRESET. The model
   takes the first Register D2H after a reset as the signature, and no older
   frame can arrive then.
-* ``sataN_rx_err``, DMA Activate, several Data FIS per command, the IDENTIFY
-  DEVICE rewrite, port enable, register writes and cfg_clk.
+* ``sataN_rx_err``, ``sasN_rx_err``, DMA Activate, several Data FIS per
+  command, the IDENTIFY DEVICE rewrite, port enable, register writes and
+  cfg_clk.
 * The pipeline model does not hold the serializer's queues or the NCQ
   recovery frames. It issues for any context in any cycle when no command is
   in flight.

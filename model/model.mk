@@ -17,7 +17,7 @@ MESSAGE_FAULTS = \
   REJECT_RELEASE:frame_of_a_released_command_reaches_its_initiator \
   H2D_DATA:write_data \
   ISSUE_IN_WRITE:command_while_the_drive_answers_another \
-  RELEASE_WRITE:every_command_is_answered \
+  RELEASE_WRITE:deadlock \
   CLEANUP_SDB:SDB_bit_for_ \
   RELEASE_KEEPS_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
   ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive
