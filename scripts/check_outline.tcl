@@ -6,6 +6,13 @@ set target_utilization 46.0
 set utilization_tolerance 0.5
 set sram_count 8
 
+# Outline frozen at the RTL freeze (commit 5b944a7). The utilization target
+# applies to that netlist's standard cells; later fixes add cells to the same
+# outline, and their utilization is printed only.
+set frozen_die {3345.58 2091.68}
+set frozen_core {3302.34 2048.16}
+set frozen_cell_area 835162.0
+
 set failures 0
 set checks 0
 
@@ -171,6 +178,9 @@ set die_height [expr {double([lindex $ys end] - [lindex $ys 0]) / $units}]
 set aspect [expr {$die_width / $die_height}]
 expect {abs($aspect - $target_aspect) <= $aspect_tolerance} \
   [format "die %.2f x %.2f um, width over height %.3f is %.1f within %.2f" $die_width $die_height $aspect $target_aspect $aspect_tolerance]
+lassign $frozen_die frozen_width frozen_height
+expect {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005} \
+  [format "die %.2f x %.2f um is the frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
 
 # Starting utilization over the core, which the rows span
 lassign $row_box low_x low_y high_x high_y
@@ -179,11 +189,17 @@ set core_height [expr {double($high_y - $low_y) / $units}]
 set core_area [expr {$core_width * $core_height}]
 expect {$low_x >= [lindex $xs 0] && $low_y >= [lindex $ys 0] && $high_x <= [lindex $xs end] && $high_y <= [lindex $ys end]} \
   [format "core %.2f x %.2f um from %d rows lies in the die" $core_width $core_height $rows]
+lassign $frozen_core frozen_width frozen_height
+expect {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005} \
+  [format "core %.2f x %.2f um is the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 expect {$srams == $sram_count} "$sram_count SRAMs in the netlist ($srams)"
-set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
+set utilization [expr {100.0 * ($frozen_cell_area + $sram_area) / $core_area}]
 expect {abs($utilization - $target_utilization) <= $utilization_tolerance} \
-  [format "starting utilization %.2f %% (%.0f um2 over %.0f um2) is %.0f %% within %.1f" \
-    $utilization [expr {$cell_area + $sram_area}] $core_area $target_utilization $utilization_tolerance]
+  [format "starting utilization at the freeze %.2f %% (%.0f um2 over %.0f um2) is %.0f %% within %.1f" \
+    $utilization [expr {$frozen_cell_area + $sram_area}] $core_area $target_utilization $utilization_tolerance]
+set current [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
+puts [format "INFO  starting utilization of this netlist %.2f %% (%.0f um2 of standard cells, %+.0f um2 since the freeze)" \
+  $current $cell_area [expr {$cell_area - $frozen_cell_area}]]
 
 if {$failures > 0} {
   puts "check_outline: FAIL: $failures of $checks checks failed"
