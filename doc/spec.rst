@@ -290,8 +290,15 @@ Starting utilization             46.00%
 
 The floorplan stage still derives the outline from the netlist it reads and
 reports it, but places every later netlist in this frozen core. The
-floorplan check holds the die to these figures. A later RTL change needs a
-reason from a report, a review or a failing test.
+floorplan and outline checks hold the die and the core to these figures and
+judge the 46% target with the standard cells of the freeze. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+The fixes of the plan's second review (see the design review) changed the
+RTL after the freeze. They add log answers, the clean-up SDB, the release
+discard, the stream error flags and the synchronous cfg reset, and about
+43,000 um2 of standard cells (75,707 cells in all). In the frozen outline the
+starting utilization of that netlist is 46.63%.
 
 The SRAMs form a double row across the middle of the die, four to a row:
 
@@ -327,9 +334,9 @@ Density at the gap mouths          at most 30% for 100 um into the band, and 50%
                                    gap at about 3 horizontal tracks per um
 =================================  ==============================================
 
-The west pins (about 820) of ports 0 and 1 lie beside the north band and
+The west pins (about 824) of ports 0 and 1 lie beside the north band and
 those of ports 2 and 3 beside the south band, in port order from north to
-south, on met3. The east pins (about 300) follow the same order. The south
+south, on met3. The east pins (about 304) follow the same order. The south
 pins (145) are on met2 around the centre gap, with core_clk in the middle.
 
 Power
