@@ -424,7 +424,9 @@ NCQ error recovery
 When the drive reports an NCQ error, the port sets ERR_STATUS.NCQ_ERROR and:
 
 1. stops issuing commands, and sends nothing else on ``sataN_tx`` after the
-   frame in progress;
+   frame in progress. A command that starts on ``sataN_tx`` within 8 core
+   cycles after the last dword of the frame that reports the error counts as
+   the frame in progress; the drive aborts it with the rest of its queue;
 2. sends READ LOG EXT for log page 10h: dwords ``32'h002F_8027``,
    ``32'h0000_0010``, ``0``, ``32'h0000_0001``, ``0``;
 3. consumes the drive's PIO Setup FIS and the Data FIS that follows, and
@@ -442,7 +444,8 @@ When the drive reports an NCQ error, the port sets ERR_STATUS.NCQ_ERROR and:
    the owner of the failed tag (if NQ = 0 and the tag is allocated) an SDB
    ``{error, 41h, 40h, A1h}`` with that initiator tag's bit. Every context
    that owns an allocated tag (the failed one included) then loses the
-   commands waiting in its queue: they never reach the drive. In ascending
+   commands waiting in its queue: they never reach the drive. A command
+   that completes its arrival at the edge of that discard, or later, is kept. In ascending
    order, each such context that has other allocated tags or lost queued
    commands gets an SDB ``32'h0441_40A1`` holding those initiator tags.
    Answers for RELEASING contexts are not sent;
