@@ -147,3 +147,86 @@ marked open has not run yet.
        ceiling.
      - The project's cell count at each setting of ``NUM_CONTEXTS`` in the
        run records: 70,559 at three contexts, the setting chosen.
+   * - DR13
+     - After an NCQ error the drive aborts its queue and sends an SDB with
+       ERR clear and SActive FFFFFFFFh. Taken after recovery, it completed
+       tags that a new command held and started a drive reset for the rest;
+       taken during recovery, it was dropped as unexpected.
+     - high
+     - During recovery every SDB with ERR clear is the clean-up SDB: it is
+       consumed with no tag action, and recovery ends only once it and the
+       log's Data FIS are both in, in either order.
+     - Bench run ``test=recovery`` with the clean-up SDB before the log,
+       between the PIO Setup and the log, and after it; the random runs
+       recover twice a port. On the RTL of the freeze it fails ("recovery
+       ended with the clean-up SDB still to come", then a drive reset with
+       UNALLOCATED_TAG). Message model, old rule CLEANUP_SDB, fails with an
+       SDB bit for an unallocated tag.
+   * - DR14
+     - The receive stream has no source address, and contexts were looked up
+       only on an incoming open. A command sent on a connection that the
+       connection manager opened to deliver frames went to the context of
+       the previous open.
+     - high
+     - The connection manager presents every connection with
+       ``sasN_open_req`` before it passes on a frame received on it, and the
+       block accepts the initiator that it is sending to even while the port
+       is disabled.
+     - Bench run ``test=misc``: a command on a delivery connection is
+       credited to its initiator, also with CTRL.ENABLE 0. On the RTL of the
+       freeze the first case passes once the request is raised, and the
+       disabled port rejects the initiator it is sending to.
+   * - DR15
+     - An initiator that left the fabric kept its frame shown on
+       ``sasN_tx``, so the port stalled, and a release could not remove it.
+       Reused at a count of zero, the context would have taken its frames to
+       the next initiator.
+     - high
+     - A release discards its context's frames and withdraws a shown frame
+       whose first dword has not been taken; the context becomes FREE only
+       after its last frame has gone.
+     - Bench run ``test=release`` (a lost initiator's frames withdrawn, the
+       port's other initiators served again; a frame partly sent is
+       finished). It fails on the RTL of the freeze, which already kept the
+       context RELEASING and dropped its later frames at the head. Message
+       model, old rule RELEASE_KEEPS_FRAMES, fails on ownership.
+   * - DR16
+     - After an NCQ error an initiator regards its queued commands as
+       aborted, but they stayed queued and were issued ahead of its READ LOG
+       EXT, whose answer came from the drive with the drive's tag.
+     - high
+     - Contexts that receive an SDB with ERR lose their waiting commands,
+       whose tags join the abort SDB. The port answers READ LOG EXT and READ
+       LOG DMA EXT of page 10h itself, from the kept page, with the
+       initiator's own tag or NQ.
+     - Bench run ``test=recovery`` (the case with drive tags 4 to 7 and
+       tag 5 failing, the log read by the owner and by another context, the
+       discard at a drive reset). On the RTL of the freeze the abort SDB
+       lacks the queued tags, the queued commands reach the drive and the
+       log read reaches the drive. Message model, old rule
+       ERROR_KEEPS_QUEUE, fails with an aborted command at the drive.
+   * - DR17
+     - A write Data FIS corrupted on the SAS link is known bad only at its
+       end, after most of it has gone to the drive, which then stored it
+       under a good CRC.
+     - high
+     - ``sasN_rx_err`` and ``sataN_tx_err`` carry the error to the drive's
+       link layer, which ends the frame with a bad CRC; a flagged command is
+       dropped, and ERR_STATUS.HOST_FRAME_ERROR is set.
+     - Bench runs ``test=misc`` and ``test=events`` (a flagged write longer
+       than the buffer, flagged commands and other frames). They fail on the
+       RTL of the freeze.
+   * - DR18
+     - An asynchronous assertion of cfg_rst_n could clear the AXI engine's
+       write strobe while the core sampled it, so a core edge could store
+       part of a write or go metastable. Zero-delay simulation and timing
+       analysis cannot show it.
+     - medium
+     - cfg_rst_n is sampled by two flops on both edges and resets the engine
+       synchronously, so every signal into the core changes at a timed
+       cfg_clk edge.
+     - ``make check-cfg-reset``, in CI: on the RTL of the freeze 13 of the
+       18 flops on cfg_clk take the cfg reset asynchronously, and the check
+       fails; it passes now and fails on a planted asynchronous reset. Bench
+       run ``test=resets`` sweeps the reset across a write (old or new value,
+       never a mix) and times the engine's entry into reset.
