@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and worked concrete cases through it. Each
 row gives the failing case they showed, its severity, the fix that the plan
 and the specification now carry, and the test or run that covers it. A cover
-marked open has not run yet.
+marked open has not run yet. Rows DR13 to DR18 are faults found by a second
+reading of the plan after the RTL freeze, and their fixes changed the RTL.
 
 .. list-table::
    :header-rows: 1
