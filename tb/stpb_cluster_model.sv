@@ -330,6 +330,8 @@ module stpb_cluster #(
       void'(m.exp_tx.pop_front());
     if (m.exp_reject.size() > 0)
       return m.exp_reject[0];
+    if (m.exp_log.size() > 0)
+      return m.exp_log[0];
     if (m.exp_tx.size() > 0)
       return m.exp_tx[0];
     return null;
