@@ -19,6 +19,7 @@ module stpb_cluster #(
   input  logic [31:0] sas0_rx_data,
   input  logic        sas0_rx_sof,
   input  logic        sas0_rx_eof,
+  input  logic        sas0_rx_err,
   input  logic        sas0_rx_valid,
   output logic        sas0_rx_ready,
   input  logic        sas0_open_req,
@@ -38,6 +39,7 @@ module stpb_cluster #(
   input  logic [31:0] sas1_rx_data,
   input  logic        sas1_rx_sof,
   input  logic        sas1_rx_eof,
+  input  logic        sas1_rx_err,
   input  logic        sas1_rx_valid,
   output logic        sas1_rx_ready,
   input  logic        sas1_open_req,
@@ -57,6 +59,7 @@ module stpb_cluster #(
   input  logic [31:0] sas2_rx_data,
   input  logic        sas2_rx_sof,
   input  logic        sas2_rx_eof,
+  input  logic        sas2_rx_err,
   input  logic        sas2_rx_valid,
   output logic        sas2_rx_ready,
   input  logic        sas2_open_req,
@@ -76,6 +79,7 @@ module stpb_cluster #(
   input  logic [31:0] sas3_rx_data,
   input  logic        sas3_rx_sof,
   input  logic        sas3_rx_eof,
+  input  logic        sas3_rx_err,
   input  logic        sas3_rx_valid,
   output logic        sas3_rx_ready,
   input  logic        sas3_open_req,
@@ -95,6 +99,7 @@ module stpb_cluster #(
   output logic [31:0] sata0_tx_data,
   output logic        sata0_tx_sof,
   output logic        sata0_tx_eof,
+  output logic        sata0_tx_err,
   output logic        sata0_tx_valid,
   input  logic        sata0_tx_ready,
   input  logic [31:0] sata0_rx_data,
@@ -109,6 +114,7 @@ module stpb_cluster #(
   output logic [31:0] sata1_tx_data,
   output logic        sata1_tx_sof,
   output logic        sata1_tx_eof,
+  output logic        sata1_tx_err,
   output logic        sata1_tx_valid,
   input  logic        sata1_tx_ready,
   input  logic [31:0] sata1_rx_data,
@@ -123,6 +129,7 @@ module stpb_cluster #(
   output logic [31:0] sata2_tx_data,
   output logic        sata2_tx_sof,
   output logic        sata2_tx_eof,
+  output logic        sata2_tx_err,
   output logic        sata2_tx_valid,
   input  logic        sata2_tx_ready,
   input  logic [31:0] sata2_rx_data,
@@ -137,6 +144,7 @@ module stpb_cluster #(
   output logic [31:0] sata3_tx_data,
   output logic        sata3_tx_sof,
   output logic        sata3_tx_eof,
+  output logic        sata3_tx_err,
   output logic        sata3_tx_valid,
   input  logic        sata3_tx_ready,
   input  logic [31:0] sata3_rx_data,
@@ -172,7 +180,7 @@ module stpb_cluster #(
 
   // Pins gathered by port number
   logic [3:0][31:0] sas_rx_data;
-  logic [3:0]       sas_rx_sof, sas_rx_eof, sas_rx_valid, sas_open_req, sas_close, sas_tx_ready;
+  logic [3:0]       sas_rx_sof, sas_rx_eof, sas_rx_err, sas_rx_valid, sas_open_req, sas_close, sas_tx_ready;
   logic [3:0][63:0] sas_open_addr;
   logic [3:0]       sata_tx_ready;
   logic [3:0][31:0] sata_rx_data;
@@ -181,6 +189,7 @@ module stpb_cluster #(
   assign sas_rx_data   = {sas3_rx_data, sas2_rx_data, sas1_rx_data, sas0_rx_data};
   assign sas_rx_sof    = {sas3_rx_sof, sas2_rx_sof, sas1_rx_sof, sas0_rx_sof};
   assign sas_rx_eof    = {sas3_rx_eof, sas2_rx_eof, sas1_rx_eof, sas0_rx_eof};
+  assign sas_rx_err    = {sas3_rx_err, sas2_rx_err, sas1_rx_err, sas0_rx_err};
   assign sas_rx_valid  = {sas3_rx_valid, sas2_rx_valid, sas1_rx_valid, sas0_rx_valid};
   assign sas_open_req  = {sas3_open_req, sas2_open_req, sas1_open_req, sas0_open_req};
   assign sas_open_addr = {sas3_open_addr, sas2_open_addr, sas1_open_addr, sas0_open_addr};
@@ -199,7 +208,7 @@ module stpb_cluster #(
   logic [3:0][63:0] tx_addr_q;
   logic [3:0]       tx_sof_q, tx_eof_q, tx_err_q, tx_valid_q;
   logic [3:0][31:0] sata_data_q;
-  logic [3:0]       sata_sof_q, sata_eof_q, sata_valid_q, sata_ready_q, reset_req_q;
+  logic [3:0]       sata_sof_q, sata_eof_q, sata_err_q, sata_valid_q, sata_ready_q, reset_req_q;
   logic             awready_q, bvalid_q, arready_q, rvalid_q, irq_q;
   logic [31:0]      rdata_q;
 
@@ -228,6 +237,7 @@ module stpb_cluster #(
   assign {sata3_tx_data, sata2_tx_data, sata1_tx_data, sata0_tx_data} = sata_data_q;
   assign {sata3_tx_sof, sata2_tx_sof, sata1_tx_sof, sata0_tx_sof} = sata_sof_q;
   assign {sata3_tx_eof, sata2_tx_eof, sata1_tx_eof, sata0_tx_eof} = sata_eof_q;
+  assign {sata3_tx_err, sata2_tx_err, sata1_tx_err, sata0_tx_err} = sata_err_q;
   assign {sata3_tx_valid, sata2_tx_valid, sata1_tx_valid, sata0_tx_valid} = sata_valid_q;
   assign {sata3_rx_ready, sata2_rx_ready, sata1_rx_ready, sata0_rx_ready} = sata_ready_q;
   assign {sata3_reset_req, sata2_reset_req, sata1_reset_req, sata0_reset_req} = reset_req_q;
@@ -328,6 +338,9 @@ module stpb_cluster #(
   function automatic Frame next_to_host(RefPort m);
     while (m.exp_tx.size() > 0 && m.exp_tx[0].optional)
       void'(m.exp_tx.pop_front());
+    for (int c = 0; c < m.contexts; c++)
+      if (m.draining[c] && !m.frames_left(c))
+        m.context_drained(c);
     if (m.exp_reject.size() > 0)
       return m.exp_reject[0];
     if (m.exp_tx.size() > 0)
@@ -368,7 +381,7 @@ module stpb_cluster #(
 
     // Initiator frames, close and open
     if (rx_ready_q[p] && sas_rx_valid[p]) begin
-      f = take(IN_SAS, p, sas_rx_data[p], sas_rx_sof[p], sas_rx_eof[p], 1'b0);
+      f = take(IN_SAS, p, sas_rx_data[p], sas_rx_sof[p], sas_rx_eof[p], sas_rx_err[p]);
       if (f != null)
         m.sas_rx_frame(f, now);
     end
@@ -376,8 +389,8 @@ module stpb_cluster #(
       m.close(now);
     open_ack_q[p] <= 1'b0;
     if (sas_open_req[p] && !open_ack_q[p]) begin
-      bit accepted = m.open_choice(sas_open_addr[p], now) >= 0;
-      void'(m.open_decision(sas_open_addr[p], accepted, now));
+      bit accepted = m.open_choice(sas_open_addr[p], now, tx_valid_q[p], tx_addr_q[p]) >= 0;
+      void'(m.open_decision(sas_open_addr[p], accepted, now, tx_valid_q[p], tx_addr_q[p]));
       open_ack_q[p] <= 1'b1;
       open_accept_q[p] <= accepted;
     end
@@ -426,7 +439,14 @@ module stpb_cluster #(
       sata_data_q[p] <= to_drive[p].dw[to_drive_index[p]];
       sata_sof_q[p] <= to_drive_index[p] == 0;
       sata_eof_q[p] <= to_drive_index[p] == to_drive[p].dw.size() - 1;
+      sata_err_q[p] <= to_drive_index[p] == to_drive[p].dw.size() - 1 && to_drive[p].err;
     end
+    else
+      sata_err_q[p] <= 1'b0;
+
+    // Withdraw a shown frame whose context was released
+    if (to_host[p] != null && to_host_index[p] == 0 && to_host[p].optional && to_host[p].dropped_edge >= 0)
+      to_host[p] = null;
     if (to_host[p] == null) begin
       to_host[p] = next_to_host(m);
       to_host_index[p] = 0;
@@ -468,6 +488,7 @@ module stpb_cluster #(
       sata_valid_q <= '0;
       sata_sof_q <= '0;
       sata_eof_q <= '0;
+      sata_err_q <= '0;
       sata_ready_q <= '0;
       reset_req_q <= '0;
       awready_q <= 1'b0;
