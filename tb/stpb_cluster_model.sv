@@ -444,8 +444,8 @@ module stpb_cluster #(
     else
       sata_err_q[p] <= 1'b0;
 
-    // Withdraw a shown frame whose context was released
-    if (to_host[p] != null && to_host_index[p] == 0 && to_host[p].optional && to_host[p].dropped_edge >= 0)
+    // Withdraw a shown frame or reject answer whose context was released
+    if (to_host[p] != null && to_host_index[p] == 0 && to_host[p].dropped_edge >= 0)
       to_host[p] = null;
     if (to_host[p] == null) begin
       to_host[p] = next_to_host(m);
