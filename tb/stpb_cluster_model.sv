@@ -445,8 +445,9 @@ module stpb_cluster #(
       sata_err_q[p] <= 1'b0;
 
     // Withdraw a shown frame or reject answer whose context was released
-    if (to_host[p] != null && to_host_index[p] == 0 && to_host[p].dropped_edge >= 0)
-      to_host[p] = null;
+    if (to_host[p] != null && to_host_index[p] == 0)
+      if (to_host[p].dropped_edge >= 0)
+        to_host[p] = null;
     if (to_host[p] == null) begin
       to_host[p] = next_to_host(m);
       to_host_index[p] = 0;
