@@ -378,6 +378,7 @@ module stpb_cluster #(
   task automatic serve_port(int p, longint now);
     RefPort m = model.ports[p];
     Frame f;
+    bit withdrawn;
 
     // Initiator frames, close and open
     if (rx_ready_q[p] && sas_rx_valid[p]) begin
@@ -444,11 +445,15 @@ module stpb_cluster #(
     else
       sata_err_q[p] <= 1'b0;
 
-    // Withdraw a shown frame or reject answer whose context was released
+    // Withdraw a shown frame or reject answer whose context was released, with
+    // valid low for a cycle before the next frame
+    withdrawn = 0;
     if (to_host[p] != null && to_host_index[p] == 0)
-      if (to_host[p].dropped_edge >= 0)
+      if (to_host[p].dropped_edge >= 0) begin
         to_host[p] = null;
-    if (to_host[p] == null) begin
+        withdrawn = 1;
+      end
+    if (to_host[p] == null && !withdrawn) begin
       to_host[p] = next_to_host(m);
       to_host_index[p] = 0;
       to_host_shown[p] = now + 1;
