@@ -106,8 +106,9 @@ Command                                          Result
 ``make bench-four-state``                        11 passed, 0 failed
 ``make bench-long``                              1 passed, figure 1000
 ``signoff run ... --only design,bench``          design 14 of 14, bench 15 of 15,
-                                                 30.1 s of simulation (limit 40 s)
+                                                 27.7 s of simulation (limit 40 s)
 ``make bench-model``                             figure 1000 (reference model alone)
+``make test-bench-faults``                       3 of 3 planted faults caught
 ===============================================  =====================================
 
 Reject answers at a release
