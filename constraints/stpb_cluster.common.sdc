@@ -105,11 +105,10 @@ if {$sdc_mode eq "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from $core_reset
     # The release of core_rst_n is resynchronized, so there is no hold or removal relation to the pin
     set_false_path -hold -from $core_reset
-    # cfg_rst_n reaches only the data pin of its own two-flop synchronizer, which samples both
-    # edges on cfg_clk. The pin gets the AXI budget, so that its wire to the first stage is timed
-    # as the bus is and the first stage is a constrained endpoint.
-    set_input_delay {*}$cfg_outside -max $axi_budget $cfg_reset
-    set_input_delay {*}$cfg_outside -min 0.0 $cfg_reset
+    # cfg_rst_n is asynchronous and reaches only the data pin of its own two-flop synchronizer,
+    # which samples both edges, so its pin needs only a bound of one cfg_clk period to the first
+    # stage, with no clock latency
+    set_max_delay $cfg_period -ignore_clock_latency -from $cfg_reset
     # Both edges of cfg_rst_n are resynchronized, so there is no hold relation to the pin
     set_false_path -hold -from $cfg_reset
 }

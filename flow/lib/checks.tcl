@@ -36,8 +36,37 @@ proc check_flow_state {legal} {
       }
     }
     unsuppress_message STA 3442
-    if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+    if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
       lappend failures "mode $mode: check_setup warns, see the log"
+    }
+
+    # List unconstrained endpoints, but keep those with a required time
+    # check_setup also lists the data pin of the cfg reset synchronizer's
+    # first stage, whose only path, from the asynchronous pin, is bounded by
+    # set_max_delay and so has a slack.
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints
+    set listing [sta::redirect_string_end]
+    foreach line [split $listing "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Warning:*" $name]} {
+        continue
+      }
+      set pins [get_pins -quiet $name]
+      set ports [get_ports -quiet $name]
+      if {[llength $pins] == 1} {
+        set slack [get_property $pins slack_max]
+      } elseif {[llength $ports] == 1} {
+        set slack [get_property $ports slack_max]
+      } else {
+        lappend failures "mode $mode: cannot read the unconstrained endpoint '$name'"
+        continue
+      }
+      if {[string is double -strict $slack] && $slack < 1e20} {
+        progress "mode $mode: $name is bounded by a path delay, slack $slack ns"
+      } else {
+        lappend failures "mode $mode: unconstrained endpoint $name"
+      }
     }
   }
   set_mode func
