@@ -135,3 +135,87 @@ Not checked
   edges.
 * The four-state run on b91ddaa reports ``sataN_tx_err`` unknown at every
   edge, because that RTL has no such output. Those lines are left out above.
+
+Survivors of the mutant check on the new rules
+----------------------------------------------
+
+The sign-off mutant check on the RTL with the new rules left five mutants
+alive. A mutant is placed in one instance, and the bench exercised the log
+answers, the early clean-up SDB and the shown-frame release on one or two
+ports only, so the copies in the other ports went untested. The new cases
+run on every port.
+
+===  ================================================================  ========  ==============================================
+#    Mutant                                                            Run       New check
+===  ================================================================  ========  ==============================================
+1    ``u_port1.u_ncq.cleanup_now``, ``phase == PHASE_LOG_SEND``        recovery  The next command is held on ``sataN_tx`` after
+     inverted                                                                    its first dword, so READ LOG EXT cannot leave,
+                                                                                 and the drive sends the error SDB and the
+                                                                                 clean-up SDB. Recovery must end once the held
+                                                                                 command and the log have passed.
+2    ``u_port3.u_log_answer.owner_released`` inverted                  recovery  After an NCQ error every context reads page 10h
+                                                                                 with 2Fh and 47h. The owner of the failed tag
+                                                                                 must see its tag, the others 80h.
+3    ``u_port2.u_sas_tx.out_ctx[1]`` stuck at 0                        release   A frame of context 1 or 2 is held on
+                                                                                 ``sasN_tx``. The release of each other context
+                                                                                 must leave it, its own release must withdraw
+                                                                                 it within two cycles.
+4    ``u_port0.u_log_answer.live`` inverted                            recovery  As for 2. Each answer must have both frames.
+5    ``u_port3.u_log_answer.g_pending[2].busy``,                       recovery  All three contexts of a port read page 10h
+     ``active_ctx == 3'(ctx)`` stuck at 1                                        while the first answer is held on ``sasN_tx``.
+                                                                                 Each must get its own answer.
+===  ================================================================  ========  ==============================================
+
+The recovery run also covers three cases that had no check. A release drops
+an answer that waits behind another context's answer, and only the owner's
+release clears the owner record. A log Data FIS flagged with
+``sataN_rx_err`` gives NQ = 1 in every answer (port 2). A core reset clears
+the kept page and the owner record, which was still set on port 1. Every
+answer frame is also matched dword for dword against the reference model.
+
+Each mutant was written as an RTL change of the same effect in a scratch
+copy of rtl/, switched on for the one instance by a plusarg, and the run
+named above was run in Verilator. The changes, with ``mutant_on`` true only
+in the instance named:
+
+.. code-block:: text
+
+   1  cleanup_now = rx_cleanup & (((phase == PHASE_LOG_SEND) ^ mutant_on) | (phase == PHASE_LOG_WAIT))
+   2  else if (owner_released ^ mutant_on) owner_valid <= 1'b0
+   3  if ((mutant_on ? {out_ctx[2], 1'b0, out_ctx[0]} : out_ctx) == 3'(ctx)) out_released = release_now[ctx]
+   4  answer_last = answer_eof & (second | ~(live ^ mutant_on) | dropped)
+   5  busy = pending[ctx] | (active & ((active_ctx == 3'(ctx)) | (mutant_on && ctx == 2)))
+
+The first failing line of each:
+
+.. code-block:: text
+
+   1  BENCH FAIL: port 1: recovery still running with the clean-up SDB taken before READ LOG EXT left (edge 9315)
+   2  BENCH FAIL: port 3: unexpected frame on sas_tx: got addr 5000c5001003003e len 129 err 0: 00000046 40510080 ...,
+      nothing expected (edge 22715)
+   3  BENCH FAIL: sas2_tx changed before its transfer: dword 00006041, sof 1, for 5000c50010020048 (edge 5480)
+   4  BENCH FAIL: port 0 context 0 READ LOG EXT: 1 frames answer the page 10h read, expected 2 (edge 11419)
+   5  BENCH FAIL: port 3 context 2 asking behind another answer: 0 frames answer the page 10h read, expected 2
+      (edge 23429)
+
+The same scratch build with no mutant switched on passes both runs. The
+sign-off mutant check itself was not run again.
+
+On the unchanged RTL:
+
+===============================================  =====================================
+Command                                          Result
+===============================================  =====================================
+``make bench-verilator``                         11 passed, 0 failed, figure 1000
+``make bench-four-state``                        11 passed, 0 failed
+``signoff run ... --only design,bench``          design 14 of 14, bench 15 of 15,
+                                                 33.8 s of simulation (limit 40 s)
+===============================================  =====================================
+
+The recovery run grew from 1.7 s to 4.2 s and the release run stayed near
+1.6 s in Verilator. The sign-off figure of 33.8 s was taken on a loaded
+machine, against 27.7 s before these cases.
+
+Still not checked: the random runs send no page 10h read, and the
+clean-up SDB held behind a command is only sent after the error SDB, not
+ahead of it.
