@@ -216,6 +216,5 @@ The recovery run grew from 1.7 s to 4.2 s and the release run stayed near
 1.6 s in Verilator. The sign-off figure of 33.8 s was taken on a loaded
 machine, against 27.7 s before these cases.
 
-Still not checked: the random runs send no page 10h read, and the
-clean-up SDB held behind a command is only sent after the error SDB, not
-ahead of it.
+The random runs still send no page 10h read, so overlapping reads with
+random stalls are not checked.
