@@ -10,79 +10,102 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
 ![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the routed layout of run
-[clock_balance](runs/clock_balance.rst), drawn by `flow/picture.tcl`.
+The picture is the routed layout of run [signoff_3](runs/signoff_3.rst),
+drawn by `flow/picture.tcl`.
 
 ## Status
 
-The RTL is frozen, and the outline with it (see the specification's
-Floorplan section). The flow builds the layout from a clean checkout to GDS
-in about 4 minutes at 8 threads, and `make signoff` runs the sign-off
-command and the own checks on it. The second whole run of the sign-off command,
-on commit 35c8794, gives **SIGNOFF PASS** ([signoff_2](runs/signoff_2.rst)).
-The design is still **not signed off**, because the project's own clock
-report fails: the core_clk insertion delay misses the specification's
-3.5 ns. That miss stands in `signoff/pending`. Figures come from that run
-and its layout (the layout of [clock_balance](runs/clock_balance.rst), as
-`make gds` builds it) unless the table names another source.
+The outline is frozen with the RTL of commit 5b944a7 (see the
+specification's Floorplan section). Six faults found by a second reading of
+the plan (DR13 to DR18 in the design review) then changed the RTL: the
+drive's clean-up SDB after an NCQ error, answers to log page 10h with the
+initiator's own tag and the discard of aborted commands, connections that the
+connection manager opens toward an initiator, the withdrawal of a released
+context's frames, error flags on the SAS receive and SATA transmit streams
+(`sasN_rx_err`, `sataN_tx_err`), and a cfg reset synchronized on both edges.
+They add 8 ports and about 43,000 um2 of cells, placed in the frozen outline.
+
+The flow builds the layout from a clean checkout to GDS in about 4 minutes
+at 8 threads, and `make signoff` runs the sign-off command and the own checks
+on it. The third whole run of the sign-off command, on commit RUNCOMMIT,
+gives **VERDICT** ([signoff_3](runs/signoff_3.rst)). The design is still
+**not signed off**, because the project's own clock report fails: the
+insertion delay of the latest core_clk register misses the specification's 3.5 ns. That miss stands
+in `signoff/pending`. Figures come from that run and its layout unless the
+table names another source. Commit 66d6792 adds bench cases only (five
+surviving mutants caught); the sign-off command's function checks were run
+again on it (lock, design, bench, coverage, mutants and faults pass: bench 15 of 15, coverage 97.4% of lines and 95.2% of branches, mutants 30 of 30 and 20 of 20, planted faults 4 of 4).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | [signoff_2](runs/signoff_2.rst) |
-| Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_2](runs/signoff_2.rst) |
-| Setup, both modes, three corners | slack >= 0 | +0.438 ns at ss (func), the worst | [signoff_2](runs/signoff_2.rst) |
-| Hold, both modes, three corners | slack >= 0 | +0.052 ns at ff, the worst | [signoff_2](runs/signoff_2.rst) |
-| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_2](runs/signoff_2.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | 0.479 ns | [signoff_2](runs/signoff_2.rst) |
-| Clock-pin slew at tt | at most 150 ps | 128 ps | [signoff_2](runs/signoff_2.rst) |
-| core_clk insertion at ss | at most 3.5 ns | **3.56 ns mean, 3.92 ns max: missed** | [clock_balance](runs/clock_balance.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.10 ns | [clock_balance](runs/clock_balance.rst) |
-| Standard cells | about 39,000 | 70,790 synthesized at three contexts | [contexts](runs/contexts.rst), [signoff_2](runs/signoff_2.rst) |
+| Sign-off command | SIGNOFF PASS | VERDICT, NCHECKS | [signoff_3](runs/signoff_3.rst) |
+| Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_3](runs/signoff_3.rst) |
+| Setup, both modes, three corners | slack >= 0 | SETUP | [signoff_3](runs/signoff_3.rst) |
+| Hold, both modes, three corners | slack >= 0 | HOLD | [signoff_3](runs/signoff_3.rst) |
+| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_3](runs/signoff_3.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | SKEW | [signoff_3](runs/signoff_3.rst) |
+| Clock-pin slew at tt | at most 150 ps | PINSLEW | [signoff_3](runs/signoff_3.rst) |
+| core_clk insertion at ss | at most 3.5 ns | **3.44 ns mean, 3.90 ns max: the maximum is missed** | [signoff_3](runs/signoff_3.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.17 ns | [signoff_3](runs/signoff_3.rst) |
+| Standard cells | about 39,000 | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_3](runs/signoff_3.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% | doc/spec.rst, Floorplan |
+| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes | doc/spec.rst, Floorplan; `make check-outline` |
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone and at double length | bench runs `test=workload`, `make bench-model`, `make bench-long` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Global route overflow | none | 20 gcells over the planning capacity, none short of tracks | [clock_balance](runs/clock_balance.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers, LVS passes | [signoff_2](runs/signoff_2.rst) |
-| Static IR drop | at most 2% per rail | 0.05% on each rail, SRAMs at 6 mW (estimate) | [signoff_2](runs/signoff_2.rst) |
-| Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_2](runs/signoff_2.rst) |
-| Coverage | 90% lines and branches | 97.4% lines, 94.9% branches | [signoff_2](runs/signoff_2.rst) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | [signoff_2](runs/signoff_2.rst), [bench_mutants](runs/bench_mutants.rst) |
+| Global route overflow | none | 323 gcells over the planning capacity, none short of tracks | [signoff_3](runs/signoff_3.rst) |
+| Routing | met1 to met4, no violation | ROUTING | [signoff_3](runs/signoff_3.rst) |
+| Static IR drop | at most 2% per rail | IRDROP | [signoff_3](runs/signoff_3.rst) |
+| Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_3](runs/signoff_3.rst) |
+| Coverage | 90% lines and branches | 97.4% lines, 95.2% branches | sign-off function checks on 66d6792 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off function checks on 66d6792, [bench_interface_rules](runs/bench_interface_rules.rst) |
 
 Closed: the specification and interface, the protocol models, the RTL at
-full size and its freeze, the self-checking testbench in both simulators,
-DR4's runs on the reference model alone and at double length, DR5's run
-with 31 tags outstanding at four contexts, the four-state reset check on the
-RTL and the routed netlist, the scan flush of all 16 chains of the routed
-netlist, the restricted library and banned-cell check, the constraints for
-both modes, synthesis, equivalence of the placed netlist with the RTL, the
-flow to GDS with its checks, and the hand-off views.
+full size and its freeze, the fixes of the plan's second reading (DR13 to
+DR18) with their bench cases, model rules and the cfg reset structure check,
+the self-checking testbench in both simulators, DR4's runs on the reference
+model alone and at double length, DR5's run with 31 tags outstanding at four
+contexts, the four-state reset check on the RTL and the routed netlist, the
+scan flush of all 16 chains of the routed netlist, the restricted library and
+banned-cell check, the constraints for both modes, synthesis, equivalence of
+the placed netlist with the RTL, the flow to GDS with its checks, and the
+hand-off views.
 
 Open:
 
-- core_clk insertion at ss, 3.56 ns mean and 3.92 ns max against 3.5 ns.
-  Every tap is delayed to the latest one, at the far north corners, so that
-  the port registers stay within 0.5 ns of the mean arrival. Seven branch
-  structures were tried ([clock_balance](runs/clock_balance.rst)).
+- core_clk insertion at ss: 3.44 ns mean, within the limit, and 3.90 ns at
+  the latest register, over it. Every tap is delayed to the latest one, at
+  the far north corners, so that the port registers stay within 0.5 ns of
+  the mean arrival. Seven branch structures were tried
+  ([clock_balance](runs/clock_balance.rst)).
+- Global route leaves 323 gcells over the planning capacity, up from 20
+  before the fixes added 7% of cells; none is short of tracks, and detailed
+  routing ends with no violation.
 - Equivalence of the routed netlist in the project's own run: the check ran
   out of its 1,800 s budget undecided (1,144 registers unpaired, the clock
-  gate copies among them). Sign-off's equivalence check of the final
-  netlist against the synthesized one passes.
-- Global route leaves 20 gcells over the planning capacity, none short of
-  tracks; detailed routing ends with no violation.
-- The cell count is 1.8 times the plan's estimate; see
+  gate copies among them), and was not run again. Sign-off's equivalence
+  check of the final netlist against the synthesized one passes.
+- The cell count is 1.9 times the plan's estimate; see
   [contexts](runs/contexts.rst) for where the cells go.
-- One mutant survives the bench, frame classification while
-  `sas0_rx_valid` is low. It changes no output: while `frame_cut` is high
-  the class is already forced to ignore, so the `~in_valid` term is
-  redundant, and a proof of `stpb_sas_rx` shows every register and output
-  equal ([bench_mutants](runs/bench_mutants.rst)).
-- The three faults planted for the new bench checks (`tests/faults`) were
-  listed under `[[fault]]` after the whole run; `signoff run --only faults`
-  on commit 35c8794 with them passed 4 of 4, and a whole run has not yet
-  judged them.
-- The bench pins the cfg reset release to the edge the RTL shows; the
-  interface states the release edge but not the idle slave's answer time.
+- Hold at the fast corner passes by HOLDMARGIN, on a scan input path
+  (`scan_in[9]` to the first register of its chain).
+- Bench weaknesses, listed in [bench_interface_rules](runs/bench_interface_rules.rst):
+  the random runs keep initiators silent from the start of an NCQ error
+  recovery until 40 cycles after it, send no log page read and use the
+  connection manager that takes every frame at once, so a command arriving
+  during recovery and overlapping log reads under random stalls are covered
+  only by directed cases; the reference model routes a drive frame at its
+  last dword, so a release during the drive's own transfer is not modelled;
+  a cfg_rst_n pulse shorter than three cfg_clk edges is not tested (the
+  interface rules it out); the check that a cfg reset never leaves a mixed
+  register value was seen to fail only on a patch kept as text in that
+  record, since zero-delay simulation cannot show the hazard itself, which
+  `make check-cfg-reset` covers by structure.
+- The message model's run takes about 190 s of its 300 s budget. It leaves
+  out the withdrawal of a shown frame, the log answers, the connection rule
+  and the error flags ([models](doc/models.rst)).
+- `make check-cfg-reset` follows cfg_clk directly and through the clock gate
+  wrapper only; a flop behind other clock logic would not be seen, though
+  its printed count and names would show the gap.
 - The SRAM timing and power views are typical only, so paths and power
   through them are estimates.
 
