@@ -28,13 +28,32 @@ The budgets count from the mean clock arrival at the block's registers, so
 the chip's clock tree must deliver core_clk and cfg_clk to the block's clock
 pins with the latency that the block's timing views give.
 
+Connection manager and link layers
+----------------------------------
+
+Present every connection of a port on ``sasN_open_req`` with the address of
+the initiator at the other end, also a connection that you open toward an
+initiator to deliver the frames shown on ``sasN_tx``, and do it before you
+pass on any frame received on that connection. Hold ``sasN_tx_ready`` low
+until that open is accepted. Note that the block may withdraw a frame on
+``sasN_tx`` whose first dword you have not taken, when software releases its
+context, so do not start a connection on ``sasN_tx_valid`` alone without
+checking it again once the connection is open.
+
+Drive ``sasN_rx_err`` with the last dword of a frame received with a CRC or
+link error. The SATA link layer must end a frame whose last dword carries
+``sataN_tx_err`` with an invalid CRC, because most of a long write has
+already gone to the drive when the error becomes known.
+
 Clocks and resets
 -----------------
 
 Drive ``cfg_clk`` from ``core_clk`` divided by two, with rising edges aligned
 at the block's pins: the paths between the two clocks are timed as
 synchronous. Both resets are low active and may assert at any time; release
-them in any order, since each has its own synchronizer inside the block. After
+them in any order, since each has its own synchronizer inside the block.
+Hold ``cfg_rst_n`` low for at least three cfg_clk edges, because its
+synchronizer samples the pin on assertion as well as release. After
 a core reset the block asks each drive for a COMRESET on ``sataN_reset_req``,
 so the link layer must act on that pulse.
 
@@ -57,5 +76,7 @@ the tester drives both resets directly.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, the routed netlist, SPEF and SDC are built by the flow
-after routing, which has not run yet. Until then no view is handed off.
+``make handoff`` builds the GDS, an abstract LEF, the routed netlist with and
+without supplies, SPEF at min, nom and max RC, the SDC of both modes and one
+Liberty timing model per corner under ``build/handoff``. Each timing model is
+written in a session of its own, with only its corner loaded.
