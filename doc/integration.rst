@@ -37,8 +37,7 @@ initiator to deliver the frames shown on ``sasN_tx``, and do it before you
 pass on any frame received on that connection. Hold ``sasN_tx_ready`` low
 until that open is accepted. Note that the block may withdraw a frame on
 ``sasN_tx`` whose first dword you have not taken, when software releases its
-context, so do not start a connection on ``sasN_tx_valid`` alone without
-checking it again once the connection is open.
+context, so check that a frame is still shown once the connection is open.
 
 Drive ``sasN_rx_err`` with the last dword of a frame received with a CRC or
 link error. The SATA link layer must end a frame whose last dword carries
