@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_3`_
+     - c664ead
+     - 3
+     - sign-off, killed for memory, rest run by check
+     - +0.165
+     - 0
+     - +0.005
+     - 323 gcells
+     - not judged (DRC not finished)
+     - 1.381
+     - 54.1%
    * - `signoff_2`_
      - 35c8794
      - 3
@@ -153,4 +164,5 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _route_names_antenna: route_names_antenna.rst
 .. _signoff_1: signoff_1.rst
 .. _signoff_2: signoff_2.rst
+.. _signoff_3: signoff_3.rst
 .. _clock_balance: clock_balance.rst

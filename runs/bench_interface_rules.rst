@@ -1,5 +1,5 @@
 Bench checks of the connection, release, frame error and cfg reset rules
-=======================================================================
+========================================================================
 
 The interface document (Interface of stpb_cluster) gained rules for four
 faults found at the pins: a connection that the connection manager opens

@@ -27,24 +27,33 @@ They add 8 ports and about 43,000 um2 of cells, placed in the frozen outline.
 
 The flow builds the layout from a clean checkout to GDS in about 4 minutes
 at 8 threads, and `make signoff` runs the sign-off command and the own checks
-on it. The third whole run of the sign-off command, on commit RUNCOMMIT,
-gives **VERDICT** ([signoff_3](runs/signoff_3.rst)). The design is still
-**not signed off**, because the project's own clock report fails: the
-insertion delay of the latest core_clk register misses the specification's 3.5 ns. That miss stands
-in `signoff/pending`. Figures come from that run and its layout unless the
-table names another source. Commit 66d6792 adds bench cases only (five
-surviving mutants caught); the sign-off command's function checks were run
-again on it (lock, design, bench, coverage, mutants and faults pass: bench 15 of 15, coverage 97.4% of lines and 95.2% of branches, mutants 30 of 30 and 20 of 20, planted faults 4 of 4).
+on it. The third whole run of the sign-off command, on commit c664ead, gave
+**no verdict**: the machine ran out of memory and killed it after 21 checks
+had passed, because another heavy job ran beside it. The other checks were
+then run on the same layout and commit ([signoff_3](runs/signoff_3.rst)).
+All pass except the port-register skew of the clocks check (0.543 ns on 2
+of 1672 port registers, against 0.5 ns). DRC takes almost two hours and
+had not finished when this work landed, so the layout's DRC is not judged
+(the layout of signoff_2 had 0 markers). The design is
+**not signed off**: that skew miss and the project's own clock report, whose
+latest core_clk register misses the specification's 3.5 ns of insertion,
+stand in `signoff/pending`. Figures come from that run and its layout unless
+the table names another source. Commit 66d6792 adds bench cases only (five
+surviving mutants caught), and the sign-off command's function checks were
+run again on it: lock, design, bench (15 of 15), coverage (97.4% of lines,
+95.2% of branches), mutants (30 of 30, 20 of 20) and the planted faults
+(4 of 4) pass. The last SIGNOFF PASS, run signoff_2 on commit 35c8794, was
+on the RTL of the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | VERDICT, NCHECKS | [signoff_3](runs/signoff_3.rst) |
+| Sign-off command | SIGNOFF PASS | no whole verdict (killed for memory); every finished check passes except clocks (port skew); DRC not finished | [signoff_3](runs/signoff_3.rst) |
 | Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_3](runs/signoff_3.rst) |
-| Setup, both modes, three corners | slack >= 0 | SETUP | [signoff_3](runs/signoff_3.rst) |
-| Hold, both modes, three corners | slack >= 0 | HOLD | [signoff_3](runs/signoff_3.rst) |
+| Setup, both modes, three corners | slack >= 0 | +0.165 ns at ss (func), the worst | [signoff_3](runs/signoff_3.rst) |
+| Hold, both modes, three corners | slack >= 0 | +0.005 ns at ff, the worst | [signoff_3](runs/signoff_3.rst) |
 | Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_3](runs/signoff_3.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | SKEW | [signoff_3](runs/signoff_3.rst) |
-| Clock-pin slew at tt | at most 150 ps | PINSLEW | [signoff_3](runs/signoff_3.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | **0.543 ns at ss on 2 of 1672 port registers: missed** | [signoff_3](runs/signoff_3.rst) |
+| Clock-pin slew at tt | at most 150 ps | pass | [signoff_3](runs/signoff_3.rst) |
 | core_clk insertion at ss | at most 3.5 ns | **3.44 ns mean, 3.90 ns max: the maximum is missed** | [signoff_3](runs/signoff_3.rst) |
 | cfg_clk mean against core_clk's | within 0.5 ns | -0.17 ns | [signoff_3](runs/signoff_3.rst) |
 | Standard cells | about 39,000 | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_3](runs/signoff_3.rst) |
@@ -53,8 +62,8 @@ again on it (lock, design, bench, coverage, mutants and faults pass: bench 15 of
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone and at double length | bench runs `test=workload`, `make bench-model`, `make bench-long` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
 | Global route overflow | none | 323 gcells over the planning capacity, none short of tracks | [signoff_3](runs/signoff_3.rst) |
-| Routing | met1 to met4, no violation | ROUTING | [signoff_3](runs/signoff_3.rst) |
-| Static IR drop | at most 2% per rail | IRDROP | [signoff_3](runs/signoff_3.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, LVS passes, DRC not judged on this layout | [signoff_3](runs/signoff_3.rst) |
+| Static IR drop | at most 2% per rail | 0.05% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_3](runs/signoff_3.rst) |
 | Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_3](runs/signoff_3.rst) |
 | Coverage | 90% lines and branches | 97.4% lines, 95.2% branches | sign-off function checks on 66d6792 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off function checks on 66d6792, [bench_interface_rules](runs/bench_interface_rules.rst) |
@@ -72,6 +81,14 @@ hand-off views.
 
 Open:
 
+- Port-register skew at ss: 2 of 1672 port registers see core_clk more
+  than 0.5 ns before the mean arrival (0.543 ns at
+  `u_port0.u_h2d_buf.skid_tail[1]`), on the layout of the fixes. The
+  cause has not been traced yet.
+- A whole run of the sign-off command on this layout, which memory ended
+  early; its checks were completed one group at a time, except DRC, goals
+  and the planted faults, which had not finished when this work landed
+  (the planted faults pass 4 of 4 on commit 66d6792).
 - core_clk insertion at ss: 3.44 ns mean, within the limit, and 3.90 ns at
   the latest register, over it. Every tap is delayed to the latest one, at
   the far north corners, so that the port registers stay within 0.5 ns of
@@ -86,7 +103,7 @@ Open:
   check of the final netlist against the synthesized one passes.
 - The cell count is 1.9 times the plan's estimate; see
   [contexts](runs/contexts.rst) for where the cells go.
-- Hold at the fast corner passes by HOLDMARGIN, on a scan input path
+- Hold at the fast corner passes by 5 ps, on a scan input path
   (`scan_in[9]` to the first register of its chain).
 - Bench weaknesses, listed in [bench_interface_rules](runs/bench_interface_rules.rst):
   the random runs keep initiators silent from the start of an NCQ error
