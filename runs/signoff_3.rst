@@ -118,7 +118,29 @@ drc          not run   started at 13:26 and not finished when the work landed
 ===========  ========  ==============================================================
 
 The port-skew miss is new on this layout (0.479 ns in signoff_2). It
-stands in ``signoff/pending`` with its figure; its cause has not been traced.
+stands in ``signoff/pending`` with its figure. The clock path of the
+earliest port register, from the routed layout at ss with the extracted
+parasitics:
+
+.. code-block:: text
+
+   core_clk (in)                                         0.36
+   clock_trunk_root_north_3/Y            clkinv_8        0.91
+   clock_trunk_east_north_outer_start_2  clkinv_8        1.33
+   clock_trunk_east_north_outer_express_2 clkinv_8       1.69
+   clock_trunk_east_north_outer_2/Y      clkinv_8        1.90
+   clock_tap_east_north_outer_13_delay_0_0, _1_0  2 x clkbuf_1  2.26
+   clock_tap_east_north_outer_13/X       clkbuf_8        2.53
+   clock_tap_east_north_outer_13_branch_0/Y  clkinv_8    2.69
+   clock_tap_east_north_outer_13_pad_3/X clkbuf_2        2.95
+   clock_tap_east_north_outer_13_leaf_3/Y clkinv_4       3.02
+   u_port0.u_h2d_buf.skid_tail[1]/CLK                    3.02
+
+The register is a port register of port 0 that sits beside the port's
+host-to-drive SRAM in the east half, on a leaf that stands in for a clock
+gate. Its tap is delayed as a whole, until the mean of its registers lies
+within 0.1 ns of the latest tap's, so a leaf that is early within its tap
+stays early. A fix would delay the leaves of port registers on their own.
 
 Layout
 ------

@@ -84,7 +84,8 @@ Open:
 - Port-register skew at ss: 2 of 1672 port registers see core_clk more
   than 0.5 ns before the mean arrival (0.543 ns at
   `u_port0.u_h2d_buf.skid_tail[1]`), on the layout of the fixes. The
-  cause has not been traced yet.
+  balancing delays whole taps, and that register's leaf is early within its
+  tap ([signoff_3](runs/signoff_3.rst)).
 - A whole run of the sign-off command on this layout, which memory ended
   early; its checks were completed one group at a time, except DRC, goals
   and the planted faults, which had not finished when this work landed
