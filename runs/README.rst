@@ -29,7 +29,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - 0
      - +0.005
      - 323 gcells
-     - not judged (DRC not finished)
+     - 0 (port skew fails)
      - 1.381
      - 54.1%
    * - `signoff_2`_

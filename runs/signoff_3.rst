@@ -13,7 +13,11 @@ because the CI run of the next commit had been started beside it. The
 remaining checks were then run on the same layout and commit with
 ``signoff run signoff/stpb_cluster.toml --only
 ir,lvs,routing,rtl,exceptions,clocks,constrained,sdc,goals,faults,drc``,
-started at 13:13. No whole run on this layout has given a verdict, so the
+started at 13:13, whose verdict line reads::
+
+    SIGNOFF FAIL stpb_cluster (not signed off): 9 passed; failed: clocks, goals
+
+No whole run on this layout has given a verdict, so the
 sign-off command's SIGNOFF PASS is not claimed for it. A whole run needs the
 machine to itself.
 
@@ -112,9 +116,11 @@ sdc          PASS      21 of 21
 ir           PASS      2 of 2; 0.05% (0.90 mV) worst static drop on each rail
 rtl          PASS      7 of 7; 68 of 77,074 compare points rest on random cycles
 lvs          PASS      10 of 10; the SRAMs are the kit's black boxes
-goals        not run   not finished when the work landed
-faults       not run   not finished when the work landed; 4 of 4 on commit 66d6792
-drc          not run   started at 13:26 and not finished when the work landed
+goals        ERROR     this run measured no figure bench_dwords_per_kcycle: the bench
+                       ran in the killed run, which printed 1000
+faults       PASS      4 of 4
+drc          PASS      3 of 3, 0 markers; the SRAMs are the kit's black boxes, and
+                       density was not checked (4,735 s)
 ===========  ========  ==============================================================
 
 The port-skew miss is new on this layout (0.479 ns in signoff_2). It

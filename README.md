@@ -32,9 +32,9 @@ on it. The third whole run of the sign-off command, on commit c664ead, gave
 had passed, because another heavy job ran beside it. The other checks were
 then run on the same layout and commit ([signoff_3](runs/signoff_3.rst)).
 All pass except the port-register skew of the clocks check (0.543 ns on 2
-of 1672 port registers, against 0.5 ns). DRC takes almost two hours and
-had not finished when this work landed, so the layout's DRC is not judged
-(the layout of signoff_2 had 0 markers). The design is
+of 1672 port registers, against 0.5 ns). DRC finds 0 markers. The goals
+check could not run by group, since it needs the bench's figure from the
+same run. The design is
 **not signed off**: that skew miss and the project's own clock report, whose
 latest core_clk register misses the specification's 3.5 ns of insertion,
 stand in `signoff/pending`. Figures come from that run and its layout unless
@@ -47,13 +47,13 @@ on the RTL of the freeze.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | no whole verdict (killed for memory); every finished check passes except clocks (port skew); DRC not finished | [signoff_3](runs/signoff_3.rst) |
+| Sign-off command | SIGNOFF PASS | no whole verdict (killed for memory); run by group, every check passes except clocks (port skew), and goals could not run | [signoff_3](runs/signoff_3.rst) |
 | Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_3](runs/signoff_3.rst) |
 | Setup, both modes, three corners | slack >= 0 | +0.165 ns at ss (func), the worst | [signoff_3](runs/signoff_3.rst) |
 | Hold, both modes, three corners | slack >= 0 | +0.005 ns at ff, the worst | [signoff_3](runs/signoff_3.rst) |
 | Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_3](runs/signoff_3.rst) |
 | Port-register skew | within 0.5 ns of the mean arrival | **0.543 ns at ss on 2 of 1672 port registers: missed** | [signoff_3](runs/signoff_3.rst) |
-| Clock-pin slew at tt | at most 150 ps | pass | [signoff_3](runs/signoff_3.rst) |
+| Clock-pin slew at tt | at most 150 ps | 127 ps | [signoff_3](runs/signoff_3.rst) |
 | core_clk insertion at ss | at most 3.5 ns | **3.44 ns mean, 3.90 ns max: the maximum is missed** | [signoff_3](runs/signoff_3.rst) |
 | cfg_clk mean against core_clk's | within 0.5 ns | -0.17 ns | [signoff_3](runs/signoff_3.rst) |
 | Standard cells | about 39,000 | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_3](runs/signoff_3.rst) |
@@ -62,7 +62,7 @@ on the RTL of the freeze.
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone and at double length | bench runs `test=workload`, `make bench-model`, `make bench-long` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
 | Global route overflow | none | 323 gcells over the planning capacity, none short of tracks | [signoff_3](runs/signoff_3.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, LVS passes, DRC not judged on this layout | [signoff_3](runs/signoff_3.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers, LVS passes | [signoff_3](runs/signoff_3.rst) |
 | Static IR drop | at most 2% per rail | 0.05% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_3](runs/signoff_3.rst) |
 | Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_3](runs/signoff_3.rst) |
 | Coverage | 90% lines and branches | 97.4% lines, 95.2% branches | sign-off function checks on 66d6792 |
@@ -87,9 +87,9 @@ Open:
   balancing delays whole taps, and that register's leaf is early within its
   tap ([signoff_3](runs/signoff_3.rst)).
 - A whole run of the sign-off command on this layout, which memory ended
-  early; its checks were completed one group at a time, except DRC, goals
-  and the planted faults, which had not finished when this work landed
-  (the planted faults pass 4 of 4 on commit 66d6792).
+  early; its checks were completed one group at a time. The goals check
+  could not run that way, since it reads the bench's throughput figure
+  from the same run (1000 in the bench runs of both).
 - core_clk insertion at ss: 3.44 ns mean, within the limit, and 3.90 ns at
   the latest register, over it. Every tap is delayed to the latest one, at
   the far north corners, so that the port registers stay within 0.5 ns of
