@@ -122,6 +122,7 @@ clock-report: scripts/clock_report.tcl
 	    $(PNR) -log $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner.log scripts/clock_report.tcl > /dev/null || exit 1; \
 	  grep "^clock report" $(REPORTS_DIR)/$(CLOCK_STAGE).clock.$$corner.log; \
 	done
+	@cat $(REPORTS_DIR)/$(CLOCK_STAGE).clock.ss_100C_1v60.paths
 	tclsh scripts/clock_report.tcl $(CLOCK_FIGURES) | tee $(REPORTS_DIR)/$(CLOCK_STAGE).clock.rpt; exit $${PIPESTATUS[0]}
 
 # Merge the routed DEF with the cells' and SRAMs' GDS

@@ -26,26 +26,31 @@ if {[info commands read_db] eq ""} {
     set lines [split [string trim [read $channel]] "\n"]
     close $channel
     foreach line $lines {
-      if {[scan $line "%s %s %s %d %f %f %f %f %s" corner clock kind count least average most skew parasitics] != 9} {
+      if {[regexp {^clock path } $line]} {
+        continue
+      }
+      if {[scan $line "%s %s %s %d %f %f %f %f %f %s" corner clock kind count least average most skew driver parasitics] != 10} {
         fail "$path: cannot read '$line'"
       }
-      set figure($corner,$clock,$kind) [list $count $least $average $most $skew $parasitics]
+      set figure($corner,$clock,$kind) [list $count $least $average $most $skew $driver $parasitics]
     }
   }
 
   # Print the table
-  puts [format "%-13s %-9s %-9s %6s %7s %7s %7s %7s  %s" corner clock sinks count min mean max skew parasitics]
+  puts "Insertion from the clock pin, the middle of early and late arrival, in ns; the"
+  puts "outside driver's delay, which the chip's tree owns, is shown apart."
+  puts [format "%-13s %-9s %-9s %6s %7s %7s %7s %7s %7s  %s" corner clock sinks count min mean max skew driver parasitics]
   foreach corner $corners {
     foreach clock $clocks {
-      foreach kind {registers srams all} {
+      foreach kind {registers ports srams all} {
         if {![info exists figure($corner,$clock,$kind)]} {
           if {$kind eq "srams" && $clock eq "cfg_clk"} {
             continue
           }
           fail "no figures for $clock $kind at $corner"
         }
-        lassign $figure($corner,$clock,$kind) count least average most skew parasitics
-        puts [format "%-13s %-9s %-9s %6d %7.3f %7.3f %7.3f %7.3f  %s" $corner $clock $kind $count $least $average $most $skew $parasitics]
+        lassign $figure($corner,$clock,$kind) count least average most skew driver parasitics
+        puts [format "%-13s %-9s %-9s %6d %7.3f %7.3f %7.3f %7.3f %7.3f  %s" $corner $clock $kind $count $least $average $most $skew $driver $parasitics]
       }
     }
   }
@@ -130,10 +135,23 @@ if {[llength $sram_clock_pins] == 0} {
   fail "no SRAM clock pins found"
 }
 
-# Take the insertion of each sink as the middle of its early and late arrival
+# Take the insertion of each sink as the middle of its early and late arrival,
+# counted from the clock pin: the outside driver's delay, up to the first cell
+# of the tree, is taken off
+source [file dirname [info script]]/../flow/lib/clock.tcl
 set lines {}
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
+  array unset port_pin
+  foreach pin [port_register_clock_pins $clock] {
+    set port_pin([get_full_name $pin]) 1
+  }
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set first_pins [lmap iterm [clock_loads $port_net] {sta::db_to_sta_pin $iterm}]
+  if {[llength $first_pins] == 0} {
+    fail "$clock drives no cell at its pin"
+  }
+  set driver [mean [lmap pin $first_pins {middle_arrival $pin rise}]]
   array unset insertion
   array unset seen
   foreach edge {rise fall} offset [list 0.0 [expr {$period / 2}]] {
@@ -157,15 +175,18 @@ foreach clock $clocks {
         fail "no arrival of $clock at [get_full_name $pin]"
       }
       set kind [expr {$pin in $sram_clock_pins ? "srams" : "registers"}]
-      set value [expr {($early + $late) / 2 - $offset}]
+      set value [expr {($early + $late) / 2 - $offset - $driver}]
       lappend insertion($kind) $value
       lappend insertion(all) $value
+      if {[info exists port_pin([get_full_name $pin])]} {
+        lappend insertion(ports) $value
+      }
     }
   }
   if {![info exists insertion(registers)]} {
     fail "$clock reaches no register"
   }
-  foreach kind {registers srams all} {
+  foreach kind {registers ports srams all} {
     if {![info exists insertion($kind)]} {
       continue
     }
@@ -173,11 +194,20 @@ foreach clock $clocks {
     set least [tcl::mathfunc::min {*}$values]
     set most [tcl::mathfunc::max {*}$values]
     set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    lappend lines [format "%s %s %s %d %.4f %.4f %.4f %.4f %s" $corner $clock $kind [llength $values] \
-      $least $average $most [expr {$most - $least}] [file tail $::env(CLOCK_PARASITICS)]]
+    lappend lines [format "%s %s %s %d %.4f %.4f %.4f %.4f %.4f %s" $corner $clock $kind [llength $values] \
+      $least $average $most [expr {$most - $least}] $driver [file tail $::env(CLOCK_PARASITICS)]]
   }
 }
 set channel [open $::env(CLOCK_OUT) w]
 puts $channel [join $lines "\n"]
+close $channel
+
+# Print the stages of the latest register's and the earliest port register's clock paths
+set_propagated_clock [all_clocks]
+set channel [open $::env(CLOCK_OUT).paths w]
+lassign [latest_and_earliest [all_registers -clock core_clk -edge_triggered -clock_pins]] latest_pin
+lassign [latest_and_earliest [port_register_clock_pins core_clk]] - earliest_port_pin
+report_clock_path "latest register at $corner" [get_full_name $latest_pin] $channel
+report_clock_path "earliest port register at $corner" [get_full_name $earliest_port_pin] $channel
 close $channel
 puts "clock report: written $::env(CLOCK_OUT)"

@@ -102,107 +102,8 @@ proc clock_arrivals {clock} {
   return $arrivals
 }
 
-# Point of a path, given as a list of corners x y ..., nearest to x y.
-proc nearest_on_path {x y path} {
-  set best ""
-  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
-    set px [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
-    set py [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set point [list $px $py]
-    }
-  }
-  return $point
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Builds two levels below a tap net: leaf cells that drive compact groups of
-# up to leaf_fanout sinks, and above them branch cells that drive compact
-# groups of up to branch_fanout leaves. A register or macro clock pin is
-# reached one cell sooner than the registers behind a clock gate, so its leaf
-# gets a small buffer in front as a stand-in for the gate.
-# Buffers in place of the branch and leaf inverters were about 0.2 ns slower
-# a level at ss.
-proc build_clock_levels {net prefix leaf_fanout leaf_span branch_fanout branch_span branch_master leaf_master pad_master} {
-  set gate_pins {}
-  set direct_pins {}
-  foreach iterm [clock_loads $net] {
-    set item [concat [location_of $iterm] [list $iterm]]
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      lappend gate_pins $item
-    } else {
-      lappend direct_pins $item
-    }
-  }
-  set leaf_inputs {}
-  set index 0
-  foreach kind {gate direct} sinks [list $gate_pins $direct_pins] {
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    foreach group [split_by_location $sinks $leaf_fanout $leaf_span] {
-      lassign [centroid $group] x y
-      set leaf [add_clock_buffer ${prefix}_leaf_$index $leaf_master $x $y]
-      move_loads [lmap item $group {lindex $item 2}] [clock_output $leaf]
-      set input [$leaf findITerm A]
-      if {$kind eq "direct"} {
-        set pad [add_clock_buffer ${prefix}_pad_$index $pad_master $x [expr {$y + 3.0}]]
-        $input connect [clock_output $pad]
-        set input [$pad findITerm A]
-      }
-      lappend leaf_inputs [list $x $y $input]
-      incr index
-    }
-  }
-  set branches [split_by_location $leaf_inputs $branch_fanout $branch_span]
-  set index 0
-  foreach group $branches {
-    lassign [centroid $group] x y
-    set branch [add_clock_buffer ${prefix}_branch_$index $branch_master $x $y]
-    [$branch findITerm A] connect $net
-    foreach item $group {
-      [lindex $item 2] connect [clock_output $branch]
-    }
-    incr index
-  }
-  return [list [llength $branches] [llength $leaf_inputs]]
-}
-
-# Point of a path, given as a list of corners x y ..., at a distance along it
-proc point_at_position {path position} {
-  set walked 0.0
-  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    if {$walked + $length >= $position && $length > 0} {
-      set share [expr {($position - $walked) / $length}]
-      return [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
-    }
-    set walked [expr {$walked + $length}]
-  }
-  return [lrange $path end-1 end]
-}
-
-# Distance along a path, given as a list of corners x y ..., to its point
-# nearest to x y.
-proc path_position {x y path} {
-  set best ""
-  set walked 0.0
-  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
-    set px [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
-    set py [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set position [expr {$walked + abs($px - $x1) + abs($py - $y1)}]
-    }
-    set walked [expr {$walked + abs($x2 - $x1) + abs($y2 - $y1)}]
-  }
-  return $position
 }
 
 # Pin name as the timer prints it, without escapes
@@ -246,61 +147,188 @@ proc arrival_by_pin {clock} {
   return $arrivals
 }
 
-# Delays the clock cells whose registers see the clock early
-# The aim is the given quantile of the cells' mean register arrivals, taken
-# once before any delay is added, so that an overshoot does not raise it.
-# Each round puts delay buffers in front of every cell whose mean is more
-# than the threshold below the aim, one for each step of the shortfall and at
-# least one, and times the tree again. Returns the aim, the spread of the
-# means before and after, and the buffers added.
-proc balance_clock_cells {cells clock delay_master quantile step threshold rounds} {
-  set sinks [dict create]
-  foreach cell $cells {
-    set below [clock_sinks $cell]
-    if {[llength $below]} {
-      dict set sinks $cell $below
-    }
-  }
-  set aim ""
-  set added 0
-  for {set round 0} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [arrival_by_pin $clock]
-    set means [dict create]
-    dict for {cell below} $sinks {
-      set known [lmap pin $below { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
-      if {[llength $known] != [llength $below]} {
-        error "clock: [expr {[llength $below] - [llength $known]}] registers below [$cell getName] have no arrival"
-      }
-      dict set means $cell [mean $known]
-    }
-    set sorted [lsort -real [dict values $means]]
-    set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
-    if {$aim eq ""} {
-      set aim [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
-      set first_spread $spread
-      progress "clock: latest cell means before delays [join [lmap {cell value} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {format "%s %.3f" [$cell getName] $value}] {, }]"
-    }
-    if {$round == $rounds} {
-      break
-    }
-    set early [dict keys [dict filter $means script {cell value} { expr {$value < $aim - $threshold} }]]
-    if {![llength $early]} {
-      break
-    }
-    foreach cell $early {
-      set count [expr {max(1, int(($aim - [dict get $means $cell]) / $step))}]
-      for {set index 0} {$index < $count} {incr index} {
-        set input [$cell findITerm A]
-        set feed [$input getNet]
-        lassign [location_of $input] x y
-        set delay [add_clock_buffer [$cell getName]_delay_${round}_$index $delay_master $x [expr {$y + 2.72}]]
-        [$delay findITerm A] connect $feed
-        $input disconnect
-        $input connect [clock_output $delay]
-        incr added
-      }
-    }
-  }
-  return [list $aim $first_spread $spread $added]
+
+# Places an inverter or buffer at x y (um) fed by a net, and returns it
+proc add_clock_stage {name master_name x y feed} {
+  set inst [add_clock_buffer $name $master_name $x $y]
+  [$inst findITerm A] connect $feed
+  return $inst
 }
+
+# Builds an H-tree of inverters over located sinks {x y iterm}: an inverter
+# at their centroid, fed by the given net, drives the trees of the two halves
+# of the sinks, cut across the longer side of their spread so that both
+# halves hold as many sinks. Below the given number of levels it returns
+# {feed sinks} pairs, one for each group of sinks, all at the same depth.
+proc build_h_tree {sinks feed prefix levels master} {
+  if {$levels == 0} {
+    return [list [list $feed $sinks]]
+  }
+  lassign [centroid $sinks] x y
+  set node [add_clock_stage $prefix $master $x $y $feed]
+  set xs [lmap item $sinks {lindex $item 0}]
+  set ys [lmap item $sinks {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  set groups {}
+  set index 0
+  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+    lappend groups {*}[build_h_tree $half [clock_output $node] ${prefix}_$index [expr {$levels - 1}] $master]
+    incr index
+  }
+  return $groups
+}
+
+# Clocks registers that have no gate of their own through a pair of
+# inverters, compact groups of up to max_count, so that they see the clock
+# about as late as the registers behind a gate. Returns the input pins of
+# the pairs, which take the registers' place on the net.
+proc add_stand_ins {net prefix max_count max_span first_master second_master} {
+  set registers {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    lappend registers [concat [location_of $iterm] [list $iterm]]
+  }
+  set inputs {}
+  set index 0
+  foreach group [split_by_location $registers $max_count $max_span] {
+    lassign [centroid $group] x y
+    set second [add_clock_buffer ${prefix}_${index}_second $second_master $x $y]
+    move_loads [lmap item $group {lindex $item 2}] [clock_output $second]
+    set first [add_clock_stage ${prefix}_${index}_first $first_master $x [expr {$y + 2.72}] $net]
+    [$second findITerm A] connect [clock_output $first]
+    lappend inputs [$first findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+# Middle of the early and late arrival of an edge at a pin
+proc middle_arrival {pin edge} {
+  return [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2}]
+}
+
+# Cells of the tree from the clock port to a register or macro clock pin,
+# each as {instance master arrival slew}, with the edge that reaches the
+# pin rising; arrivals are the middle of early and late, and the port's own
+# line carries the driver's delay.
+proc clock_path_stages {pin_name} {
+  set block [ord::get_db_block]
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set stages {}
+  set edge rise
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "clock: [plain_name $pin_name] has no clock net"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      set sta_pin [sta::db_to_sta_pin $iterm]
+      set stages [linsert $stages 0 [list [[lindex [$net getBTerms] 0] getName] port \
+        [middle_arrival $sta_pin $edge] [get_property $sta_pin slew_max_$edge]]]
+      break
+    }
+    set inst [$driver getInst]
+    set sta_pin [sta::db_to_sta_pin $driver]
+    set master [[$inst getMaster] getName]
+    set stages [linsert $stages 0 [list [$inst getName] [regsub {^sky130_fd_sc_hd__} $master {}] \
+      [middle_arrival $sta_pin $edge] [get_property $sta_pin slew_max_$edge]]]
+    if {[string match *clkinv* $master] || [string match *__inv_* $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set iterm [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  }
+  return $stages
+}
+
+# Prints the stages of a clock path with each stage's delay and slew
+proc report_clock_path {title pin_name channel} {
+  set stages [clock_path_stages $pin_name]
+  set chip [lindex $stages 0 2]
+  puts $channel "$title: [plain_name $pin_name]"
+  puts $channel [format "  %-44s %-10s %8s %8s %8s" cell master delay slew arrival]
+  set previous 0.0
+  foreach stage $stages {
+    lassign $stage name master arrival slew
+    puts $channel [format "  %-44s %-10s %8.3f %8.3f %8.3f" $name $master [expr {$arrival - $previous}] $slew [expr {$arrival - $chip}]]
+    set previous $arrival
+  }
+  set sink [get_pins $pin_name]
+  set arrival [expr {[middle_arrival $sink rise] - $chip}]
+  puts $channel [format "  %-44s %-10s %8.3f %8.3f %8.3f" [plain_name $pin_name] sink \
+    [expr {[middle_arrival $sink rise] - $previous}] [get_property $sink slew_max_rise] $arrival]
+  puts $channel [format "  insertion from the pin %.3f ns, and the outside driver's %.3f ns" $arrival $chip]
+}
+
+# The pins of a list with the latest and the earliest rising arrival
+proc latest_and_earliest {pins} {
+  set latest ""
+  set earliest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $pin
+      set earliest_arrival $arrival
+    }
+  }
+  return [list $latest $earliest]
+}
+
+# Clock pins of the registers on a clock that a data port reaches or that
+# reach a data port, through logic alone; test controls and resets aside
+proc port_register_clock_pins {clock} {
+  set clock_ports [lmap object [all_clocks] {get_full_name [get_property $object sources]}]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ni {scan_en test_mode core_rst_n cfg_rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend pins $clock_pin
+    }
+  }
+  foreach startpoint [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $startpoint is_port]} {
+      lappend pins $startpoint
+    }
+  }
+  set register_pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set names [lmap pin $register_pins {get_full_name $pin}]
+  set found [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {$name in $names} {
+      dict set found $name $pin
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "clock: no register of $clock on a port path"
+  }
+  return [dict values $found]
+}
+

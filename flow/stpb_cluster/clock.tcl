@@ -103,198 +103,146 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set channel_y [expr {($south_hi + $north_lo) / 2}]
-set band_y [list [expr {($core_ly + $south_lo) / 2}] [expr {($north_hi + $core_uy) / 2}]]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
-# Lay out the trunk
-# Two roots at the pin drive the south and the north band branches. Each side
-# of a gap between SRAM columns, in each logic band, gets a band branch of its
-# own. The north branches start in the channel between the SRAM rows, where
-# the trunk climbs the centre gap from the pin. The south branches start
-# beside the pin and run along the south band, because the way through the
-# channel took them about 1.5 mm further. The outer branches run to the gap
-# and on along the band as far as the centre of their farthest tap group,
-# and the north inner branches climb the centre gap and run along the north
-# band to the gap. One branch for both sides of a gap drove over 40 taps and
-# 0.56 pF, and its taps stood in a column at the gap, from where they drove
-# single branch cells up to 900 um away, about 1 ns a stage.
-# The sinks of core_clk are shared among the sides, and each side's sinks are
-# cut into compact groups of similar size. A tap buffer for each group stands
-# on its branch where the branch passes nearest to the group.
-set west_x [lindex $gap_x 0]
-set east_x [lindex $gap_x 2]
-set points {}
-foreach {side gap_middle outer_edge offset} [list west $west_x $core_lx -4.0 east $east_x $core_ux 4.0] {
-  foreach band {south north} y $band_y band_offset {-3.0 3.0} {
-    set branch_y [expr {$band eq "south" ? $y : $channel_y + $band_offset}]
-    lappend points [list ${side}_$band $gap_middle $y [expr {$pin_x + $offset}] $branch_y $outer_edge]
-  }
-}
 
-# Share the sinks among the sides of the band points
+# Clock registers without a gate through a pair of inverters
+# A register clocked straight from a leaf would see the clock one gate delay,
+# about 0.45 ns at ss, before the registers behind gates. The pair matches
+# that delay and keeps the inversion count even.
 set core_net [[$block findBTerm core_clk] getNet]
-set root_loads [clock_loads $core_net]
-array set side_loads {}
-foreach iterm $root_loads {
+set stand_ins [add_stand_ins $core_net clock_pair $gate_fanout $gate_span \
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4]
+progress "[llength $stand_ins] inverter pairs ahead of registers without a gate"
+set tree_sinks [clock_loads $core_net]
+
+# Build the spine up the centre gap
+# Every stage of the tree is a drive-8 inverter, and the clock gate is its
+# only stage that does not invert. The spine, the channel arms and the gap
+# arms carry the clock from the south pin to the middle of each logic band,
+# so that the south band is reached by the same stages as the north band.
+set inverter sky130_fd_sc_hd__clkinv_8
+set spine_first [add_clock_stage clock_spine_0 $inverter $pin_x [expr {$core_ly + 2.0}] $core_net]
+set spine_second [add_clock_stage clock_spine_1 $inverter $pin_x [expr {($core_ly + $channel_y) / 2}] \
+  [clock_output $spine_first]]
+set trunk_nets [list [clock_output $spine_first] [clock_output $spine_second]]
+
+# Share the gates, pairs and SRAM clock pins among the quarters of each band
+# A sink goes to the nearer band and to its west or east half. Each half's
+# sinks are then cut by count into an outer and an inner quarter, so that
+# the two branches below a band arm drive as many sinks. Cut by the gaps
+# instead, the sparse east columns held a third of the sinks of the dense
+# ones beside them, and their registers saw the clock up to 0.9 ns earlier.
+set bands [dict create south [list $core_ly $south_lo] north [list $north_hi $core_uy]]
+set half_sinks [dict create]
+foreach iterm $tree_sinks {
   lassign [location_of $iterm] x y
-  set best ""
-  foreach point $points {
-    lassign $point name point_x point_y branch_x branch_y outer_edge
-    foreach far [list $outer_edge $pin_x] direction {outer inner} {
-      set centre_x [expr {($point_x + $far) / 2}]
-      set distance [expr {abs($x - $centre_x) + abs($y - $point_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best ${name}_$direction
-        set best_distance $distance
+  dict lappend half_sinks [expr {$y < $channel_y ? "south" : "north"}],[expr {$x < $pin_x ? "west" : "east"}] \
+    [list $x $y $iterm]
+}
+set quarter_sinks [dict create]
+foreach band {south north} {
+  foreach side {west east} first {0 2} {
+    if {![dict exists $half_sinks $band,$side] || [llength [dict get $half_sinks $band,$side]] < 16} {
+      error "clock: fewer than 16 sinks in the $side half of the $band band"
+    }
+    set sorted [lsort -real -index 0 [dict get $half_sinks $band,$side]]
+    set middle [expr {[llength $sorted] / 2}]
+    dict set quarter_sinks $band,$first [lrange $sorted 0 [expr {$middle - 1}]]
+    dict set quarter_sinks $band,[expr {$first + 1}] [lrange $sorted $middle end]
+  }
+}
+
+# Build the channel, gap and band arms, then an H-tree over each quarter
+# A band arm at the gap feeds the middle of each neighbouring quarter. Three
+# more levels halve the quarter's sinks, so that every group of the same
+# depth holds about as many sinks wherever the registers crowd. Without the
+# band arm, a gap arm that fed both quarters took 0.57 ns.
+set tip_groups {}
+foreach side {west east} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] offset {-3.0 3.0} \
+    side_quarters [list {0 1} {2 3}] {
+  set channel_arm [add_clock_stage clock_channel_$side $inverter [expr {$pin_x + $offset}] $channel_y \
+    [clock_output $spine_second]]
+  lappend trunk_nets [clock_output $channel_arm]
+  foreach band {south north} band_offset {-3.0 3.0} {
+    lassign [dict get $bands $band] band_lo band_hi
+    set band_middle [expr {($band_lo + $band_hi) / 2}]
+    set gap_arm [add_clock_stage clock_gap_${side}_$band $inverter $gap [expr {$channel_y + $band_offset}] \
+      [clock_output $channel_arm]]
+    lappend trunk_nets [clock_output $gap_arm]
+    foreach index $side_quarters column_offset {-3.0 3.0} {
+      set name [expr {$index % 2 == 0 ? "west" : "east"}]
+      set band_arm [add_clock_stage clock_band_${side}_${band}_$name $inverter [expr {$gap + $column_offset}] \
+        $band_middle [clock_output $gap_arm]]
+      lappend trunk_nets [clock_output $band_arm]
+      lappend tip_groups {*}[build_h_tree [dict get $quarter_sinks $band,$index] [clock_output $band_arm] \
+        clock_h_${side}_${band}_$name 3 $inverter]
+    }
+  }
+}
+progress "[llength $trunk_nets] trunk nets, [llength $tip_groups] tip groups"
+
+# Drive each group's sinks from leaf inverters and the leaves from tip inverters
+# Groups are cut by count alone: a leaf drives up to 13 sinks, and each group
+# gets two tips, so that every node above the tips drives four. Leaves cut by
+# spread as well came out in uneven numbers, and a tip with six of them took
+# 0.55 ns. Each SRAM clock pin gets a leaf of its own beside it: the write
+# clock pins face the gaps, some 400 um from the nearest band leaf, and a
+# band leaf that reached them gave them 0.30 ns of slew at tt.
+set leaf_fanout 13
+set tips 0
+set leaf_insts {}
+set group_index 0
+set sram_leaves {}
+foreach group $tip_groups {
+  lassign $group feed sinks
+  set sram_pins [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? $item : [continue]}}]
+  set others [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? [continue] : $item}}]
+  set leaf_groups [lmap leaf_sinks [split_by_location $others $leaf_fanout 100000.0] {
+    concat [centroid $leaf_sinks] [list $leaf_sinks]
+  }]
+  foreach item $sram_pins {
+    lappend leaf_groups [list [lindex $item 0] [lindex $item 1] [list $item]]
+  }
+  set tip_fanout [expr {max(1, ([llength $leaf_groups] + 1) / 2)}]
+  foreach tip_group [split_by_location $leaf_groups $tip_fanout 100000.0] {
+    lassign [centroid $tip_group] x y
+    set tip [add_clock_stage clock_tip_${group_index}_$tips $inverter $x $y $feed]
+    foreach leaf_group $tip_group {
+      lassign $leaf_group x y leaf_sinks
+      set leaf [add_clock_stage clock_leaf_[llength $leaf_insts] $inverter $x [expr {$y + 2.72}] [clock_output $tip]]
+      move_loads [lmap item $leaf_sinks {lindex $item 2}] [clock_output $leaf]
+      lappend leaf_insts $leaf
+      if {[[[[lindex $leaf_sinks 0 2] getInst] getMaster] isBlock]} {
+        lappend sram_leaves $leaf
       }
     }
+    incr tips
   }
-  lappend side_loads($best) [concat [location_of $iterm] [list $iterm]]
+  incr group_index
 }
-
-# Build the trunk from drive-8 cells
-# The root and the band branches are inverters, which are about 0.2 ns faster
-# than buffers of the same drive at the slow corner but load their driver
-# five times as much. Below them the tree is built from buffers, with one
-# more pair of inverters at the branch and leaf levels, so every sink sees
-# the clock upright.
-set trunk_inverter sky130_fd_sc_hd__clkinv_8
-set tap_buffer sky130_fd_sc_hd__clkbuf_8
-set tap_sinks 260
-set tap_span 450.0
-set segment_taps 12
-set segment_length 1000.0
-set express_distance 500.0
-set express_repeat 1500.0
-set root_fanout 5
-set trunk_nets [list $core_net]
-set roots {}
-
-# Root inverter of a band with room for one more load, added at the pin when all are full
-proc band_root {band} {
-  global roots trunk_nets core_net pin_x core_ly trunk_inverter root_fanout
-  foreach root $roots {
-    if {[string match *_${band}_* [$root getName]_] && [llength [[clock_output $root] getITerms]] <= $root_fanout} {
-      return $root
-    }
-  }
-  set index [llength $roots]
-  set root [add_clock_buffer clock_trunk_root_${band}_$index $trunk_inverter $pin_x [expr {$core_ly + 3.0 + 2.72 * $index}]]
-  [$root findITerm A] connect $core_net
-  lappend trunk_nets [clock_output $root]
-  lappend roots $root
-  return $root
+if {[llength [clock_loads $core_net]] != 1} {
+  error "clock: [expr {[llength [clock_loads $core_net]] - 1}] sinks left on core_clk"
 }
-set taps {}
-foreach point $points {
-  lassign $point name point_x point_y branch_x branch_y outer_edge
-  foreach direction {outer inner} offset {-4.0 4.0} {
-    if {![info exists side_loads(${name}_$direction)]} {
-      continue
-    }
-    set groups [split_by_location $side_loads(${name}_$direction) $tap_sinks $tap_span]
-    set centres [lmap group $groups {centroid $group}]
-    if {$direction eq "outer"} {
-      set ends [concat $point_x [lmap centre $centres {lindex $centre 0}]]
-      set outer_end [expr {$outer_edge < $point_x ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
-      set path [list $branch_x $branch_y $point_x $branch_y $point_x $point_y $outer_end $point_y]
-    } else {
-      set path [list $branch_x $branch_y $branch_x $point_y $point_x $point_y]
-    }
-    set branch [add_clock_buffer clock_trunk_${name}_$direction $trunk_inverter $branch_x [expr {$branch_y + $offset}]]
-    set band [lindex [split $name _] 1]
-    [$branch findITerm A] connect [clock_output [band_root $band]]
-    lappend trunk_nets [clock_output $branch]
+progress "[llength $leaf_insts] leaves below $tips tips"
 
-    # Order the taps along the branch
-    set stops {}
-    foreach group $groups centre $centres {
-      lassign $centre group_x group_y
-      lassign [nearest_on_path $group_x $group_y $path] tap_x tap_y
-      lappend stops [list [path_position $tap_x $tap_y $path] $tap_x $tap_y $group]
-    }
-    set stops [lsort -real -index 0 $stops]
-
-    # Share the taps among branch drivers, in order along the branch
-    # One drive-8 inverter for the 18 taps of the west-north outer branch
-    # gave 1.31 ns of slew at their inputs at ss, against the 0.75 ns limit.
-    # Repeaters in series along the branch cut the slew but cost about 0.5 ns
-    # each at the far end, and parallel drivers at the start still drove the
-    # whole length of wire. So a far segment gets an inverter at the start
-    # that drives only an express wire to the segment's own buffer.
-    set feed [clock_output $branch]
-    set segment_start 0.0
-    set segment_count 0
-    set segment 0
-    set index 0
-    foreach stop $stops {
-      lassign $stop position tap_x tap_y group
-      if {$segment_count >= $segment_taps || $position - $segment_start > $segment_length} {
-        incr segment
-        set start_inverter [add_clock_buffer clock_trunk_${name}_${direction}_start_$segment $trunk_inverter \
-          $branch_x [expr {$branch_y + $offset + 2.72 * $segment}]]
-        [$start_inverter findITerm A] connect [clock_output [band_root $band]]
-        if {$position > $express_distance} {
-          lappend trunk_nets [clock_output $start_inverter]
-          set express [clock_output $start_inverter]
-          set segment_master $tap_buffer
-          if {$position > $express_repeat} {
-            # An express wire of about 2 mm to the far west-north segment
-            # reached 0.76 ns of slew. An inverter halfway, and an inverter
-            # in place of the segment's buffer, cost less than a buffer halfway.
-            lassign [point_at_position $path [expr {$position / 2}]] middle_x middle_y
-            set repeater [add_clock_buffer clock_trunk_${name}_${direction}_express_$segment $trunk_inverter \
-              [expr {$middle_x - $offset}] $middle_y]
-            [$repeater findITerm A] connect $express
-            set express [clock_output $repeater]
-            lappend trunk_nets $express
-            set segment_master $trunk_inverter
-          }
-          set driver [add_clock_buffer clock_trunk_${name}_${direction}_$segment $segment_master \
-            [expr {$tap_x - $offset}] $tap_y]
-          [$driver findITerm A] connect $express
-        } else {
-          set driver $start_inverter
-        }
-        set feed [clock_output $driver]
-        lappend trunk_nets $feed
-        set segment_start $position
-        set segment_count 0
-      }
-      set tap [add_clock_buffer clock_tap_${name}_${direction}_$index $tap_buffer \
-        [expr {$tap_x + $offset}] [expr {$tap_y + 2.72 * $index}]]
-      [$tap findITerm A] connect $feed
-      move_loads [lmap item $group {lindex $item 2}] [clock_output $tap]
-      lappend taps $tap
-      incr segment_count
-      incr index
-    }
-  }
-}
-progress "[llength $roots] roots, [llength $trunk_nets] trunk nets, [llength $taps] taps"
-
-# Build the levels below each tap and on cfg_clk
-set leaf_fanout 12
-set leaf_span 120.0
-set branch_fanout 8
-set branch_span 500.0
-set branch_inverter sky130_fd_sc_hd__clkinv_8
-set leaf_inverter sky130_fd_sc_hd__clkinv_4
-set pad_buffer sky130_fd_sc_hd__clkbuf_2
-set total_leaves 0
-set total_branches 0
-foreach tap $taps {
-  lassign [build_clock_levels [clock_output $tap] [$tap getName] $leaf_fanout $leaf_span \
-    $branch_fanout $branch_span $branch_inverter $leaf_inverter $pad_buffer] branches leaves
-  incr total_branches $branches
-  incr total_leaves $leaves
-}
-progress "$total_branches branches and $total_leaves leaves below the taps"
+# Build cfg_clk from its pin: an inverter, leaves, then gates or pairs
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-lassign [build_clock_levels $cfg_net clock_cfg $leaf_fanout $leaf_span $branch_fanout $branch_span \
-  $branch_inverter $leaf_inverter $pad_buffer] branches leaves
-progress "cfg_clk: $leaves leaves, $branches branches"
+set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set cfg_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}]
+set cfg_pairs [add_stand_ins $cfg_net clock_cfg_pair $gate_fanout $gate_span \
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4]
+set cfg_sinks [lmap iterm [clock_loads $cfg_net] {concat [location_of $iterm] [list $iterm]}]
+set cfg_root [add_clock_stage clock_cfg_root $inverter $cfg_x [expr {$core_ly + 2.0}] $cfg_net]
+set index 0
+foreach group [split_by_location $cfg_sinks $leaf_fanout 200.0] {
+  lassign [centroid $group] x y
+  set leaf [add_clock_stage clock_cfg_leaf_$index $inverter $x [expr {$y + 2.72}] [clock_output $cfg_root]]
+  move_loads [lmap item $group {lindex $item 2}] [clock_output $leaf]
+  incr index
+}
+progress "cfg_clk: [llength $cfg_pairs] pairs, $index leaves"
 
 # Give the trunk double spacing
 # Double width added capacitance where the drive, not the wire's resistance,
@@ -307,52 +255,123 @@ global_connect
 legalize_placement
 set_propagated_clock [all_clocks]
 
-# Delay the taps whose registers see the clock early
-# Taps near the pin fed their registers up to 1.3 ns before those at the end of
-# the west-north branch, and the port registers among them broke the 0.5 ns
-# bound around the mean arrival.
-lassign [balance_clock_cells $taps core_clk sky130_fd_sc_hd__clkbuf_1 1.0 0.25 0.1 8] aim spread_before spread_after added
-progress [format "taps balanced to %.3f ns with %d delay buffers, spread of their means %.3f to %.3f ns" \
-  $aim $added $spread_before $spread_after]
 global_connect
 legalize_placement
+set_propagated_clock [all_clocks]
 
-# Report the arrival at the taps
+# Slow the leaves whose registers see the clock early
+# A leaf whose registers' mean arrival lies more than 0.15 ns before the mean
+# of all registers is made one size smaller, which delays its own registers
+# and speeds its tip's other leaves by a few ps, and the tree is timed again.
+# A leaf whose output slew at ss has reached 0.3 ns is left as it is, so that
+# the gates and pairs below it keep their input slew.
+set leaf_masters {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set leaf_early 0.15
+set leaf_slew 0.3
+set leaf_registers [dict create]
+foreach leaf $leaf_insts {
+  if {$leaf ni $sram_leaves} {
+    dict set leaf_registers $leaf [clock_sinks $leaf]
+  }
+}
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [arrival_by_pin core_clk]
+  set aim [expr {[mean [dict values $arrivals]] - $leaf_early}]
+  set slowed 0
+  dict for {leaf pins} $leaf_registers {
+    set known [lmap pin $pins { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
+    set size [lsearch $leaf_masters [[$leaf getMaster] getName]]
+    set slew [get_property [get_pins [$leaf getName]/Y] slew_max]
+    if {[llength $known] && [mean $known] < $aim && $size < [llength $leaf_masters] - 1 && $slew < $leaf_slew} {
+      $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_masters [expr {$size + 1}]]]
+      incr slowed
+    }
+  }
+  incr resized $slowed
+  if {$slowed == 0} {
+    break
+  }
+}
+progress "$resized leaf resizes to slow early registers"
+
+# Split the leaves whose registers see the clock late
+# A leaf whose registers' mean arrival lies more than 0.25 ns after the mean
+# shares its sinks with a new leaf on the same tip. The latest of them were
+# port registers of the tag maps, 0.46 ns after the mean at ss, against the
+# 0.5 ns that the port budgets allow.
+set leaf_late 0.25
 estimate_parasitics -placement
-set tap_arrivals [lmap tap $taps {get_property [get_pins [$tap getName]/A] arrival_max_rise}]
-progress [format "tap arrival %.3f to %.3f ns" [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
-set core_mean [mean [clock_arrivals core_clk]]
-set cfg_mean [mean [clock_arrivals cfg_clk]]
-progress [format "late mean arrival: core_clk %.3f ns, cfg_clk %.3f ns" $core_mean $cfg_mean]
+set arrivals [arrival_by_pin core_clk]
+set aim [expr {[mean [dict values $arrivals]] + $leaf_late}]
+set split 0
+dict for {leaf pins} $leaf_registers {
+  set known [lmap pin $pins { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
+  set loads [clock_loads [clock_output $leaf]]
+  if {[llength $known] == 0 || [mean $known] <= $aim || [llength $loads] < 2} {
+    continue
+  }
+  set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
+  lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
+  lassign [centroid $moved] x y
+  set twin [add_clock_stage [$leaf getName]_late [[$leaf getMaster] getName] $x $y [[$leaf findITerm A] getNet]]
+  move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
+  lassign [centroid $kept] x y
+  $leaf setLocation [expr {[micron $x] - [[$leaf getMaster] getWidth] / 2}] [micron $y]
+  incr split
+}
+legalize_placement
+progress "$split late leaves split"
+
+# Report the insertion from the pin, without the outside driver
+estimate_parasitics -placement
+set chip_delay [get_property [get_pins clock_spine_0/A] arrival_max_rise]
+set core_arrivals [clock_arrivals core_clk]
+set core_mean [expr {[mean $core_arrivals] - $chip_delay}]
+set core_latest [expr {[tcl::mathfunc::max {*}$core_arrivals] - $chip_delay}]
+set core_earliest [expr {[tcl::mathfunc::min {*}$core_arrivals] - $chip_delay}]
+progress [format "core_clk insertion at ss %.3f to %.3f ns, mean %.3f ns, outside driver %.3f ns" \
+  $core_earliest $core_latest $core_mean $chip_delay]
 
 # Delay cfg_clk to 0.1 ns before the mean arrival of core_clk
-# The chain stands at the pin and grows by one buffer at a time until the
-# means lie within half a buffer of that aim. Its buffers are drive 8, because
-# a clkbuf_2 at the head of the cfg_clk tree added 0.9 ns in one step.
+# Pairs of inverters at the pin are added one at a time until the means lie
+# within half a pair of that aim.
 set cfg_lead 0.1
-set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
-set cfg_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}]
-set delay_buffer sky130_fd_sc_hd__clkbuf_8
+set cfg_chip [get_property [get_pins clock_cfg_root/A] arrival_max_rise]
+set cfg_mean [expr {[mean [clock_arrivals cfg_clk]] - $cfg_chip}]
 set step 0.0
 set count 0
 while {$cfg_mean + $step / 2 < $core_mean - $cfg_lead} {
-  set loads [clock_loads $cfg_net]
-  set inst [add_clock_buffer clock_cfg_delay_$count $delay_buffer $cfg_x [expr {$core_ly + 3.0 + 3.0 * $count}]]
-  move_loads $loads [clock_output $inst]
-  [$inst findITerm A] connect $cfg_net
-  incr count
+  set y [expr {$core_ly + 5.44 * ($count + 1)}]
+  set first [add_clock_buffer clock_cfg_delay_${count}_first sky130_fd_sc_hd__clkinv_2 $cfg_x $y]
+  set second [add_clock_stage clock_cfg_delay_${count}_second sky130_fd_sc_hd__clkinv_2 $cfg_x [expr {$y + 2.72}] \
+    [clock_output $first]]
+  move_loads [clock_loads $cfg_net] [clock_output $second]
+  [$first findITerm A] connect $cfg_net
   estimate_parasitics -placement
+  set cfg_chip [get_property [get_pins clock_cfg_delay_${count}_first/A] arrival_max_rise]
   set previous $cfg_mean
-  set cfg_mean [mean [clock_arrivals cfg_clk]]
+  set cfg_mean [expr {[mean [clock_arrivals cfg_clk]] - $cfg_chip}]
   set step [expr {$cfg_mean - $previous}]
-  if {$count > 40} {
-    error "clock: the cfg_clk delay chain does not converge"
+  incr count
+  if {$count > 20} {
+    error "clock: the cfg_clk delay does not converge"
   }
 }
-progress [format "cfg_clk delayed by %d buffers to a late mean arrival of %.3f ns" $count $cfg_mean]
+progress [format "cfg_clk delayed by %d inverter pairs to a mean insertion of %.3f ns" $count $cfg_mean]
 global_connect
 legalize_placement
 
+# Record the stages of the latest register's and the earliest port register's clock paths
+estimate_parasitics -placement
+set channel [open $REPORTS_DIR/7_cts.clock_paths w]
+lassign [latest_and_earliest [all_registers -clock core_clk -edge_triggered -clock_pins]] latest_pin
+lassign [latest_and_earliest [port_register_clock_pins core_clk]] - earliest_port_pin
+report_clock_path "latest register" [get_full_name $latest_pin] $channel
+report_clock_path "earliest port register" [get_full_name $earliest_port_pin] $channel
+close $channel
+progress "clock paths in $REPORTS_DIR/7_cts.clock_paths"
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_constraints func $SDC_FUNC
