@@ -7,6 +7,10 @@ row gives the failing case they showed, its severity, the fix that the plan
 and the specification now carry, and the test or run that covers it. A cover
 marked open has not run yet. Rows DR13 to DR18 are faults found by a second
 reading of the plan after the RTL freeze, and their fixes changed the RTL.
+Rows DR19 to DR22 come from a review of the rewritten clock tree plan, and
+rows DR23 to DR26 from a review of the clock tree as the specification now
+gives it, by a reviewer who had only the requirements and the
+specification's clocking and floorplan sections.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +235,80 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
        fails; it passes now and fails on a planted asynchronous reset. Bench
        run ``test=resets`` sweeps the reset across a write (old or new value,
        never a mix) and times the engine's entry into reset.
+   * - DR19
+     - The rewritten budget read stage delays at 10 ps of input slew, where
+       a tree's slews are 0.18 to 0.4 ns, and priced horizontal runs at
+       met4; recomputed, the latest register lands at 3.7 to 4.1 ns.
+     - high
+     - Every stage is budgeted with the slew carried from the stage before,
+       horizontal wire on met3, and insertion counted from the pin with the
+       outside driver's delay shown apart.
+     - ``scripts/clock_budget.py`` (3.47 ns at the latest register) and the
+       stage tables of the run record, planned against measured;
+       ``make clock-report`` on the routed layout.
+   * - DR20
+     - Eight tap regions of 850 by 560 um need 1,260 um of wire at the
+       first of three fanout-8 levels (0.64 ns) and leave the channel's
+       sinks outside every region.
+     - high
+     - The tree halves each band quarter's sinks three times down to 64
+       groups of about 79 sinks, with two tips each. Sinks outside the
+       bands go to the nearer band half, and each SRAM clock pin has a leaf
+       of its own.
+     - The clock stage's counts of groups, tips and leaves, and the stage
+       tables of the run record.
+   * - DR21
+     - At tt an sdlclkp_4 reaches 150 ps of output slew near 47 fF, and 12
+       registers over 240 um of met3 load it with 73 fF.
+     - medium
+     - A gate drives at most 9 registers within 80 um.
+     - Sign-off's clock-pin slew item at tt.
+   * - DR22
+     - A port register without an enable, clocked straight from a leaf,
+       arrives about 0.45 ns before the gated port registers.
+     - medium
+     - Registers without a gate are clocked through a pair of inverters
+       (clkinv_1, clkinv_4) that matches a gate's delay.
+     - Sign-off's port-register skew item at ss, and the clock report's
+       line for the port registers.
+   * - DR23
+     - A quarter in a column of a third of its neighbour's density spreads
+       its sinks 1.4 times as far, and its latest register lands at
+       3.60 ns in the budget, over the cap; the budget prices only the
+       average branch.
+     - high
+     - Bands are cut at the pin into halves and each half by count into
+       quarters, the levels below cut by count, early leaves are made
+       smaller and leaves whose registers are more than 0.25 ns late are
+       split.
+     - ``make clock-report`` on the routed layout: the latest register at
+       3.354 ns at ss.
+   * - DR24
+     - A gate with 9 registers spread over 80 um routes about 200 um
+       (55.5 fF) and reaches 174 ps of slew at tt.
+     - medium
+     - None in the structure: gate groups are compact in the layout, and
+       the limit is judged on it.
+     - Sign-off's clock-pin slew item at tt: 133.2 ps at the worst register
+       of the first H-tree layout.
+   * - DR25
+     - Making a loaded leaf smaller (clkinv_2 at 93 fF) takes the slew at
+       the pins below it from 0.12 to 0.33 ns at tt, and speeds the tip's
+       other leaves by 23 to 35 ps.
+     - medium
+     - A leaf is made smaller only while its output slew at ss stays under
+       0.3 ns, SRAM leaves never, and the step is followed by the split of
+       late leaves, which sees the faster siblings.
+     - Sign-off's clock-pin slew item at tt and its electrical check.
+   * - DR26
+     - The write registers of the channel lie in no band; a band leaf that
+       reaches them needs 466 um more wire and lands at 3.65 ns, with
+       238 ps of slew at tt.
+     - high
+     - The clock stage counts the sinks between the SRAM rows' outer edges
+       and their distance from the band, and hangs each on the nearer band
+       half; the SRAM write clock pins in the gaps get leaves beside them.
+       No register is placed in the channel in this layout, so no channel
+       branch is built.
+     - The clock stage's count of sinks outside the bands; the clock
+       report's figures for the SRAM pins.

@@ -136,11 +136,19 @@ set trunk_nets [list [clock_output $spine_first] [clock_output $spine_second]]
 # ones beside them, and their registers saw the clock up to 0.9 ns earlier.
 set bands [dict create south [list $core_ly $south_lo] north [list $north_hi $core_uy]]
 set half_sinks [dict create]
+set outside 0
+set farthest 0.0
 foreach iterm $tree_sinks {
   lassign [location_of $iterm] x y
   dict lappend half_sinks [expr {$y < $channel_y ? "south" : "north"}],[expr {$x < $pin_x ? "west" : "east"}] \
     [list $x $y $iterm]
+  set distance [expr {$y < $channel_y ? $y - $south_lo : $north_hi - $y}]
+  if {$distance > 0 && ![[[$iterm getInst] getMaster] isBlock]} {
+    incr outside
+    set farthest [expr {max($farthest, $distance)}]
+  }
 }
+progress [format "%d gates and pairs lie between the SRAM rows' outer edges, the farthest %.0f um from its band" $outside $farthest]
 set quarter_sinks [dict create]
 foreach band {south north} {
   foreach side {west east} first {0 2} {
