@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `clock_tree_h`_
+     - 538fadb
+     - 3
+     - detailed route, clock report
+     - +0.299
+     - 0
+     - +0.054
+     - 300 gcells
+     - 0
+     - 1.368
+     - 53.9%
    * - `signoff_3`_
      - c664ead
      - 3
@@ -166,3 +177,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _signoff_2: signoff_2.rst
 .. _signoff_3: signoff_3.rst
 .. _clock_balance: clock_balance.rst
+.. _clock_tree_h: clock_tree_h.rst
