@@ -311,4 +311,22 @@ foreach {rule label} {
 lappend summary [format "%-28s %5d" "don't-use patterns" [llength $patterns]]
 write_text [file join $output summary.txt] "[join $summary \n]\n"
 puts [join $summary \n]
+
+# Print the removed cells by rule
+# A cell that falls under two rules is listed under each. Cells outside
+# sky130_fd_sc_hd keep their library prefix.
+foreach {rule label} {
+    drive       "drive 12 or 16"
+    mux4        "mux4"
+    a2111_o2111 "a2111 and o2111"
+    latch       "latch (Liberty)"
+    delay       "delay cell"
+    foreign     "not sky130_fd_sc_hd"
+} {
+    set names {}
+    dict for {cell reasons} $banned {
+        if {$rule in $reasons} { lappend names [string map [list $prefix {}] $cell] }
+    }
+    puts "approved_cells: removed by rule $label ([llength $names]): [join [lsort $names] {, }]"
+}
 puts "approved_cells: PASS"
