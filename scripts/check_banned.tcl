@@ -96,6 +96,30 @@ proc def_instances {path} {
     return $found
 }
 
+# Family of a cell for the counts, by its name
+proc cell_family {cell macro} {
+    if {$macro} { return macro }
+    regsub {^sky130_(fd|ef)_sc_hd__} $cell {} short
+    foreach {family pattern} {
+        fill      {^fill_}
+        decap     {^(lpflow_)?decap}
+        tap       {^tap}
+        diode     {^diode_}
+        clkbuf    {^clkbuf_}
+        clkinv    {^clkinv}
+        dlygate   {^(dly|clkdly)}
+        buf       {^(buf|bufbuf)_}
+        inv       {^(inv|bufinv)_}
+        clockgate {^s?dlclkp_}
+        flop      {^s?e?df}
+        latch     {^s?dl}
+        tie       {^conb_}
+    } {
+        if {[regexp $pattern $short]} { return $family }
+    }
+    return logic
+}
+
 set folder build/lib
 set macros {}
 set files {}
@@ -129,21 +153,29 @@ foreach path $files {
         fail "$path is neither a Verilog netlist nor a DEF"
     }
     array unset usage
+    array unset family
     set cells 0
     foreach entry $instances {
         lassign $entry instance cell hierarchy
         if {$hierarchy} continue
         incr cells
         incr usage($cell)
-        if {[info exists approved($cell)]} continue
         set macro 0
         foreach pattern $macros { if {[string match $pattern $cell]} { set macro 1 } }
-        if {$macro} continue
+        incr family([cell_family $cell $macro])
+        if {[info exists approved($cell)] || $macro} continue
         set reason [expr {[info exists banned($cell)] ? "banned" : "not approved"}]
         lappend offenders [list $path $instance $cell $reason]
     }
     if {!$cells} { fail "$path holds no cell" }
     puts "check_banned: $path: $cells cells of [array size usage] kinds"
+
+    # Print the counts by family
+    set counts {}
+    foreach name {fill decap tap diode clkbuf clkinv dlygate buf inv clockgate flop latch tie macro logic} {
+        if {[info exists family($name)]} { lappend counts "$name $family($name)" }
+    }
+    puts "check_banned: [file tail $path] by family: [join $counts {, }]"
     incr total $cells
 }
 
