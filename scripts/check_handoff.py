@@ -2,6 +2,10 @@
 # Hand-off view check
 
 import argparse
+import collections
+import hashlib
+import json
+import os
 import re
 import sys
 import tomllib
@@ -30,6 +34,148 @@ def read_text(path):
     if not text.strip():
         stop(f"{path} is empty")
     return text
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 22), b""):
+                digest.update(block)
+    except OSError as error:
+        stop(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+# Stamp of the views: stage, commit, state of the tree, and checksums of the layout and views
+def read_stamp(path):
+    stamp = {"changed": [], "layout": {}, "view": {}}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("stage", "commit", "tree") and len(words) == 2:
+            stamp[words[0]] = words[1]
+        elif words[0] == "changed":
+            stamp["changed"].append(" ".join(words[1:]))
+        elif words[0] in ("layout", "view") and len(words) == 3 and re.fullmatch(r"[0-9a-f]{64}", words[1]):
+            stamp[words[0]][os.path.basename(words[2])] = words[1]
+        else:
+            stop(f"{path}:{number}: cannot read '{line}'")
+    for key in ("stage", "commit", "tree"):
+        if key not in stamp:
+            stop(f"{path} has no {key} line")
+    if not stamp["layout"] or not stamp["view"]:
+        stop(f"{path} lists no layout or no view")
+    return stamp
+
+
+# Components of a DEF by master
+def def_masters(path):
+    counts = collections.Counter()
+    inside = False
+    declared = None
+    with open(path) as file:
+        for line in file:
+            if not inside:
+                match = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
+                if match:
+                    inside = True
+                    declared = int(match.group(1))
+                continue
+            if re.match(r"\s*END\s+COMPONENTS", line):
+                break
+            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            if match:
+                counts[match.group(1)] += 1
+    if declared is None or sum(counts.values()) != declared:
+        stop(f"{path}: {sum(counts.values())} components read where {declared} are declared")
+    return counts
+
+
+# Instances of the GDS top cell by cell, vias left out
+def gds_cells(path, design):
+    try:
+        import klayout.db as db
+    except ImportError:
+        stop("the klayout Python module is not installed, so the GDS cannot be read")
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        stop(f"cannot read {path}: {error}")
+    top = layout.cell(design)
+    if top is None:
+        stop(f"{path} has no cell {design}")
+    counts = collections.Counter()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("sky130_"):
+            counts[name] += instance.na * instance.nb if instance.is_regular_array() else 1
+    return counts
+
+
+# Flat timing of the compared ports: port, clock, kind, edge, value in ns
+def read_flat(path):
+    figures = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if len(words) != 6 or words[2] not in ("setup", "hold", "late", "early") or words[3] not in ("rise", "fall"):
+            stop(f"{path}:{number}: cannot read '{line}'")
+        try:
+            figures[tuple(words[:4])] = float(words[4])
+        except ValueError:
+            stop(f"{path}:{number}: '{words[4]}' is not a number")
+    return figures
+
+
+# Derates and port loads of written constraints
+def sdc_figures(path):
+    text = read_text(path).replace("\\\n", " ")
+    derates = {}
+    for side, value in re.findall(r"^set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$", text, re.M):
+        derates[side] = float(value)
+    loads = {}
+    for value, name in re.findall(r"^set_load\s+-pin_load\s+([\d.]+)\s+\[get_ports\s+\{([^}]+)\}\]\s*$", text, re.M):
+        loads[name] = float(value)
+    if set(derates) != {"early", "late"} or not loads:
+        stop(f"{path} sets no design-wide early and late derates or no port loads")
+    return derates, loads
+
+
+# The model's value for one flat figure, as a timer at the top reads it: zero
+# slew at the clock and data pins, the model's own capacitance at an output
+# plus the constraints' load, and the constraints' derates on its delays
+def model_value(pins, templates, port, clock, kind, edge, derates, loads):
+    if port not in pins:
+        return None
+    own = float(pins[port][2].get("capacitance", ["0"])[0])
+    timing_types = {"setup": ("setup_rising",), "hold": ("hold_rising",),
+                    "late": ("rising_edge",), "early": ("rising_edge",)}[kind]
+    table_name = {"setup": f"{edge}_constraint", "hold": f"{edge}_constraint",
+                  "late": f"cell_{edge}", "early": f"cell_{edge}"}[kind]
+    if kind in ("late", "early") and port not in loads:
+        stop(f"the constraints set no load on {port}")
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": own + loads.get(port, 0.0),
+             "related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    values = []
+    for name, _, attributes, tables in pins[port][3]:
+        if name != "timing" or attributes.get("related_pin", [""])[0] != clock:
+            continue
+        if attributes.get("timing_type", ["combinational"])[0] not in timing_types:
+            continue
+        if kind in ("late", "early") and (("sdf_cond" in attributes) != (kind == "early")):
+            continue
+        for table in tables:
+            if table[0] == table_name:
+                values.append(table_value(table, templates, point))
+    if not values:
+        return None
+    if kind == "late":
+        return max(values) * derates["late"]
+    if kind == "early":
+        return min(values) * derates["early"]
+    return max(values)
 
 
 def expand(name, width):
@@ -290,12 +436,72 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="RC=FILE",
                         help="least RC first, greatest last")
     parser.add_argument("--allow", help="sign-off configuration whose [[allow]] lists ports that are constant or unread")
+    parser.add_argument("--stamp", required=True, help="stamp written with the views")
+    parser.add_argument("--stage", required=True, help="stage that the views must come from")
+    parser.add_argument("--commit", required=True, help="commit that the views must come from")
+    parser.add_argument("--signoff", help="report.json of the sign-off run, whose DEF and GDS the views must match")
+    parser.add_argument("--gds", help="GDS, whose cells must be the DEF's components")
+    parser.add_argument("--flat", action="append", default=[], metavar="CORNER=FILE",
+                        help="flat timing of some ports at a corner, to compare with that corner's model")
+    parser.add_argument("--sdc", help="written functional constraints, whose derates and loads the comparison applies")
+    parser.add_argument("--tolerance", type=float, default=0.010,
+                        help="largest difference in ns between a model arc and flat timing (default 0.010)")
     options = parser.parse_args()
     if len(options.liberty) < 2:
         stop("give at least a slow and a fast Liberty")
 
     ports = netlist_ports(options.netlist, options.design)
     print(f"check_handoff: {len(ports)} port bits in {options.netlist}", flush=True)
+
+    # Source of the views
+    stamp = read_stamp(options.stamp)
+    print(f"check_handoff: stamp {options.stamp}: stage {stamp['stage']}, commit {stamp['commit']}, "
+          f"tree {stamp['tree']}", flush=True)
+    report(stamp["stage"] == options.stage,
+           f"the views come from stage {stamp['stage']}, the expected {options.stage}")
+    report(stamp["commit"] == options.commit,
+           f"the views come from commit {stamp['commit'][:12]}, the expected {options.commit[:12]}")
+    report(stamp["tree"] == "clean" and not stamp["changed"],
+           f"the tree was clean when the views were written ({len(stamp['changed'])} files changed"
+           + (f", such as {stamp['changed'][0]})" if stamp["changed"] else ")"))
+    def_name = os.path.basename(options.def_path)
+    def_sum = checksum(options.def_path)
+    report(def_name == f"{options.stage}.def" and stamp["layout"].get(def_name) == def_sum,
+           f"the DEF read, {def_name}, is the stage's and the one stamped with the views")
+    given = [options.lef, options.netlist] + [item.partition("=")[2] for item in options.liberty + options.spef]
+    if options.gds:
+        given.append(options.gds)
+    unstamped = [path for path in given if stamp["view"].get(os.path.basename(path)) != checksum(path)]
+    report(not unstamped, f"each of the {len(given)} views read is the stamped one ({len(unstamped)} differ"
+           + (f", such as {unstamped[0]})" if unstamped else ")"))
+    folder = os.path.dirname(options.stamp)
+    changed = [name for name, value in stamp["view"].items()
+               if not os.path.isfile(os.path.join(folder, name)) or checksum(os.path.join(folder, name)) != value]
+    report(not changed, f"the {len(stamp['view'])} stamped files beside the stamp are unchanged ({len(changed)} differ"
+           + (f", such as {changed[0]})" if changed else ")"))
+    if options.signoff:
+        try:
+            with open(options.signoff) as file:
+                inputs = json.load(file).get("inputs", {})
+        except (OSError, ValueError) as error:
+            stop(f"cannot read the inputs of {options.signoff}: {error}")
+        judged = {path: value for path, value in inputs.items() if path.endswith((".def", ".gds"))}
+        defs = [path for path in judged if path.endswith(".def")]
+        gds_files = [path for path in judged if path.endswith(".gds")]
+        stamped_gds = [value for name, value in stamp["view"].items() if name.endswith(".gds")]
+        report(len(defs) == 1 and os.path.basename(defs[0]) == def_name and judged[defs[0]] == def_sum,
+               f"the sign-off run judged this DEF ({', '.join(defs) or 'no DEF'} in {options.signoff})")
+        report(len(gds_files) == 1 and stamped_gds == [judged[gds_files[0]]],
+               f"the sign-off run judged the stamped GDS ({', '.join(gds_files) or 'no GDS'} in {options.signoff})")
+
+    # Layout against the DEF
+    if options.gds:
+        components = def_masters(options.def_path)
+        cells = gds_cells(options.gds, options.design)
+        differ = sorted(name for name in set(components) | set(cells) if components[name] != cells[name])
+        report(not differ, f"the GDS places the DEF's {sum(components.values())} components, cell by cell "
+               f"({sum(cells.values())} in the GDS; {len(differ)} cells differ"
+               + (f", such as {differ[0]}: {components[differ[0]]} in the DEF, {cells[differ[0]]} in the GDS)" if differ else ")"))
 
     # Abstract
     die = def_die(options.def_path)
@@ -392,6 +598,37 @@ def main():
               + ", ".join(f"{clock} {value:.3f} ns" for clock, value in sorted(insertion.items())), flush=True)
     report(all(earlier > later for earlier, later in zip(means, means[1:])),
            "mean clock to output falls from corner to corner: " + ", ".join(f"{corner} {mean:.3f} ns" for corner, mean in zip(corners, means)))
+
+    # Models against flat timing
+    if options.flat and not options.sdc:
+        stop("--flat needs --sdc for the derates and loads")
+    if options.flat:
+        derates, loads = sdc_figures(options.sdc)
+        print(f"check_handoff: the model's delays are derated by {derates['early']:g} early and {derates['late']:g} "
+              f"late, as at the top; setup and hold are taken as written", flush=True)
+    for item in options.flat:
+        corner, _, path = item.partition("=")
+        if corner not in models:
+            stop(f"--flat {item} names a corner without a model")
+        templates, pins = models[corner]
+        figures = read_flat(path)
+        worst = None
+        missing = []
+        for key, value in sorted(figures.items()):
+            modelled = model_value(pins, templates, *key, derates, loads)
+            if modelled is None:
+                missing.append(" ".join(key))
+                continue
+            gap = modelled - value
+            print(f"check_handoff: {corner}: {key[0]:20s} {key[1]:8s} {key[2]:5s} {key[3]:4s} "
+                  f"flat {value:7.3f} model {modelled:7.3f} ns", flush=True)
+            if worst is None or abs(gap) > abs(worst[0]):
+                worst = (gap, key)
+        report(not missing and worst is not None and abs(worst[0]) <= options.tolerance,
+               f"{corner}: the model agrees with flat timing within {options.tolerance * 1000:.0f} ps at "
+               f"{len(figures)} figures of {len({key[0] for key in figures})} ports"
+               + (f"; worst {worst[0] * 1000:+.1f} ps at {' '.join(worst[1])}" if worst else "")
+               + (f"; no arc for {missing[0]}" if missing else ""))
 
     if failures:
         print(f"check_handoff: FAIL: {failures} checks failed", flush=True)
