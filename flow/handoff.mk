@@ -24,6 +24,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v .pwr.v .min.spef .n
 HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_GDS   = $(HANDOFF_DIR)/$(DESIGN).gds
 HANDOFF_CELLS = $(HANDOFF_DIR)/$(DESIGN).cells.log
+HANDOFF_CLOCKS = $(HANDOFF_DIR)/$(DESIGN).clocks.rpt
 HANDOFF_STAMP = $(HANDOFF_DIR)/$(DESIGN).stamp
 HANDOFF_SDC   = $(HANDOFF_WORK)/constraints/$(notdir $(SDC_FUNC))
 HANDOFF_SOURCE = $(HANDOFF_WORK)/source.txt
@@ -59,11 +60,11 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --design $(DESIGN) --def $(HAND
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_FLAT    = --sdc $(HANDOFF_DIR)/$(DESIGN).func.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),--flat $(corner)=$(HANDOFF_WORK)/ports_$(corner).txt)
-HANDOFF_GOOD    = --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v --gds $(HANDOFF_GDS) \
-  $(foreach rc,min nom max,--spef $(rc)=$(HANDOFF_DIR)/$(DESIGN).$(rc).spef)
+HANDOFF_GOOD    = --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v
+HANDOFF_SPEFS   = $(foreach rc,min nom max,--spef $(rc)=$(HANDOFF_DIR)/$(DESIGN).$(rc).spef)
 
 handoff-views: $(HANDOFF_STAMP) $(HANDOFF_PORT_FIGURES)
-	$(HANDOFF_CHECK) $(HANDOFF_GOOD) $(HANDOFF_LIBERTY) $(HANDOFF_FLAT) \
+	$(HANDOFF_CHECK) $(HANDOFF_GOOD) --gds $(HANDOFF_GDS) $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_FLAT) \
 	  | tee $(HANDOFF_WORK)/check.log; exit $${PIPESTATUS[0]}
 	python3 scripts/pin_table.py --design $(DESIGN) --def $(HANDOFF_DEF) --check $(PIN_TABLE)
 	@ls -l $(HANDOFF_DIR)
@@ -79,12 +80,12 @@ $(HANDOFF_SOURCE): FORCE
 
 # The stamp names the stage and commit of the views with the checksum of each
 # file, so that the check can tell views of another run
-$(HANDOFF_STAMP): $(HANDOFF_SOURCE) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_CELLS)
+$(HANDOFF_STAMP): $(HANDOFF_SOURCE) $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_CELLS) $(HANDOFF_CLOCKS)
 	@test -s $(HANDOFF_DEF) || { echo "handoff: missing $(HANDOFF_DEF)" >&2; exit 1; }
 	{ echo "# Hand-off stamp, written by make handoff"; cat $(HANDOFF_SOURCE); \
 	  git status --porcelain --untracked-files=no | sed 's/^/changed /'; \
 	  sha256sum $(HANDOFF_DEF) $(HANDOFF_DB) | sed 's/^/layout /'; \
-	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_CELLS))) | sed 's/^/view /'; \
+	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_GDS) $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_CELLS) $(HANDOFF_CLOCKS))) | sed 's/^/view /'; \
 	} > $@.part
 	mv $@.part $@
 	@cat $@
@@ -115,21 +116,22 @@ test-handoff:
 	printf '{"inputs": {"$(PNR_DIR)/$(HANDOFF_OTHER_STAGE).def": "%s", "$(PNR_DIR)/$(DESIGN).gds": "%s"}}\n' \
 	  $$(sha256sum $(PNR_DIR)/$(HANDOFF_OTHER_STAGE).def | cut -d' ' -f1) $$gds > $(HANDOFF_BAD)/signoff_other.json
 	@echo "test-handoff: the views with a sign-off report of the same DEF and GDS must pass"; \
-	$(HANDOFF_CHECK) $(HANDOFF_GOOD) $(HANDOFF_LIBERTY) --signoff $(HANDOFF_BAD)/signoff_same.json > $(HANDOFF_BAD)/same.out 2>&1 \
+	$(HANDOFF_CHECK) $(HANDOFF_GOOD) --gds $(HANDOFF_GDS) $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) --signoff $(HANDOFF_BAD)/signoff_same.json \
+	  > $(HANDOFF_BAD)/same.out 2>&1 \
 	  || { cat $(HANDOFF_BAD)/same.out; echo "test-handoff: FAIL: the delivered views failed with their own sign-off report"; exit 1; }
 	@set -o pipefail; \
-	good="$(HANDOFF_GOOD)"; \
+	good="$(HANDOFF_GOOD) $(HANDOFF_SPEFS)"; \
 	slow=$(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.lib; typical=$(HANDOFF_DIR)/$(DESIGN)_tt_025C_1v80.lib; fast=$(HANDOFF_DIR)/$(DESIGN)_ff_n40C_1v95.lib; \
 	for case in \
 	  "no_pin|FAIL  every port has a pin|--lef $(HANDOFF_BAD)/no_pin.lef --netlist $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LIBERTY)" \
 	  "no_cfg_arcs|FAIL  tt_025C_1v80: every port but the clocks|$$good --liberty ss_100C_1v60=$$slow --liberty tt_025C_1v80=$(HANDOFF_BAD)/no_cfg_arcs.lib --liberty ff_n40C_1v95=$$fast" \
 	  "swapped|FAIL  ff_n40C_1v95 is faster|$$good --liberty ss_100C_1v60=$$fast --liberty tt_025C_1v80=$$typical --liberty ff_n40C_1v95=$$slow" \
-	  "rc_swapped|FAIL  capacitance rises|$$good $(HANDOFF_LIBERTY) --spef min=$(HANDOFF_DIR)/$(DESIGN).max.spef --spef max=$(HANDOFF_DIR)/$(DESIGN).min.spef" \
+	  "rc_swapped|FAIL  capacitance rises|$(HANDOFF_GOOD) $(HANDOFF_LIBERTY) --spef min=$(HANDOFF_DIR)/$(DESIGN).max.spef --spef max=$(HANDOFF_DIR)/$(DESIGN).min.spef" \
 	  "other_stage|FAIL  the views come from stage|$$good $(HANDOFF_LIBERTY) --stage $(HANDOFF_OTHER_STAGE)" \
 	  "other_commit|FAIL  the views come from commit|$$good $(HANDOFF_LIBERTY) --commit $$(git rev-parse HEAD~1)" \
 	  "modified_tree|FAIL  the tree was clean|$$good $(HANDOFF_LIBERTY) --stamp $(HANDOFF_BAD)/modified.stamp" \
 	  "signoff_other|FAIL  the sign-off run judged this DEF|$$good $(HANDOFF_LIBERTY) --signoff $(HANDOFF_BAD)/signoff_other.json" \
-	  "gds_other|FAIL  the GDS places the DEF's|$$good $(HANDOFF_LIBERTY) --def $(PNR_DIR)/$(HANDOFF_OTHER_STAGE).def" \
+	  "gds_other|FAIL  the GDS places the DEF's|$$good --gds $(HANDOFF_GDS) $(HANDOFF_LIBERTY) --def $(PNR_DIR)/$(HANDOFF_OTHER_STAGE).def" \
 	  "one_arc|FAIL  ss_100C_1v60: the model agrees with flat timing|$$good --liberty ss_100C_1v60=$(HANDOFF_BAD)/one_arc.lib --liberty tt_025C_1v80=$$typical --liberty ff_n40C_1v95=$$fast $(HANDOFF_FLAT)"; do \
 	  IFS='|' read -r name expected arguments <<< "$$case"; \
 	  echo "test-handoff: case $$name"; \
@@ -162,19 +164,38 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(HANDOFF_SOURCE) $(FLOW_DIR)/handoff.tcl $(SD
 	  $(PNR) -log $(HANDOFF_WORK)/views.log $(FLOW_DIR)/handoff.tcl
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view not written" >&2; exit 1; }; done
 
+# Clock insertion of the final stage at each corner on its own RC, for the chip's tree
+# The report's own verdict on the insertion limit is kept in the file but does
+# not stop the hand-off; the limit is judged by make clock-report and sign-off.
+HANDOFF_CLOCK_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(corner).txt)
+$(HANDOFF_CLOCKS): $(HANDOFF_CLOCK_FIGURES) scripts/clock_report.tcl
+	rm -f $@
+	tclsh scripts/clock_report.tcl $(HANDOFF_CLOCK_FIGURES) > $@.part; cat $@.part
+	@for corner in $(HANDOFF_CORNERS); do for clock in core_clk cfg_clk; do \
+	  grep -Eq "^$$corner +$$clock +all " $@.part || { echo "handoff: no $$clock insertion at $$corner in $@.part" >&2; exit 1; }; \
+	done; done
+	mv $@.part $@
+
 # The models' constraints lack the driving cells, which would add the clock port's driver to every arc
 $(HANDOFF_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell ' $(SDC_FILES) || { echo "handoff: no set_driving_cell line in $(SDC_FILES)" >&2; exit 1; }
 	for sdc in $(SDC_FILES); do sed '/^set_driving_cell /d' $$sdc > $(@D)/$$(basename $$sdc); done
 
-# One session a corner for the model, and one for the flat timing of the compared ports
+# One session a corner for the model, one for its clock insertion and one for the flat timing of the compared ports
 define handoff_corner
 $(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(HANDOFF_DIR)/$(DESIGN).$($(1)_RC).spef $(HANDOFF_SDC) $(HANDOFF_DB) $(FLOW_DIR)/handoff.tcl
 	rm -f $$@
 	HANDOFF_STEP=liberty HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).$($(1)_RC).spef \
 	  $(PNR) -log $(HANDOFF_WORK)/liberty_$(1).log $(FLOW_DIR)/handoff.tcl
+	@test -s $$@ || { echo "handoff: $$@ not written" >&2; exit 1; }
+
+$(HANDOFF_WORK)/clock_$(1).txt: $(HANDOFF_DIR)/$(DESIGN).$($(1)_RC).spef $(HANDOFF_DB) scripts/clock_report.tcl
+	rm -f $$@
+	CLOCK_DB=$(HANDOFF_DB) CLOCK_CORNER=$(1) CLOCK_PARASITICS=$(HANDOFF_DIR)/$(DESIGN).$($(1)_RC).spef CLOCK_OUT=$$@ \
+	  $(PNR) -log $(HANDOFF_WORK)/clock_$(1).log scripts/clock_report.tcl > /dev/null
+	@grep "^clock report" $(HANDOFF_WORK)/clock_$(1).log
 	@test -s $$@ || { echo "handoff: $$@ not written" >&2; exit 1; }
 
 $(HANDOFF_WORK)/ports_$(1).txt: $(HANDOFF_DIR)/$(DESIGN).$($(1)_RC).spef $(HANDOFF_DIR)/$(DESIGN).func.sdc $(HANDOFF_DB) $(FLOW_DIR)/handoff.tcl flow/handoff.mk

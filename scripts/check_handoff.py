@@ -462,7 +462,7 @@ def main():
     report(stamp["commit"] == options.commit,
            f"the views come from commit {stamp['commit'][:12]}, the expected {options.commit[:12]}")
     report(stamp["tree"] == "clean" and not stamp["changed"],
-           f"the tree was clean when the views were written ({len(stamp['changed'])} files changed"
+           f"the tree was clean when the views were written (tree {stamp['tree']}, {len(stamp['changed'])} files changed"
            + (f", such as {stamp['changed'][0]})" if stamp["changed"] else ")"))
     def_name = os.path.basename(options.def_path)
     def_sum = checksum(options.def_path)
