@@ -1,32 +1,97 @@
 Integration notes
 =================
 
-These notes are for you if you place ``stpb_cluster`` in the expander. The
-pins and registers are specified in the interface document, and the structure
-in the specification.
+These notes are for you if you place ``stpb_cluster`` in the expander, which
+holds five instances of it. All five use the same hand-off views, and the
+figures below hold for each of them. The pins and registers are specified in
+*Interface of stpb_cluster*, and the structure in *Specification of
+stpb_cluster*.
 
-Placement and pins
-------------------
+The block is a hard macro of 3345.58 x 2091.68 um with eight SRAMs, routed on
+met1 to met4, with its supply straps on met5. Place each instance so that the
+west edge faces the connection manager and the east edge the SATA link
+layers, because the port budgets assume those distances.
 
-The block is a rectangle 1.6 times as wide (west to east) as tall. The SAS
-streams of ports 0 to 3 face west, in port order from north to south, on met3.
-The SATA streams face east in the same order, on met3. The AXI4-Lite slave,
-the interrupt, the test ports, the clocks and the resets are on the south
-edge, on met2, with ``core_clk`` at the centre. Place the block so that the
-west edge faces the connection manager and the east edge the SATA link layers,
-because the port budgets assume that.
+Pins
+----
 
-============  ==========================  =======================================
-Interface     Budget at the block's pins  Clock
-============  ==========================  =======================================
-SAS streams   7.3 ns in and out           core_clk
-SATA streams  4.7 ns in and out           core_clk
-AXI4-Lite     12 ns in and out            cfg_clk
-============  ==========================  =======================================
+The SAS streams of ports 0 to 3 face west and the SATA streams east, both on
+met3, ports 0 and 1 beside the north band and ports 2 and 3 beside the south
+band. The AXI4-Lite slave, the interrupt, the test ports, the clocks and the
+resets are on the south edge, on met2, with ``core_clk`` at the centre.
 
-The budgets count from the mean clock arrival at the block's registers, so
-the chip's clock tree must deliver core_clk and cfg_clk to the block's clock
-pins with the latency that the block's timing views give.
+The tables below are generated from the final DEF by
+``scripts/pin_table.py`` (``--output doc/integration_pins.rst``), and
+``make handoff`` fails if they no longer match the DEF.
+
+.. include:: integration_pins.rst
+
+Clocks
+------
+
+Drive ``cfg_clk`` from ``core_clk`` divided by two, with rising edges aligned
+at the block's pins. The paths between the two clocks are timed as
+synchronous.
+
+The chip's clock tree must deliver each register outside the block at the
+block's mean insertion, because the port budgets count from that arrival.
+The insertion of the final layout at each corner, from the clock pin to the
+register clock pins, is:
+
+=============  ===  ========  =========  ========  =================
+Corner         RC   Min (ns)  Mean (ns)  Max (ns)  cfg_clk mean (ns)
+=============  ===  ========  =========  ========  =================
+ss_100C_1v60   max  3.031     3.563      3.993     3.321 (-0.242)
+tt_025C_1v80   nom  1.657     1.923      2.148     1.800 (-0.123)
+ff_n40C_1v95   min  1.108     1.267      1.404     1.181 (-0.086)
+=============  ===  ========  =========  ========  =================
+
+Min, Mean and Max are core_clk's, over 25,289 sinks (the 16 SRAM clock pins
+included). The last column is cfg_clk's mean over its 99 registers, with its
+offset from core_clk's mean in parentheses. Each figure is the middle of the
+early and late arrival, with buf_4 driving the clock pin as in the
+constraints. The figures come from ``build/handoff/stpb_cluster.clocks.rpt``
+of a clean build of commit 3087187, with views written at commit a65cc28 from
+stage 9_route, whose DEF is identical to the one that sign-off run signoff_3
+judged. Note that on this extraction the mean at ss is 3.563 ns, above the
+specification's 3.5 ns, where the flow's own extraction gave 3.436 ns in
+signoff_3.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that is left outside the block. An
+input may arrive up to its budget after the clock edge as seen at the block's
+mean insertion, and an output must reach the outside register its budget
+before the next such edge. The block is timed with a ``sky130_fd_sc_hd__buf_4``
+driving every input, clocks included, and 10 fF on every output. Its least
+input and output delays are 0 ns, so data you drive must hold until the mean
+insertion, and data the block drives is held at least until then.
+
+=========================  =====  =========  =======================  ===========
+Ports                      Edge   Clock      Budget outside           Left inside
+=========================  =====  =========  =======================  ===========
+``sasN_*``                 west   core_clk   7.3 ns of 13.333 ns      5.6 ns
+``sataN_*``                east   core_clk   4.7 ns of 13.333 ns      8.2 ns
+``axi_*``                  south  cfg_clk    12.0 ns of 26.667 ns     14.3 ns
+``scan_*``, ``test_mode``  south  the chain  2.667 ns of 13.333 ns,
+                                  clock      10 ns of 50 ns in shift
+``core_rst_n``             south  none       13.333 ns to its
+                                             synchronizer, 10 ns of
+                                             50 ns in shift
+``cfg_rst_n``              south  none       26.667 ns to its
+                                             synchronizer, 10 ns of
+                                             50 ns in shift
+=========================  =====  =========  =======================  ===========
+
+The budgets hold for inputs and outputs alike. What is left inside is after
+the 0.4 ns of setup uncertainty. ``scan_en`` and ``test_mode`` are timed
+against core_clk, each scan port against its chain's clock.
+
+In functional mode the reset pins are bounded by a path delay that ignores
+clock latency, with their hold cut, because each is synchronized inside the
+block. Repeat those bounds in the chip's constraints, since a Liberty model
+cannot carry them.
 
 Connection manager and link layers
 ----------------------------------
@@ -44,38 +109,188 @@ link error. The SATA link layer must end a frame whose last dword carries
 ``sataN_tx_err`` with an invalid CRC, because most of a long write has
 already gone to the drive when the error becomes known.
 
-Clocks and resets
------------------
+Resets
+------
 
-Drive ``cfg_clk`` from ``core_clk`` divided by two, with rising edges aligned
-at the block's pins: the paths between the two clocks are timed as
-synchronous. Both resets are low active and may assert at any time; release
-them in any order, since each has its own synchronizer inside the block.
-Hold ``cfg_rst_n`` low for at least three cfg_clk edges, because its
-synchronizer samples the pin on assertion as well as release. After
-a core reset the block asks each drive for a COMRESET on ``sataN_reset_req``,
-so the link layer must act on that pulse.
+Both resets are low active, may assert at any time and may be released in
+any order, because each domain has its own synchronizer. The rules are those
+of *Interface of stpb_cluster*, sections Clocks and resets, Resets of one
+domain and Drive reset.
+
+==============  ================================  =====================================
+Reset           Low for at least                  First access
+==============  ================================  =====================================
+``core_rst_n``  one core_clk period, which is     the third core_clk edge after release
+                advice only: it asserts
+                asynchronously, and its width is
+                not timed
+``cfg_rst_n``   three cfg_clk edges               the second cfg_clk edge after release
+==============  ================================  =====================================
+
+During a core reset, and for two synchronizer cycles after it, the stream
+``ready`` and ``valid`` outputs, ``sasN_open_ack`` and the AXI ready outputs
+are low. Each port then pulses ``sataN_reset_req`` within 8 core cycles and
+keeps its SATA side closed until the drive's signature FIS, so the link layer
+must act on that pulse. A register write whose effect falls inside a core
+reset is lost.
+
+The cfg synchronizer samples the pin on assertion as well as release. The AXI
+engine enters reset at the third cfg_clk edge after ``cfg_rst_n`` falls, and
+drops a transaction still in progress. From the second cfg_clk edge after
+release it answers as an idle slave. Traffic goes on meanwhile with the
+configuration in force. Signals between the domains are used only while both
+are out of reset.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, which the chip's met5 straps
-continue. Signals use met1 to met4 only. The static drop limit of 2% per rail
-is the block's share; the chip's grid adds its own drop on top.
+The block's supply pins are its met5 straps, listed in the strap table under
+Pins. They run horizontally across the whole die, 1.6 um wide, VSS from
+35.36 um and VDD from 48.96 um above the lower edge, each net at a pitch of
+27.2 um, 75 straps each. Continue every one of them with the chip's met5
+straps. The positions hold in R0 and MY. MX and R180 mirror them about the
+die's middle, which moves them off this 27.2 um grid, so the chip's grid
+must follow there.
+
+The static IR drop limit is 2% on each rail, counted from the chip's supply
+to the block's cells. The block's own share was 0.05% (0.90 mV) on each rail
+in sign-off run signoff_3, with the supply applied at every met5 strap, as
+sign-off does by default, and 6 mW for each SRAM (an estimate, as the SRAM
+views are typical only). That leaves 1.95% (35.1 mV at 1.8 V) for the chip's
+grid up to the block's straps.
 
 Test
 ----
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 14 and 15
-are on cfg_clk and the others on core_clk, so shift both clocks at 20 MHz
-with ``test_mode`` and ``scan_en`` high. ``scan_out`` is low while
-``test_mode`` is low. In test mode the reset synchronizers are bypassed, and
-the tester drives both resets directly.
+Every flop is a scan flop on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes clocks.
+
+======  ========  ============
+Chains  Clock     Length
+======  ========  ============
+0-13    core_clk  1805 or 1806
+14      cfg_clk   49
+15      cfg_clk   50
+======  ========  ============
+
+The lengths are those of the final layout's chain list
+(``build/pnr/scan_chains.txt``). To shift, hold ``test_mode`` and ``scan_en``
+high and both resets high, and run ``core_clk`` and ``cfg_clk`` as one
+20 MHz clock with the same rising edges. Drive ``scan_in`` away from the
+rising edge, such as after the falling edge, and sample ``scan_out`` after
+it. A pattern needs 1806 shift cycles. With ``scan_en`` low the next rising
+edge captures. In test mode the reset synchronizers are bypassed, so the
+tester drives both resets directly. ``scan_out`` is low while ``test_mode``
+is low. In functional mode, tie ``test_mode`` and ``scan_en`` low.
+
+Restricted cells
+----------------
+
+The block uses only the approved part of sky130_fd_sc_hd. The banned cells
+are those with drive strength 12 or 16 (decap_12 and clkbuf_16 included),
+mux4, the a2111 and o2111 families, every latch except the clock gates
+dlclkp and sdlclkp, every delay cell except dlygate4sd3_1, and the cells of
+sky130_ef_sc_hd.
+
+``scripts/approved_cells.tcl`` derives the restricted views from an
+installed kit. Run it as::
+
+   PDK_ROOT=/path/to/pdk tclsh scripts/approved_cells.tcl OUTPUT_FOLDER
+
+It reads the three corners' Liberty and the cell LEFs of
+``$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd``, and writes ``approved.txt``,
+``banned.txt`` with each cell's rules, ``dont_use.txt`` with glob patterns,
+Liberty and LEF copies without the banned cells and ``summary.txt``. It
+prints the count of each rule and the cells that each rule removed, and it
+fails if the corners list different cells or a copy still holds a banned
+cell. If the chip is held to the same list, give its flow these copies, not
+the kit's views.
+
+The hand-off's banned-cell check reads the netlist with supplies and the
+final DEF, fillers, taps, clock and hold buffers included, and keeps its
+result with the views (``stpb_cluster.cells.log``). On the views above it
+found none of 531,388 cells banned in either file:
+
+=========  =======  ===========  =======
+Family     Cells    Family       Cells
+=========  =======  ===========  =======
+decap      319,569  clkbuf       5,695
+tap        57,433   clock gate   4,416
+fill       45,729   clkinv       2,123
+logic      44,535   dlygate      337
+flop       25,372   diode        125
+inv        13,937   tie          116
+buf        11,993   SRAM         8
+=========  =======  ===========  =======
+
+Timing models
+-------------
+
+Each corner's Liberty model was written in a session with that corner alone,
+on the RC that sign-off pairs with it, and from constraints without
+``set_driving_cell``, so that no arc counts the clock pin's driver. It holds
+setup and hold arcs at every input and clock-to-output arcs at every output,
+against the clock pins, and the insertion of each clock.
+
+The hand-off compares each model with the block's own flat timing on the
+same parasitics, at 22 ports (SAS west, SATA east and AXI south, inputs and
+outputs): setup and hold at the inputs, and the latest and earliest
+clock-to-output at the outputs. They agreed within 5.9 ps at ss, 3.2 ps at
+tt and 2.6 ps at ff, against a tolerance of 10 ps. Apply the same derates to
+the model as to every other cell, 5% early and late, because the model's
+clock-to-output arcs are written without them, while its setup and hold arcs
+already hold them. The comparison does so.
+
+The model leaves out the following:
+
+* The SRAMs have a typical view only, derated by 10%, so every arc through an
+  SRAM is an estimate at the slow and fast corners.
+* Paths inside the block, which sign-off times flat.
+* Shift mode. The model is of the functional mode with the test controls
+  free, so the scan ports have arcs, but shift at the chip level is timed
+  with the shift budgets above.
+* The reset pins' path-delay bounds, which the chip's constraints must
+  repeat.
+* The port budgets' reference to the mean insertion. The arcs count from the
+  clock pins, so the chip's tree must balance to the insertion given above.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, an abstract LEF, the routed netlist with and
-without supplies, SPEF at min, nom and max RC, the SDC of both modes and one
-Liberty timing model per corner under ``build/handoff``. Each timing model is
-written in a session of its own, with only its corner loaded.
+``make handoff`` builds the layout to its final stage and writes the views
+under ``build/handoff``, each from the database that sign-off judges
+(``HANDOFF_STAGE``, 10_eco by default). Each Liberty model and clock report
+is written in a session of its own, with only its corner loaded.
+
+============================================  ============================================
+File                                          Content
+============================================  ============================================
+``stpb_cluster.gds``                          layout, merged from the final DEF
+``stpb_cluster.lef``                          abstract, every layer in use blocked
+``stpb_cluster.v``, ``stpb_cluster.pwr.v``    netlist without physical cells, and with
+                                              them and the supplies
+``stpb_cluster.{min,nom,max}.spef``           parasitics at each RC corner
+``stpb_cluster.{func,shift}.sdc``             constraints of both modes as timed
+``stpb_cluster_{corner}.lib``                 timing model of each corner
+``stpb_cluster.clocks.rpt``                   clock insertion at each corner
+``stpb_cluster.cells.log``                    banned-cell check with counts by family
+``stpb_cluster.stamp``                        stage, commit, state of the tree and the
+                                              checksum of every file above
+============================================  ============================================
+
+The views quoted in these notes came from stage 9_route of a clean build of
+commit 3087187, written at commit a65cc28, before the ECO stage existed. The
+final views are written from 10_eco and take the commit of the sign-off run.
+
+The view check reads the stamp and fails unless the views come from the
+stage and commit that you expect, from a clean tree, with every file
+unchanged since it was stamped. Give it the sign-off run's report, and it
+also fails unless that run judged the same DEF and GDS::
+
+   make handoff HANDOFF_COMMIT=COMMIT HANDOFF_SIGNOFF=OUT/report.json
+
+Note that a GDS merged again from the same DEF has another checksum, as it
+carries the time of writing. Write the views in the build that sign-off
+judged, without building the GDS again. ``make test-handoff`` shows the
+check failing on bad views, on views of another stage or commit, and on a
+model with one arc changed.
