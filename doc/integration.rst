@@ -206,10 +206,11 @@ fails if the corners list different cells or a copy still holds a banned
 cell. If the chip is held to the same list, give its flow these copies, not
 the kit's views.
 
-The hand-off's banned-cell check reads the netlist with supplies and the
-final DEF, fillers, taps, clock and hold buffers included, and keeps its
-result with the views (``stpb_cluster.cells.log``). On the views above it
-found none of 531,388 cells banned in either file:
+The hand-off's banned-cell check reads both delivered netlists and the final
+DEF, fillers, taps, clock and hold buffers included, and keeps its result
+with the views (``stpb_cluster.cells.log``). On the views above it found no
+banned cell. The netlist with supplies and the DEF hold the same 531,388
+cells:
 
 =========  =======  ===========  =======
 Family     Cells    Family       Cells

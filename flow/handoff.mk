@@ -150,11 +150,11 @@ $(HANDOFF_GDS): $(PNR_DIR)/$(DESIGN).gds $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The banned-cell check of the delivered netlist with supplies and of the final DEF, fillers included
+# The banned-cell check of both delivered netlists and of the final DEF, fillers included
 handoff-cells: $(HANDOFF_CELLS)
-$(HANDOFF_CELLS): $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HANDOFF_DEF) $(LIB_DIR)/summary.txt scripts/check_banned.tcl
+$(HANDOFF_CELLS): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HANDOFF_DEF) $(LIB_DIR)/summary.txt scripts/check_banned.tcl
 	rm -f $@
-	tclsh scripts/check_banned.tcl -lib $(LIB_DIR) $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HANDOFF_DEF) > $@.part 2>&1; \
+	tclsh scripts/check_banned.tcl -lib $(LIB_DIR) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HANDOFF_DEF) > $@.part 2>&1; \
 	  status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(HANDOFF_SOURCE) $(FLOW_DIR)/handoff.tcl $(SDC_FILES) $(filter-out min nom max,$(HANDOFF_RC_RULES))
