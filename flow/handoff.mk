@@ -128,7 +128,7 @@ test-handoff:
 	  "swapped|FAIL  ff_n40C_1v95 is faster|$$good --liberty ss_100C_1v60=$$fast --liberty tt_025C_1v80=$$typical --liberty ff_n40C_1v95=$$slow" \
 	  "rc_swapped|FAIL  capacitance rises|$(HANDOFF_GOOD) $(HANDOFF_LIBERTY) --spef min=$(HANDOFF_DIR)/$(DESIGN).max.spef --spef max=$(HANDOFF_DIR)/$(DESIGN).min.spef" \
 	  "other_stage|FAIL  the views come from stage|$$good $(HANDOFF_LIBERTY) --stage $(HANDOFF_OTHER_STAGE)" \
-	  "other_commit|FAIL  the views come from commit|$$good $(HANDOFF_LIBERTY) --commit $$(git rev-parse HEAD~1)" \
+	  "other_commit|FAIL  the views come from commit|$$good $(HANDOFF_LIBERTY) --commit $$(git rev-parse $(HANDOFF_COMMIT)~1)" \
 	  "modified_tree|FAIL  the tree was clean|$$good $(HANDOFF_LIBERTY) --stamp $(HANDOFF_BAD)/modified.stamp" \
 	  "signoff_other|FAIL  the sign-off run judged this DEF|$$good $(HANDOFF_LIBERTY) --signoff $(HANDOFF_BAD)/signoff_other.json" \
 	  "gds_other|FAIL  the GDS places the DEF's|$$good --gds $(HANDOFF_GDS) $(HANDOFF_LIBERTY) --def $(PNR_DIR)/$(HANDOFF_OTHER_STAGE).def" \
