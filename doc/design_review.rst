@@ -251,10 +251,10 @@ specification's clocking and floorplan sections.
        first of three fanout-8 levels (0.64 ns) and leave the channel's
        sinks outside every region.
      - high
-     - The tree halves each band quarter's sinks three times down to 64
-       groups of about 79 sinks, with two tips each. Sinks outside the
-       bands go to the nearer band half, and each SRAM clock pin has a leaf
-       of its own.
+     - The tree halves each band quarter's sinks four times down to 128
+       groups of about 40 sinks, with a tip for every four leaves. Sinks
+       outside the bands go to the nearer band half, and each SRAM clock pin
+       has a leaf of its own.
      - The clock stage's counts of groups, tips and leaves, and the stage
        tables of the run record.
    * - DR21
@@ -282,7 +282,7 @@ specification's clocking and floorplan sections.
        smaller and leaves whose registers are more than 0.25 ns late are
        split.
      - ``make clock-report`` on the routed layout: the latest register at
-       3.354 ns at ss.
+       3.246 ns at ss.
    * - DR24
      - A gate with 9 registers spread over 80 um routes about 200 um
        (55.5 fF) and reaches 174 ps of slew at tt.
@@ -308,7 +308,7 @@ specification's clocking and floorplan sections.
      - The clock stage counts the sinks between the SRAM rows' outer edges
        and their distance from the band, and hangs each on the nearer band
        half; the SRAM write clock pins in the gaps get leaves beside them.
-       No register is placed in the channel in this layout, so no channel
-       branch is built.
+       In this layout one gate lies 66 um past its band's edge and no
+       register is in the channel, so no channel branch is built.
      - The clock stage's count of sinks outside the bands; the clock
        report's figures for the SRAM pins.

@@ -180,20 +180,20 @@ about twice as long, so the tree is built from clkinv_8 and the clock gate is
 its only stage that does not invert. Every sink sits at an even inversion
 depth, and every sink of a kind sits at the same depth:
 
-* A spine of two inverters climbs from the pin through the south band and the
-  centre gap to the channel between the SRAM rows.
+* A spine inverter at the pin drives a wire up through the south band and
+  the centre gap to the channel between the SRAM rows.
 * Two channel arms run west and east along the channel to the west and east
   gaps, and a gap arm runs from there up and down each gap to the middle of
   each band.
 * Each band is cut into a west and an east half at the pin. Each half's
   sinks are cut by count into an outer and an inner quarter, and a band arm
   at the gap feeds the middle of each quarter.
-* Three levels halve each quarter's sinks by count, across the longer side
-  of their spread, down to 64 groups of about 79 sinks. A node stands at the
-  centroid of the sinks it serves.
-* Each group has two tip inverters, and each tip up to four leaf inverters of
-  up to 13 sinks. The sinks of a leaf are clock gates, SRAM clock pins and
-  the pairs below.
+* Four levels halve each quarter's sinks by count, across the longer side
+  of their spread, down to 128 groups of about 40 sinks. A node stands at
+  the centroid of the sinks it serves.
+* Each group has a tip inverter for every four leaf inverters of up to 13
+  sinks, usually one. The sinks of a leaf are clock gates and the pairs
+  below, and each SRAM clock pin has a leaf of its own beside it.
 * A clock gate (sdlclkp_4) drives at most 9 registers within 80 um, with no
   buffer after it, because at tt its output slew reaches the 150 ps bar near
   47 fF.
@@ -212,23 +212,25 @@ printed by ``scripts/clock_budget.py`` for a rising edge at the pin:
 Stage                 Cell         Wire    Layer  Load      Delay      Slew       Arrival     Output
                                    (um)           (fF)      (ns)       (ns)       (ns)        edge
 ====================  ===========  ======  =====  ========  =========  =========  ==========  ======
-spine, first          clkinv_8        513  met4         96      0.225      0.188       0.225  fall  
-spine, second         clkinv_8        513  met4        117      0.255      0.210       0.480  rise  
-channel arm           clkinv_8        773  met3        207      0.405      0.379       0.885  fall  
-gap arm               clkinv_8        739  met4        150      0.391      0.279       1.275  rise  
-band arm              clkinv_8        440  met3        115      0.305      0.230       1.580  fall  
-quarter               clkinv_8        400  met3        127      0.286      0.227       1.866  rise  
-eighth                clkinv_8        285  met4         83      0.240      0.171       2.105  fall  
-group pair            clkinv_8        350  met3        157      0.293      0.270       2.398  rise  
-tip                   clkinv_8        250  met2        115      0.319      0.229       2.717  fall  
-leaf                  clkinv_8        300  met2         93      0.260      0.177       2.977  rise  
-clock gate            sdlclkp_4       150  met1         47      0.488      0.248       3.465  rise  
-stand-in, first       clkinv_1         10  met1         12      0.244      0.194       3.221  fall  
-stand-in, second      clkinv_4        150  met1         47      0.217      0.160       3.438  rise  
+spine                 clkinv_8       1026  met4        193      0.363      0.354       0.363  fall  
+channel arm           clkinv_8        773  met3        207      0.449      0.365       0.812  rise  
+gap arm               clkinv_8        739  met4        150      0.397      0.295       1.209  fall  
+band arm              clkinv_8        440  met3        115      0.300      0.219       1.509  rise  
+quarter               clkinv_8        400  met3        127      0.296      0.241       1.805  fall  
+eighth                clkinv_8        285  met4         83      0.237      0.165       2.042  rise  
+sixteenth             clkinv_8        200  met3         84      0.212      0.167       2.254  fall  
+group pair            clkinv_8        140  met4         61      0.176      0.124       2.430  rise  
+tip                   clkinv_8        200  met2        109      0.241      0.208       2.672  fall  
+leaf                  clkinv_8        300  met2         93      0.250      0.175       2.921  rise  
+clock gate            sdlclkp_4       150  met1         47      0.487      0.248       3.409  rise  
+stand-in, first       clkinv_1         10  met1         12      0.243      0.194       3.164  fall  
+stand-in, second      clkinv_4        150  met1         47      0.217      0.160       3.381  rise  
 ====================  ===========  ======  =====  ========  =========  =========  ==========  ======
 
-That is about 3.47 ns at the latest register, so each stage must be measured
-against it. The clock stage writes the stages of the latest register's and
+That is about 3.41 ns at the latest register, so each stage must be measured
+against it. A spine of two inverters, as first planned, took 0.48 ns where one
+takes 0.36 ns, and the stage it saves pays for the fourth level of halving,
+which keeps the groups small enough for one tip each. The clock stage writes the stages of the latest register's and
 the earliest port register's clock paths with their delays and slews, and
 ``make clock-report`` does the same on the extracted layout.
 
@@ -236,15 +238,18 @@ Sink counts differ by a factor of about three between the gaps' columns,
 because the registers crowd around the tag maps and the SRAM ports. The tree
 therefore cuts by count rather than by area below the band arms, so that
 every branch of one depth drives a similar load. After the tree is built, a
-leaf whose registers see the clock more than 0.2 ns before the mean of all
-registers is made one size smaller (clkinv_4, then clkinv_2), which delays
-its own registers and no others. The trunk nets (spine, channel, gap and band
+leaf whose registers see the clock more than 0.15 ns before the mean of all
+registers is made one size smaller (clkinv_4, then clkinv_2) while its
+output slew at ss stays under 0.3 ns, which delays its own registers. A tip
+or leaf whose latest register lies more than 0.3 ns after the mean shares
+its loads with a second cell of its size on the same net. The trunk nets (spine, channel, gap and band
 arms) have double spacing on met3 and met4.
 
 The cfg_clk tree has an inverter at its pin, leaf inverters over its gates
-and pairs, and pairs of clkinv_2 at the pin that delay it until its mean
-insertion lies within about 0.1 ns of core_clk's mean, as measured on the
-placed layout.
+and pairs, and pairs of clkinv_2 at the pin that delay it to about 0.25 ns
+before core_clk's mean insertion on the placed layout. The placement estimate
+prices core_clk's long arms slower than their extraction, so after routing
+the two means lie within about 0.1 ns.
 
 Scan
 ----

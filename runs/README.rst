@@ -22,16 +22,16 @@ repair buffers included, and utilization counts the SRAMs too.
      - Cell area (mm2)
      - Utilization
    * - `clock_tree_h`_
-     - 538fadb
+     - this record's
      - 3
      - detailed route, clock report
-     - +0.299
+     - +0.605
      - 0
-     - +0.054
-     - 300 gcells
+     - +0.057
+     - 262 gcells
      - 0
-     - 1.368
-     - 53.9%
+     - 1.375
+     - 54.0%
    * - `signoff_3`_
      - c664ead
      - 3

@@ -11,17 +11,17 @@ import sys
 # Lengths follow the frozen floorplan: pin at the south centre, channel at y 1048,
 # gaps at x 900, 1673 and 2447, band middles at y 307 and 1787. Below the band
 # arm the lengths are those of a quarter of about 800 by 570 um whose sinks
-# are halved three times by count.
+# are halved four times by count.
 STAGES = [
-    ("spine, first", "clkinv_8", 513, "met4", [("clkinv_8", 1)], 0.0),
-    ("spine, second", "clkinv_8", 513, "met4", [("clkinv_8", 2)], 0.0),
+    ("spine", "clkinv_8", 1026, "met4", [("clkinv_8", 2)], 0.0),
     ("channel arm", "clkinv_8", 773, "met3", [("clkinv_8", 2)], 0.0),
     ("gap arm", "clkinv_8", 739, "met4", [("clkinv_8", 2)], 0.0),
     ("band arm", "clkinv_8", 440, "met3", [("clkinv_8", 1)], 0.0),
     ("quarter", "clkinv_8", 400, "met3", [("clkinv_8", 2)], 0.0),
     ("eighth", "clkinv_8", 285, "met4", [("clkinv_8", 2)], 0.0),
-    ("group pair", "clkinv_8", 350, "met3", [("clkinv_8", 4)], 0.0),
-    ("tip", "clkinv_8", 250, "met2", [("clkinv_8", 4)], 0.0),
+    ("sixteenth", "clkinv_8", 200, "met3", [("clkinv_8", 2)], 0.0),
+    ("group pair", "clkinv_8", 140, "met4", [("clkinv_8", 2)], 0.0),
+    ("tip", "clkinv_8", 200, "met2", [("clkinv_8", 4)], 0.0),
     ("leaf", "clkinv_8", 300, "met2", [("sdlclkp_4:CLK", 13)], 0.0),
     ("clock gate", "sdlclkp_4", 150, "met1", [("sdfrtp_1:CLK", 9)], 0.0),
 ]

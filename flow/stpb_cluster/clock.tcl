@@ -122,11 +122,11 @@ set tree_sinks [clock_loads $core_net]
 # only stage that does not invert. The spine, the channel arms and the gap
 # arms carry the clock from the south pin to the middle of each logic band,
 # so that the south band is reached by the same stages as the north band.
+# One spine inverter drives the whole 1 mm to the channel in 0.36 ns, where
+# two took 0.48 ns.
 set inverter sky130_fd_sc_hd__clkinv_8
-set spine_first [add_clock_stage clock_spine_0 $inverter $pin_x [expr {$core_ly + 2.0}] $core_net]
-set spine_second [add_clock_stage clock_spine_1 $inverter $pin_x [expr {($core_ly + $channel_y) / 2}] \
-  [clock_output $spine_first]]
-set trunk_nets [list [clock_output $spine_first] [clock_output $spine_second]]
+set spine [add_clock_stage clock_spine $inverter $pin_x [expr {$core_ly + 2.0}] $core_net]
+set trunk_nets [list [clock_output $spine]]
 
 # Share the gates, pairs and SRAM clock pins among the quarters of each band
 # A sink goes to the nearer band and to its west or east half. Each half's
@@ -163,15 +163,16 @@ foreach band {south north} {
 }
 
 # Build the channel, gap and band arms, then an H-tree over each quarter
-# A band arm at the gap feeds the middle of each neighbouring quarter. Three
+# A band arm at the gap feeds the middle of each neighbouring quarter. Four
 # more levels halve the quarter's sinks, so that every group of the same
 # depth holds about as many sinks wherever the registers crowd. Without the
-# band arm, a gap arm that fed both quarters took 0.57 ns.
+# band arm, a gap arm that fed both quarters took 0.57 ns, and with three
+# levels the groups of 80 sinks needed tips of up to 0.55 ns.
 set tip_groups {}
 foreach side {west east} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] offset {-3.0 3.0} \
     side_quarters [list {0 1} {2 3}] {
   set channel_arm [add_clock_stage clock_channel_$side $inverter [expr {$pin_x + $offset}] $channel_y \
-    [clock_output $spine_second]]
+    [clock_output $spine]]
   lappend trunk_nets [clock_output $channel_arm]
   foreach band {south north} band_offset {-3.0 3.0} {
     lassign [dict get $bands $band] band_lo band_hi
@@ -185,19 +186,18 @@ foreach side {west east} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] offset {
         $band_middle [clock_output $gap_arm]]
       lappend trunk_nets [clock_output $band_arm]
       lappend tip_groups {*}[build_h_tree [dict get $quarter_sinks $band,$index] [clock_output $band_arm] \
-        clock_h_${side}_${band}_$name 3 $inverter]
+        clock_h_${side}_${band}_$name 4 $inverter]
     }
   }
 }
 progress "[llength $trunk_nets] trunk nets, [llength $tip_groups] tip groups"
 
 # Drive each group's sinks from leaf inverters and the leaves from tip inverters
-# Groups are cut by count alone: a leaf drives up to 13 sinks, and each group
-# gets two tips, so that every node above the tips drives four. Leaves cut by
-# spread as well came out in uneven numbers, and a tip with six of them took
-# 0.55 ns. Each SRAM clock pin gets a leaf of its own beside it: the write
-# clock pins face the gaps, some 400 um from the nearest band leaf, and a
-# band leaf that reached them gave them 0.30 ns of slew at tt.
+# Groups are cut by count alone: a leaf drives up to 13 sinks and a tip up to
+# 4 leaves. Leaves cut by spread as well came out in uneven numbers. Each SRAM
+# clock pin gets a leaf of its own beside it: the write clock pins face the
+# gaps, some 400 um from the nearest band leaf, and a band leaf that reached
+# them gave them 0.30 ns of slew at tt.
 set leaf_fanout 13
 set tips 0
 set leaf_insts {}
@@ -213,7 +213,7 @@ foreach group $tip_groups {
   foreach item $sram_pins {
     lappend leaf_groups [list [lindex $item 0] [lindex $item 1] [list $item]]
   }
-  set tip_fanout [expr {max(1, ([llength $leaf_groups] + 1) / 2)}]
+  set tip_fanout 4
   foreach tip_group [split_by_location $leaf_groups $tip_fanout 100000.0] {
     lassign [centroid $tip_group] x y
     set tip [add_clock_stage clock_tip_${group_index}_$tips $inverter $x $y $feed]
@@ -304,37 +304,45 @@ for {set round 0} {$round < 4} {incr round} {
 }
 progress "$resized leaf resizes to slow early registers"
 
-# Split the leaves whose registers see the clock late
-# A leaf whose registers' mean arrival lies more than 0.25 ns after the mean
-# shares its sinks with a new leaf on the same tip. The latest of them were
-# port registers of the tag maps, 0.46 ns after the mean at ss, against the
-# 0.5 ns that the port budgets allow.
-set leaf_late 0.25
-estimate_parasitics -placement
-set arrivals [arrival_by_pin core_clk]
-set aim [expr {[mean [dict values $arrivals]] + $leaf_late}]
-set split 0
-dict for {leaf pins} $leaf_registers {
-  set known [lmap pin $pins { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
-  set loads [clock_loads [clock_output $leaf]]
-  if {[llength $known] == 0 || [mean $known] <= $aim || [llength $loads] < 2} {
-    continue
+# Split the tips and leaves whose registers see the clock late
+# A tip or leaf whose latest register lies more than 0.3 ns after the mean
+# shares its loads with a new cell of its size on the same net, tips first
+# and then leaves, each timed afresh. The latest registers were port
+# registers of the tag maps, 0.46 ns after the mean at ss, against the 0.5 ns
+# that the port budgets allow, below tips of 0.42 ns that drove four leaves
+# over a wide group.
+set late_limit 0.3
+set tip_insts [lmap inst [$block getInsts] {expr {[string match clock_tip_* [$inst getName]] ? $inst : [continue]}}]
+foreach kind {tips leaves} insts [list $tip_insts $leaf_insts] {
+  estimate_parasitics -placement
+  set arrivals [arrival_by_pin core_clk]
+  set aim [expr {[mean [dict values $arrivals]] + $late_limit}]
+  set split 0
+  foreach inst $insts {
+    if {$inst in $sram_leaves} {
+      continue
+    }
+    set known [lmap pin [clock_sinks $inst] { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
+    set loads [clock_loads [clock_output $inst]]
+    if {[llength $known] == 0 || [tcl::mathfunc::max {*}$known] <= $aim || [llength $loads] < 2} {
+      continue
+    }
+    set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
+    lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
+    lassign [centroid $moved] x y
+    set twin [add_clock_stage [$inst getName]_late [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
+    lassign [centroid $kept] x y
+    $inst setLocation [expr {[micron $x] - [[$inst getMaster] getWidth] / 2}] [micron $y]
+    incr split
   }
-  set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
-  lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
-  lassign [centroid $moved] x y
-  set twin [add_clock_stage [$leaf getName]_late [[$leaf getMaster] getName] $x $y [[$leaf findITerm A] getNet]]
-  move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
-  lassign [centroid $kept] x y
-  $leaf setLocation [expr {[micron $x] - [[$leaf getMaster] getWidth] / 2}] [micron $y]
-  incr split
+  legalize_placement
+  progress "$split late $kind split"
 }
-legalize_placement
-progress "$split late leaves split"
 
 # Report the insertion from the pin, without the outside driver
 estimate_parasitics -placement
-set chip_delay [get_property [get_pins clock_spine_0/A] arrival_max_rise]
+set chip_delay [get_property [get_pins clock_spine/A] arrival_max_rise]
 set core_arrivals [clock_arrivals core_clk]
 set core_mean [expr {[mean $core_arrivals] - $chip_delay}]
 set core_latest [expr {[tcl::mathfunc::max {*}$core_arrivals] - $chip_delay}]
@@ -342,10 +350,13 @@ set core_earliest [expr {[tcl::mathfunc::min {*}$core_arrivals] - $chip_delay}]
 progress [format "core_clk insertion at ss %.3f to %.3f ns, mean %.3f ns, outside driver %.3f ns" \
   $core_earliest $core_latest $core_mean $chip_delay]
 
-# Delay cfg_clk to 0.1 ns before the mean arrival of core_clk
+# Delay cfg_clk to 0.25 ns before the mean arrival of core_clk
 # Pairs of inverters at the pin are added one at a time until the means lie
-# within half a pair of that aim.
-set cfg_lead 0.1
+# within half a pair of that aim. The placement estimate prices core_clk's
+# long arms about 0.3 ns slower than their extraction after routing, while
+# the short cfg_clk chain keeps its delay, so an aim of 0.1 ns left cfg_clk
+# 0.22 ns after core_clk in the routed layout.
+set cfg_lead 0.25
 set cfg_chip [get_property [get_pins clock_cfg_root/A] arrival_max_rise]
 set cfg_mean [expr {[mean [clock_arrivals cfg_clk]] - $cfg_chip}]
 set step 0.0
