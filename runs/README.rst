@@ -22,7 +22,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - Cell area (mm2)
      - Utilization
    * - `clock_tree_h`_
-     - this record's
+     - f6acf18
      - 3
      - detailed route, clock report
      - +0.605
