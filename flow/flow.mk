@@ -44,6 +44,12 @@ DESIGN_VIEWS = $(TECH_LEF) $(SC_LEF) $(RC_FILE) $(LIB_VIEWS)
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
 ROUTE_STAGES = 7_cts 8_groute 9_route
 
+# Corners of the routed stages' timing, each with the kit's extraction rules
+TIMING_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_DIR  ?= $(PDK_ROOT)/$(PDK)/libs.tech/openlane
+RC_RULES       = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+stage_spefs    = $(foreach corner,$(TIMING_CORNERS),$(PNR_DIR)/$(1).$(corner).spef)
+
 # The clock stage may read the placed database of another run's folder
 PLACE_DIR ?= $(PNR_DIR)
 export PLACE_DIR
@@ -81,18 +87,18 @@ gplace: $(PNR_DIR)/5_scan_stitch.odb
 place: $(PNR_DIR)/6_place.odb
 cts: $(PNR_DIR)/7_cts.odb
 groute: $(PNR_DIR)/8_groute.odb
-route: $(PNR_DIR)/9_route.odb
-gds: $(PNR_DIR)/$(DESIGN).gds
+route: $(PNR_DIR)/9_route.odb $(REPORTS_DIR)/9_route.slack
+gds: $(PNR_DIR)/$(DESIGN).gds $(REPORTS_DIR)/9_route.slack
 
 # A stage reruns only when the checksum of its inputs changes: the sum file is
 # rewritten, and so dated anew, only when its content differs.
 define stage_rules
-$(PNR_DIR)/$(1).sum: FORCE $(filter %.odb,$($(1)_INPUTS))
+$(PNR_DIR)/$(1).sum: FORCE $(filter %.odb %.spef,$($(1)_INPUTS))
 	@mkdir -p $(PNR_DIR)
 	@for input in $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS); do \
 	  test -s $$$$input || { echo "$(1): missing input $$$$input" >&2; exit 1; }; \
 	done
-	@sha256sum $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS) > $$@.new
+	@{ sha256sum $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS) && echo "settings: $$($(1)_SETTINGS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
@@ -107,11 +113,53 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
 endef
 $(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $(call stage_rules,$(stage))))
 
+# Parasitics and timing of the routed stages, as sign-off reads them
+# The layout tool's own extraction gave 9% more capacitance than sign-off's
+# with the same rules, and 0.235 ns less setup slack on the worst path, so
+# OpenROAD extracts the stage's DEF, one corner a session, as sign-off does.
+# A stage that left the layout of the stage before it as it was takes that
+# stage's parasitics.
+define timing_rules
+$(call stage_spefs,$(1)) &: $(PNR_DIR)/$(1).odb $(FLOW_DIR)/extract.tcl $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(2),$(call stage_spefs,$(2)))
+	@rm -f $(call stage_spefs,$(1))
+	@if [ -n "$(2)" ] && cmp -s $(PNR_DIR)/$(1).def $(PNR_DIR)/$(2).def; then \
+	  echo "== $(1): layout as in $(2), parasitics copied"; \
+	  for corner in $(TIMING_CORNERS); do cp $(PNR_DIR)/$(2).$$$$corner.spef $(PNR_DIR)/$(1).$$$$corner.spef || exit 1; done; \
+	  exit 0; \
+	fi; \
+	echo "== $(1): extracting $(PNR_DIR)/$(1).def at $(TIMING_CORNERS)"; \
+	start=$$$$(date +%s); pids=""; \
+	for pair in $(RC_RULES); do \
+	  corner=$$$${pair%:*}; \
+	  EXTRACT_DEF=$(PNR_DIR)/$(1).def EXTRACT_SPEF=$(PNR_DIR)/$(1).$$$$corner.spef \
+	    EXTRACT_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$$$${pair#*:}.calibre \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit $(FLOW_DIR)/extract.tcl > $(PNR_DIR)/$(1).$$$$corner.extract.log 2>&1 & \
+	  pids="$$$$pids $$$$!"; \
+	done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	grep -h "^extract: wrote" $(foreach corner,$(TIMING_CORNERS),$(PNR_DIR)/$(1).$(corner).extract.log); \
+	echo "== $(1): extraction exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	exit $$$$status
+	@for spef in $(call stage_spefs,$(1)); do test -s $$$$spef || { echo "$(1): no parasitics $$$$spef" >&2; exit 1; }; done
+
+$(REPORTS_DIR)/$(1).slack: $(call stage_spefs,$(1)) $(FLOW_DIR)/timing.tcl $(SDC_FILES) $(LATE_COMMON) $(FLOW_COMMON)
+	@echo "== $(1): timing on the extracted parasitics"
+	@rm -f $$@ $(REPORTS_DIR)/$(1).paths.rpt
+	@for corner in $(TIMING_CORNERS); do \
+	  STAGE=$(1) TIMING_CORNER=$$$$corner $(PNR) -log $(PNR_DIR)/$(1).$$$$corner.timing.log $(FLOW_DIR)/timing.tcl \
+	    || { echo "$(1): timing at $$$$corner failed, log $(PNR_DIR)/$(1).$$$$corner.timing.log" >&2; rm -f $$@; exit 1; }; \
+	done
+	@test -s $$@ || { echo "$(1): no timing report $$@" >&2; exit 1; }
+	@grep -h "^extracted" $$@
+endef
+$(eval $(call timing_rules,9_route))
+
 # Clock insertion at the three corners, one session each
 CLOCK_STAGE   ?= 8_groute
 CLOCK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_FIGURES  = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/$(CLOCK_STAGE).clock.$(corner))
-CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,$(if $(filter 9_route,$(CLOCK_STAGE)),$(PNR_DIR)/9_route.spef,global_routing))
+# A routed stage is timed on its own corner's extraction
+CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,$(if $(filter 9_route,$(CLOCK_STAGE)),$(PNR_DIR)/$(CLOCK_STAGE).$$corner.spef,global_routing))
 clock-report: scripts/clock_report.tcl
 	@test -s $(PNR_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no database $(PNR_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
 	@mkdir -p $(REPORTS_DIR)

@@ -43,7 +43,12 @@ proc report_stage_figures {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     incr count([$master getName])
-    incr kinds([cell_kind $inst])
+    set kind [cell_kind $inst]
+    incr kinds($kind)
+    # Leave the fill out of the utilization
+    if {$kind eq "fill"} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -85,6 +90,8 @@ proc cell_kind {inst} {
     return SRAMs
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     return taps
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    return fill
   } elseif {[$inst findITerm GCLK] ne "NULL"} {
     return "clock gates"
   } elseif {[$inst findITerm SCD] ne "NULL"} {

@@ -35,18 +35,30 @@ proc read_layout_views {} {
   }
 }
 
-proc read_timing_views {} {
-  require_files "slow Liberty" $::SLOW_LIBS
-  require_files "fast Liberty" $::FAST_LIBS
+# Reads the slow and the fast corner, or the corners named
+proc read_timing_views {{corners {}}} {
+  if {[llength $corners] == 0} {
+    set corners [list $::SLOW_CORNER $::FAST_CORNER]
+  }
   require_files "macro Liberty" $::MACRO_LIBS
   require_files "dont_use list" [list $::DONT_USE_FILE]
-  define_corners $::SLOW_CORNER $::FAST_CORNER
-  foreach lib [concat $::SLOW_LIBS $::MACRO_LIBS] {
-    read_liberty -corner $::SLOW_CORNER $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [corner_libs $corner]
+    require_files "Liberty of $corner" $libs
+    foreach lib [concat $libs $::MACRO_LIBS] {
+      read_liberty -corner $corner $lib
+    }
   }
-  foreach lib [concat $::FAST_LIBS $::MACRO_LIBS] {
-    read_liberty -corner $::FAST_CORNER $lib
+}
+
+proc corner_libs {corner} {
+  if {$corner eq $::SLOW_CORNER} {
+    return $::SLOW_LIBS
+  } elseif {$corner eq $::FAST_CORNER} {
+    return $::FAST_LIBS
   }
+  return [lsort [glob -nocomplain $::LIB_DIR/sky130_fd_sc_hd__$corner*.lib]]
 }
 
 proc apply_restricted_list {} {
@@ -79,10 +91,10 @@ proc open_netlist {} {
   progress "netlist $::NETLIST linked"
 }
 
-proc open_stage {previous} {
+proc open_stage {previous {corners {}}} {
   set database $::RESULTS_DIR/$previous.odb
   require_files "database of $previous" [list $database]
-  read_timing_views
+  read_timing_views $corners
   read_db $database
   apply_restricted_list
   source $::RC_FILE
@@ -98,7 +110,7 @@ proc save_stage {} {
 }
 
 # Reads an SDC into a mode and records every object query that found nothing.
-proc read_constraints {mode path} {
+proc read_constraints {mode path {corner {}}} {
   require_files "constraints of mode $mode" [list $path]
   if {![info exists ::unmatched_queries]} {
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -119,9 +131,12 @@ proc read_constraints {mode path} {
   read_sdc -mode $mode $path
   set ::recording_queries 0
 
-  # A mode after the first is timed at the slow corner only
+  # A mode after the first is timed at the slow corner, or at the corner named
+  if {$corner eq ""} {
+    set corner $::SLOW_CORNER
+  }
   if {[llength [get_scenes -modes $mode]] == 0} {
-    define_scene ${mode}_$::SLOW_CORNER -mode $mode -liberty [concat $::SLOW_LIBS $::MACRO_LIBS]
+    define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] $::MACRO_LIBS]
   }
   progress "constraints of mode $mode read from $path"
 }
@@ -133,4 +148,27 @@ proc legalize_placement {} {
   optimize_mirroring
   check_placement -verbose
   progress "cells legalized"
+}
+
+# Fills the rows with the approved filler and decap cells
+# decap_12 is left out, as the restricted library bars it.
+proc fill_rows {} {
+  set approved_file $::LIB_DIR/approved.txt
+  require_files "approved cell list" [list $approved_file]
+  set channel [open $approved_file]
+  set fillers {}
+  foreach name [split [read $channel] "\n"] {
+    set name [string trim $name]
+    if {[regexp {^sky130_fd_sc_hd__(fill|decap)_[0-9]+$} $name] && $name ne "sky130_fd_sc_hd__decap_12"} {
+      lappend fillers $name
+    }
+  }
+  close $channel
+  if {[llength $fillers] == 0} {
+    error "no filler cell in $approved_file"
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  progress "rows filled with [join $fillers {, }]"
 }

@@ -10,7 +10,6 @@ set stage $::env(STAGE)
 
 if {$stage eq "9_route"} {
   stage_begin 9_route
-  file delete $REPORTS_DIR/9_route.slack
   open_stage 8_groute
   set ::env(TEST_CONTROLS_FREE) 1
   set ::clock_tree_built 1
@@ -54,41 +53,15 @@ if {$stage eq "9_route"} {
   close $channel
   progress "$violations routing violations"
 
-  # Time on extracted parasitics, kept for the clock report
-  extract_parasitics -ext_model_file [file dirname $RC_FILE]/rcx_patterns.rules
-  write_spef $RESULTS_DIR/9_route.spef
-  read_spef $RESULTS_DIR/9_route.spef
-  report_corner_slack "extracted"
-  report_stage_figures
-
-  # Fill the rows with the approved filler and decap cells
-  # decap_12 is left out, as the restricted library bars it.
-  set approved_file $LIB_DIR/approved.txt
-  require_files "approved cell list" [list $approved_file]
-  set channel [open $approved_file]
-  set fillers {}
-  foreach name [split [read $channel] "\n"] {
-    set name [string trim $name]
-    if {[regexp {^sky130_fd_sc_hd__(fill|decap)_[0-9]+$} $name] && $name ne "sky130_fd_sc_hd__decap_12"} {
-      lappend fillers $name
-    }
-  }
-  close $channel
-  if {[llength $fillers] == 0} {
-    error "route: no filler cell in $approved_file"
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  progress "rows filled with [join $fillers {, }]"
+  # Fill the rows
+  fill_rows
 
   # Check and save
+  # The layout is timed after this stage, on the kit's extraction of its DEF.
   check_flow_state 1
   set channel [open $REPORTS_DIR/9_route.route w]
   puts $channel "violations $violations"
   puts $channel "antenna $antenna_nets"
-  puts $channel "setup [format %.3f [worst_slack -max -scene $SLOW_CORNER]]"
-  puts $channel "hold [format %.3f [worst_slack -min -scene $FAST_CORNER]]"
   close $channel
   save_stage
   exit
