@@ -42,7 +42,7 @@ LIB_VIEWS    = $(sort $(wildcard $(LIB_DIR)/*.lib) $(MACRO_LEFS) $(MACRO_LIBS) $
 DESIGN_VIEWS = $(TECH_LEF) $(SC_LEF) $(RC_FILE) $(LIB_VIEWS)
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place
-ROUTE_STAGES = 7_cts 8_groute 9_route
+ROUTE_STAGES = 7_cts 8_groute 9_route 10_eco
 
 # Corners of the routed stages' timing, each with the kit's extraction rules
 TIMING_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -64,6 +64,8 @@ export PLACE_DIR
 7_cts_INPUTS         = $(PLACE_DIR)/6_place.odb $(FLOW_DIR)/clock.tcl $(SDC_FILES) $(LATE_COMMON)
 8_groute_INPUTS      = $(PNR_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON)
 9_route_INPUTS       = $(PNR_DIR)/8_groute.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON) $(LIB_DIR)/approved.txt
+10_eco_INPUTS        = $(PNR_DIR)/9_route.odb $(call stage_spefs,9_route) $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(LATE_COMMON) \
+                       $(LIB_DIR)/approved.txt $(ECO_LEAF_DELAYS)
 
 1_floorplan_SCRIPT   = floorplan.tcl
 2_pdn_SCRIPT         = pdn.tcl
@@ -74,8 +76,17 @@ export PLACE_DIR
 7_cts_SCRIPT         = clock.tcl
 8_groute_SCRIPT      = route.tcl
 9_route_SCRIPT       = route.tcl
+10_eco_SCRIPT        = eco.tcl
 
-.PHONY: floorplan pdn scan-swap gplace place cts groute route gds clock-report picture check-floorplan clean-pnr FORCE
+# ECO margins in ns, and a file of clock-leaf delays for port registers, one
+# line each: the register's clock pin, the buffer master and a count
+ECO_SETUP_MARGIN ?= 0.0
+ECO_HOLD_MARGIN  ?= 0.0
+ECO_LEAF_DELAYS  ?=
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_DELAYS
+10_eco_SETTINGS = setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN), leaf delays $(or $(ECO_LEAF_DELAYS),none)
+
+.PHONY: floorplan pdn scan-swap gplace place cts groute route eco gds clock-report picture check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -88,7 +99,8 @@ place: $(PNR_DIR)/6_place.odb
 cts: $(PNR_DIR)/7_cts.odb
 groute: $(PNR_DIR)/8_groute.odb
 route: $(PNR_DIR)/9_route.odb $(REPORTS_DIR)/9_route.slack
-gds: $(PNR_DIR)/$(DESIGN).gds $(REPORTS_DIR)/9_route.slack
+eco: $(PNR_DIR)/10_eco.odb $(REPORTS_DIR)/9_route.slack $(REPORTS_DIR)/10_eco.slack
+gds: $(PNR_DIR)/$(DESIGN).gds $(REPORTS_DIR)/9_route.slack $(REPORTS_DIR)/10_eco.slack
 
 # A stage reruns only when the checksum of its inputs changes: the sum file is
 # rewritten, and so dated anew, only when its content differs.
@@ -153,13 +165,14 @@ $(REPORTS_DIR)/$(1).slack: $(call stage_spefs,$(1)) $(FLOW_DIR)/timing.tcl $(SDC
 	@grep -h "^extracted" $$@
 endef
 $(eval $(call timing_rules,9_route))
+$(eval $(call timing_rules,10_eco,9_route))
 
 # Clock insertion at the three corners, one session each
-CLOCK_STAGE   ?= 8_groute
+CLOCK_STAGE   ?= 10_eco
 CLOCK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_FIGURES  = $(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/$(CLOCK_STAGE).clock.$(corner))
 # A routed stage is timed on its own corner's extraction
-CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,$(if $(filter 9_route,$(CLOCK_STAGE)),$(PNR_DIR)/$(CLOCK_STAGE).$$corner.spef,global_routing))
+CLOCK_PARASITICS ?= $(if $(filter 7_cts,$(CLOCK_STAGE)),placement,$(if $(filter 9_route 10_eco,$(CLOCK_STAGE)),$(PNR_DIR)/$(CLOCK_STAGE).$$corner.spef,global_routing))
 clock-report: scripts/clock_report.tcl
 	@test -s $(PNR_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no database $(PNR_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
 	@mkdir -p $(REPORTS_DIR)
@@ -179,10 +192,10 @@ $(PNR_DIR)/$(DESIGN).lyt: $(LYT_FILE) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $(LYT_FILE) > $@
 	@grep -q '<lef-files>$(abspath $(TECH_LEF))</lef-files>' $@ || { echo "gds: no LEF paths set in $@" >&2; rm -f $@; exit 1; }
 
-$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/9_route.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW_DIR)/gds.py $(CELL_GDS) $(SRAM_GDS)
-	@echo "== gds: merging $(PNR_DIR)/9_route.def"
+$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/10_eco.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW_DIR)/gds.py $(CELL_GDS) $(SRAM_GDS)
+	@echo "== gds: merging $(PNR_DIR)/10_eco.def"
 	rm -f $@
-	GDS_DEF=$(PNR_DIR)/9_route.def GDS_LYT=$(PNR_DIR)/$(DESIGN).lyt GDS_CELLS="$(CELL_GDS) $(SRAM_GDS)" GDS_OUT=$@ \
+	GDS_DEF=$(PNR_DIR)/10_eco.def GDS_LYT=$(PNR_DIR)/$(DESIGN).lyt GDS_CELLS="$(CELL_GDS) $(SRAM_GDS)" GDS_OUT=$@ \
 	  python3 $(FLOW_DIR)/gds.py
 	@test -s $@ || { echo "gds: no GDS written" >&2; exit 1; }
 

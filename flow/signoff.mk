@@ -2,7 +2,7 @@
 
 SIGNOFF_DIR  ?= $(BUILD)/signoff
 SIGNOFF_ONLY ?=
-OUTLINE_DEF  ?= $(PNR_DIR)/9_route.def
+OUTLINE_DEF  ?= $(PNR_DIR)/10_eco.def
 OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 .PHONY: signoff check-outline test-check-outline

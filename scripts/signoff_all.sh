@@ -10,8 +10,8 @@ synth_netlist=${SYNTH_NETLIST:-$synth_target}
 out=${SIGNOFF_DIR:-$build/signoff}
 config=${SIGNOFF_CONFIG:-signoff/stpb_cluster.toml}
 only=${SIGNOFF_ONLY:-}
-netlist=$pnr/9_route.v
-def=$pnr/9_route.def
+netlist=$pnr/10_eco.v
+def=$pnr/10_eco.def
 keys=()
 
 mkdir -p "$out" || { echo "signoff: FAIL: cannot make $out"; exit 1; }
@@ -112,8 +112,8 @@ signoff_run() {
 check gds build_layout
 after_build banned-cells make --no-print-directory check-cells NETLIST="$netlist" DEF="$def"
 after_build outline make --no-print-directory check-outline "${flow[@]}" OUTLINE_DEF="$def"
-after_build floorplan make --no-print-directory check-floorplan "${flow[@]}" CHECK_STAGE=9_route
-after_build clock-report make --no-print-directory clock-report "${flow[@]}" CLOCK_STAGE=9_route REPORTS_DIR="$out/clock_report"
+after_build floorplan make --no-print-directory check-floorplan "${flow[@]}" CHECK_STAGE=10_eco
+after_build clock-report make --no-print-directory clock-report "${flow[@]}" CLOCK_STAGE=10_eco REPORTS_DIR="$out/clock_report"
 after_build scan-flush make --no-print-directory scan-flush NETLIST="$netlist" CHAINS="$pnr/scan_chains.txt" SCAN_FLUSH_DIR="$out/scan_flush"
 after_build reset-x reset_x_gates
 after_build signoff signoff_run

@@ -11,7 +11,7 @@ synth = "build/synth"
 
 [files]
 synth = "$synth/stpb_cluster.v"
-def = "$pnr/9_route.def"
+def = "$pnr/10_eco.def"
 gds = "$pnr/stpb_cluster.gds"
 
 # functional mode is the main mode
