@@ -14,7 +14,7 @@ if {$stage eq "4_gplace"} {
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
   # Place the cells
-  global_placement -timing_driven -density $PLACE_DENSITY
+  global_placement -timing_driven -density $PLACE_DENSITY -routability_target_rc_metric $PLACE_ROUTABILITY_TARGET
   progress "global placement done"
 
   # Report and save

@@ -47,4 +47,8 @@ set SCAN_CHAIN_COUNT 16
 set SCAN_CLOCK_CHAINS {cfg_clk {14 15}}
 
 # placement
+# The placer stops making room for wires once its own estimate of the global
+# routes reaches this share of capacity. The clock tree and the repairs add
+# some 11,600 cells and 7,000 clock nets after it, so it aims below 1.0.
 set PLACE_DENSITY 0.60
+set PLACE_ROUTABILITY_TARGET 0.9
