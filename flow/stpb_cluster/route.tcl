@@ -109,11 +109,14 @@ read_constraints func $SDC_FUNC
 # Vertical wires between the bands and the channel pass only through the
 # 60 um gaps between the SRAM columns, where met2 and met4 are needed in full:
 # with cuts of 0.35 and 0.1 on them the west gap overflowed by about a
-# quarter of its tracks.
+# quarter of its tracks. In the bands the overflow is horizontal, on met1
+# and met3 together across each port's tag map, while the vertical layers
+# carry a quarter of their tracks or less. met3 holds no cell pins and no
+# rails there, so it keeps no reserve. met1 keeps its cut for pin access.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 # Route on the gcell grid
