@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `global_route_zero`_
+     - 800fd0f
+     - 3
+     - detailed route
+     - +0.251
+     - 0
+     - +0.073
+     - 34 gcells
+     - not run (0 router violations)
+     - 1.382
+     - 54.1%
    * - `signoff_3`_
      - c664ead
      - 3
@@ -154,6 +165,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - 1.192
      - 51.3%
 
+.. _global_route_zero: global_route_zero.rst
 .. _band_branches_route: band_branches_route.rst
 .. _global_route_mouths: global_route_mouths.rst
 .. _trial_placement_4: trial_placement_4.rst
