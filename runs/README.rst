@@ -32,6 +32,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - 0
      - 1.375
      - 54.0%
+   * - `global_route_zero`_
+     - 800fd0f
+     - 3
+     - detailed route
+     - +0.251
+     - 0
+     - +0.073
+     - 34 gcells
+     - not run (0 router violations)
+     - 1.382
+     - 54.1%
    * - `signoff_3`_
      - c664ead
      - 3
@@ -165,6 +176,7 @@ repair buffers included, and utilization counts the SRAMs too.
      - 1.192
      - 51.3%
 
+.. _global_route_zero: global_route_zero.rst
 .. _band_branches_route: band_branches_route.rst
 .. _global_route_mouths: global_route_mouths.rst
 .. _trial_placement_4: trial_placement_4.rst
