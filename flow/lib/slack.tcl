@@ -66,9 +66,12 @@ proc read_signoff_timing {stage corners} {
 
 # Prints and records worst and total negative slack of setup and hold in
 # each mode at the given corners, and the limit violations of slew,
-# capacitance and fanout.
-proc report_signoff_slack {label corners} {
-  set channel [open $::REPORTS_DIR/$::flow_stage.slack a]
+# capacitance and fanout, in the stage's slack report or the file named.
+proc report_signoff_slack {label corners {report ""}} {
+  if {$report eq ""} {
+    set report $::REPORTS_DIR/$::flow_stage.slack
+  }
+  set channel [open $report a]
   foreach mode {func shift} {
     foreach corner $corners {
       set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]

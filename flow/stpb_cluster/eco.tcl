@@ -39,7 +39,8 @@ proc route_open_nets {} {
 }
 
 stage_begin 10_eco
-file delete $REPORTS_DIR/10_eco.slack $REPORTS_DIR/10_eco.eco
+set changes_report $REPORTS_DIR/10_eco.eco
+file delete $changes_report
 foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "eco: $name must be a number of ns"
@@ -51,7 +52,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 # Time the routed layout as sign-off does
 open_stage 9_route [timing_corners]
 read_signoff_timing 9_route [timing_corners]
-report_signoff_slack "routed" [timing_corners]
+report_signoff_slack "routed" [timing_corners] $changes_report
 set block [ord::get_db_block]
 
 # Read the clock-leaf delays that the clock stage hands over
@@ -109,7 +110,7 @@ if {$worst_hold < $hold_margin} {
 if {[llength $leaf_delays] > 0} {
   lappend repairs "[llength $leaf_delays] clock-leaf delays"
 }
-set channel [open $REPORTS_DIR/10_eco.eco w]
+set channel [open $changes_report a]
 puts $channel [format "before: worst setup %.4f ns, worst hold %.4f ns, %d limit violations" $worst_setup $worst_hold $limit_violations]
 
 # Leave the routed layout as it is when nothing is left
@@ -254,7 +255,7 @@ puts $channel "violations $violations"
 puts $channel "antenna $antenna_nets"
 puts $channel "[expr {$changes == 0 ? "0 changes" : "changed"}]"
 close $channel
-progress "changes in $REPORTS_DIR/10_eco.eco"
+progress "changes in $changes_report"
 
 # Check and save
 # The layout is timed after this stage, on the kit's extraction of its DEF.
