@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `eco_stage`_
+     - 3087187
+     - 3
+     - ECO stage, 0 changes; sign-off slack and electrical
+     - +0.164
+     - 0
+     - +0.005
+     - 323 gcells
+     - not run
+     - 1.381
+     - 54.1%
    * - `signoff_3`_
      - c664ead
      - 3
@@ -166,3 +177,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _signoff_2: signoff_2.rst
 .. _signoff_3: signoff_3.rst
 .. _clock_balance: clock_balance.rst
+.. _eco_stage: eco_stage.rst
