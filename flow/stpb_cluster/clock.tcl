@@ -194,7 +194,9 @@ progress "[llength $trunk_nets] trunk nets, [llength $tip_groups] tip groups"
 
 # Drive each group's sinks from leaf inverters and the leaves from tip inverters
 # Groups are cut by count alone: a leaf drives up to 13 sinks and a tip up to
-# 4 leaves. Leaves cut by spread as well came out in uneven numbers. Each SRAM
+# 4 leaves. Leaves cut by spread as well came out in uneven numbers. With 10
+# sinks a leaf the tips drove more leaves and the latest register came 0.1 ns
+# later at placement, and 16 was no better once routed. Each SRAM
 # clock pin gets a leaf of its own beside it: the write clock pins face the
 # gaps, some 400 um from the nearest band leaf, and a band leaf that reached
 # them gave them 0.30 ns of slew at tt.
@@ -252,13 +254,22 @@ foreach group [split_by_location $cfg_sinks $leaf_fanout 200.0] {
 }
 progress "cfg_clk: [llength $cfg_pairs] pairs, $index leaves"
 
-# Give the trunk double spacing
+# Give the trunk, the H-tree levels and the tips double spacing
 # Double width added capacitance where the drive, not the wire's resistance,
-# limits these nets.
+# limits these nets. With the kit's extraction the levels below the band arms
+# were 10% slower than the flow's estimate, much of it coupling to their
+# neighbours, so they are spaced as the trunk is.
 create_ndr -name clock_trunk -spacing *2
-foreach net $trunk_nets {
+set spaced_nets $trunk_nets
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(h|tip)_} [$inst getName]]} {
+    lappend spaced_nets [clock_output $inst]
+  }
+}
+foreach net $spaced_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+progress "[llength $spaced_nets] clock nets with double spacing"
 global_connect
 legalize_placement
 set_propagated_clock [all_clocks]
