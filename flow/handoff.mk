@@ -5,7 +5,6 @@ HANDOFF_STAGE    ?= 10_eco
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
 HANDOFF_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RCX_RULES_DIR    ?= $(PDK_ROOT)/$(PDK)/libs.tech/openlane
 HANDOFF_DB        = $(PNR_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_DEF       = $(PNR_DIR)/$(HANDOFF_STAGE).def
 
@@ -18,7 +17,6 @@ HANDOFF_SIGNOFF  ?=
 ss_100C_1v60_RC = max
 tt_025C_1v80_RC = nom
 ff_n40C_1v95_RC = min
-HANDOFF_RC_RULES = $(foreach rc,min nom max,$(rc) $(RCX_RULES_DIR)/rules.openrcx.$(PDK).$(rc).calibre)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v .pwr.v .min.spef .nom.spef .max.spef .func.sdc .shift.sdc)
 HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
@@ -157,10 +155,13 @@ $(HANDOFF_CELLS): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HA
 	tclsh scripts/check_banned.tcl -lib $(LIB_DIR) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pwr.v $(HANDOFF_DEF) > $@.part 2>&1; \
 	  status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(HANDOFF_SOURCE) $(FLOW_DIR)/handoff.tcl $(SDC_FILES) $(filter-out min nom max,$(HANDOFF_RC_RULES))
+HANDOFF_STAGE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/$(HANDOFF_STAGE).$(corner).spef)
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(HANDOFF_STAGE_SPEFS) $(HANDOFF_SOURCE) $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	rm -f $(HANDOFF_VIEWS) $(HANDOFF_STAMP)
-	HANDOFF_STEP=views HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES="$(HANDOFF_RC_RULES)" \
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_DIR)/$(HANDOFF_STAGE).$(corner).spef $(HANDOFF_DIR)/$(DESIGN).$($(corner)_RC).spef &&) true
+	HANDOFF_STEP=views HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR) -log $(HANDOFF_WORK)/views.log $(FLOW_DIR)/handoff.tcl
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view not written" >&2; exit 1; }; done
 
