@@ -1,10 +1,14 @@
 # Equivalence of a netlist with the RTL
 #
 #   make equivalence NETLIST=FILE [SCAN=1]   prove FILE equal to the RTL; exit 0 only on a proof
+#   make equivalence NETLIST=FILE SCAN=1 ROUTED=1   the same for a netlist after the clock stage
 #   make test-equivalence                    the check, seen to fail on a netlist with one gate changed
+#   make test-equivalence-routed             the routed check, seen to fail on three faulty netlists
 #
 # SCAN=1 is for the placed netlist with stitched chains: scan_en and test_mode are held at 0 and
 # scan_out is left out of both designs. EQ_HINTS names the synthesis hints (none for other netlists).
+# ROUTED=1 merges the clock gate copies of the clock stage into their originals in the netlist copy
+# (scripts/merge_gate_copies.py), since the checker finds no partner for the copies' latches.
 
 BUILD ?= build
 NUM_CONTEXTS ?= 3
@@ -13,6 +17,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 RESTRICTED_LIB_DIR ?= $(BUILD)/lib
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 SCAN ?= 0
+ROUTED ?= 0
 EQ_DIR ?= $(BUILD)/eqcheck/run
 EQ_HINTS ?= $(if $(filter $(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/$(SYNTH_TOP).v)),$(SYNTH_DIR)/hints)
 EQ_THREADS ?= 4
@@ -38,19 +43,23 @@ EQ_REMOVE_SCAN_OUT = perl -0777 -i -pe '\
     die "eqcheck: scan_out is not in the port list\n" unless @all == @kept + 1; $$1 . join(",", @kept) . ");"/se \
   or die "eqcheck: no module $(SYNTH_TOP) in the netlist\n";'
 
-.PHONY: equivalence test-equivalence
+.PHONY: equivalence test-equivalence test-equivalence-routed
 
 equivalence:
 	@test -s "$(NETLIST)" || { echo "eqcheck: FAIL: no netlist at '$(NETLIST)'"; exit 1; }
 	@test -n "$(EQ_FILES)" || { echo "eqcheck: FAIL: no RTL found"; exit 1; }
 	@for lib in $(EQ_LIBERTY); do test -s $$lib || { echo "eqcheck: FAIL: $$lib missing (make lib)"; exit 1; }; done
-	@echo "eqcheck: $(NETLIST) against the RTL, NUM_CONTEXTS=$(NUM_CONTEXTS), SCAN=$(SCAN)"
+	@test "$(ROUTED)" != 1 -o "$(SCAN)" = 1 || { echo "eqcheck: FAIL: ROUTED=1 needs SCAN=1, as the routed netlist holds the chains"; exit 1; }
+	@echo "eqcheck: $(NETLIST) against the RTL, NUM_CONTEXTS=$(NUM_CONTEXTS), SCAN=$(SCAN), ROUTED=$(ROUTED)"
+	@test "$(ROUTED)" = 1 || ! grep -qE '_copy[0-9]+ +\(' $(NETLIST) \
+	  || echo "eqcheck: note: the netlist holds clock gate copies, which leave registers unpaired without ROUTED=1"
 	@for file in $(EQ_FILES); do test $$file -nt $(NETLIST) && echo "eqcheck: note: $$file is newer than the netlist"; done; true
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBERTY)) -G NUM_CONTEXTS=$(NUM_CONTEXTS) \
 	  $(addprefix -I ,$(EQ_INCLUDE)) $(if $(filter 1,$(SCAN)),--remove-port scan_out) \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(EQ_FILES)
-	cp $(NETLIST) $(EQ_DIR)/in/netlist.v
+	$(if $(filter 1,$(ROUTED)),python3 scripts/merge_gate_copies.py $(addprefix --liberty ,$(EQ_LIBERTY)) \
+	  --netlist $(NETLIST) --out $(EQ_DIR)/in/netlist.v,cp $(NETLIST) $(EQ_DIR)/in/netlist.v)
 	$(if $(filter 1,$(SCAN)),$(EQ_REMOVE_SCAN_OUT) $(EQ_DIR)/in/netlist.v)
 	$(if $(EQ_HINTS),cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints)
 	@# Let an x of the RTL take any value where the reference holds one
@@ -89,3 +98,51 @@ test-equivalence:
 	else \
 	  echo "test-equivalence: FAIL: the checker ended with '$$status', not 1"; exit 1; \
 	fi
+
+# The routed check on three faults. Two change one nand2 into an and2, the first of the routed
+# netlist and the one that test-equivalence changes in the synthesized netlist, and the checker
+# must find each (exit 1). The third moves a clock gate copy onto the enable of a gate in another
+# block, which the merge must refuse.
+EQ_ROUTED_NETLIST ?= $(BUILD)/pnr/9_route.v
+EQ_ROUTED_TEST = $(BUILD)/eqcheck/test_routed
+test-equivalence-routed:
+	@test -s $(EQ_ROUTED_NETLIST) || { echo "test-equivalence-routed: FAIL: no routed netlist at $(EQ_ROUTED_NETLIST)"; exit 1; }
+	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-equivalence-routed: FAIL: run make synth first"; exit 1; }
+	rm -rf $(EQ_ROUTED_TEST) && mkdir -p $(EQ_ROUTED_TEST)
+	perl -0777 -pe 's/sky130_fd_sc_hd__nand2_1(\s)/sky130_fd_sc_hd__and2_1$$1/ or die "test-equivalence-routed: no nand2_1 to change\n"; \
+	  s/(sky130_fd_sc_hd__and2_1\s+\S+\s*\((?:[^;]*?))\.Y\(/$$1.X(/s or die "test-equivalence-routed: no output pin to rename\n";' \
+	  $(EQ_ROUTED_NETLIST) > $(EQ_ROUTED_TEST)/first_nand2.v
+	name=$$(perl -ne 'if (/sky130_fd_sc_hd__nand2_1\s+(\S+)/) { print $$1; exit }' $(SYNTH_DIR)/$(SYNTH_TOP).v); \
+	  test -n "$$name" || { echo "test-equivalence-routed: FAIL: no nand2_1 in the synthesized netlist"; exit 1; }; \
+	  echo "test-equivalence-routed: the synthesized netlist's first nand2 is $$name"; \
+	  NAND=$$name perl -0777 -pe 'my $$done = s/sky130_fd_sc_hd__nand2_\d+(\s+\Q$$ENV{NAND}\E\s*\([^;]*?)\.Y\(/sky130_fd_sc_hd__and2_1$$1.X(/s; \
+	    $$done or die "test-equivalence-routed: no nand2 named $$ENV{NAND} in the routed netlist\n";' \
+	  $(EQ_ROUTED_NETLIST) > $(EQ_ROUTED_TEST)/synthesis_nand2.v
+	perl -0777 -pe '/sdlclkp_\d+\s+\\?(\w+)\.\S*_copy1\s*\(/ or die "test-equivalence-routed: no gate copy\n"; my $$block = $$1; \
+	  /sdlclkp_\d+\s+(?!\\?\Q$$block\E\.)\S+\s*\([^;]*?\.GATE\(([^)]*?)\s*\)/ or die "test-equivalence-routed: no gate outside $$block\n"; my $$enable = $$1; \
+	  s/(sdlclkp_\d+\s+\\?\Q$$block\E\.\S*_copy1\s*\([^;]*?\.GATE\()[^)]*?(\s*\))/$$1$$enable $$2/ or die "test-equivalence-routed: no enable pin\n"; \
+	  print STDERR "test-equivalence-routed: the first gate copy in $$block now takes the enable $$enable\n";' \
+	  $(EQ_ROUTED_NETLIST) > $(EQ_ROUTED_TEST)/rewired.v
+	@for case in first_nand2 synthesis_nand2 rewired; do \
+	  echo "test-equivalence-routed: case $$case"; \
+	  $(MAKE) --no-print-directory -f tools/eqcheck.mk equivalence NETLIST=$(EQ_ROUTED_TEST)/$$case.v SCAN=1 ROUTED=1 \
+	    EQ_DIR=$(EQ_ROUTED_TEST)/$$case EQ_BUDGET_S=1800 > $(EQ_ROUTED_TEST)/$$case.log 2>&1; \
+	  grep -E '^(merge_gate_copies|eqcheck): (FAIL|PASS)|\] Verdict' $(EQ_ROUTED_TEST)/$$case.log | cut -c1-300; \
+	done
+	@failed=0; \
+	for case in first_nand2 synthesis_nand2; do \
+	  status=$$(cat $(EQ_ROUTED_TEST)/$$case/exit_status 2>/dev/null); \
+	  if [ "$$status" = 1 ]; then \
+	    echo "test-equivalence-routed: $$case found not equivalent"; \
+	  else \
+	    echo "test-equivalence-routed: FAIL: on $$case the checker ended with '$$status', not 1"; failed=1; \
+	  fi; \
+	done; \
+	if grep -q '^merge_gate_copies: FAIL: .*_copy1 pin GATE' $(EQ_ROUTED_TEST)/rewired.log \
+	  && ! grep -q '^eqcheck: PASS' $(EQ_ROUTED_TEST)/rewired.log; then \
+	  echo "test-equivalence-routed: rewired refused by the merge"; \
+	else \
+	  echo "test-equivalence-routed: FAIL: the merge did not refuse the rewired copy"; failed=1; \
+	fi; \
+	test $$failed = 0 || exit 1
+	@echo "test-equivalence-routed: PASS (both changed netlists found not equivalent, the rewired copy refused)"
