@@ -116,6 +116,8 @@ after_build floorplan make --no-print-directory check-floorplan "${flow[@]}" CHE
 after_build clock-report make --no-print-directory clock-report "${flow[@]}" CLOCK_STAGE=10_eco REPORTS_DIR="$out/clock_report"
 after_build scan-flush make --no-print-directory scan-flush NETLIST="$netlist" CHAINS="$pnr/scan_chains.txt" SCAN_FLUSH_DIR="$out/scan_flush"
 after_build reset-x reset_x_gates
+after_build equivalence make --no-print-directory equivalence NETLIST="$netlist" SCAN=1 ROUTED=1 \
+  EQ_DIR="$out/equivalence" EQ_THREADS=4
 after_build signoff signoff_run
 
 # One line a check, then the count
