@@ -10,6 +10,7 @@ synth_netlist=${SYNTH_NETLIST:-$synth_target}
 out=${SIGNOFF_DIR:-$build/signoff}
 config=${SIGNOFF_CONFIG:-signoff/stpb_cluster.toml}
 only=${SIGNOFF_ONLY:-}
+record=${SIGNOFF_RECORD:-0}
 netlist=$pnr/10_eco.v
 def=$pnr/10_eco.def
 keys=()
@@ -97,6 +98,9 @@ signoff_run() {
   fi
   if [ -n "$only" ]; then
     arguments+=(--only "$only")
+  fi
+  if [ "${record:-0}" = 1 ]; then
+    arguments+=(--record)
   fi
   echo "signoff ${arguments[*]}"
   signoff "${arguments[@]}"
