@@ -3,6 +3,7 @@
 SIGNOFF_DIR  ?= $(BUILD)/signoff
 SIGNOFF_ONLY ?=
 SIGNOFF_RECORD ?= 0
+SIGNOFF_RELEASE ?= 0
 OUTLINE_DEF  ?= $(PNR_DIR)/10_eco.def
 OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
@@ -10,10 +11,11 @@ OUTLINE_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # Build to GDS, then run the sign-off command and the own checks on the routed layout.
 # SIGNOFF_ONLY=CHECKS narrows the sign-off command for a trial, whose verdict then fails.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv with the run's figures.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with the run's figures, and
+# SIGNOFF_RELEASE=1 holds the run to the release bars, where an open item fails.
 signoff:
 	BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(NETLIST) SYNTH_TARGET=$(SYNTH_DIR)/$(SYNTH_TOP).v \
-	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_ONLY=$(SIGNOFF_ONLY) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_ONLY=$(SIGNOFF_ONLY) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) \
 	  scripts/signoff_all.sh
 
 # Outline and starting utilization of the synthesized netlist in the routed die

@@ -11,6 +11,7 @@ out=${SIGNOFF_DIR:-$build/signoff}
 config=${SIGNOFF_CONFIG:-signoff/stpb_cluster.toml}
 only=${SIGNOFF_ONLY:-}
 record=${SIGNOFF_RECORD:-0}
+release=${SIGNOFF_RELEASE:-0}
 netlist=$pnr/10_eco.v
 def=$pnr/10_eco.def
 keys=()
@@ -101,6 +102,9 @@ signoff_run() {
   fi
   if [ "${record:-0}" = 1 ]; then
     arguments+=(--record)
+  fi
+  if [ "${release:-0}" = 1 ]; then
+    arguments+=(--release)
   fi
   echo "signoff ${arguments[*]}"
   signoff "${arguments[@]}"
