@@ -413,9 +413,14 @@ module stpb_cluster #(
         to_drive_index[p]++;
     end
 
-    // Frames from the drive
+    // Frames from the drive, routed from dword 0 or a DMA Setup's dword 1
     if (sata_ready_q[p] && sata_rx_valid[p]) begin
       f = take(IN_SATA, p, sata_rx_data[p], sata_rx_sof[p], sata_rx_eof[p], sata_rx_err[p]);
+      begin
+        Frame g = f != null ? f : arriving[p][IN_SATA];
+        if (g != null && (g.dw.size() == 1 || (g.dw.size() == 2 && g.kind() == T_DMA_SETUP)))
+          m.sata_rx_start(g, now);
+      end
       if (f != null)
         m.sata_rx_frame(f, now);
     end
