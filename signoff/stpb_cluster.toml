@@ -97,6 +97,26 @@ fails = "bench"
 patch = "tests/faults/dma_setup_late_route.patch"
 fails = "bench"
 
+# dwords that arrive after their owner's release are not written, so a started frame is cut short
+[[fault]]
+patch = "tests/faults/release_rest_unwritten.patch"
+fails = "bench"
+
+# a drive frame counts against its owner only at its last dword
+[[fault]]
+patch = "tests/faults/frame_counted_at_end.patch"
+fails = "bench"
+
+# the serializer issues again once READ LOG EXT has left
+[[fault]]
+patch = "tests/faults/issue_during_log_wait.patch"
+fails = "bench"
+
+# a log answer steps on a stalled cycle inside its frame
+[[fault]]
+patch = "tests/faults/log_answer_stall_step.patch"
+fails = "bench"
+
 # the slave answers every access with OKAY
 [[allow]]
 what = "constant_output"

@@ -87,11 +87,16 @@ test-bench-checks: $(BENCH_DIR)/verilator/stpb_tb $(BENCH_MODEL_DIR)/stpb_tb
 	done
 
 # Planted faults, each on a patched copy of the RTL and caught by the run named: fault, run, message
-BENCH_FAULTS = reject_live_index write_close_early dma_setup_late_route
+BENCH_FAULTS = reject_live_index write_close_early dma_setup_late_route release_rest_unwritten frame_counted_at_end \
+               issue_during_log_wait log_answer_stall_step
 BENCH_FAULT_CASES = \
   "reject_live_index test=release reject answers not sent" \
   "write_close_early test=misc command issued during a write data phase" \
-  "dma_setup_late_route test=workload cycles behind a DMA Setup"
+  "dma_setup_late_route test=workload cycles behind a DMA Setup" \
+  "release_rest_unwritten test=release not finished whole" \
+  "frame_counted_at_end test=release while a frame for it still arrives, expected RELEASING" \
+  "issue_during_log_wait test=random,seed=1 command issued while another was in flight" \
+  "log_answer_stall_step test=random,seed=1 unexpected frame on sas_tx"
 
 $(BENCH_DIR)/fault_%/stpb_tb: tests/faults/%.patch $(BENCH_FILES)
 	rm -rf $(@D)
