@@ -126,10 +126,12 @@ in the reject tests of every port until it followed the rule:
 Not checked
 -----------
 
-* The reference model routes a drive frame at its last dword, so the bench
-  releases a context with a frame partly sent only after the drive has sent
-  all of that frame.
-* The random runs do not use the opening connection manager.
+* The reference model routed a drive frame at its last dword, so the bench
+  released a context with a frame partly sent only after the drive had sent
+  all of that frame. The model now routes from the first dword, and the
+  release run covers a release during the drive's transfer (see "Bench gaps
+  closed in the random runs and the reference model").
+* The random runs did not use the opening connection manager. They do now.
 * A cfg_rst_n pulse shorter than three cfg_clk edges, which the interface
   rules out. The release timing runs hold cfg_rst_n low for three to five
   edges.
@@ -216,5 +218,5 @@ The recovery run grew from 1.7 s to 4.2 s and the release run stayed near
 1.6 s in Verilator. The sign-off figure of 33.8 s was taken on a loaded
 machine, against 27.7 s before these cases.
 
-The random runs still send no page 10h read, so overlapping reads with
-random stalls are not checked.
+The random runs then sent no page 10h read, so overlapping reads with
+random stalls were not checked. They send them now.

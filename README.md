@@ -106,17 +106,17 @@ Open:
   [contexts](runs/contexts.rst) for where the cells go.
 - Hold at the fast corner passes by 5 ps, on a scan input path
   (`scan_in[9]` to the first register of its chain).
-- Bench weaknesses, listed in [bench_interface_rules](runs/bench_interface_rules.rst):
-  the random runs keep initiators silent from the start of an NCQ error
-  recovery until 40 cycles after it, send no log page read and use the
-  connection manager that takes every frame at once, so a command arriving
-  during recovery and overlapping log reads under random stalls are covered
-  only by directed cases; the reference model routes a drive frame at its
-  last dword, so a release during the drive's own transfer is not modelled;
-  a cfg_rst_n pulse shorter than three cfg_clk edges is not tested (the
-  interface rules it out); the check that a cfg reset never leaves a mixed
-  register value was seen to fail only on a patch kept as text in that
-  record, since zero-delay simulation cannot show the hazard itself, which
+- Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
+  [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
+  release no context, so a release during the drive's transfer is covered by
+  directed cases only; they hold a command that would arrive between the
+  frame that ends an NCQ error log and the SDBs of its discard, and send no
+  page 10h read near a recovery, since the interface fixes neither edge at
+  the pins; a drive reset during a drive frame is not modelled; a cfg_rst_n
+  pulse shorter than three cfg_clk edges is not tested (the interface rules
+  it out); the check that a cfg reset never leaves a mixed register value
+  was seen to fail only on a patch kept as text in that record, since
+  zero-delay simulation cannot show the hazard itself, which
   `make check-cfg-reset` covers by structure.
 - The message model's run takes about 190 s of its 300 s budget. It leaves
   out the withdrawal of a shown frame, the log answers, the connection rule
@@ -144,7 +144,7 @@ protocol models also need the Debian package `rumur`.
 | `make clock-report`, `make scan-flush`, `make reset-x` | insertion and skew, scan chains, four-state reset check |
 | `make bench` | the top-level testbench in both simulators |
 | `make bench-model`, `make bench-long`, `make bench-contexts4` | the workload on the reference model alone and at double length, and the block at four contexts with the NCQ error at 31 tags |
-| `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on three planted faults, each seen to fail |
+| `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on seven planted faults, each seen to fail |
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
 | `make equivalence NETLIST=... SCAN=1` | equivalence of a netlist with the RTL |
