@@ -93,7 +93,7 @@ BENCH_FAULT_CASES = \
   "reject_live_index test=release reject answers not sent" \
   "write_close_early test=misc command issued during a write data phase" \
   "dma_setup_late_route test=workload cycles behind a DMA Setup" \
-  "release_rest_unwritten test=release not finished whole" \
+  "release_rest_unwritten test=release unexpected frame on sas_tx" \
   "frame_counted_at_end test=release while a frame for it still arrives, expected RELEASING" \
   "issue_during_log_wait test=random,seed=1 command issued while another was in flight" \
   "log_answer_stall_step test=random,seed=1 unexpected frame on sas_tx"
