@@ -86,7 +86,7 @@ ECO_LEAF_DELAYS  ?=
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_DELAYS
 10_eco_SETTINGS = setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN), leaf delays $(or $(ECO_LEAF_DELAYS),none)
 
-.PHONY: floorplan pdn scan-swap gplace place cts groute route eco gds clock-report picture check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan-swap gplace place cts groute route eco gds clock-report picture clock-picture check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -200,13 +200,15 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/10_eco.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW_
 	  python3 $(FLOW_DIR)/gds.py
 	@test -s $@ || { echo "gds: no GDS written" >&2; exit 1; }
 
-# Layout picture
-$(PNR_DIR)/layout.png: flow/picture.tcl
-	@test -s $(PNR_DIR)/6_place.def || { echo "picture: no layout $(PNR_DIR)/6_place.def"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_place.def PICTURE_PNG=$@ \
-	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
+# Layout pictures of a stage, the placed one unless PICTURE_STAGE names another
+PICTURE_STAGE ?= 6_place
+$(PNR_DIR)/layout.png $(PNR_DIR)/clock.png: flow/picture.tcl FORCE
+	@test -s $(PNR_DIR)/$(PICTURE_STAGE).def || { echo "picture: no layout $(PNR_DIR)/$(PICTURE_STAGE).def"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$@ \
+	  PICTURE_CLOCK=$(if $(filter clock.png,$(notdir $@)),1,0) $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
 
 picture: $(PNR_DIR)/layout.png
+clock-picture: $(PNR_DIR)/clock.png
 
 # Floorplan and scan targets
 CHECK_STAGE ?= 5_scan_stitch

@@ -18,16 +18,23 @@ foreach lef $lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw macros, pins and the density of the standard cells
+# Draw macros, pins and the density of the standard cells, or the clock nets' wires alone
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement GridX 40
-gui::set_heatmap Placement GridY 40
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) eq "1"} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+} else {
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 40
+  gui::set_heatmap Placement GridY 40
+}
 
 # Give the area, since a fresh offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
