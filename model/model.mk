@@ -2,7 +2,8 @@
 
 MODEL_BUILD ?= build/model
 MODEL_TIMEOUT ?= 300
-MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh model/run_model.sh
+MODEL_THREADS ?= 4
+MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) MODEL_THREADS=$(MODEL_THREADS) sh model/run_model.sh
 
 # Old rules of the message model and the error each must give, with _ for
 # a space
@@ -19,8 +20,14 @@ MESSAGE_FAULTS = \
   ISSUE_IN_WRITE:command_while_the_drive_answers_another \
   RELEASE_WRITE:deadlock \
   CLEANUP_SDB:SDB_bit_for_ \
-  RELEASE_KEEPS_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
-  ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive
+  RELEASE_KEEPS_FRAMES:ownership: \
+  ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive \
+  RELEASE_KEEPS_SHOWN:ownership: \
+  LOG_RELEASE:ownership: \
+  LOG_OWNER_RELEASE:ownership:_log_answer_names_ \
+  UNPRESENTED_OPEN:ownership:_frame_of_one_initiator_reaches_another \
+  FLAGGED_COMMAND:for_no_open_command \
+  FLAGGED_DATA:corrupted_write_data
 
 # Old rules of the pipeline model
 PIPELINE_FAULTS = \

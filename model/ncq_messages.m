@@ -41,13 +41,22 @@ const
   OLD_RELEASE_KEEPS_FRAMES: 0;
   OLD_ERROR_KEEPS_QUEUE: 0;
 
+  -- Rules of the plan's second reading
+  OLD_RELEASE_KEEPS_SHOWN: 0;
+  OLD_LOG_RELEASE: 0;
+  OLD_LOG_OWNER_RELEASE: 0;
+  OLD_UNPRESENTED_OPEN: 0;
+  OLD_FLAGGED_COMMAND: 0;
+  OLD_FLAGGED_DATA: 0;
+
 type
   Init: scalarset(NUM_INIT);
   Ctx: 0..NUM_CTX - 1;
   DTag: 0..NUM_DTAG - 1;
-  ITag: 0..NUM_ITAG - 1;
+  ITag: scalarset(NUM_ITAG);
   Epoch: 0..MAX_EPOCH;
-  Kind: enum { READ, WRITE, NONQUEUED };
+  -- LOG is READ LOG EXT of page 10h, which the port answers itself
+  Kind: enum { READ, WRITE, NONQUEUED, LOG };
 
   -- Truth that travels with a command and every frame it causes
   Ghost: record
@@ -119,6 +128,25 @@ type
     ghost: Ghost;
   end;
 
+  -- Write Data FIS toward the drive. bad is the truth that the frame was
+  -- corrupted on the SAS link, err is sataN_tx_err.
+  HostData: record
+    ghost: Ghost;
+    bad: boolean;
+    err: boolean;
+  end;
+
+  -- Frame shown on sasN_tx, with its address latched
+  Shown: enum { TX_NONE, TX_FRAME, TX_REJECT, TX_LOG };
+
+  -- Owner of the failed tag in the last recovery, for the log answers. The
+  -- model keeps no tag in it, only the truth of whose command it names.
+  LogOwner: record
+    valid: boolean;
+    ctx: Ctx;
+    ghost: Ghost;
+  end;
+
   DriveMode: enum { DRV_SIGNATURE, DRV_NORMAL, DRV_ERROR };
   TagState: enum { T_EMPTY, T_NEW, T_QUEUED, T_XFER, T_DONE };
   DriveTag: record
@@ -135,18 +163,28 @@ var
   epoch: array [Init] of Epoch;
   lost: array [Init] of boolean;
 
-  -- port
-  ctx: array [Ctx] of Context;
+  -- connection of the fabric, and the port's view of it
+  link_open: boolean;
+  link_init: Init;
   conn_open: boolean;
   conn_ctx: Ctx;
+
+  -- port
+  ctx: array [Ctx] of Context;
   stalled: boolean;
   stalled_entry: Entry;
   rejects: array [0..REJECT_SLOTS - 1] of Reject;
   reject_count: 0..REJECT_SLOTS;
-  h2d: array [0..H2D_SLOTS - 1] of Ghost;
+  h2d: array [0..H2D_SLOTS - 1] of HostData;
   h2d_count: 0..H2D_SLOTS;
   d2h: array [0..D2H_SLOTS - 1] of Frame;
   d2h_count: 0..D2H_SLOTS;
+  tx: Shown;
+  tx_ctx: Ctx;
+  tx_init: Init;
+  log_wait: array [Ctx] of boolean;
+  log_ghost: array [Ctx] of Ghost;
+  log_owner: LogOwner;
   tagmap: array [DTag] of MapEntry;
   nq_active: boolean;
   nq_ctx: Ctx;
@@ -239,15 +277,71 @@ begin
   endexists;
 end;
 
-function connected_init(): Init;
+-- The port shows the next frame as soon as sasN_tx is free. A step that
+-- leaves one frame ready shows it at its end, and when several are ready
+-- every other rule waits until a show rule has chosen one.
+
+function head_ready(): boolean;
 begin
-  return ctx[conn_ctx].addr;
+  if d2h_count = 0 then return false; endif;
+  if d2h[0].resolved then return ctx[d2h[0].owner].state = AFFILIATED; endif;
+  if isundefined(data_owner) then return false; endif;
+  return ctx[data_owner].state = AFFILIATED;
 end;
 
-function is_connected(i: Init): boolean;
+function log_ready(c: Ctx): boolean;
 begin
-  if !conn_open then return false; endif;
-  return ctx[conn_ctx].addr = i;
+  return log_wait[c] & ctx[c].state = AFFILIATED;
+end;
+
+function show_due(): boolean;
+begin
+  if tx != TX_NONE then return false; endif;
+  return head_ready() | reject_count > 0 | exists c: Ctx do log_ready(c) endexists;
+end;
+
+procedure show(kind: Shown; c: Ctx; i: Init);
+begin
+  tx := kind;
+  tx_ctx := c;
+  tx_init := i;
+end;
+
+procedure show_drive_frame();
+begin
+  if !d2h[0].resolved then
+    d2h[0].owner := data_owner;
+    d2h[0].resolved := true;
+  endif;
+  show(TX_FRAME, d2h[0].owner, ctx[d2h[0].owner].addr);
+end;
+
+procedure show_single();
+var ready: 0..NUM_CTX + 2;
+begin
+  if tx != TX_NONE then return; endif;
+  ready := 0;
+  if head_ready() then ready := ready + 1; endif;
+  if reject_count > 0 then ready := ready + 1; endif;
+  for c: Ctx do
+    if log_ready(c) then ready := ready + 1; endif;
+  endfor;
+  if ready != 1 then return; endif;
+  if head_ready() then
+    show_drive_frame();
+  elsif reject_count > 0 then
+    show(TX_REJECT, rejects[0].ctx, rejects[0].init);
+  else
+    for c: Ctx do
+      if log_ready(c) then show(TX_LOG, c, ctx[c].addr); endif;
+    endfor;
+  endif;
+end;
+
+function linked(i: Init): boolean;
+begin
+  if !link_open then return false; endif;
+  return link_init = i;
 end;
 
 function drive_busy(): boolean;
@@ -278,6 +372,48 @@ procedure close_connection();
 begin
   conn_open := false;
   undefine conn_ctx;
+end;
+
+procedure close_link();
+begin
+  link_open := false;
+  undefine link_init;
+end;
+
+-- Open decision on a presented connection request
+procedure open_request(i: Init);
+var found: boolean;
+begin
+  close_connection();
+  close_link();
+  found := false;
+  for c: Ctx do
+    if !found & ctx[c].state = AFFILIATED & ctx[c].addr = i then
+      conn_open := true;
+      conn_ctx := c;
+      found := true;
+    endif;
+  endfor;
+  for c: Ctx do
+    if !found & ctx[c].state = FREE then
+      ctx[c].state := AFFILIATED;
+      ctx[c].addr := i;
+      conn_open := true;
+      conn_ctx := c;
+      found := true;
+    endif;
+  endfor;
+  if found then
+    link_open := true;
+    link_init := i;
+  endif;
+end;
+
+procedure withdraw();
+begin
+  tx := TX_NONE;
+  undefine tx_ctx;
+  undefine tx_init;
 end;
 
 procedure free_context(c: Ctx);
@@ -450,9 +586,27 @@ begin
   reset_drive();
 end;
 
+procedure clear_log_owner();
+begin
+  log_owner.valid := false;
+  undefine log_owner.ctx;
+  undefine log_owner.ghost;
+end;
+
+-- Only a release can make the record name a command of another
+-- affiliation. A record that outlives the last release or reset of the run
+-- can no longer be wrong under the rule in force, so the model forgets it
+-- then, which keeps the states after recovery few. The old rule keeps it.
+procedure spend_rescue();
+begin
+  rescues_left := rescues_left - 1;
+  if rescues_left = 0 & OLD_LOG_OWNER_RELEASE = 0 then clear_log_owner(); endif;
+end;
+
 procedure start_recovery();
 begin
   recovery := REC_SEND_LOG;
+  clear_log_owner();
   in_flight := false;
   undefine flight_ctx;
 end;
@@ -472,6 +626,13 @@ begin
       f.abort := true;
       f.ghosts[m.itag] := m.ghost;
       push(f);
+      -- a record that no release can follow is never wrong, so it is not kept
+      if rescues_left > 0 then
+        log_owner.valid := true;
+        log_owner.ctx := m.ctx;
+        log_owner.ghost.init := m.ghost.init;
+        log_owner.ghost.epoch := m.ghost.epoch;
+      endif;
     endif;
     push_aborts(true, failed_tag);
   else
@@ -702,6 +863,30 @@ begin
   endswitch;
 end;
 
+procedure deliver_reject(r: Reject; i: Init);
+begin
+  check_owner(r.ghost, i);
+  assert slot[i][r.itag].state = SENT "reject answer for no open command";
+  slot[i][r.itag].state := IDLE;
+  undefine slot[i][r.itag].kind;
+end;
+
+-- With NQ = 0 the answer names the initiator tag of the failed command,
+-- which must be this initiator's own.
+procedure deliver_log(g: Ghost; c: Ctx; i: Init);
+var t: ITag;
+begin
+  check_owner(g, i);
+  t := g.itag;
+  assert slot[i][t].state = SENT & slot[i][t].kind = LOG "log answer for no open command";
+  if log_owner.valid & log_owner.ctx = c then
+    assert log_owner.ghost.init = i "ownership: log answer names another initiator's command";
+    assert log_owner.ghost.epoch = epoch[i] "ownership: log answer names a released command";
+  endif;
+  slot[i][t].state := IDLE;
+  undefine slot[i][t].kind;
+end;
+
 -- Drive receives a frame
 
 procedure drive_command(d: DTag; e: Entry);
@@ -724,13 +909,14 @@ begin
   endif;
 end;
 
-procedure drive_data(g: Ghost);
+procedure drive_data(h: HostData);
 var found: boolean;
 begin
+  assert !h.bad | h.err "corrupted write data reaches the drive as good";
   found := false;
   for d: DTag do
     if drive_tag[d].state = T_XFER then
-      assert drive_tag[d].ghost = g "write data of another command";
+      assert drive_tag[d].ghost = h.ghost "write data of another command";
       drive_tag[d].state := T_DONE;
       found := true;
     endif;
@@ -740,13 +926,13 @@ end;
 
 -- Release of a context
 
-procedure discard_frames(c: Ctx);
+procedure discard_frames(c: Ctx; keep_head: boolean);
 var n: 0..D2H_SLOTS;
 begin
   n := 0;
   for k: 0..D2H_SLOTS - 1 do
     if k < d2h_count then
-      if !(d2h[k].resolved & d2h[k].owner = c) then
+      if !(d2h[k].resolved & d2h[k].owner = c) | (k = 0 & keep_head) then
         if n < k then d2h[n] := d2h[k]; endif;
         n := n + 1;
       endif;
@@ -758,18 +944,70 @@ begin
   d2h_count := n;
 end;
 
+procedure discard_rejects(c: Ctx; keep_head: boolean);
+var n: 0..REJECT_SLOTS;
+begin
+  n := 0;
+  for k: 0..REJECT_SLOTS - 1 do
+    if k < reject_count then
+      if rejects[k].ctx != c | (k = 0 & keep_head) then
+        if n < k then rejects[n] := rejects[k]; endif;
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for k: 0..REJECT_SLOTS - 1 do
+    if k >= n then undefine rejects[k]; endif;
+  endfor;
+  reject_count := n;
+end;
+
+procedure discard_head_reject();
+begin
+  for k: 0..REJECT_SLOTS - 2 do
+    if k + 1 < reject_count then rejects[k] := rejects[k + 1]; endif;
+  endfor;
+  reject_count := reject_count - 1;
+  undefine rejects[reject_count];
+end;
+
 procedure release(c: Ctx);
 var i: Init;
+var keep: boolean;
 begin
   i := ctx[c].addr;
   if conn_open then
     if conn_ctx = c then close_connection(); endif;
   endif;
+  if linked(i) then close_link(); endif;
   for k: 0..DEPTH - 1 do undefine ctx[c].queue[k]; endfor;
   ctx[c].count := 0;
 
+  -- withdraw its shown frame, whose first dword has not been taken
+  keep := false;
+  if tx != TX_NONE then
+    if tx_ctx = c then
+      if OLD_RELEASE_KEEPS_SHOWN = 1 then
+        keep := true;
+      else
+        withdraw();
+      endif;
+    endif;
+  endif;
+
   -- drop its frames, the one at the head included
-  if OLD_RELEASE_KEEPS_FRAMES = 0 then discard_frames(c); endif;
+  if OLD_RELEASE_KEEPS_FRAMES = 0 then
+    discard_frames(c, keep & tx = TX_FRAME);
+  endif;
+
+  -- drop its log answer and its record as the failed tag's owner
+  if OLD_LOG_RELEASE = 0 & !(keep & tx = TX_LOG) then
+    log_wait[c] := false;
+    undefine log_ghost[c];
+  endif;
+  if OLD_LOG_OWNER_RELEASE = 0 & log_owner.valid then
+    if log_owner.ctx = c then clear_log_owner(); endif;
+  endif;
 
   if OLD_DR7_RELEASE = 1 then
     free_context(c);
@@ -786,17 +1024,7 @@ begin
 
   -- drop the reject answers of the released context
   if OLD_REJECT_RELEASE = 0 then
-    for k: 0..REJECT_SLOTS - 1 do
-      if k < reject_count then
-        if rejects[k].ctx = c then
-          for j: 0..REJECT_SLOTS - 2 do
-            if j >= k & j + 1 < reject_count then rejects[j] := rejects[j + 1]; endif;
-          endfor;
-          reject_count := reject_count - 1;
-          undefine rejects[reject_count];
-        endif;
-      endif;
-    endfor;
+    discard_rejects(c, keep & tx = TX_REJECT);
   endif;
 
   -- the initiator gives up its open commands
@@ -805,7 +1033,7 @@ begin
     undefine slot[i][t].kind;
   endfor;
   epoch[i] := epoch[i] + 1;
-  rescues_left := rescues_left - 1;
+  spend_rescue();
 end;
 
 -- Port receives a command on the open connection
@@ -832,7 +1060,19 @@ end;
 procedure receive_command(e: Entry);
 var c: Ctx;
 begin
+  -- Only a connection that was not presented leaves the port without one
+  if !conn_open then return; endif;
   c := conn_ctx;
+
+  -- A log read is neither queued nor checked, and a context keeps one answer
+  if e.kind = LOG then
+    if !log_wait[c] then
+      log_wait[c] := true;
+      log_ghost[c] := e.ghost;
+    endif;
+    return;
+  endif;
+
   if ctx[c].count + ctx[c].active >= depth(c) | (e.kind != NONQUEUED & tag_held(c, e.itag)) then
     if OLD_DR6 = 1 & ctx[c].count + ctx[c].active >= depth(c) then
       stalled := true;
@@ -860,8 +1100,8 @@ begin
     ctx[c].count := 0;
     ctx[c].active := 0;
   endfor;
-  conn_open := false;
-  undefine conn_ctx;
+  close_connection();
+  close_link();
   stalled := false;
   undefine stalled_entry;
   for k: 0..REJECT_SLOTS - 1 do undefine rejects[k]; endfor;
@@ -870,6 +1110,12 @@ begin
   h2d_count := 0;
   for k: 0..D2H_SLOTS - 1 do undefine d2h[k]; endfor;
   d2h_count := 0;
+  withdraw();
+  for c: Ctx do
+    log_wait[c] := false;
+    undefine log_ghost[c];
+  endfor;
+  clear_log_owner();
   clear_tags();
   end_recovery();
 end;
@@ -892,47 +1138,46 @@ end;
 
 -- Connections
 
+-- Every connection is presented, also one that the connection manager
+-- opens toward an initiator to deliver its frames.
 ruleset i: Init do
   rule "open request"
-    !stalled & !is_connected(i) & !lost[i]
+    !show_due() & !stalled & !linked(i) & !lost[i]
   ==>
-  var found: boolean;
   begin
-    close_connection();
-    found := false;
-    for c: Ctx do
-      if !found & ctx[c].state = AFFILIATED & ctx[c].addr = i then
-        conn_open := true;
-        conn_ctx := c;
-        found := true;
-      endif;
-    endfor;
-    for c: Ctx do
-      if !found & ctx[c].state = FREE then
-        ctx[c].state := AFFILIATED;
-        ctx[c].addr := i;
-        conn_open := true;
-        conn_ctx := c;
-        found := true;
-      endif;
-    endfor;
+    open_request(i);
+    show_single();
   endrule;
 endruleset;
 
+-- The old rule opens the connection toward the shown frame's initiator
+-- without a request, so the port keeps the last accepted one.
+rule "connection manager opens toward the shown frame's initiator"
+  !show_due() & OLD_UNPRESENTED_OPEN = 1 & tx != TX_NONE & !stalled & !linked(tx_init) & !lost[tx_init]
+==>
+begin
+  close_link();
+  link_open := true;
+  link_init := tx_init;
+  show_single();
+endrule;
+
 rule "close"
-  conn_open & !stalled & rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
+  !show_due() & conn_open & !stalled & rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
 ==>
 begin
   release(conn_ctx);
+  show_single();
 endrule;
 
 ruleset c: Ctx do
   rule "register release"
-    ctx[c].state = AFFILIATED & rescues_left > 0 & !(stalled & conn_ctx = c)
+    !show_due() & ctx[c].state = AFFILIATED & rescues_left > 0 & !(stalled & conn_ctx = c)
     & (lost[ctx[c].addr] | (d2h_count < D2H_LIMIT & !stranded()))
   ==>
   begin
     release(c);
+    show_single();
   endrule;
 endruleset;
 
@@ -941,72 +1186,113 @@ endruleset;
 -- frame for it waits, and no other rescue happens before that release.
 ruleset i: Init do
   rule "initiator leaves the fabric"
-    !stalled & rescues_left > 0 & forall j: Init do !lost[j] endforall
+    !show_due() & !stalled & rescues_left > 0 & forall j: Init do !lost[j] endforall
     & exists c: Ctx do
         ctx[c].state = AFFILIATED & ctx[c].addr = i & buffered(c) > 0
       endexists
   ==>
   begin
     lost[i] := true;
-    if is_connected(i) then close_connection(); endif;
+    if linked(i) then
+      close_link();
+      close_connection();
+    endif;
+    show_single();
   endrule;
 endruleset;
 
 -- Initiator frames
 
+-- A log read is non-queued like any other command that is not NCQ
+function may_send(i: Init; t: ITag; k: Kind): boolean;
+begin
+  if !linked(i) | stalled | slot[i][t].state != IDLE then return false; endif;
+  if k = NONQUEUED | k = LOG then
+    return forall u: ITag do slot[i][u].state = IDLE endforall;
+  endif;
+  return forall u: ITag do
+    slot[i][u].state = IDLE | (slot[i][u].kind != NONQUEUED & slot[i][u].kind != LOG)
+  endforall;
+end;
+
+function command(i: Init; t: ITag; k: Kind): Entry;
+var e: Entry;
+begin
+  e.kind := k;
+  e.itag := t;
+  e.aborted := false;
+  e.ghost.init := i;
+  e.ghost.itag := t;
+  e.ghost.epoch := epoch[i];
+  return e;
+end;
+
 ruleset i: Init; t: ITag; k: Kind do
   rule "initiator sends command"
-    is_connected(i) & !stalled & slot[i][t].state = IDLE
-    & (k != NONQUEUED | forall u: ITag do slot[i][u].state = IDLE endforall)
-    & (k = NONQUEUED | forall u: ITag do slot[i][u].state = IDLE | slot[i][u].kind != NONQUEUED endforall)
+    !show_due() & may_send(i, t, k)
   ==>
-  var e: Entry;
   begin
     slot[i][t].state := SENT;
     slot[i][t].kind := k;
-    e.kind := k;
-    e.itag := t;
-    e.aborted := false;
-    e.ghost.init := i;
-    e.ghost.itag := t;
-    e.ghost.epoch := epoch[i];
-    receive_command(e);
+    receive_command(command(i, t, k));
+    show_single();
   endrule;
 endruleset;
 
-ruleset i: Init; t: ITag do
+-- The initiator's link reports a frame that ends with sasN_rx_err, so the
+-- command is not open. The port drops it, which changes nothing that the
+-- model holds, so the rule runs only for the old form.
+ruleset i: Init; t: ITag; k: Kind do
+  rule "initiator sends a flagged command"
+    !show_due() & OLD_FLAGGED_COMMAND = 1 & may_send(i, t, k)
+  ==>
+  begin
+    receive_command(command(i, t, k));
+    show_single();
+  endrule;
+endruleset;
+
+-- bad selects a frame corrupted on the SAS link, which ends with
+-- sasN_rx_err high
+ruleset i: Init; t: ITag; bad: boolean do
   rule "initiator sends write data"
-    is_connected(i) & !stalled & slot[i][t].state = SETUP & slot[i][t].kind = WRITE
+    !show_due() & linked(i) & !stalled & slot[i][t].state = SETUP & slot[i][t].kind = WRITE
     & h2d_count < H2D_SLOTS
   ==>
-  var g: Ghost;
+  var h: HostData;
   begin
     slot[i][t].state := DONE;
-    g.init := i;
-    g.itag := t;
-    g.epoch := epoch[i];
-    if OLD_H2D_DATA = 1 | write_expected[conn_ctx] then
-      write_expected[conn_ctx] := false;
-      h2d[h2d_count] := g;
-      h2d_count := h2d_count + 1;
+    h.ghost.init := i;
+    h.ghost.itag := t;
+    h.ghost.epoch := epoch[i];
+    h.bad := bad;
+    h.err := bad & OLD_FLAGGED_DATA = 0;
+    if conn_open then
+      if OLD_H2D_DATA = 1 | write_expected[conn_ctx] then
+        write_expected[conn_ctx] := false;
+        h2d[h2d_count] := h;
+        h2d_count := h2d_count + 1;
+      endif;
     endif;
+    show_single();
   endrule;
 endruleset;
 
 rule "stalled command enters its queue"
-  stalled & ctx[conn_ctx].count + ctx[conn_ctx].active < depth(conn_ctx)
+  !show_due() & stalled & ctx[conn_ctx].count + ctx[conn_ctx].active < depth(conn_ctx)
 ==>
 begin
   enqueue(conn_ctx, stalled_entry);
   stalled := false;
   undefine stalled_entry;
+  show_single();
 endrule;
 
 -- Serializer
 
 ruleset c: Ctx do
   rule "issue"
-    drive_ready & recovery = REC_NONE & !in_flight & h2d_count = 0
+    !show_due() & drive_ready & recovery = REC_NONE & !in_flight & h2d_count = 0
     & (OLD_ISSUE_IN_WRITE = 1 | !write_phase)
     & ctx[c].count > 0
     & (ctx[c].queue[0].kind = NONQUEUED
@@ -1044,15 +1330,16 @@ ruleset c: Ctx do
       tagmap[d].ghost := e.ghost;
     endif;
     drive_command(d, e);
+    show_single();
   endrule;
 endruleset;
 
 rule "write data to the drive"
-  drive_ready & recovery = REC_NONE & h2d_count > 0
+  !show_due() & drive_ready & recovery = REC_NONE & h2d_count > 0
 ==>
-var g: Ghost;
+var h: HostData;
 begin
-  g := h2d[0];
+  h := h2d[0];
   for k: 0..H2D_SLOTS - 1 do
     if k + 1 < h2d_count then h2d[k] := h2d[k + 1]; endif;
   endfor;
@@ -1060,13 +1347,14 @@ begin
   undefine h2d[h2d_count];
   write_phase := false;
   undefine write_ctx;
-  drive_data(g);
+  drive_data(h);
+  show_single();
 endrule;
 
 -- NCQ error recovery: READ LOG EXT. The drive aborts its queue, then sends
 -- the log page (PIO Setup and Data) and the clean-up SDB in either order.
 rule "recovery sends READ LOG EXT"
-  recovery = REC_SEND_LOG & (OLD_DR5 = 0 | allocated_count() = 0)
+  !show_due() & recovery = REC_SEND_LOG & (OLD_DR5 = 0 | allocated_count() = 0)
 ==>
 begin
   assert drive_mode = DRV_ERROR "READ LOG EXT while the drive has no error";
@@ -1079,59 +1367,97 @@ begin
   drive_log := true;
   drive_cleanup := true;
   recovery := REC_WAIT;
+  show_single();
 endrule;
 
 -- Drive-to-host buffer toward the initiators
 
 rule "discard frame of a context that is not affiliated"
-  d2h_count > 0 & d2h[0].resolved & ctx[d2h[0].owner].state != AFFILIATED
+  !show_due() & tx != TX_FRAME & d2h_count > 0 & d2h[0].resolved & ctx[d2h[0].owner].state != AFFILIATED
 ==>
 var c: Ctx;
 begin
   c := d2h[0].owner;
   pop();
   settle(c);
+  show_single();
 endrule;
 
-rule "deliver frame"
-  d2h_count > 0 & conn_open
-  & (d2h[0].resolved
-     ? d2h[0].owner = conn_ctx & ctx[conn_ctx].state = AFFILIATED
-     : !isundefined(data_owner) & data_owner = conn_ctx)
-==>
+-- A frame is shown with its initiator's address and stays until its first
+-- dword is taken or its context is released. The drive's frames, the
+-- reject answers and the log answers take turns in any order.
+
+procedure take_shown();
 var f: Frame;
+var r: Reject;
+var g: Ghost;
+var c: Ctx;
+var i: Init;
+var kind: Shown;
 begin
-  f := d2h[0];
-  pop();
-  if f.kind = DMA_SETUP & f.write & write_phase & write_setups_buffered() = 0 then
-    write_expected[conn_ctx] := true;
-  endif;
-  deliver(f, connected_init());
+  kind := tx;
+  c := tx_ctx;
+  i := tx_init;
+  withdraw();
+  switch kind
+  case TX_FRAME:
+    f := d2h[0];
+    pop();
+    if f.kind = DMA_SETUP & f.write & write_phase & write_setups_buffered() = 0 then
+      write_expected[c] := true;
+    endif;
+    deliver(f, i);
+    settle(c);
+  case TX_REJECT:
+    r := rejects[0];
+    discard_head_reject();
+    deliver_reject(r, i);
+  case TX_LOG:
+    g := log_ghost[c];
+    log_wait[c] := false;
+    undefine log_ghost[c];
+    deliver_log(g, c, i);
+  endswitch;
+end;
+
+rule "show drive frame"
+  tx = TX_NONE & head_ready()
+==>
+begin
+  show_drive_frame();
 endrule;
 
-ruleset k: 0..REJECT_SLOTS - 1 do
-  rule "deliver reject answer"
-    k < reject_count & is_connected(rejects[k].init)
+rule "show reject answer"
+  tx = TX_NONE & reject_count > 0
+==>
+begin
+  show(TX_REJECT, rejects[0].ctx, rejects[0].init);
+endrule;
+
+ruleset c: Ctx do
+  rule "show log answer"
+    tx = TX_NONE & log_ready(c)
   ==>
-  var r: Reject;
   begin
-    r := rejects[k];
-    for j: 0..REJECT_SLOTS - 2 do
-      if j >= k & j + 1 < reject_count then rejects[j] := rejects[j + 1]; endif;
-    endfor;
-    reject_count := reject_count - 1;
-    undefine rejects[reject_count];
-    check_owner(r.ghost, r.init);
-    assert slot[r.init][r.itag].state = SENT "reject answer for no open command";
-    slot[r.init][r.itag].state := IDLE;
-    undefine slot[r.init][r.itag].kind;
+    show(TX_LOG, c, ctx[c].addr);
   endrule;
 endruleset;
+
+-- The connection manager holds sasN_tx_ready low until the connection to
+-- the shown address is open. A frame whose first dword is taken is
+-- delivered whole.
+rule "initiator takes the shown frame"
+  !show_due() & tx != TX_NONE & linked(tx_init)
+==>
+begin
+  take_shown();
+  show_single();
+endrule;
 
 -- Drive
 
 rule "drive sends its signature"
-  drive_mode = DRV_SIGNATURE
+  !show_due() & drive_mode = DRV_SIGNATURE
 ==>
 var df: DriveFrame;
 begin
@@ -1140,11 +1466,12 @@ begin
   df.err := false;
   drive_mode := DRV_NORMAL;
   arrive(df);
+  show_single();
 endrule;
 
 ruleset d: DTag; err: boolean do
   rule "drive answers a queued command"
-    drive_mode = DRV_NORMAL & drive_tag[d].state = T_NEW & d2h_count < D2H_LIMIT
+    !show_due() & drive_mode = DRV_NORMAL & drive_tag[d].state = T_NEW & d2h_count < D2H_LIMIT
   ==>
   var df: DriveFrame;
   begin
@@ -1159,12 +1486,13 @@ ruleset d: DTag; err: boolean do
       drive_tag[d].state := T_QUEUED;
     endif;
     arrive(df);
+    show_single();
   endrule;
 endruleset;
 
 ruleset d: DTag do
   rule "drive starts a data phase"
-    drive_mode = DRV_NORMAL & !drive_busy() & drive_tag[d].state = T_QUEUED
+    !show_due() & drive_mode = DRV_NORMAL & !drive_busy() & drive_tag[d].state = T_QUEUED
     & d2h_count < D2H_LIMIT
   ==>
   var df: DriveFrame;
@@ -1185,13 +1513,14 @@ ruleset d: DTag do
       df.ghost := drive_tag[d].ghost;
       arrive(df);
     endif;
+    show_single();
   endrule;
 endruleset;
 
 -- mask selects the completed tags, failed the tag in error (NUM_DTAG for none)
 ruleset mask: 0..3; failed: 0..NUM_DTAG do
   rule "drive sends SDB"
-    drive_mode = DRV_NORMAL & !drive_busy() & d2h_count < D2H_LIMIT
+    !show_due() & drive_mode = DRV_NORMAL & !drive_busy() & d2h_count < D2H_LIMIT
     & (mask > 0 | failed < NUM_DTAG)
     & forall d: DTag do
         (has_bit(mask, d) -> drive_tag[d].state = T_DONE & d != failed)
@@ -1216,12 +1545,13 @@ ruleset mask: 0..3; failed: 0..NUM_DTAG do
       drive_failed := failed;
     endif;
     arrive(df);
+    show_single();
   endrule;
 endruleset;
 
 ruleset pio: boolean do
   rule "drive answers a non-queued command"
-    drive_mode = DRV_NORMAL & drive_nq & d2h_count < D2H_LIMIT
+    !show_due() & drive_mode = DRV_NORMAL & drive_nq & d2h_count < D2H_LIMIT
   ==>
   var df: DriveFrame;
   var g: Ghost;
@@ -1243,13 +1573,14 @@ ruleset pio: boolean do
       df.err := false;
       arrive(df);
     endif;
+    show_single();
   endrule;
 endruleset;
 
 -- NQ selects a log page that names no queued tag
 ruleset nq: boolean do
   rule "drive sends the log page"
-    drive_log & d2h_count < D2H_LIMIT
+    !show_due() & drive_log & d2h_count < D2H_LIMIT
   ==>
   var df: DriveFrame;
   begin
@@ -1261,11 +1592,12 @@ ruleset nq: boolean do
     drive_log := false;
     undefine drive_failed;
     arrive(df);
+    show_single();
   endrule;
 endruleset;
 
 rule "drive sends the clean-up SDB"
-  drive_cleanup & d2h_count < D2H_LIMIT
+  !show_due() & drive_cleanup & d2h_count < D2H_LIMIT
 ==>
 var df: DriveFrame;
 begin
@@ -1275,23 +1607,25 @@ begin
   df.all := true;
   drive_cleanup := false;
   arrive(df);
+  show_single();
 endrule;
 
 -- Resets
 
 rule "register drive reset"
-  rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
+  !show_due() & rescues_left > 0 & d2h_count < D2H_LIMIT & !stranded()
 ==>
 begin
-  rescues_left := rescues_left - 1;
+  spend_rescue();
   drive_reset();
+  show_single();
 endrule;
 
 rule "core reset"
-  rescues_left > 0 & !stranded()
+  !show_due() & rescues_left > 0 & !stranded()
 ==>
 begin
-  rescues_left := rescues_left - 1;
+  spend_rescue();
   for i: Init do
     for t: ITag do
       slot[i][t].state := IDLE;
@@ -1306,6 +1640,7 @@ begin
     drive_ready := false;
     reset_drive();
   endif;
+  show_single();
 endrule;
 
 -- Properties
@@ -1316,6 +1651,10 @@ invariant "active count matches the tag map"
       + (tagmap[0].valid & tagmap[0].ctx = c ? 1 : 0)
       + (tagmap[1].valid & tagmap[1].ctx = c ? 1 : 0)
   endforall;
+
+invariant "every connection is presented"
+  OLD_UNPRESENTED_OPEN = 1
+  | (link_open = conn_open & (link_open ? link_init = ctx[conn_ctx].addr : true));
 
 invariant "one context per initiator"
   forall a: Ctx do forall b: Ctx do
@@ -1331,6 +1670,8 @@ invariant "tags only for live contexts"
       tagmap[d].valid -> ctx[tagmap[d].ctx].state != FREE
     endforall;
 
-ruleset i: Init; t: ITag do
-  liveness "every command is answered" slot[i][t].state = IDLE;
-endruleset;
+-- Symmetry reduction swaps initiators and initiator tags, so the property
+-- must not name one of them. It asks that every state can reach one in
+-- which no command is open, which implies that each command is answered.
+liveness "every command is answered"
+  forall i: Init do forall t: ITag do slot[i][t].state = IDLE endforall endforall;

@@ -8,6 +8,7 @@ old=$2
 expect=$(printf '%s' "$3" | tr '_' ' ')
 build=${MODEL_BUILD:-build/model}
 timeout_s=${MODEL_TIMEOUT:-300}
+threads=${MODEL_THREADS:-4}
 rumur=${RUMUR:-rumur}
 cc=${MODEL_CC:-cc}
 
@@ -42,7 +43,7 @@ fi
 
 # Generate and compile the verifier
 echo "model: $name: generating and compiling"
-"$rumur" --threads 2 --colour off --max-errors 1 "$source_copy" -o "$build/$name.c" || exit 2
+"$rumur" --threads "$threads" --colour off --max-errors 1 "$source_copy" -o "$build/$name.c" || exit 2
 "$cc" -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 2
 
 # Run it
