@@ -20,14 +20,14 @@ MESSAGE_FAULTS = \
   ISSUE_IN_WRITE:command_while_the_drive_answers_another \
   RELEASE_WRITE:deadlock \
   CLEANUP_SDB:SDB_bit_for_ \
-  RELEASE_KEEPS_FRAMES:ownership: \
+  RELEASE_KEEPS_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
   ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive \
-  RELEASE_KEEPS_SHOWN:ownership: \
-  LOG_RELEASE:ownership: \
-  LOG_OWNER_RELEASE:ownership:_log_answer_names_ \
+  RELEASE_KEEPS_SHOWN:ownership:_frame_of_a_released_command_reaches_its_initiator \
+  LOG_RELEASE:ownership:_frame_of_one_initiator_reaches_another \
+  LOG_OWNER_RELEASE:ownership:_log_answer_names_another_initiator \
   UNPRESENTED_OPEN:ownership:_frame_of_one_initiator_reaches_another \
-  FLAGGED_COMMAND:for_no_open_command \
-  FLAGGED_DATA:corrupted_write_data
+  FLAGGED_COMMAND:log_answer_for_no_open_command \
+  FLAGGED_DATA:corrupted_write_data_reaches_the_drive_as_good
 
 # Old rules of the pipeline model
 PIPELINE_FAULTS = \

@@ -41,13 +41,20 @@ else
   fi
 fi
 
+# An old rule runs on one thread, so that the search is breadth-first and
+# stops at the shortest sequence in every run. A liveness error needs the
+# whole space, so such a rule keeps the threads of a normal run.
+if [ "$old" != "-" ] && ! grep -q "liveness \"$expect\"" "$model"; then
+  threads=${MODEL_FAULT_THREADS:-1}
+fi
+
 # Generate and compile the verifier
 echo "model: $name: generating and compiling"
 "$rumur" --threads "$threads" --colour off --max-errors 1 "$source_copy" -o "$build/$name.c" || exit 2
 "$cc" -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 2
 
 # Run it
-echo "model: $name: checking (at most ${timeout_s} s)"
+echo "model: $name: checking on $threads threads (at most ${timeout_s} s)"
 start=$(date +%s)
 timeout "$timeout_s" "$build/$name" > "$log" 2>&1
 status=$?
