@@ -176,7 +176,8 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
      - Bench run ``test=misc``: a command on a delivery connection is
        credited to its initiator, also with CTRL.ENABLE 0. On the RTL of the
        freeze the first case passes once the request is raised, and the
-       disabled port rejects the initiator it is sending to.
+       disabled port rejects the initiator it is sending to. Message model,
+       old rule UNPRESENTED_OPEN, fails on ownership.
    * - DR15
      - An initiator that left the fabric kept its frame shown on
        ``sasN_tx``, so the port stalled, and a release could not remove it.
@@ -190,7 +191,8 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
        port's other initiators served again; a frame partly sent is
        finished). It fails on the RTL of the freeze, which already kept the
        context RELEASING and dropped its later frames at the head. Message
-       model, old rule RELEASE_KEEPS_FRAMES, fails on ownership.
+       model, old rules RELEASE_KEEPS_FRAMES and RELEASE_KEEPS_SHOWN, fail
+       on ownership.
    * - DR16
      - After an NCQ error an initiator regards its queued commands as
        aborted, but they stayed queued and were issued ahead of its READ LOG
@@ -205,7 +207,9 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
        discard at a drive reset). On the RTL of the freeze the abort SDB
        lacks the queued tags, the queued commands reach the drive and the
        log read reaches the drive. Message model, old rule
-       ERROR_KEEPS_QUEUE, fails with an aborted command at the drive.
+       ERROR_KEEPS_QUEUE, fails with an aborted command at the drive, and
+       old rules LOG_RELEASE and LOG_OWNER_RELEASE fail on ownership of the
+       log answer.
    * - DR17
      - A write Data FIS corrupted on the SAS link is known bad only at its
        end, after most of it has gone to the drive, which then stored it
@@ -216,7 +220,8 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
        dropped, and ERR_STATUS.HOST_FRAME_ERROR is set.
      - Bench runs ``test=misc`` and ``test=events`` (a flagged write longer
        than the buffer, flagged commands and other frames). They fail on the
-       RTL of the freeze.
+       RTL of the freeze. Message model, old rules FLAGGED_COMMAND and
+       FLAGGED_DATA, fail as expected.
    * - DR18
      - An asynchronous assertion of cfg_rst_n could clear the AXI engine's
        write strobe while the core sampled it, so a core edge could store

@@ -17,37 +17,49 @@ You run them from the top of the repository:
 
 The target installs nothing. It stops with an error when ``rumur`` is missing
 (Debian package ``rumur``), generates each verifier under ``build/model/``,
-compiles it with ``cc -O2 -mcx16``, runs it with two threads and at most
-300 s, and prints the states explored and the verdict. A time-out, a missing
+compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s, and prints
+the states explored and the verdict. A time-out, a missing
 state count or any error fails the target. Each old rule is a constant
 ``OLD_<name>`` in the model, which is 0 for the rule in force; ``MODEL_OLD``
 sets one of them to 1 in a copy under ``build/model/``, and the run passes
 only if the verifier reports the error listed for that rule in
 ``model/model.mk``.
 
+The rules in force run with four threads (``MODEL_THREADS``). An old rule
+runs on one thread, so that the search is breadth-first and stops at the
+same shortest sequence in every run. An old rule whose error is a liveness
+property needs the whole space, and keeps four threads. The liveness search
+after the state search uses one thread whatever the setting.
+
 Message model
 -------------
 
-``model/ncq_messages.m`` holds two initiators (a scalarset, so A and B are
-interchangeable), one port with two contexts, two drive tags, two initiator
-tags per initiator, a depth of 2 for context 0 and 1 for context 1, a reject
-queue of 2, a host-to-drive buffer of 1 frame and a drive-to-host buffer that
-the drive fills while fewer than 2 frames wait. The port has one connection at
-a time. Context 0 holds two commands so that one can wait in its queue while
-the other is active at the drive, which is the smallest size at which an
-error flush matters.
+``model/ncq_messages.m`` holds two initiators, one port with two contexts,
+two drive tags, two initiator tags per initiator, a depth of 2 for context 0
+and 1 for context 1, a reject queue of 2, a host-to-drive buffer of 1 frame
+and a drive-to-host buffer that the drive fills while fewer than 2 frames
+wait. The initiators and the initiator tags are scalarsets, so A and B, and
+the two tags of an initiator, are interchangeable. The port has one
+connection at a time. Context 0 holds two commands so that one can wait in
+its queue while the other is active at the drive, which is the smallest size
+at which an error flush matters.
 
 ========================  ================================================================
 Part                      Messages and state
 ========================  ================================================================
-Connection                open request (accept on the context of the address, else the
-                          lowest FREE context, else reject), close, register release
+Connection                open request for every connection, whichever side opened it
+                          (accept on the context of the address, else the lowest FREE
+                          context, else reject), close, register release; the fabric's
+                          connection and the port's view of it are held apart
 Initiator                 queued READ or WRITE FPDMA with its tag, non-queued command,
-                          write Data FIS, leaving the fabric; each tag is IDLE, SENT,
+                          READ LOG EXT of page 10h, write Data FIS intact or corrupted
+                          (``sasN_rx_err``), leaving the fabric; each tag is IDLE, SENT,
                           SETUP or DONE
 Port                      context queues, tag map, active counts, in-flight and non-queued
                           state, data owner, NCQ error recovery with the log page and the
-                          clean-up SDB received, reject queue, both buffers
+                          clean-up SDB received, reject queue, one log answer per context,
+                          the context that owned the failed tag, both buffers, the frame
+                          shown on ``sasN_tx`` with its address
 Drive                     Register D2H acceptance or NCQ error, DMA Setup with its Data
                           (read) or waiting for the host's Data (write), SDB with any set
                           of finished tags, SDB with ERR, PIO Setup and Data or Register
@@ -68,23 +80,54 @@ that reaches it:
 * order: a completion without error finds the data of its tag already
   received (read) or sent (write).
 
-The drive asserts that every command, READ LOG EXT and Data FIS that reaches
-it is one that its state expects, and that no command reaches it after its
-initiator was sent an SDB with ERR while the command waited in the port. An
-initiator takes such an SDB as the abort of all its queued commands, as ATA
-requires. The port asserts that every SActive bit of an SDB names an
-allocated tag whose command the drive has finished. Invariants hold the
-active counts equal to the tag map, one AFFILIATED context per address and
-no allocated tag on a FREE context. The liveness property "every command is
-answered" requires that from every state each open initiator tag can still
-reach IDLE. A release or a reset could rescue any hang, so at most one of
-them happens in a run (``RESCUES``) and a hang shows in the states after it.
-Rumur's deadlock check runs as well.
+A log answer with NQ = 0 must name a command of the reading initiator's
+current affiliation. The drive asserts that every command, READ LOG EXT and
+Data FIS that reaches it is one that its state expects, that no command
+reaches it after its initiator was sent an SDB with ERR while the command
+waited in the port, and that a corrupted Data FIS reaches it with
+``sataN_tx_err``. An initiator takes an SDB with ERR as the abort of all its
+queued commands, as ATA requires. The port asserts that every SActive bit of
+an SDB names an allocated tag whose command the drive has finished.
+Invariants hold the active counts equal to the tag map, one AFFILIATED
+context per address, no allocated tag on a FREE context, and the port's
+connection equal to the fabric's. The liveness property "every command is
+answered" requires that from every state a state with no open command can be
+reached, so every command can still be answered. It names no initiator and
+no tag, because symmetry reduction swaps them between a state and its
+successor, and a property that named one would be proved for the wrong one.
+A release or a reset could rescue any hang, so at most one of them happens in
+a run (``RESCUES``) and a hang shows in the states after it. Rumur's deadlock
+check runs as well.
+
+The port shows one frame at a time on ``sasN_tx`` with its initiator's
+address: the head of the drive-to-host buffer, the head of the reject queue
+or a context's log answer, chosen freely when several are ready. The shown
+frame stays until its initiator's connection is open and takes it, and a
+release of its context withdraws it. A frame whose first dword is taken is
+delivered whole. The port shows the next frame as soon as ``sasN_tx`` is
+free, so a step that leaves one frame ready shows it at its end, and when
+several are ready a show rule chooses one before any other step. This keeps
+out the states in which a ready frame waits unshown.
+
+An initiator reads log page 10h as a non-queued command, only when none of
+its commands is open. The port keeps one answer per context and records the
+context that owned the failed tag at the end of each recovery. The record
+holds no tag, only whose command it names, and the model keeps it only while
+a release or reset may still come in the run, since only a release can make
+it wrong. READ LOG EXT and READ LOG DMA EXT are one command in the model,
+and their answer is one frame.
+
+Frames from the initiators are credited to the port's view of the connection,
+the last accepted request. A command that ends with ``sasN_rx_err`` is not
+open at its initiator, whose link reports the error, and the port drops it.
+That changes no state the model holds, so only the old rule's run sends one.
+A corrupted write Data FIS carries the truth that it is bad. The drive may
+complete or fail the command after it, as it may any command.
 
 An initiator can leave the fabric while a frame for it waits in the
-drive-to-host buffer. It never opens a connection again, so its frames block
-the buffer until its context is released. One initiator leaves in a run, and
-no other release or reset happens before that release.
+drive-to-host buffer. It never opens a connection again, so its shown frame
+blocks ``sasN_tx`` until its context is released. One initiator leaves in a
+run, and no other release or reset happens before that release.
 
 Pipeline model
 --------------
@@ -122,49 +165,78 @@ Results
 -------
 
 Both models pass with the rules in force. The figures are from ``make
-model`` with two threads:
+model`` with four threads, on the model file of commit 7a36ddf:
 
 ==============================  ==========  ======  ========================
 Model                           States      Time    Result
 ==============================  ==========  ======  ========================
-ncq_messages                    3,744,292   193 s   no error, liveness holds
-tagmap_pipeline                 43,504      6 s     no error
+ncq_messages                    3,754,690   229 s   no error, liveness holds
+tagmap_pipeline                 43,504      4 s     no error
 ==============================  ==========  ======  ========================
 
-Each old rule fails with the expected error under ``make model-faults``:
+The state search of the message model takes 48 s on four threads and the
+liveness search 180 s on one. Two runs took 228 s and 229 s while the
+machine's load average stood between 10 and 30, which leaves about 70 s of
+the budget. Before the additions below, the model had 3,744,292 states and
+took 184 s on two threads on a quiet machine and 228 s under a load of
+about 30.
 
-====================  ==================================================  ==========
-Old rule              Error reported                                      States
-====================  ==================================================  ==========
-DR1                   A's Data reaches B                                  50,850
-DR5                   deadlock: recovery waits for ever                   15,731
-DR6                   deadlock                                            788
-DR7_RELEASE           frame of the released context reaches an            2,005
-                      initiator (B's frame to A, or to B's new
-                      affiliation, whichever thread finds first)
-DR7_RESET             command on a live drive tag                         15,451
-FREE_WITH_FRAMES      B's Register D2H reaches A                          14,774
-RESET_NONQUEUED       liveness: a non-queued command is never answered    3,757,212
-REJECT_RELEASE        reject answer reaches a new affiliation             1,254
-H2D_DATA              write data that the drive does not expect           185,089
-ISSUE_IN_WRITE        command during a write data phase                   12,427
-RELEASE_WRITE         deadlock: the drive waits for ever                  25,189
-CLEANUP_SDB           SDB bit for an unallocated tag (the clean-up SDB    6,656
-                      after the end of recovery starts a drive reset)
-RELEASE_KEEPS_FRAMES  B's Register D2H reaches A on B's old context       6,881
-ERROR_KEEPS_QUEUE     aborted command reaches the drive                   14,469
-SPLIT_REREAD          stale tag map entry at the split                    108
-CLEAR_WINS            active count differs from the table                 298
-COUNT_PRIORITY        active count differs from the table                 54
-FREE_WHILE_STALLED    SDB bit for an unallocated tag                      1,008
-ISSUE_AT_CLEAR        tag at the drive not allocated                      2
-====================  ==================================================  ==========
+The additions first gave 19.7 million states in the state search alone.
+These steps brought the run back within its budget. What they leave out is
+listed at the end of this document.
 
-A safety error stops the search at once, so its state count varies from run
-to run with the two threads. A liveness error is reported only after the
-whole space has been searched, which takes about three minutes. DR5 and
-RELEASE_WRITE stop as a deadlock: in the hang that the search finds first,
-the other initiator has left the fabric, so no rule is enabled at all.
+=================================================================  ============
+Step                                                               States
+=================================================================  ============
+all additions, frames shown and taken in separate steps            19,669,698
+the next frame shown as soon as ``sasN_tx`` is free, no tag in     9,851,615
+the failed tag's record, no forced failure after flagged data
+a single ready frame shown at the end of the step                  8,402,279
+initiator tags as a scalarset                                      5,091,485
+no record of the failed tag's owner after the last rescue          3,754,690
+=================================================================  ============
+
+Each old rule fails with the expected error under ``make model-faults``.
+The state counts are those of one thread, and RESET_NONQUEUED's of four:
+
+=====================  ==================================================  ==========
+Old rule               Error reported                                      States
+=====================  ==================================================  ==========
+DR1                    A's Data reaches B                                  99,181
+DR5                    deadlock: recovery waits for ever                   39,622
+DR6                    deadlock                                            38,083
+DR7_RELEASE            A's acceptance reaches B, which took A's released   5,884
+                       context
+DR7_RESET              command on a live drive tag                         5,979
+FREE_WITH_FRAMES       A's Register D2H reaches B                          6,801
+RESET_NONQUEUED        liveness: a non-queued command is never answered    3,762,784
+REJECT_RELEASE         reject answer reaches a new affiliation             1,856
+H2D_DATA               write data that the drive does not expect           97,614
+ISSUE_IN_WRITE         command during a write data phase                   6,305
+RELEASE_WRITE          deadlock: the drive waits for ever                  52,406
+CLEANUP_SDB            SDB bit for an unallocated tag (the clean-up SDB    5,817
+                       after the end of recovery starts a drive reset)
+RELEASE_KEEPS_FRAMES   A's Register D2H reaches B on A's old context       6,750
+ERROR_KEEPS_QUEUE      aborted command reaches the drive                   5,612
+RELEASE_KEEPS_SHOWN    A's shown log answer reaches A's new affiliation    541
+LOG_RELEASE            A's log answer reaches B on A's old context         532
+LOG_OWNER_RELEASE      B's log answer names A's failed command             89,889
+UNPRESENTED_OPEN       A's log answer reaches B                            7,789
+FLAGGED_COMMAND        log answer for no open command                      119
+FLAGGED_DATA           corrupted write data reaches the drive as good      28,750
+SPLIT_REREAD           stale tag map entry at the split                    789
+CLEAR_WINS             active count differs from the table                 302
+COUNT_PRIORITY         active count differs from the table                 302
+FREE_WHILE_STALLED     SDB bit for an unallocated tag                      2,104
+ISSUE_AT_CLEAR         tag at the drive not allocated                      2
+=====================  ==================================================  ==========
+
+A safety error stops the search at once. On one thread the search is
+breadth-first, so it stops at a shortest sequence and gives the same count
+in every run. A liveness error is reported only after the whole space has
+been searched, which takes about four minutes. DR5 and RELEASE_WRITE stop
+as a deadlock: in the hang that the search finds first, the other initiator
+has left the fabric, so no rule is enabled at all.
 
 The sequences below are written as bench tests in ``tests/cases/``, one file
 for each, named in the last column of the rules tables.
@@ -274,6 +346,49 @@ Setup staged before a drive reset and sent after the signature, and a
 per-context gate opened at the arrival of a new DMA Setup while the
 initiator still sent data for the aborted one.
 
+The plan's second reading (DR14 to DR17 in the design review) added these
+rules to the interface document. The old form of each is a switch:
+
+=====================  =============================================================  ==========================
+Switch                 Rule                                                           Bench test
+=====================  =============================================================  ==========================
+RELEASE_KEEPS_SHOWN    A release withdraws the context's frame shown on ``sasN_tx``   model_release_shown
+                       whose first dword has not been taken, with the rest of its
+                       frames, reject answers and log answer. Otherwise the shown
+                       frame reaches the initiator's next affiliation, and the
+                       shown frame of an initiator that left the fabric blocks
+                       ``sasN_tx`` for every initiator.
+LOG_RELEASE            A log answer that still waits is dropped when its context is   model_log_release
+                       released. Otherwise it reaches the context's next owner.
+LOG_OWNER_RELEASE      The release of the context that owned the failed tag clears    model_log_owner
+                       that record. Otherwise a later log read on the context gets
+                       NQ = 0 and a tag of the released affiliation.
+UNPRESENTED_OPEN       The connection manager presents every connection with          model_unpresented_open
+                       ``sasN_open_req``, also one that it opens toward an initiator
+                       to deliver frames, and frames on ``sasN_rx`` belong to the
+                       initiator of the last accepted request. Otherwise a command
+                       sent on a delivery connection is credited to the context of
+                       the previous request, and its answer goes to that context's
+                       initiator.
+FLAGGED_COMMAND        A command that ends with ``sasN_rx_err`` is dropped: not       model_flagged_command
+                       queued, not checked and not answered. Otherwise the
+                       initiator, which its link told that the frame failed,
+                       receives an answer to a command it does not hold.
+FLAGGED_DATA           A Data FIS of the open write phase that ends with              model_flagged_data
+                       ``sasN_rx_err`` passes to the drive with ``sataN_tx_err`` on
+                       its last dword. Otherwise the drive takes the corrupted data
+                       as good.
+=====================  =============================================================  ==========================
+
+Under RELEASE_KEEPS_SHOWN the search stops at the shortest sequence: A's log
+answer is shown when A's context is released, and A takes it on its next
+affiliation. The lost initiator's hang that the design review found takes a
+longer sequence, so the search stops before it, and the bench test holds it
+as a second case. Under
+UNPRESENTED_OPEN the connection manager opens toward A to deliver A's log
+answer while the port still holds B's connection, A reads the log again on
+that connection, and B receives the answer.
+
 The tag map pipeline needs no stall and no bypass beyond ``ready`` and the
 free bypass to the tag allocator. A command may take a drive tag at the edge
 at which an SDB frees it, and this is safe under these rules:
@@ -335,22 +450,33 @@ What the models leave out
   queued ones (the second part of DR5) is not checked.
 * More than one release or reset in a run, and more than one initiator leaving
   the fabric. An initiator leaves only while a frame for it waits.
-* The withdrawal of a frame already shown on ``sasN_tx`` whose first dword has
-  not been taken. A frame is whole in the model, so it is in the buffer until
-  it is delivered or discarded.
+* The dwords of a frame on ``sasN_tx``. A frame is delivered whole when its
+  first dword is taken, so a release while the rest of it is sent, which
+  lets it finish, and the 2-cycle limit of a withdrawal are not checked.
+* A ready frame that waits unshown. The port shows the next frame at once,
+  so an answer that becomes ready later never goes ahead of a drive frame
+  that was ready first.
 * A discarded non-queued command. An initiator sends one only when none of its
   queued commands is open, so its context gets no SDB with ERR while it waits.
 * An SDB with ERR = 1 during recovery, and a log page flagged with
   ``sataN_rx_err``. The drive sends only the log page and the clean-up SDB
   then.
-* The port's own answer to READ LOG EXT page 10h from an initiator. The
-  initiators in the model do not send it.
+* The tag that a log answer names and the page bytes. The answer is checked
+  only for whose command it names. A second log read while an answer waits,
+  since an initiator reads the log only with no command open. The record of
+  the failed tag's owner after the last release or reset of the run.
 * Frames in the link between the port and the drive at COMRESET. The model
   takes the first Register D2H after a reset as the signature, and no older
   frame can arrive then.
-* ``sataN_rx_err``, ``sasN_rx_err``, DMA Activate, several Data FIS per
-  command, the IDENTIFY DEVICE rewrite, port enable, register writes and
-  cfg_clk.
+* A command flagged with ``sasN_rx_err`` under the rule in force, since
+  dropping it changes no state of the model, and a drive that must fail the
+  command whose data was flagged.
+* A connection that the fabric closes without ``sasN_close``. The model's
+  connection stays open until the next request, a close, a release or its
+  initiator leaving the fabric.
+* ``sataN_rx_err``, DMA Activate, several Data FIS per command, the IDENTIFY
+  DEVICE rewrite, port enable (and with it the rule that a disabled port
+  accepts the initiator it is sending to), register writes and cfg_clk.
 * The pipeline model does not hold the serializer's queues or the NCQ
   recovery frames. It issues for any context in any cycle when no command is
   in flight.

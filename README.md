@@ -118,9 +118,10 @@ Open:
   register value was seen to fail only on a patch kept as text in that
   record, since zero-delay simulation cannot show the hazard itself, which
   `make check-cfg-reset` covers by structure.
-- The message model's run takes about 190 s of its 300 s budget. It leaves
-  out the withdrawal of a shown frame, the log answers, the connection rule
-  and the error flags ([models](doc/models.rst)).
+- The message model's run takes about 230 s of its 300 s budget on a busy
+  machine, most of it in the liveness search, which uses one thread. It
+  leaves out the dwords of a frame on `sasN_tx`, the tag that a log answer
+  names, port enable and `sataN_rx_err` ([models](doc/models.rst)).
 - `make check-cfg-reset` follows cfg_clk directly and through the clock gate
   wrapper only; a flop behind other clock logic would not be seen, though
   its printed count and names would show the gap.
