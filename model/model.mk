@@ -2,7 +2,8 @@
 
 MODEL_BUILD ?= build/model
 MODEL_TIMEOUT ?= 300
-MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) sh model/run_model.sh
+MODEL_THREADS ?= 4
+MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_TIMEOUT=$(MODEL_TIMEOUT) MODEL_THREADS=$(MODEL_THREADS) sh model/run_model.sh
 
 # Old rules of the message model and the error each must give, with _ for
 # a space
@@ -20,7 +21,13 @@ MESSAGE_FAULTS = \
   RELEASE_WRITE:deadlock \
   CLEANUP_SDB:SDB_bit_for_ \
   RELEASE_KEEPS_FRAMES:ownership:_frame_of_one_initiator_reaches_another \
-  ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive
+  ERROR_KEEPS_QUEUE:aborted_command_reaches_the_drive \
+  RELEASE_KEEPS_SHOWN:ownership:_frame_of_a_released_command_reaches_its_initiator \
+  LOG_RELEASE:ownership:_frame_of_one_initiator_reaches_another \
+  LOG_OWNER_RELEASE:ownership:_log_answer_names_another_initiator \
+  UNPRESENTED_OPEN:ownership:_frame_of_one_initiator_reaches_another \
+  FLAGGED_COMMAND:log_answer_for_no_open_command \
+  FLAGGED_DATA:corrupted_write_data_reaches_the_drive_as_good
 
 # Old rules of the pipeline model
 PIPELINE_FAULTS = \
