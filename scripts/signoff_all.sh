@@ -100,6 +100,10 @@ signoff_run() {
   if [ -n "$only" ]; then
     arguments+=(--only "$only")
   fi
+  if [ "${record:-0}" = 1 ] && [ "${release:-0}" = 1 ]; then
+    echo "a release run compares its figures with the record, so it cannot write it: give SIGNOFF_RECORD or SIGNOFF_RELEASE"
+    return 1
+  fi
   if [ "${record:-0}" = 1 ]; then
     arguments+=(--record)
   fi
