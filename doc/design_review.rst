@@ -286,8 +286,8 @@ specification's clocking and floorplan sections.
        quarters, the levels below cut by count, early leaves are made
        smaller and leaves whose registers are more than 0.25 ns late are
        split.
-     - ``make clock-report`` on the routed layout: the latest register at
-       3.246 ns at ss.
+     - ``make clock-report`` on the final layout, on the kit's extraction:
+       the latest register at 3.473 ns at ss, 27 ps inside the cap.
    * - DR24
      - A gate with 9 registers spread over 80 um routes about 200 um
        (55.5 fF) and reaches 174 ps of slew at tt.
@@ -312,8 +312,11 @@ specification's clocking and floorplan sections.
      - high
      - The clock stage counts the sinks between the SRAM rows' outer edges
        and their distance from the band, and hangs each on the nearer band
-       half; the SRAM write clock pins in the gaps get leaves beside them.
-       In this layout one gate lies 66 um past its band's edge and no
-       register is in the channel, so no channel branch is built.
-     - The clock stage's count of sinks outside the bands; the clock
-       report's figures for the SRAM pins.
+       half, and each leaf stands at its sinks' centroid; the SRAM write
+       clock pins in the gaps get leaves beside them. In the final layout
+       three gates and pairs lie outside the bands, the farthest 439 um
+       (write registers in the centre gap and the channel), so no channel
+       branch is built.
+     - The clock stage's count of sinks outside the bands; sign-off sees
+       those registers at 3.19 to 3.35 ns against a mean of 3.20 ns (run
+       record of the H-tree).

@@ -138,12 +138,54 @@ The SRAM clock pins see the clock about 0.42 ns before the registers, on
 purpose: their leaves stand in place of a gate, which gives the read
 half-cycle that time, and register-to-SRAM hold gains it too.
 
+On the final layout
+-------------------
+
+The flow then gained the ECO stage, whose extraction uses the kit's rules as
+sign-off does, the congestion fixes of `global_route_zero`_ changed the
+placement, and the tree's levels and tips got the trunk's double spacing. On
+the kit's extraction the levels below the band arms were about 10% slower
+than on the flow's former one, and the latest register read 3.527 ns before
+the spacing and 3.473 ns after it. The closing build (`signoff_4`_, commit
+24b026a) gives, from ``make clock-report`` on the 10_eco stage:
+
+=============  =========  ========  ========  ========  =======================
+Corner         RC         Min (ns)  Mean      Max       Port registers against
+                                    (ns)      (ns)      the mean (ns)
+=============  =========  ========  ========  ========  =======================
+ss_100C_1v60   max        2.473     3.078     3.473     -0.242 to +0.320
+tt_025C_1v80   nominal    1.364     1.688     1.896     -0.121 to +0.197
+ff_n40C_1v95   min        0.918     1.128     1.268     -0.073 to +0.140
+=============  =========  ========  ========  ========  =======================
+
+The minima are the SRAM clock pins. cfg_clk's mean lies 0.098 ns before
+core_clk's at ss, 0.071 ns at tt and 0.060 ns at ff. The latest register,
+``u_port3.u_tagmap.g_piece[4].bits_q[0]``, is 27 ps inside the limit, so the
+margin is thin: each level below the band arm drove more wire than the
+budget gives, because the tag maps' sinks crowd. Sign-off's clocks check on
+the same layout reads port-register skew 0.319 ns at ss against 0.5 ns and
+clock-pin slew 133.9 ps at tt against 150 ps.
+
+The clock stage counts three gates and pairs between the SRAM rows' outer
+edges, the farthest 439 um from its band: the write-address registers of
+``u_port2.u_d2h_buf`` in the centre gap and a write-select register of
+``u_port3.u_h2d_buf`` in the channel. Their leaves stand beside them, and
+sign-off sees them at 3.19 to 3.35 ns with the driver, against a mean of
+3.20 ns.
+
+.. figure:: images/clock_tree_h.png
+
+   The clock nets' wires of the final layout (``make clock-picture``): the
+   spine up the centre gap, the channel arms, the gap arms and the levels
+   below them in the bands.
+
 Unchecked here
 --------------
 
-These are the flow's figures. The closing sign-off run judges port skew and
-clock-pin slew on the final layout, and a review of the tree's structure
-(design review, DR23 to DR26) found that the budget prices only the
-average branch.
+The structure tables above are on the flow's former extraction. A review of
+the tree's structure (design review, DR23 to DR26) found that the budget
+prices only the average branch, which the final layout bears out.
 
 .. _clock_balance: clock_balance.rst
+.. _global_route_zero: global_route_zero.rst
+.. _signoff_4: signoff_4.rst
