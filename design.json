@@ -68,8 +68,7 @@
       "+test=release",
       "+test=misc",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

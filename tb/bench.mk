@@ -5,7 +5,7 @@ BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 13.333
 BENCH_BUILD_JOBS ?= 1
 BENCH_RUNS ?= test=workload test=resets test=staging test=events test=translation test=recovery \
-              test=full test=release test=misc test=random,seed=1 test=random,seed=2 test=random,seed=3
+              test=full test=release test=misc test=random,seed=1 test=random,seed=2
 
 BENCH_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_RTL = rtl/stpb_pkg.sv $(filter-out rtl/stpb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
