@@ -36,8 +36,7 @@ stpb_cluster, NCQ error recovery, step 5). The model prints a line for such an a
 Random runs
 -----------
 
-The three random runs (seeds 1, 2 and 3; the third is new, making twelve runs
-in all) now:
+The two random runs (seeds 1 and 2, 1000 steps on every port) now:
 
 * keep the initiators sending commands during NCQ error recovery. The bench
   holds a new command only while the frame that completes the log may end
@@ -57,16 +56,15 @@ in all) now:
 
 Each run fails unless every port has an NCQ error recovery, a page 10h read
 and a delivery open, and unless at least 4 commands arrived during recovery
-over the four ports. The counts of the three runs:
+over the four ports. The counts of the two runs:
 
 =======  ==========  ===================  ==============  =============  ===============
 Seed     Recoveries  Commands during      Queued          Page 10h       Delivery opens
          (4 ports)   recovery             commands        reads
                                           flushed
 =======  ==========  ===================  ==============  =============  ===============
-1        11          12                   93              67             271
-2        12          14                   108             69             290
-3        12          18                   94              68             276
+1        11          18                   89              57             220
+2        12          12                   94              54             270
 =======  ==========  ===================  ==============  =============  ===============
 
 No command arrived between a discard's last log frame and its SDBs in any
@@ -78,7 +76,7 @@ Release during the drive's transfer
 The release run ends with a new case on every port, one port after the
 other:
 
-1. A read's Data FIS of 160 dwords arrives with the drive's valid low in 60%
+1. A read's Data FIS of 112 payload dwords arrives with the drive's valid low in 60%
    of cycles and cuts through to ``sasN_tx``. Once more than 24 of its dwords
    have been taken, context c is released by register. The frame must be
    finished whole, the read's SDB behind it must not be sent, and the
@@ -115,8 +113,9 @@ log_answer_stall_step       the log answer steps on a stalled cycle        rando
                             inside its frame
 ==========================  =============================================  ============
 
-Each is caught by the run named and by no other run of the twelve. The first
-failing line of each, from the sign-off faults check:
+Each is caught by the run named and by no other run. The first
+failing line of each, from the sign-off faults check on the first version
+(below):
 
 .. code-block:: text
 
@@ -135,31 +134,43 @@ failing line of each, from the sign-off faults check:
    BENCH FAIL: port 2: unexpected frame on sas_tx: got addr 5000c50010020020 len 4 err 0: 0058605f 00000000
    00000000 00000200, expected addr 5000c50010020022 len 2 err 0: 004040a1 00000010 (edge 175)
 
+On the final version each fault was run again in the four-state simulator
+alone, since the sign-off faults check could not finish. All four are
+caught, by the same checks (release_rest_unwritten now shows 113 dwords
+expected). log_answer_stall_step fails first with "sas_tx2: dword outside a
+frame" in seed 1 there, and with "sas_tx2: sof inside a frame" in seed 2 in
+both simulators, so ``make test-bench-faults`` judges it on seed 2.
+
 Results
 -------
 
-On commit f2c54cd with these documents, RTL unchanged:
+On commit ad8cbca, RTL unchanged:
 
 ===============================================  ==================================================
 Command                                          Result
 ===============================================  ==================================================
-``make bench-verilator``                         12 passed, 0 failed, figure 1000, 27.8 s in all
-``make bench-four-state``                        12 passed, 0 failed, 24.8 s in all
-``make bench-model``                             figure 1000 (reference model alone)
-``signoff run ... --only faults``                8 of 8 planted faults caught
-``signoff run ... --only design,bench,``         design 14 of 14, bench 16 of 16 items, 36.7 s of
-``coverage,mutants``                             simulation (limit 40 s) on a loaded machine;
-                                                 coverage 97.6% of lines (1467 of 1503) and 95.5%
-                                                 of branches (596 of 624); mutants 30 of 30 and
-                                                 20 of 20
+``make bench-verilator``                         11 passed, 0 failed, figure 1000, 22.6 s in all
+``make bench-four-state``                        11 passed, 0 failed, 22.3 s in all
+``make bench-model``                             figure 1000 (reference model alone), on the
+                                                 first version below; the trim does not touch
+                                                 the workload
+``signoff run ... --only design,bench,``         design 14 of 14, bench 15 of 15 items, 35.5 s of
+``coverage,mutants``                             simulation (limit 40 s) on a machine with a load
+                                                 of about 8; coverage 97.6% of lines (1467 of 1503)
+                                                 and 95.5% of branches (596 of 624); mutants 30 of
+                                                 30 and 20 of 20
+``signoff run ... --only faults``                8 of 8 on the first version below (commit
+                                                 133f57d). On ad8cbca two runs were terminated
+                                                 (exit 143) while a whole sign-off run of the
+                                                 integration held the machine, so no verdict
 ===============================================  ==================================================
 
-Against the runs before this change, in Verilator on an unloaded machine,
-the release run grew from 2.5 s to 3.7 s and each random run from about
-1.5 s to 2.0 s, and the third random run adds 1.9 s. Coverage rose from
-97.4% of lines and 95.2% of branches. The sign-off figure of 36.7 s was
-taken while other builds loaded the machine (33.8 s before, also loaded),
-and leaves little margin under the limit.
+A first version of this change ran three random seeds of 1200 steps and
+160-dword frames in the release case. Its twelve runs took 42 s together in
+the sign-off bench check, over the 40 s limit, so the third seed was dropped
+and the rest shortened. Against the runs before this change, in Verilator,
+the release run grew from 2.5 s to 2.7 s and each random run from about
+1.5 s to 1.7 s. Coverage rose from 97.4% of lines and 95.2% of branches.
 
 Still left out
 --------------

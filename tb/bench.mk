@@ -96,7 +96,7 @@ BENCH_FAULT_CASES = \
   "release_rest_unwritten test=release unexpected frame on sas_tx" \
   "frame_counted_at_end test=release while a frame for it still arrives, expected RELEASING" \
   "issue_during_log_wait test=random,seed=1 command issued while another was in flight" \
-  "log_answer_stall_step test=random,seed=1 unexpected frame on sas_tx"
+  "log_answer_stall_step test=random,seed=2 sof inside a frame"
 
 $(BENCH_DIR)/fault_%/stpb_tb: tests/faults/%.patch $(BENCH_FILES)
 	rm -rf $(@D)
