@@ -2,9 +2,9 @@ Bench gaps closed in the random runs and the reference model
 ============================================================
 
 The record "Bench checks of the connection, release, frame error and cfg
-reset rules" listed what the random runs and the reference model left out. This run closes those
-gaps in the testbench, the reference model and the drive model. The RTL is
-unchanged: no case failed on it.
+reset rules" listed what the random runs and the reference model left out.
+This run closes those gaps in the testbench, the reference model and the
+drive model. The RTL is unchanged: no case failed on it.
 
 Reference model
 ---------------
@@ -31,7 +31,8 @@ abort SDBs of NCQ error recovery and of a drive reset) are marked in the
 model. The discard's own edge is not seen at the pins, so a command that
 completes its arrival after the frame that ends the log and before those
 SDBs have been sent may have come before or after it (Interface of
-stpb_cluster, NCQ error recovery, step 5). The model prints a line for such an arrival.
+stpb_cluster, NCQ error recovery, step 5). The model prints a line for such
+an arrival.
 
 Random runs
 -----------
