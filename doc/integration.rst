@@ -36,26 +36,28 @@ synchronous.
 The chip's clock tree must deliver each register outside the block at the
 block's mean insertion, because the port budgets count from that arrival.
 The insertion of the final layout at each corner, from the clock pin to the
-register clock pins, is:
+register and SRAM clock pins, is:
 
-=============  ===  ========  =========  ========  =================
-Corner         RC   Min (ns)  Mean (ns)  Max (ns)  cfg_clk mean (ns)
-=============  ===  ========  =========  ========  =================
-ss_100C_1v60   max  3.031     3.563      3.993     3.321 (-0.242)
-tt_025C_1v80   nom  1.657     1.923      2.148     1.800 (-0.123)
-ff_n40C_1v95   min  1.108     1.267      1.404     1.181 (-0.086)
-=============  ===  ========  =========  ========  =================
+=============  ===  ========  =========  ========  ==========  =================
+Corner         RC   Min (ns)  Mean (ns)  Max (ns)  Driver (ns)  cfg_clk mean (ns)
+=============  ===  ========  =========  ========  ==========  =================
+ss_100C_1v60   max  2.473     3.078      3.473     0.127       2.980 (-0.098)
+tt_025C_1v80   nom  1.364     1.688      1.896     0.075       1.617 (-0.071)
+ff_n40C_1v95   min  0.918     1.128      1.268     0.054       1.068 (-0.060)
+=============  ===  ========  =========  ========  ==========  =================
 
-Min, Mean and Max are core_clk's, over 25,289 sinks (the 16 SRAM clock pins
-included). The last column is cfg_clk's mean over its 99 registers, with its
-offset from core_clk's mean in parentheses. Each figure is the middle of the
-early and late arrival, with buf_4 driving the clock pin as in the
-constraints. The figures come from ``build/handoff/stpb_cluster.clocks.rpt``
-of a clean build of commit 3087187, with views written at commit a65cc28 from
-stage 9_route, whose DEF is identical to the one that sign-off run signoff_3
-judged. Note that on this extraction the mean at ss is 3.563 ns, above the
-specification's 3.5 ns, where the flow's own extraction gave 3.436 ns in
-signoff_3.
+Min, Mean and Max are core_clk's, over 25,289 sinks, and each is the middle
+of the early and late arrival. The minima are the 16 SRAM clock pins, which
+see the clock about 0.4 ns before the registers on purpose. The last column
+is cfg_clk's mean over its 99 registers, with its offset from core_clk's mean
+in parentheses. The driver column is the delay of the ``sky130_fd_sc_hd__buf_4``
+that the constraints put at the clock pin, up to the first cell of the tree.
+It stands for your own last buffer, so it is not part of the block's
+insertion; add your own driver's delay in its place. The figures come from
+``make clock-report`` on the 10_eco stage of the closing build of commit
+24b026a (sign-off run signoff_4), on the kit's extraction that sign-off
+pairs with each corner, and the hand-off's ``stpb_cluster.clocks.rpt`` holds
+the same report.
 
 Port budgets
 ------------
@@ -153,8 +155,9 @@ die's middle, which moves them off this 27.2 um grid, so the chip's grid
 must follow there.
 
 The static IR drop limit is 2% on each rail, counted from the chip's supply
-to the block's cells. The block's own share was 0.05% (0.90 mV) on each rail
-in sign-off run signoff_3, with the supply applied at every met5 strap, as
+to the block's cells. The block's own share was 0.050% (0.90 mV on VDD,
+0.89 mV on VSS) in sign-off run signoff_4, with the supply applied at every
+met5 strap, as
 sign-off does by default, and 6 mW for each SRAM (an estimate, as the SRAM
 views are typical only). That leaves 1.95% (35.1 mV at 1.8 V) for the chip's
 grid up to the block's straps.
@@ -208,21 +211,24 @@ the kit's views.
 
 The hand-off's banned-cell check reads both delivered netlists and the final
 DEF, fillers, taps, clock and hold buffers included, and keeps its result
-with the views (``stpb_cluster.cells.log``). On the views above it found no
-banned cell. The netlist with supplies and the DEF hold the same 531,388
-cells:
+with the views (``stpb_cluster.cells.log``). On the views of commit 24b026a
+it found no banned cell among 1,164,808 cells in the three files. The DEF
+holds 529,362 cells:
 
 =========  =======  ===========  =======
 Family     Cells    Family       Cells
 =========  =======  ===========  =======
-decap      319,569  clkbuf       5,695
-tap        57,433   clock gate   4,416
-fill       45,729   clkinv       2,123
-logic      44,535   dlygate      337
-flop       25,372   diode        125
-inv        13,937   tie          116
-buf        11,993   SRAM         8
+decap      320,506  clock gate   4,432
+tap        57,433   clkbuf       3,089
+fill       45,339   clkinv       2,663
+logic      44,482   dlygate      326
+flop       25,372   tie          117
+inv        13,886   diode        115
+buf        11,594   SRAM         8
 =========  =======  ===========  =======
+
+The clock tree itself holds no buffer: the clkbuf cells are data and hold
+buffers of timing repair.
 
 Timing models
 -------------
@@ -236,8 +242,9 @@ against the clock pins, and the insertion of each clock.
 The hand-off compares each model with the block's own flat timing on the
 same parasitics, at 22 ports (SAS west, SATA east and AXI south, inputs and
 outputs): setup and hold at the inputs, and the latest and earliest
-clock-to-output at the outputs. They agreed within 5.9 ps at ss, 3.2 ps at
-tt and 2.6 ps at ff, against a tolerance of 10 ps. Apply the same derates to
+clock-to-output at the outputs. On the views of commit 24b026a they agreed
+within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, against a tolerance of
+10 ps. Apply the same derates to
 the model as to every other cell, 5% early and late, because the model's
 clock-to-output arcs are written without them, while its setup and hold arcs
 already hold them. The comparison does so.
@@ -279,9 +286,11 @@ File                                          Content
                                               checksum of every file above
 ============================================  ============================================
 
-The views quoted in these notes came from stage 9_route of a clean build of
-commit 3087187, written at commit a65cc28, before the ECO stage existed. The
-final views are written from 10_eco and take the commit of the sign-off run.
+The views quoted in these notes were written from stage 10_eco of the
+closing build of commit 24b026a, the build that sign-off run signoff_4
+judged, with a clean tree; the view check passed on them. Their parasitics
+are the stage's own extraction with the kit's rules, which equals
+sign-off's.
 
 The view check reads the stamp and fails unless the views come from the
 stage and commit that you expect, from a clean tree, with every file

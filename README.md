@@ -10,102 +10,103 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
 ![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the routed layout of run [signoff_3](runs/signoff_3.rst),
-drawn by `flow/picture.tcl`.
+The picture is the final stage of run [signoff_4](runs/signoff_4.rst),
+drawn by `flow/picture.tcl` (`make picture PICTURE_STAGE=10_eco`).
 
 ## Status
 
-The outline is frozen with the RTL of commit 5b944a7 (see the
-specification's Floorplan section). Six faults found by a second reading of
-the plan (DR13 to DR18 in the design review) then changed the RTL: the
-drive's clean-up SDB after an NCQ error, answers to log page 10h with the
-initiator's own tag and the discard of aborted commands, connections that the
-connection manager opens toward an initiator, the withdrawal of a released
-context's frames, error flags on the SAS receive and SATA transmit streams
-(`sasN_rx_err`, `sataN_tx_err`), and a cfg reset synchronized on both edges.
-They add 8 ports and about 43,000 um2 of cells, placed in the frozen outline.
+The RTL and the outline are frozen (the specification's Floorplan section),
+and the die of the freeze is a locked goal of the sign-off limits. The
+clock tree was rebuilt as an inverter H-tree to a stage budget derived from
+the Liberty (the specification's Clock tree section), which brought
+core_clk's insertion and the port-register skew within their limits. A
+scripted ECO stage (`10_eco`) now ends the flow, and the flow times the
+routed layout as sign-off does, within 1.3 ps of it on the worst setup and
+hold of every mode and corner.
 
-The flow builds the layout from a clean checkout to GDS in about 4 minutes
-at 8 threads, and `make signoff` runs the sign-off command and the own checks
-on it. The third whole run of the sign-off command, on commit c664ead, gave
-**no verdict**: the machine ran out of memory and killed it after 21 checks
-had passed, because another heavy job ran beside it. The other checks were
-then run on the same layout and commit ([signoff_3](runs/signoff_3.rst)).
-All pass except the port-register skew of the clocks check (0.543 ns on 2
-of 1672 port registers, against 0.5 ns). DRC finds 0 markers. The goals
-check could not run by group, since it needs the bench's figure from the
-same run. The design is
-**not signed off**: that skew miss and the project's own clock report, whose
-latest core_clk register misses the specification's 3.5 ns of insertion,
-stand in `signoff/pending`. Figures come from that run and its layout unless
-the table names another source. Commit 66d6792 adds bench cases only (five
-surviving mutants caught), and the sign-off command's function checks were
-run again on it: lock, design, bench (15 of 15), coverage (97.4% of lines,
-95.2% of branches), mutants (30 of 30, 20 of 20) and the planted faults
-(4 of 4) pass. The last SIGNOFF PASS, run signoff_2 on commit 35c8794, was
-on the RTL of the freeze.
+`make signoff` on a clean checkout of commit 24b026a built the layout and
+passed every own check. Its sign-off step stopped at once, since the
+sign-off command cannot record and release in one run, and the command was
+then run on the same build with `--record`. Its verdict is **SIGNOFF PASS**
+(30 checks passed; frozen, rebuilt, levels and record not applicable), so
+the block is signed off at commit 24b026a. Figures come from that run,
+[signoff_4](runs/signoff_4.rst), unless the table names another source. The
+commits after it add the message model's new rules, the documents and
+layout pictures, and a trim of the random bench runs from three seeds to two of 1000 steps, which keeps the
+bench under the sign-off command's 40 s on a loaded machine. CI runs the
+lock, design, bench, coverage and mutant checks on the trimmed bench; the
+planted faults, gate-level simulation and power, which also read the bench,
+were not run again on it. The sign-off command's release run (`--release`)
+has not been run yet, so there is no release. The hand-off views of the
+signed-off build pass their check against that run's report (30 of 30).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | no whole verdict (killed for memory); run by group, every check passes except clocks (port skew), and goals could not run | [signoff_3](runs/signoff_3.rst) |
-| Own checks | all pass | clock report fails (insertion, below); floorplan, banned cells, outline, scan flush and four-state reset pass | [signoff_3](runs/signoff_3.rst) |
-| Setup, both modes, three corners | slack >= 0 | +0.165 ns at ss (func), the worst | [signoff_3](runs/signoff_3.rst) |
-| Hold, both modes, three corners | slack >= 0 | +0.005 ns at ff, the worst | [signoff_3](runs/signoff_3.rst) |
-| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_3](runs/signoff_3.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | **0.543 ns at ss on 2 of 1672 port registers: missed** | [signoff_3](runs/signoff_3.rst) |
-| Clock-pin slew at tt | at most 150 ps | 127 ps | [signoff_3](runs/signoff_3.rst) |
-| core_clk insertion at ss | at most 3.5 ns | **3.44 ns mean, 3.90 ns max: the maximum is missed** | [signoff_3](runs/signoff_3.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.17 ns | [signoff_3](runs/signoff_3.rst) |
-| Standard cells | about 39,000 | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_3](runs/signoff_3.rst) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, in a whole run | [signoff_4](runs/signoff_4.rst) |
+| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset and equivalence of the final netlist with the RTL pass | [signoff_4](runs/signoff_4.rst) |
+| Setup, both modes, three corners | slack >= 0 | +0.401 ns at ss (func), the worst; +2.916 at tt, +3.902 at ff | [signoff_4](runs/signoff_4.rst) |
+| Hold, both modes, three corners | slack >= 0 | +0.058 ns at ff, the worst (`axi_awaddr[8]` into the AXI engine) | [signoff_4](runs/signoff_4.rst) |
+| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_4](runs/signoff_4.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | 0.319 ns at ss (0 of 1672 port registers over) | [signoff_4](runs/signoff_4.rst) |
+| Clock-pin slew at tt | at most 150 ps | 133.9 ps | [signoff_4](runs/signoff_4.rst) |
+| core_clk insertion at ss | at most 3.5 ns | 3.078 ns mean, 3.473 ns at the latest register, from the pin (the outside driver's 0.127 ns apart) | `make clock-report`, [signoff_4](runs/signoff_4.rst), [clock_tree_h](runs/clock_tree_h.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.098 ns at ss | `make clock-report`, [signoff_4](runs/signoff_4.rst) |
+| Standard cells | about 71,000 planned (first estimate 39,000) | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_4](runs/signoff_4.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes | doc/spec.rst, Floorplan; `make check-outline` |
-| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone and at double length | bench runs `test=workload`, `make bench-model`, `make bench-long` |
+| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [signoff_4](runs/signoff_4.rst) |
+| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload`, `make bench-model` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Global route overflow | none | 323 gcells over the planning capacity, none short of tracks | [signoff_3](runs/signoff_3.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers, LVS passes | [signoff_3](runs/signoff_3.rst) |
-| Static IR drop | at most 2% per rail | 0.05% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_3](runs/signoff_3.rst) |
-| Banned cells | none | none in the synthesized and routed netlists and DEFs | `make check-cells`, [signoff_3](runs/signoff_3.rst) |
-| Coverage | 90% lines and branches | 97.4% lines, 95.2% branches | sign-off function checks on 66d6792 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off function checks on 66d6792, [bench_interface_rules](runs/bench_interface_rules.rst) |
+| Global route overflow | none | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [signoff_4](runs/signoff_4.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [signoff_4](runs/signoff_4.rst) |
+| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_4](runs/signoff_4.rst) |
+| Banned cells | none | none among 1,001,291 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [signoff_4](runs/signoff_4.rst) |
+| Coverage | 90% lines and branches | 97.6% lines (1467 of 1503), 95.5% branches (596 of 624) | [signoff_4](runs/signoff_4.rst), [bench_gaps](runs/bench_gaps.rst) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | [signoff_4](runs/signoff_4.rst) |
+
+The planned size was corrected to about 71,000 standard cells at three
+contexts: the first estimate of 39,000 left out most of the command queues
+(896 flops a port for each context) and the SDB split with its tag remap,
+which the functional list requires ([contexts](runs/contexts.rst)).
 
 Closed: the specification and interface, the protocol models, the RTL at
 full size and its freeze, the fixes of the plan's second reading (DR13 to
-DR18) with their bench cases, model rules and the cfg reset structure check,
-the self-checking testbench in both simulators, DR4's runs on the reference
-model alone and at double length, DR5's run with 31 tags outstanding at four
-contexts, the four-state reset check on the RTL and the routed netlist, the
-scan flush of all 16 chains of the routed netlist, the restricted library and
-banned-cell check, the constraints for both modes, synthesis, equivalence of
-the placed netlist with the RTL, the flow to GDS with its checks, and the
-hand-off views.
+DR18), the self-checking testbench in both simulators with the bench gaps of
+the random runs closed, the four-state reset check, the scan flush of all 16
+chains, the restricted library and banned-cell check, the constraints for
+both modes, synthesis, the inverter H-tree with its stage budget and review
+(DR19 to DR26), the ECO stage, flow timing that agrees with sign-off,
+equivalence of the placed and of the final netlist with the RTL, the flow
+to GDS with its checks, the hand-off views from the final stage with their
+stamp and checks, and the integration notes.
 
 Open:
 
-- Port-register skew at ss: 2 of 1672 port registers see core_clk more
-  than 0.5 ns before the mean arrival (0.543 ns at
-  `u_port0.u_h2d_buf.skid_tail[1]`), on the layout of the fixes. The
-  balancing delays whole taps, and that register's leaf is early within its
-  tap ([signoff_3](runs/signoff_3.rst)).
-- A whole run of the sign-off command on this layout, which memory ended
-  early; its checks were completed one group at a time. The goals check
-  could not run that way, since it reads the bench's throughput figure
-  from the same run (1000 in the bench runs of both).
-- core_clk insertion at ss: 3.44 ns mean, within the limit, and 3.90 ns at
-  the latest register, over it. Every tap is delayed to the latest one, at
-  the far north corners, so that the port registers stay within 0.5 ns of
-  the mean arrival. Seven branch structures were tried
-  ([clock_balance](runs/clock_balance.rst)).
-- Global route leaves 323 gcells over the planning capacity, up from 20
-  before the fixes added 7% of cells; none is short of tracks, and detailed
-  routing ends with no violation.
-- Equivalence of the routed netlist in the project's own run: the check ran
-  out of its 1,800 s budget undecided (1,144 registers unpaired, the clock
-  gate copies among them), and was not run again. Sign-off's equivalence
-  check of the final netlist against the synthesized one passes.
-- The cell count is 1.9 times the plan's estimate; see
-  [contexts](runs/contexts.rst) for where the cells go.
-- Hold at the fast corner passes by 5 ps, on a scan input path
-  (`scan_in[9]` to the first register of its chain).
+- Global route overflow: 10 gcells after the first global route and 15
+  after the repair's hold buffers, all on met1 in the tag maps, each one
+  track over and with free tracks. The horizontal cut through each port's
+  tag map is nearly full across the band, which the frozen column and pin
+  order fix; the count moves by about a factor of two with the placement
+  seed ([global_route_zero](runs/global_route_zero.rst)).
+- The release run of the sign-off command, and so release 1.0.
+- core_clk's latest register sits 27 ps inside the 3.5 ns cap on the kit's
+  extraction, 0.06 ns over the budget's 3.41 ns: the levels below the band
+  arms drive more wire than the budget gives where the tag maps' sinks
+  crowd ([clock_tree_h](runs/clock_tree_h.rst)).
+- `make test-equivalence-routed`, the routed-netlist check seen to fail on
+  bad netlists, fails: one of its three planted faults ends undecided
+  (exit 2) rather than found, so the check is not seen to find a changed
+  gate in the routed netlist ([equivalence_routed](runs/equivalence_routed.rst)).
+  The proof that the gate copies may be merged is an argument in that
+  record, not a machine proof.
+- The cell count is 1.9 times the plan's first estimate; see
+  [contexts](runs/contexts.rst).
+- Hold at the fast corner passes by 58 ps (`axi_awaddr[8]` into the AXI
+  engine), and the latest core_clk register by 27 ps under the insertion
+  cap; both margins are thin.
+- The sign-off bench takes about 35 s of its 40 s limit on a loaded machine.
+  The trimmed random runs of the landing commit were not judged by the
+  sign-off command's planted faults, gate-level simulation or power; CI
+  judges their bench, coverage and mutants.
 - Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
   [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
   release no context, so a release during the drive's transfer is covered by
@@ -126,7 +127,7 @@ Open:
   wrapper only; a flop behind other clock logic would not be seen, though
   its printed count and names would show the gap.
 - The SRAM timing and power views are typical only, so paths and power
-  through them are estimates.
+  through them are estimates, and the timing models' arcs through them too.
 
 ## Using it
 
@@ -141,16 +142,18 @@ protocol models also need the Debian package `rumur`.
 | `make lib` | restricted library views under `build/lib` |
 | `make synth` | synthesized netlist and cell count |
 | `make gplace`, `make place` | flow through global or detailed placement |
-| `make cts`, `make groute`, `make route`, `make gds` | clock trees, global route, detailed route, GDS |
-| `make clock-report`, `make scan-flush`, `make reset-x` | insertion and skew, scan chains, four-state reset check |
+| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock trees, global route, detailed route, the closing ECO stage (with `ECO_SETUP_MARGIN`, `ECO_HOLD_MARGIN`, `ECO_LEAF_DELAYS`), GDS from the ECO stage |
+| `make clock-report`, `make scan-flush`, `make reset-x` | insertion from the pin at three corners with the stage tables of the latest and earliest port register, scan chains, four-state reset check |
+| `make picture`, `make clock-picture` | the layout with cell density, and the clock nets' wires alone, of `PICTURE_STAGE` |
 | `make bench` | the top-level testbench in both simulators |
 | `make bench-model`, `make bench-long`, `make bench-contexts4` | the workload on the reference model alone and at double length, and the block at four contexts with the NCQ error at 31 tags |
 | `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on seven planted faults, each seen to fail |
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
-| `make equivalence NETLIST=... SCAN=1` | equivalence of a netlist with the RTL |
-| `make signoff` | builds to GDS, then runs the whole sign-off command and the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset) on the routed layout, with a line per check; logs under `build/signoff` |
-| `make handoff` | GDS, abstract LEF, routed netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes and a timing model per corner, under `build/handoff` |
+| `make equivalence NETLIST=... SCAN=1 [ROUTED=1]` | equivalence of a netlist with the RTL; `ROUTED=1` merges the clock stage's gate copies in a copy of the netlist first |
+| `make test-equivalence`, `make test-equivalence-routed` | the check on a synthesized and on routed netlists with a changed gate (the routed one fails, see Open) |
+| `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
+| `make handoff` | from the final stage: GDS, abstract LEF, netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes, a timing model per corner, the clock insertion and the banned-cell check by cell family, stamped with stage and commit and checked (`HANDOFF_COMMIT`, `HANDOFF_SIGNOFF`), under `build/handoff`; see the integration notes |
 | `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
 | `make check-cfg-reset`, `make test-check-cfg-reset` | no flop on cfg_clk takes the cfg reset asynchronously, and the check seen to fail on a bad input |
 
