@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_4`_
+     - 24b026a
+     - 3
+     - sign-off, SIGNOFF PASS
+     - +0.401
+     - 0
+     - +0.058
+     - 15 gcells
+     - 0
+     - 1.372
+     - 53.9%
    * - `clock_tree_h`_
      - f6acf18
      - 3
@@ -202,3 +213,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _clock_balance: clock_balance.rst
 .. _clock_tree_h: clock_tree_h.rst
 .. _eco_stage: eco_stage.rst
+.. _signoff_4: signoff_4.rst
