@@ -21,6 +21,12 @@ and ff_n40C_1v95 on the final stage, ``10_eco``, whose ECO made 0 changes.
 This is the first whole run on the inverter H-tree, the ECO stage, the
 flow's sign-off timing and the congestion fixes.
 
+.. figure:: ../doc/images/layout.png
+
+   The final stage of this run, with cell density (``make picture
+   PICTURE_STAGE=10_eco``). The clock nets alone are drawn in the record of
+   the H-tree.
+
 Own checks
 ----------
 
@@ -54,7 +60,9 @@ The clock report of the final stage, on the kit's extraction:
    ss_100C_1v60  core_clk  srams         16   2.473   2.662   2.860   0.387   0.127
    ss_100C_1v60  cfg_clk   all           99   2.793   2.980   3.052   0.259   0.112
    tt_025C_1v80  core_clk  all        25289   1.364   1.688   1.896   0.532   0.075
+   tt_025C_1v80  cfg_clk   all           99   1.511   1.617   1.655   0.144   0.064
    ff_n40C_1v95  core_clk  all        25289   0.918   1.128   1.268   0.349   0.054
+   ff_n40C_1v95  cfg_clk   all           99   0.998   1.068   1.096   0.098   0.045
 
 Sign-off command
 ----------------
