@@ -159,6 +159,10 @@ Own equivalence of the final netlist  undecided (budget)      equal
 Pending rows                          2                       0
 ====================================  ======================  ======================
 
+The former tree's 3.555 ns from the pin was read on the flow's former
+extraction of a rebuild of the same netlist (`clock_tree_h`_); this run's
+3.473 ns is on the kit's extraction, which reads about 8% slower.
+
 Unchecked or open
 -----------------
 
@@ -168,3 +172,4 @@ again on the later commit that trims the random bench runs; see the README.
 Global route still leaves 15 gcells over the planning capacity.
 
 .. _signoff_3: signoff_3.rst
+.. _clock_tree_h: clock_tree_h.rst
