@@ -47,7 +47,8 @@ clock-report    PASS      core_clk at ss 3.078 ns mean, 3.473 ns max from the pi
 scan-flush      PASS      16 of 16 chains shift through
 reset-x         PASS      no control output unknown during or after reset
 equivalence     PASS      the final netlist, gate copies merged, equal to the RTL
-                          in 119 s (exit 0; ``tools/eqcheck_routed.txt``)
+                          in 119 s (exit 0; log excerpts of such runs are kept in
+                          tools/)
 ==============  ========  ==========================================================
 
 The clock report of the final stage, on the kit's extraction:
