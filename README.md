@@ -39,6 +39,8 @@ planted faults, gate-level simulation and power, which also read the bench,
 were not run again on it. The sign-off command's release run (`--release`)
 has not been run yet, so there is no release. The hand-off views of the
 signed-off build pass their check against that run's report (30 of 30).
+CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
+commit 15fff76 with an empty HOME: 19 passed, 0 failed, in 13 minutes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
