@@ -230,20 +230,21 @@ stand-in, second      clkinv_4        150  met1         47      0.217      0.160
 That is about 3.41 ns at the latest register, so each stage must be measured
 against it. A spine of two inverters, as first planned, took 0.48 ns where one
 takes 0.36 ns, and the stage it saves pays for the fourth level of halving,
-which keeps the groups small enough for one tip each. The clock stage writes the stages of the latest register's and
-the earliest port register's clock paths with their delays and slews, and
-``make clock-report`` does the same on the extracted layout.
+which keeps the groups small enough for one tip each. The clock stage writes
+the stages of the latest register's and the earliest port register's clock
+paths with their delays and slews, and ``make clock-report`` does the same on
+the extracted layout.
 
 Sink counts differ by a factor of about three between the gaps' columns,
 because the registers crowd around the tag maps and the SRAM ports. The tree
-therefore cuts by count rather than by area below the band arms, so that
-every branch of one depth drives a similar load. After the tree is built, a
-leaf whose registers see the clock more than 0.15 ns before the mean of all
-registers is made one size smaller (clkinv_4, then clkinv_2) while its
-output slew at ss stays under 0.3 ns, which delays its own registers. A tip
-or leaf whose latest register lies more than 0.3 ns after the mean shares
-its loads with a second cell of its size on the same net. The trunk nets (spine, channel, gap and band
-arms) have double spacing on met3 and met4.
+therefore cuts by count rather than by area below the band arms, so that every
+branch of one depth drives a similar load. After the tree is built, a leaf
+whose registers see the clock more than 0.15 ns before the mean of all
+registers is made one size smaller (clkinv_4, then clkinv_2) while its output
+slew at ss stays under 0.3 ns, which delays its own registers. A tip or leaf
+whose latest register lies more than 0.3 ns after the mean shares its loads
+with a second cell of its size on the same net. The trunk nets (spine,
+channel, gap and band arms) have double spacing on met3 and met4.
 
 The cfg_clk tree has an inverter at its pin, leaf inverters over its gates
 and pairs, and pairs of clkinv_2 at the pin that delay it to about 0.25 ns
