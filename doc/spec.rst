@@ -244,7 +244,9 @@ registers is made one size smaller (clkinv_4, then clkinv_2) while its output
 slew at ss stays under 0.3 ns, which delays its own registers. A tip or leaf
 whose latest register lies more than 0.3 ns after the mean shares its loads
 with a second cell of its size on the same net. The trunk nets (spine,
-channel, gap and band arms) have double spacing on met3 and met4.
+channel, gap and band arms), the levels below them and the tips have double
+spacing on met3 and met4, since on the kit's extraction much of their load
+is coupling to their neighbours.
 
 The cfg_clk tree has an inverter at its pin, leaf inverters over its gates
 and pairs, and pairs of clkinv_2 at the pin that delay it to about 0.25 ns
