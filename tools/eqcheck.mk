@@ -43,7 +43,7 @@ EQ_REMOVE_SCAN_OUT = perl -0777 -i -pe '\
     die "eqcheck: scan_out is not in the port list\n" unless @all == @kept + 1; $$1 . join(",", @kept) . ");"/se \
   or die "eqcheck: no module $(SYNTH_TOP) in the netlist\n";'
 
-.PHONY: equivalence test-equivalence test-equivalence-routed
+.PHONY: equivalence equivalence-paired test-equivalence test-equivalence-routed
 
 equivalence:
 	@test -s "$(NETLIST)" || { echo "eqcheck: FAIL: no netlist at '$(NETLIST)'"; exit 1; }
@@ -83,6 +83,31 @@ equivalence:
 	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
 	@echo "eqcheck: PASS"
 
+# Compare a netlist after scan stitching register by register with the synthesized netlist it
+# came from, scan held off. The flow keeps the registers' names, and the clock stage's gate copies
+# stand for their originals. With the check against the RTL this makes a chain, RTL to synthesized
+# to routed, whose second link is paired and so finds a changed gate in the routed netlist by its
+# cone alone. scan_out is taken off both copies, as the synthesized netlist ties it low.
+EQ_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
+equivalence-paired:
+	@test -s "$(NETLIST)" || { echo "eqcheck: FAIL: no netlist at '$(NETLIST)'"; exit 1; }
+	@test -s "$(EQ_SYNTH_NETLIST)" || { echo "eqcheck: FAIL: no synthesized netlist at '$(EQ_SYNTH_NETLIST)' (make synth)"; exit 1; }
+	@for lib in $(EQ_LIBERTY); do test -s $$lib || { echo "eqcheck: FAIL: $$lib missing (make lib)"; exit 1; }; done
+	@echo "eqcheck: $(NETLIST) against $(EQ_SYNTH_NETLIST), register by register"
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp $(EQ_SYNTH_NETLIST) $(EQ_DIR)/in/golden.v
+	cp $(NETLIST) $(EQ_DIR)/in/netlist.v
+	$(EQ_REMOVE_SCAN_OUT) $(EQ_DIR)/in/golden.v
+	$(EQ_REMOVE_SCAN_OUT) $(EQ_DIR)/in/netlist.v
+	sed -e 's|@TOP@|$(SYNTH_TOP)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(abspath $(shell readlink -f $(lib)))',)|; s|,]|]|" \
+	    -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(EQ_THREADS)|' \
+	    tools/eqcheck_paired.job.yaml > $(EQ_DIR)/job.yaml
+	cd $$(cd $(EQ_DIR) && pwd -P) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; echo $$status > exit_status; grep -E 'Verdict|ERROR|error|differ' run.log | tail -20; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
+	@echo "eqcheck: PASS"
+
 # Change one gate of the synthesized netlist, which the check must find (exit 1 of the checker)
 test-equivalence:
 	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-equivalence: FAIL: run make synth first"; exit 1; }
@@ -99,16 +124,20 @@ test-equivalence:
 	  echo "test-equivalence: FAIL: the checker ended with '$$status', not 1"; exit 1; \
 	fi
 
-# The routed check on three faults. Two change one nand2 into an and2, the first of the routed
-# netlist and the one that test-equivalence changes in the synthesized netlist, and the checker
-# must find each (exit 1). The third moves a clock gate copy onto the enable of a gate in another
-# block, which the merge must refuse.
+# The routed check on three faults, in both links: against the RTL with the gate copies merged,
+# and register by register against the synthesized netlist. Two faults change one nand2 into an
+# and2, the first of the routed netlist and the one that test-equivalence changes in the
+# synthesized netlist, and one of the links must find each (exit 1) while neither passes. The
+# third moves a clock gate copy onto the enable of a gate in another block, which the merge must
+# refuse and the paired link must find. The unchanged netlist must pass the paired link, so that
+# its findings mean something.
 EQ_ROUTED_NETLIST ?= $(BUILD)/pnr/9_route.v
 EQ_ROUTED_TEST = $(BUILD)/eqcheck/test_routed
 test-equivalence-routed:
 	@test -s $(EQ_ROUTED_NETLIST) || { echo "test-equivalence-routed: FAIL: no routed netlist at $(EQ_ROUTED_NETLIST)"; exit 1; }
 	@test -s $(SYNTH_DIR)/$(SYNTH_TOP).v || { echo "test-equivalence-routed: FAIL: run make synth first"; exit 1; }
 	rm -rf $(EQ_ROUTED_TEST) && mkdir -p $(EQ_ROUTED_TEST)
+	cp $(EQ_ROUTED_NETLIST) $(EQ_ROUTED_TEST)/unchanged.v
 	perl -0777 -pe 's/sky130_fd_sc_hd__nand2_1(\s)/sky130_fd_sc_hd__and2_1$$1/ or die "test-equivalence-routed: no nand2_1 to change\n"; \
 	  s/(sky130_fd_sc_hd__and2_1\s+\S+\s*\((?:[^;]*?))\.Y\(/$$1.X(/s or die "test-equivalence-routed: no output pin to rename\n";' \
 	  $(EQ_ROUTED_NETLIST) > $(EQ_ROUTED_TEST)/first_nand2.v
@@ -124,18 +153,34 @@ test-equivalence-routed:
 	  print STDERR "test-equivalence-routed: the first gate copy in $$block now takes the enable $$enable\n";' \
 	  $(EQ_ROUTED_NETLIST) > $(EQ_ROUTED_TEST)/rewired.v
 	@for case in first_nand2 synthesis_nand2 rewired; do \
-	  echo "test-equivalence-routed: case $$case"; \
+	  echo "test-equivalence-routed: case $$case against the RTL"; \
 	  $(MAKE) --no-print-directory -f tools/eqcheck.mk equivalence NETLIST=$(EQ_ROUTED_TEST)/$$case.v SCAN=1 ROUTED=1 \
 	    EQ_DIR=$(EQ_ROUTED_TEST)/$$case EQ_BUDGET_S=1800 > $(EQ_ROUTED_TEST)/$$case.log 2>&1; \
 	  grep -E '^(merge_gate_copies|eqcheck): (FAIL|PASS)|\] Verdict' $(EQ_ROUTED_TEST)/$$case.log | cut -c1-300; \
 	done
+	@for case in unchanged first_nand2 synthesis_nand2 rewired; do \
+	  echo "test-equivalence-routed: case $$case against the synthesized netlist"; \
+	  $(MAKE) --no-print-directory -f tools/eqcheck.mk equivalence-paired NETLIST=$(EQ_ROUTED_TEST)/$$case.v \
+	    EQ_DIR=$(EQ_ROUTED_TEST)/$${case}_paired EQ_BUDGET_S=1800 > $(EQ_ROUTED_TEST)/$${case}_paired.log 2>&1; \
+	  grep -E '^eqcheck: (FAIL|PASS)|\] Verdict' $(EQ_ROUTED_TEST)/$${case}_paired.log | cut -c1-300; \
+	done
 	@failed=0; \
+	result() { cat $(EQ_ROUTED_TEST)/$$1/exit_status 2>/dev/null || echo none; }; \
+	status=$$(result unchanged_paired); \
+	if [ "$$status" = 0 ]; then \
+	  echo "test-equivalence-routed: unchanged passes against the synthesized netlist"; \
+	else \
+	  echo "test-equivalence-routed: FAIL: the unchanged netlist ended with '$$status' against the synthesized netlist, not 0"; failed=1; \
+	fi; \
 	for case in first_nand2 synthesis_nand2; do \
-	  status=$$(cat $(EQ_ROUTED_TEST)/$$case/exit_status 2>/dev/null); \
-	  if [ "$$status" = 1 ]; then \
+	  rtl=$$(result $$case); paired=$$(result $${case}_paired); \
+	  echo "test-equivalence-routed: $$case: exit $$rtl against the RTL, exit $$paired against the synthesized netlist"; \
+	  if [ "$$rtl" = 0 ] || [ "$$paired" = 0 ]; then \
+	    echo "test-equivalence-routed: FAIL: a link passed $$case"; failed=1; \
+	  elif [ "$$rtl" = 1 ] || [ "$$paired" = 1 ]; then \
 	    echo "test-equivalence-routed: $$case found not equivalent"; \
 	  else \
-	    echo "test-equivalence-routed: FAIL: on $$case the checker ended with '$$status', not 1"; failed=1; \
+	    echo "test-equivalence-routed: FAIL: neither link found $$case not equivalent"; failed=1; \
 	  fi; \
 	done; \
 	if grep -q '^merge_gate_copies: FAIL: .*_copy1 pin GATE' $(EQ_ROUTED_TEST)/rewired.log \
@@ -144,5 +189,11 @@ test-equivalence-routed:
 	else \
 	  echo "test-equivalence-routed: FAIL: the merge did not refuse the rewired copy"; failed=1; \
 	fi; \
+	status=$$(result rewired_paired); \
+	if [ "$$status" = 1 ]; then \
+	  echo "test-equivalence-routed: rewired found not equivalent against the synthesized netlist"; \
+	else \
+	  echo "test-equivalence-routed: FAIL: rewired ended with '$$status' against the synthesized netlist, not 1"; failed=1; \
+	fi; \
 	test $$failed = 0 || exit 1
-	@echo "test-equivalence-routed: PASS (both changed netlists found not equivalent, the rewired copy refused)"
+	@echo "test-equivalence-routed: PASS (the unchanged netlist passes the paired link, both changed netlists were found not equivalent, the rewired copy refused and found)"
