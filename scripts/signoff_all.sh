@@ -130,6 +130,8 @@ after_build scan-flush make --no-print-directory scan-flush NETLIST="$netlist" C
 after_build reset-x reset_x_gates
 after_build equivalence make --no-print-directory equivalence NETLIST="$netlist" SCAN=1 ROUTED=1 \
   EQ_DIR="$out/equivalence" EQ_THREADS=4
+after_build equivalence-paired make --no-print-directory equivalence-paired NETLIST="$netlist" \
+  EQ_SYNTH_NETLIST="$synth_netlist" EQ_DIR="$out/equivalence_paired" EQ_THREADS=4
 after_build signoff signoff_run
 
 # One line a check, then the count
