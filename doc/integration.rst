@@ -54,8 +54,8 @@ in parentheses. The driver column is the delay of the ``sky130_fd_sc_hd__buf_4``
 that the constraints put at the clock pin, up to the first cell of the tree.
 It stands for your own last buffer, so it is not part of the block's
 insertion; add your own driver's delay in its place. The figures come from
-``make clock-report`` on the 10_eco stage of the closing build of commit
-24b026a (sign-off run signoff_4), on the kit's extraction that sign-off
+``make clock-report`` on the 10_eco stage of the release build of commit
+b9b0ea2 (sign-off run release_1.0, release 1.0), on the kit's extraction that sign-off
 pairs with each corner, and the hand-off's ``stpb_cluster.clocks.rpt`` holds
 the same report.
 
@@ -156,7 +156,7 @@ must follow there.
 
 The static IR drop limit is 2% on each rail, counted from the chip's supply
 to the block's cells. The block's own share was 0.050% (0.90 mV on VDD,
-0.89 mV on VSS) in sign-off run signoff_4, with the supply applied at every
+0.89 mV on VSS) in sign-off run release_1.0, with the supply applied at every
 met5 strap, as
 sign-off does by default, and 6 mW for each SRAM (an estimate, as the SRAM
 views are typical only). That leaves 1.95% (35.1 mV at 1.8 V) for the chip's
@@ -211,7 +211,7 @@ the kit's views.
 
 The hand-off's banned-cell check reads both delivered netlists and the final
 DEF, fillers, taps, clock and hold buffers included, and keeps its result
-with the views (``stpb_cluster.cells.log``). On the views of commit 24b026a
+with the views (``stpb_cluster.cells.log``). On the views of release 1.0 (commit b9b0ea2)
 it found no banned cell among 1,164,808 cells in the three files. The DEF
 holds 529,362 cells:
 
@@ -242,7 +242,7 @@ against the clock pins, and the insertion of each clock.
 The hand-off compares each model with the block's own flat timing on the
 same parasitics, at 22 ports (SAS west, SATA east and AXI south, inputs and
 outputs): setup and hold at the inputs, and the latest and earliest
-clock-to-output at the outputs. On the views of commit 24b026a they agreed
+clock-to-output at the outputs. On the views of release 1.0 they agreed
 within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, against a tolerance of
 10 ps. Apply the same derates to
 the model as to every other cell, 5% early and late, because the model's
@@ -286,9 +286,12 @@ File                                          Content
                                               checksum of every file above
 ============================================  ============================================
 
-The views quoted in these notes were written from stage 10_eco of the
-closing build of commit 24b026a, the build that sign-off run signoff_4
-judged, with a clean tree; the view check passed on them. Their parasitics
+The views quoted in these notes are those of release 1.0. They were written
+from stage 10_eco of the release build of commit b9b0ea2, the build that
+sign-off run release_1.0 judged with the release bars, from a clean tree,
+and the view check passed on them (30 of 30) against that run's report.
+That build's netlist and DEF equal, byte for byte, those of the closing
+build of commit 24b026a that sign-off run signoff_4 judged. Their parasitics
 are the stage's own extraction with the kit's rules, which equals
 sign-off's.
 

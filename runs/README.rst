@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `release_1.0`_
+     - b9b0ea2
+     - 3
+     - sign-off with the release bars, SIGNOFF PASS
+     - +0.401
+     - 0
+     - +0.058
+     - 15 gcells
+     - 0
+     - 1.372
+     - 53.9%
    * - `signoff_4`_
      - 24b026a
      - 3
@@ -214,3 +225,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _clock_tree_h: clock_tree_h.rst
 .. _eco_stage: eco_stage.rst
 .. _signoff_4: signoff_4.rst
+.. _release_1.0: release_1.0.rst

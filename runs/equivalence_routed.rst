@@ -125,16 +125,62 @@ the synthesis hints added, it ended the same way after 1,000 s, naming
 840 s and was stopped to free the machine. A fault of this kind on the
 routed netlist can therefore fail the check without a trace that locates it.
 
+A second, paired link
+---------------------
+
+Added after release 1.0 and run on the release build of commit b9b0ea2, at
+4 threads. ``make equivalence-paired NETLIST=FILE`` compares a netlist after
+scan stitching with the synthesized netlist it was built from, register by
+register: the flow keeps the registers' names, so every register has its
+partner by name, and a changed gate shows in the cone of the registers that
+it feeds, with no search from power-up. The clock stage's gate copies are
+taken as copies of their originals that power up alike, the argument above;
+``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is taken off
+both netlists. With the synthesized netlist proved equal to the RTL (``make
+equivalence`` on it, and the sign-off command's equiv check), it forms a
+chain from the RTL to the routed netlist.
+
+``make test-equivalence-routed`` now runs both links on each fault, and the
+unchanged netlist through the paired link. It passes only if the unchanged
+netlist passes, no link passes either nand2 fault and one of them finds it,
+and the rewired copy is refused by the merge and found by the paired link.
+On the release build it passed in 15.7 minutes:
+
+=====================================  ==========================  ==========================================
+Netlist                                Against the RTL, merged     Paired, against the synthesized netlist
+=====================================  ==========================  ==========================================
+``9_route.v`` unchanged                (run by ``make signoff``)   equivalent (exit 0)
+first nand2 made an and2               no answer (exit 2) after    not equivalent (exit 1), at
+(``_051693_``)                         13 minutes                  ``u_port2.u_d2h_buf.sram_write_address[0]``
+synthesized netlist's first nand2      not equivalent (exit 1)     not equivalent (exit 1), at
+made an and2 (``_051715_``)                                        ``u_port2.u_tagmap.g_piece[6].bits_q[0]``
+first gate copy on another block's     refused by the merge        not equivalent (exit 1), at
+enable                                                             ``u_counters.g_counter[0].high[7]``
+=====================================  ==========================  ==========================================
+
+Each paired run took 7 to 20 s. On the final netlist of the release build,
+``10_eco.v``, the paired link is equivalent (exit 0, 10 s for the make
+call). ``make signoff`` runs it after the merged check from then on; the
+release run's own ``make signoff`` did not include it.
+
+The first nand2 fault lies in the SATA receiver's frame-type decode of port
+2 (``in_data[3]`` and ``in_data[4]``), and its first visible effect is on
+the write address of that port's drive-to-host buffer, as the paired link
+names it. The link against the RTL still ends it without an answer; its log
+says that it found no run from power-up on which the designs part.
+
 Not checked
 -----------
 
-* The final netlist ``10_eco.v``, which this build does not write. The same
-  command takes it (``NETLIST=build/pnr/10_eco.v``).
+* The final netlist ``10_eco.v`` in this record's first build, which did
+  not write it. ``make signoff`` checks it with the same command, and found
+  it equivalent in runs signoff_4 and release_1.0.
 * Glitches on clocks and resets and clock domain crossings, as for the
-  placed netlist. The scan path is held off here and is covered by the scan
-  flush test. Timing of the clock tree is left to the timing checks.
+  placed netlist. The scan path is held off here; the scan flush test
+  shifts a pattern through all 16 chains of the final netlist. Timing of the clock tree is left to the timing checks.
 * The equality of a copy and its original before the first low phase of the
-  clock is argued above, not proved by the checker.
+  clock is argued above, not proved by the checker. The paired link assumes
+  it too (copies taken to power up alike).
 * A copy whose input comes from a copy of a logic gate, rather than through
   buffers and inverters, would be refused by the merge. The check then fails
   and does not pass, but a repair that clones drivers would need the merge

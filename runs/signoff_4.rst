@@ -167,10 +167,13 @@ extraction of a rebuild of the same netlist (`clock_tree_h`_); this run's
 Unchecked or open
 -----------------
 
-The sign-off command's release run was not run. The checks that read the
-bench (bench, coverage, mutants, faults, gatesim, power and goals) were run
-again on the later commit that trims the random bench runs; see the README.
-Global route still leaves 15 gcells over the planning capacity.
+The sign-off command's release run was not run here. Of the checks that
+read the bench, only design, bench, coverage and mutants were run again, by
+group, on the later commit that trims the random bench runs; the planted
+faults, gate-level simulation and power were first run on the trimmed bench
+in the release run, `release_1.0`_ (commit b9b0ea2), which judged the same
+DEF. Global route still leaves 15 gcells over the planning capacity.
 
 .. _signoff_3: signoff_3.rst
 .. _clock_tree_h: clock_tree_h.rst
+.. _release_1.0: release_1.0.rst

@@ -10,60 +10,60 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
 ![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the final stage of run [signoff_4](runs/signoff_4.rst),
-drawn by `flow/picture.tcl` (`make picture PICTURE_STAGE=10_eco`).
+The picture is the final stage of the layout that runs
+[release_1.0](runs/release_1.0.rst) and [signoff_4](runs/signoff_4.rst)
+judged (the same DEF), drawn by `flow/picture.tcl`
+(`make picture PICTURE_STAGE=10_eco`).
 
-## Status
+## Release 1.0
+
+**Release 1.0 is commit b9b0ea2, and it is signed off.** On a clean clone of
+that commit, with an empty build folder and the machine to itself,
+`make signoff SIGNOFF_RELEASE=1` built the layout, passed every own check
+and ran the sign-off command with the release bars
+(`signoff run signoff/stpb_cluster.toml --release`). Its verdict:
+
+    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release bars fail on any open item; signoff/pending is empty, and the
+run's main figures agree with the record of [signoff_4](runs/signoff_4.rst)
+(commit 24b026a), whose rebuild gave the same netlist and DEF, byte for
+byte. The hand-off views, written from that build's final stage, pass their
+check against the release run's report (30 of 30, with the banned-cell
+check of the views and the pin table). Figures come from
+[release_1.0](runs/release_1.0.rst) unless the table names another source;
+the commits after b9b0ea2 change only documents and the equivalence check's
+make rules and job.
 
 The RTL and the outline are frozen (the specification's Floorplan section),
-and the die of the freeze is a locked goal of the sign-off limits. The
-clock tree was rebuilt as an inverter H-tree to a stage budget derived from
-the Liberty (the specification's Clock tree section), which brought
-core_clk's insertion and the port-register skew within their limits. A
-scripted ECO stage (`10_eco`) now ends the flow, and the flow times the
-routed layout as sign-off does, within 1.3 ps of it on the worst setup and
-hold of every mode and corner.
-
-`make signoff` on a clean checkout of commit 24b026a built the layout and
-passed every own check. Its sign-off step stopped at once, since the
-sign-off command cannot record and release in one run, and the command was
-then run on the same build with `--record`. Its verdict is **SIGNOFF PASS**
-(30 checks passed; frozen, rebuilt, levels and record not applicable), so
-the block is signed off at commit 24b026a. Figures come from that run,
-[signoff_4](runs/signoff_4.rst), unless the table names another source. The
-commits after it add the message model's new rules, the documents and
-layout pictures, and a trim of the random bench runs from three seeds to two of 1000 steps, which keeps the
-bench under the sign-off command's 40 s on a loaded machine. CI runs the
-lock, design, bench, coverage and mutant checks on the trimmed bench; the
-planted faults, gate-level simulation and power, which also read the bench,
-were not run again on it. The sign-off command's release run (`--release`)
-has not been run yet, so there is no release. The hand-off views of the
-signed-off build pass their check against that run's report (30 of 30).
-CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit 15fff76 with an empty HOME: 19 passed, 0 failed, in 13 minutes.
+and the die of the freeze is a locked goal of the sign-off limits. core_clk
+runs through an inverter H-tree built to a stage budget derived from the
+Liberty (the specification's Clock tree section). A scripted ECO stage
+(`10_eco`) ends the flow, which times the routed layout as sign-off does,
+within 1.3 ps on the worst setup and hold of every mode and corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, in a whole run | [signoff_4](runs/signoff_4.rst) |
-| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset and equivalence of the final netlist with the RTL pass | [signoff_4](runs/signoff_4.rst) |
-| Setup, both modes, three corners | slack >= 0 | +0.401 ns at ss (func), the worst; +2.916 at tt, +3.902 at ff | [signoff_4](runs/signoff_4.rst) |
-| Hold, both modes, three corners | slack >= 0 | +0.058 ns at ff, the worst (`axi_awaddr[8]` into the AXI engine) | [signoff_4](runs/signoff_4.rst) |
-| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_4](runs/signoff_4.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | 0.319 ns at ss (0 of 1672 port registers over) | [signoff_4](runs/signoff_4.rst) |
-| Clock-pin slew at tt | at most 150 ps | 133.9 ps | [signoff_4](runs/signoff_4.rst) |
-| core_clk insertion at ss | at most 3.5 ns | 3.078 ns mean, 3.473 ns at the latest register, from the pin (the outside driver's 0.127 ns apart) | `make clock-report`, [signoff_4](runs/signoff_4.rst), [clock_tree_h](runs/clock_tree_h.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.098 ns at ss | `make clock-report`, [signoff_4](runs/signoff_4.rst) |
-| Standard cells | about 71,000 planned (first estimate 39,000) | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [signoff_4](runs/signoff_4.rst) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, 31 checks passed, in a whole run | [release_1.0](runs/release_1.0.rst) |
+| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset and equivalence of the final netlist with the RTL pass | [release_1.0](runs/release_1.0.rst) |
+| Setup, both modes, three corners | slack >= 0 | +0.401 ns at ss (func), the worst; +2.916 at tt, +3.902 at ff | [release_1.0](runs/release_1.0.rst) |
+| Hold, both modes, three corners | slack >= 0 | +0.058 ns at ff, the worst (`axi_awaddr[8]` into the AXI engine) | [release_1.0](runs/release_1.0.rst) |
+| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [release_1.0](runs/release_1.0.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | 0.319 ns at ss (0 of 1672 port registers over) | [release_1.0](runs/release_1.0.rst) |
+| Clock-pin slew at tt | at most 150 ps | 133.9 ps | [release_1.0](runs/release_1.0.rst) |
+| core_clk insertion at ss | at most 3.5 ns | 3.078 ns mean, 3.473 ns at the latest register, from the pin (the outside driver's 0.127 ns apart) | `make clock-report`, [release_1.0](runs/release_1.0.rst), [clock_tree_h](runs/clock_tree_h.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.098 ns at ss | `make clock-report`, [release_1.0](runs/release_1.0.rst) |
+| Standard cells | about 71,000 planned (first estimate 39,000) | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [release_1.0](runs/release_1.0.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [signoff_4](runs/signoff_4.rst) |
-| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload`, `make bench-model` |
+| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [release_1.0](runs/release_1.0.rst) |
+| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload` in [release_1.0](runs/release_1.0.rst), `make bench-model` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
-| Global route overflow | none | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [signoff_4](runs/signoff_4.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [signoff_4](runs/signoff_4.rst) |
-| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_4](runs/signoff_4.rst) |
-| Banned cells | none | none among 1,001,291 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [signoff_4](runs/signoff_4.rst) |
-| Coverage | 90% lines and branches | 97.6% lines (1467 of 1503), 95.5% branches (596 of 624) | [signoff_4](runs/signoff_4.rst), [bench_gaps](runs/bench_gaps.rst) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | [signoff_4](runs/signoff_4.rst) |
+| Global route overflow | none | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [release_1.0](runs/release_1.0.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [release_1.0](runs/release_1.0.rst) |
+| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [release_1.0](runs/release_1.0.rst) |
+| Banned cells | none | none among 1,001,291 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [release_1.0](runs/release_1.0.rst) |
+| Coverage | 90% lines and branches | 97.6% lines (1467 of 1503), 95.5% branches (596 of 624) | [release_1.0](runs/release_1.0.rst), [bench_gaps](runs/bench_gaps.rst) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | [release_1.0](runs/release_1.0.rst) |
 
 The planned size was corrected to about 71,000 standard cells at three
 contexts: the first estimate of 39,000 left out most of the command queues
@@ -79,7 +79,8 @@ both modes, synthesis, the inverter H-tree with its stage budget and review
 (DR19 to DR26), the ECO stage, flow timing that agrees with sign-off,
 equivalence of the placed and of the final netlist with the RTL, the flow
 to GDS with its checks, the hand-off views from the final stage with their
-stamp and checks, and the integration notes.
+stamp and checks, the integration notes, and release 1.0 with the sign-off
+command's release bars.
 
 Open:
 
@@ -89,26 +90,30 @@ Open:
   tag map is nearly full across the band, which the frozen column and pin
   order fix; the count moves by about a factor of two with the placement
   seed ([global_route_zero](runs/global_route_zero.rst)).
-- The release run of the sign-off command, and so release 1.0.
 - core_clk's latest register sits 27 ps inside the 3.5 ns cap on the kit's
   extraction, 0.06 ns over the budget's 3.41 ns: the levels below the band
   arms drive more wire than the budget gives where the tag maps' sinks
   crowd ([clock_tree_h](runs/clock_tree_h.rst)).
-- `make test-equivalence-routed`, the routed-netlist check seen to fail on
-  bad netlists, fails: one of its three planted faults ends undecided
-  (exit 2) rather than found, so the check is not seen to find a changed
-  gate in the routed netlist ([equivalence_routed](runs/equivalence_routed.rst)).
-  The proof that the gate copies may be merged is an argument in that
+- The equivalence of the routed netlist against the RTL (gate copies
+  merged) still ends one of the three planted faults of
+  `make test-equivalence-routed` undecided (exit 2) rather than found. A
+  commit after the release added a second link, the routed netlist against
+  the synthesized netlist register by register, which finds all three faults
+  in seconds and passes the unchanged netlist; with it the test passes
+  ([equivalence_routed](runs/equivalence_routed.rst)); it was run by hand on
+  the release build, and `make signoff` runs it from then on. The release
+  run's own `make signoff` did not include that link. Both links take the
+  clock gate copies to power up like their originals: an argument in that
   record, not a machine proof.
 - The cell count is 1.9 times the plan's first estimate; see
   [contexts](runs/contexts.rst).
 - Hold at the fast corner passes by 58 ps (`axi_awaddr[8]` into the AXI
   engine), and the latest core_clk register by 27 ps under the insertion
   cap; both margins are thin.
-- The sign-off bench takes about 35 s of its 40 s limit on a loaded machine.
-  The trimmed random runs of the landing commit were not judged by the
-  sign-off command's planted faults, gate-level simulation or power; CI
-  judges their bench, coverage and mutants.
+- The sign-off bench took 32.1 s of its 40 s limit in the release run, with
+  the machine to itself, and about 35 s on a loaded machine.
+- The rtl check of the sign-off command is not a full proof: 72 of its
+  77,068 compare points, in the tag maps, rest on 20,000 random cycles.
 - Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
   [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
   release no context, so a release during the drive's transfer is covered by
@@ -153,8 +158,9 @@ protocol models also need the Debian package `rumur`.
 | `make model`, `make model-faults` | the protocol models, and their old rules each failing |
 | `make check-cells`, `make check-floorplan` | banned cells, floorplan and scan targets |
 | `make equivalence NETLIST=... SCAN=1 [ROUTED=1]` | equivalence of a netlist with the RTL; `ROUTED=1` merges the clock stage's gate copies in a copy of the netlist first |
-| `make test-equivalence`, `make test-equivalence-routed` | the check on a synthesized and on routed netlists with a changed gate (the routed one fails, see Open) |
-| `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
+| `make equivalence-paired NETLIST=...` | a netlist after scan stitching against the synthesized netlist, register by register, scan held off |
+| `make test-equivalence`, `make test-equivalence-routed` | the checks on a synthesized and on routed netlists with a changed gate, each seen to fail |
+| `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
 | `make handoff` | from the final stage: GDS, abstract LEF, netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes, a timing model per corner, the clock insertion and the banned-cell check by cell family, stamped with stage and commit and checked (`HANDOFF_COMMIT`, `HANDOFF_SIGNOFF`), under `build/handoff`; see the integration notes |
 | `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
 | `make check-cfg-reset`, `make test-check-cfg-reset` | no flop on cfg_clk takes the cfg reset asynchronously, and the check seen to fail on a bad input |
