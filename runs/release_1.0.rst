@@ -166,6 +166,9 @@ The worst paths, from the slack check:
    output_hold/func/ff_n40C_1v95  +0.245 ns  u_port1.u_sas_tx.sas_tx_addr[56] to sas1_tx_addr[56]
    removal/func/ff_n40C_1v95      +0.394 ns  u_core_reset_sync.stage2 to u_port2.u_tagmap.entry_valid[15]
 
+The bench's workload run printed a latency of 6 cycles to the drive and 6
+to the host on each port, and 6 to the host behind a DMA Setup.
+
 Against signoff_4, the report's figures differ only in the bench's
 simulation time, 32.1 s against 32.3 s. Coverage, mutants, power and the
 bench's throughput are unchanged by the trim of the random runs.

@@ -57,7 +57,7 @@ within 1.3 ps on the worst setup and hold of every mode and corner.
 | SRAMs | eight 512x32 | 8 | |
 | Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [release_1.0](runs/release_1.0.rst) |
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload` in [release_1.0](runs/release_1.0.rst), `make bench-model` |
-| Latency edge to edge | at most 8 cycles | 6 cycles both ways | bench run `test=workload` |
+| Latency edge to edge | at most 8 cycles | 6 cycles both ways on all four ports, also behind a DMA Setup | bench run `test=workload` in [release_1.0](runs/release_1.0.rst) |
 | Global route overflow | none | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [release_1.0](runs/release_1.0.rst) |
 | Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [release_1.0](runs/release_1.0.rst) |
 | Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [release_1.0](runs/release_1.0.rst) |
