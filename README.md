@@ -32,8 +32,10 @@ byte. The hand-off views, written from that build's final stage, pass their
 check against the release run's report (30 of 30, with the banned-cell
 check of the views and the pin table). Figures come from
 [release_1.0](runs/release_1.0.rst) unless the table names another source;
-the commits after b9b0ea2 change only documents and the equivalence check's
-make rules and job.
+the commits after b9b0ea2 change only documents, the equivalence check's
+make rules and job, and the list of own checks that `make signoff` runs.
+CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
+commit ccdc1b6 with an empty HOME: 19 passed, 0 failed, in 11 minutes.
 
 The RTL and the outline are frozen (the specification's Floorplan section),
 and the die of the freeze is a locked goal of the sign-off limits. core_clk
