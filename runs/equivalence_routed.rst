@@ -161,7 +161,10 @@ enable                                                             ``u_counters.
 Each paired run took 7 to 20 s. On the final netlist of the release build,
 ``10_eco.v``, the paired link is equivalent (exit 0, 10 s for the make
 call). ``make signoff`` runs it after the merged check from then on; the
-release run's own ``make signoff`` did not include it.
+release run's own ``make signoff`` did not include it. A trial of ``make
+signoff SIGNOFF_ONLY=lock`` on commit 871f6fc and the release build ran it
+there: ``equivalence-paired: pass``, beside the other own checks, which all
+passed (its sign-off step fails, as a narrowed run must).
 
 The first nand2 fault lies in the SATA receiver's frame-type decode of port
 2 (``in_data[3]`` and ``in_data[4]``), and its first visible effect is on

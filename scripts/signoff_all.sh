@@ -143,7 +143,7 @@ for key in "${keys[@]}"; do
   if [ "$key" = signoff ] && [ -z "$detail" ]; then
     detail=$(cat "$out/signoff.verdict" 2>/dev/null)
   fi
-  printf '%-13s %s%s\n' "$key:" "$status" "${detail:+  ($detail)}"
+  printf '%-20s %s%s\n' "$key:" "$status" "${detail:+  ($detail)}"
   [ "$status" = pass ] || failed=$((failed + 1))
 done
 echo "signoff: $((${#keys[@]} - failed)) passed, $failed failed"

@@ -60,7 +60,7 @@ within 1.3 ps on the worst setup and hold of every mode and corner.
 | Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [release_1.0](runs/release_1.0.rst) |
 | Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload` in [release_1.0](runs/release_1.0.rst), `make bench-model` |
 | Latency edge to edge | at most 8 cycles | 6 cycles both ways on all four ports, also behind a DMA Setup | bench run `test=workload` in [release_1.0](runs/release_1.0.rst) |
-| Global route overflow | none | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [release_1.0](runs/release_1.0.rst) |
+| Global route overflow | none before detailed routing (the flow's own rule; no limit of the requirements or the sign-off command) | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [release_1.0](runs/release_1.0.rst) |
 | Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [release_1.0](runs/release_1.0.rst) |
 | Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [release_1.0](runs/release_1.0.rst) |
 | Banned cells | none | none among 1,001,291 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [release_1.0](runs/release_1.0.rst) |
@@ -118,7 +118,7 @@ Open:
   77,068 compare points, in the tag maps, rest on 20,000 random cycles.
 - Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
   [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
-  release no context, so a release during the drive's transfer is covered by
+  release no context, so a release during the drive's transfer is tested by
   directed cases only; they hold a command that would arrive between the
   frame that ends an NCQ error log and the SDBs of its discard, and send no
   page 10h read near a recovery, since the interface fixes neither edge at
@@ -127,7 +127,7 @@ Open:
   it out); the check that a cfg reset never leaves a mixed register value
   was seen to fail only on a patch kept as text in that record, since
   zero-delay simulation cannot show the hazard itself, which
-  `make check-cfg-reset` covers by structure.
+  `make check-cfg-reset` checks by structure.
 - The message model's run takes about 230 s of its 300 s budget on a busy
   machine, most of it in the liveness search, which uses one thread. It
   leaves out the dwords of a frame on `sasN_tx`, the tag that a log answer
