@@ -35,7 +35,7 @@ check of the views and the pin table). Figures come from
 the commits after b9b0ea2 change only documents, the equivalence check's
 make rules and job, and the list of own checks that `make signoff` runs.
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit ccdc1b6 with an empty HOME: 19 passed, 0 failed, in 11 minutes.
+commit e2cb4c1 with an empty HOME: 19 passed, 0 failed, in 11 minutes.
 
 The RTL and the outline are frozen (the specification's Floorplan section),
 and the die of the freeze is a locked goal of the sign-off limits. core_clk
