@@ -98,26 +98,63 @@ buffer would cost every later frame a cycle, and leave no room for the two
 wire stages that the latency budget allows. The tag map is a register table
 because that read must fit in one cycle; its read multiplexers are built from
 mux2 and AOI trees, because mux4 is not approved. Tag compares and the one-hot
-tag decode are duplicated per context where their fan-out would pass about 16.
-The SDB split is registered and may take a second cycle. Dword 0 of an SDB is
-copied into each per-initiator piece.
+tag decode are duplicated where their fan-out would pass about 16.
+Dword 0 of an SDB is copied into each per-initiator piece.
 
-The tag map needs no stall and no bypass beyond ``ready`` and the free bypass
-to the tag allocator. The protocol models fixed these cycle relations:
+The DMA Setup lookup needs no stall and no bypass beyond ``ready``, the free
+bypass to the tag allocator, and the mask of tags that a waiting SDB split
+will free (see below). The protocol models fixed these cycle relations:
 
-* The split uses the owner and initiator tag read in the lookup cycle and
-  registered with the vector. It never reads the table again, because by then
-  the entry may be free or belong to a new command.
-* A command may take a drive tag at the edge at which an SDB frees it. The
-  issue's write of valid, owner and initiator tag then wins over the free.
+* A DMA Setup that follows an SDB finds every tag that the SDB completes
+  unallocated, even while the SDB's split still waits, because the lookup
+  masks the tags of every waiting release.
+* A command takes a drive tag only from the edge after the one at which an
+  SDB's split frees it, because the allocator sees the tag free only then.
 * Each active count is updated once a cycle, as count + issued - freed.
-* An SDB frees its tags and lowers the counts exactly once, at the edge at
-  which its dword 1 leaves the dword 1 register, never while ``ready`` holds
-  it.
+* An SDB frees its tags and lowers the counts exactly once, at its split,
+  never while ``ready`` holds its dword 1.
 * No command is issued at an edge at which all tags are freed (end of
-  recovery, drive reset).
+  recovery, drive reset), and all tags are freed only while no split waits or
+  runs.
 * The tag map entry is written at the issue edge, before the command's first
   dword leaves on ``sataN_tx``.
+
+SDB split
+^^^^^^^^^
+
+Every SDB that enters the drive-to-host buffer, and every error or abort
+answer that the serializer writes there, asks the tag map for a split: one
+32-bit vector a context, holding the initiator tags of the drive tags that it
+names and that context owns, and the count of tags it frees. The split is
+formed one context at a time by one engine, in ascending context order, so the
+tag map holds one 32 by 32 tag-to-initiator-tag decode instead of one for
+each context. Release 1.0 formed all contexts in one cycle, which cost about
+1,200 cells a context and port.
+
+A request enters a queue of four in the tag map at the edge at which its
+dword 1 leaves the dword 1 register (for an answer, at its acknowledge). At
+that edge the request's hit mask is fixed: the SActive bits whose tags are
+allocated and not freed by an earlier request that still waits or runs. A bit
+outside the hit mask is flagged as an unallocated tag. The engine takes the
+oldest request, and then takes one cycle for each context. In each of these
+cycles it reads the owner and initiator tag of the hit-mask tags from the
+table itself. These fields cannot change while the tags stay allocated,
+because the allocator writes only free entries, and the tags stay allocated
+until the engine's last context cycle, at whose edge a completion frees them.
+The split's vectors, counts and flags reach the serializer and the SDB queue
+one cycle later, as ``split_done``.
+
+At three contexts a split therefore ends four cycles after its request when
+the engine is idle, two cycles later than in release 1.0, and the engine takes
+a new request every three cycles. Waiting requests count against the SDB
+queue's room, as the split in flight did before, so ``sataN_rx_ready`` still
+falls only when the SDB queue has no room. The serializer marks its error and
+abort answers, and the tag map returns the mark with their ``split_done``. The
+abort's mark, not a fixed delay, tells the serializer that the abort's pieces
+are formed. All tags are freed (end of recovery, drive reset) at the abort's
+``split_done`` when no other split waits or runs, and otherwise as soon as the
+last one has ended, so that no waiting split can free a tag that a new
+command has taken.
 
 Command queues
 ^^^^^^^^^^^^^^
