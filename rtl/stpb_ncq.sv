@@ -63,6 +63,7 @@ module stpb_ncq
   input  logic [NUM_CONTEXTS*32-1:0]  split_vector,
   input  logic [NUM_CONTEXTS*4-1:0]   split_count,
   input  logic                        split_freed,
+  input  logic [1:0]                  split_done_mark,
 
   // Initiator tags of the discarded queued commands, added to the abort
   // answer's split, and the cycle in which the error answer's split
@@ -123,6 +124,7 @@ module stpb_ncq
   output logic                        gen_valid,
   output logic [31:0]                 gen_dword0,
   output logic [31:0]                 gen_mask,
+  output logic [1:0]                  gen_mark,
   input  logic                        gen_ack,
 
   // status
@@ -132,10 +134,6 @@ module stpb_ncq
   localparam int GROUP = 16;
   localparam int FIELD_WIDTH = 112;
   localparam int FRAME_WIDTH = 128;
-
-  // Cycles from the acknowledge of an answer SDB to its split_done in
-  // the tag map, which splits in two registered steps.
-  localparam int SPLIT_LATENCY = 2;
 
   // READ LOG EXT for the NCQ error log, page 10h, one sector
   localparam logic [31:0] LOG_DWORD0 = 32'h002F_8027;
@@ -188,7 +186,6 @@ module stpb_ncq
   phase_t     phase;
   logic       reset_done;
   logic       signature_wait;
-  logic [1:0] drain_timer;
   logic       abort_skips_failed;
   logic [2:0] last_ctx;
   logic [2:0] tx_index;
@@ -603,27 +600,27 @@ module stpb_ncq
   assign gen_valid = (phase == PHASE_ERROR) | (phase == PHASE_ABORT);
   assign gen_dword0 = (phase == PHASE_ERROR) ? {failed_error, 8'h41, 8'h40, FIS_SDB} : ABORT_DWORD0;
   assign gen_mask = (phase == PHASE_ERROR) ? failed_select : (abort_skips_failed ? ~failed_select : 32'hFFFF_FFFF);
+  assign gen_mark = (phase == PHASE_ERROR) ? SPLIT_MARK_ERROR : SPLIT_MARK_ABORT;
 
   // Recovery and reset sequence. An abort that was acknowledged is never
   // sent again, so a reset that arrives from then on only waits for the
-  // end of the sequence.
+  // end of the sequence, which is the abort's split.
   logic drain_end;
 
-  assign drain_end = (phase == PHASE_DRAIN) & (drain_timer == 2'd0);
+  assign drain_end = (phase == PHASE_DRAIN) & split_done & (split_done_mark == SPLIT_MARK_ABORT);
   assign free_all = drain_end;
   assign active_clear = drain_end;
 
   // track the error answer's split
-  logic [SPLIT_LATENCY-1:0] error_delay;
-  logic [NUM_CONTEXTS-1:0]  error_owner;
-  logic [NUM_CONTEXTS-1:0]  piece_any;
+  logic [NUM_CONTEXTS-1:0] error_owner;
+  logic [NUM_CONTEXTS-1:0] piece_any;
+
+  assign error_split = split_done & (split_done_mark == SPLIT_MARK_ERROR);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_delay <= '0;
       error_owner <= '0;
     end else begin
-      error_delay <= {error_delay[SPLIT_LATENCY-2:0], gen_ack & (phase == PHASE_ERROR)};
       if (error_split) begin
         error_owner <= piece_any;
       end else if (drain_end) begin
@@ -631,8 +628,6 @@ module stpb_ncq
       end
     end
   end
-
-  assign error_split = error_delay[SPLIT_LATENCY-1];
 
   // The abort's split returns at drain_end. Its owners and the owner of
   // the failed tag lose their queues, and the abort also names their
@@ -649,7 +644,6 @@ module stpb_ncq
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       abort_skips_failed <= 1'b0;
-      drain_timer <= '0;
       recovery <= 1'b0;
     end else begin
       case (phase)
@@ -693,14 +687,11 @@ module stpb_ncq
         PHASE_ABORT: begin
           if (gen_ack) begin
             phase <= PHASE_DRAIN;
-            drain_timer <= 2'(SPLIT_LATENCY - 1);
           end
         end
         PHASE_DRAIN: begin
-          if (drain_timer == 2'd0) begin
+          if (drain_end) begin
             phase <= PHASE_IDLE;
-          end else begin
-            drain_timer <= drain_timer - 2'd1;
           end
         end
         default: begin
@@ -741,8 +732,8 @@ module stpb_ncq
   // invariants
   issue_needs_free_tag: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && !any_free));
   one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issue_grant));
-  abort_split_returned: assert property (@(posedge clk) disable iff (!rst_n) !(drain_end && !split_done));
-  error_split_returned: assert property (@(posedge clk) disable iff (!rst_n) !(error_split && !split_done));
+  abort_split_in_drain: assert property (@(posedge clk) disable iff (!rst_n) !(split_done && split_done_mark == SPLIT_MARK_ABORT && phase != PHASE_DRAIN));
+  error_split_in_recovery: assert property (@(posedge clk) disable iff (!rst_n) !(error_split && phase != PHASE_ABORT && phase != PHASE_DRAIN));
   no_issue_at_clear: assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && free_all));
 
 endmodule

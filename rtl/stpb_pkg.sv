@@ -51,6 +51,11 @@ package stpb_pkg;
   localparam int DESCRIPTOR_DEPTH  = 8;
   localparam int ROOM_LIMIT        = 504;
   localparam int SDB_QUEUE_DEPTH   = 4;
+
+  // marks of the serializer's answers on their way through the split
+  localparam logic [1:0] SPLIT_MARK_NONE  = 2'd0;
+  localparam logic [1:0] SPLIT_MARK_ERROR = 2'd1;
+  localparam logic [1:0] SPLIT_MARK_ABORT = 2'd2;
   localparam int REJECT_DEPTH      = 4;
 
   // Context generation, advanced at every release

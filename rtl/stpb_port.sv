@@ -177,6 +177,8 @@ module stpb_port
   logic                                split_valid;
   logic [31:0]                         split_mask;
   logic                                split_release;
+  logic [1:0]                          split_mark;
+  logic [1:0]                          split_done_mark;
   logic                                split_done;
   logic [NUM_CONTEXTS*32-1:0]          split_vector;
   logic [NUM_CONTEXTS*4-1:0]           split_count;
@@ -211,6 +213,7 @@ module stpb_port
   logic                                gen_valid;
   logic [31:0]                         gen_dword0;
   logic [31:0]                         gen_mask;
+  logic [1:0]                          gen_mark;
   logic                                gen_ack;
 
   // NCQ error recovery and the log answers
@@ -392,6 +395,7 @@ module stpb_port
     .split_vector       (split_vector),
     .split_count        (split_count),
     .split_freed        (split_freed),
+    .split_done_mark    (split_done_mark),
     .split_extra        (split_extra),
     .error_split        (error_split),
     .tx_valid           (tx_valid),
@@ -426,6 +430,7 @@ module stpb_port
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
+    .gen_mark           (gen_mark),
     .gen_ack            (gen_ack),
     .stat_drive_ready   (stat_drive_ready)
   );
@@ -451,11 +456,13 @@ module stpb_port
     .split_valid       (split_valid),
     .split_mask        (split_mask),
     .split_release     (split_release),
+    .split_mark        (split_mark),
     .split_done        (split_done),
     .split_vector      (split_vector),
     .split_count       (split_count),
     .split_freed       (split_freed),
-    .split_unallocated (split_unallocated)
+    .split_unallocated (split_unallocated),
+    .split_done_mark   (split_done_mark)
   );
 
   // drive frames out
@@ -524,6 +531,7 @@ module stpb_port
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
+    .gen_mark           (gen_mark),
     .gen_ack            (gen_ack),
     .lookup_tag         (lookup_tag),
     .lookup_hit         (lookup_hit),
@@ -532,6 +540,7 @@ module stpb_port
     .split_valid        (split_valid),
     .split_mask         (split_mask),
     .split_release      (split_release),
+    .split_mark         (split_mark),
     .split_done         (split_done),
     .split_vector       (split_vector),
     .split_freed        (split_freed),

@@ -47,6 +47,7 @@ module stpb_sata_rx
   input  logic                                gen_valid,
   input  logic [31:0]                         gen_dword0,
   input  logic [31:0]                         gen_mask,
+  input  logic [1:0]                          gen_mark,
   output logic                                gen_ack,
 
   // tag map
@@ -57,6 +58,7 @@ module stpb_sata_rx
   output logic                                split_valid,
   output logic [31:0]                         split_mask,
   output logic                                split_release,
+  output logic [1:0]                          split_mark,
   input  logic                                split_done,
   input  logic [NUM_CONTEXTS*32-1:0]          split_vector,
   input  logic                                split_freed,
@@ -144,10 +146,10 @@ module stpb_sata_rx
   end
 
   // room for the staged frames and the split vectors
-  logic [1:0] split_pending;
+  logic [2:0] split_pending;
   logic       sdb_room;
 
-  assign sdb_room = ({1'b0, sdb_count} + {2'd0, split_pending}) <= (($clog2(SDB_QUEUE_DEPTH)+2)'(SDB_QUEUE_DEPTH - 2));
+  assign sdb_room = ({1'b0, sdb_count} + {1'b0, split_pending}) <= (($clog2(SDB_QUEUE_DEPTH)+2)'(SDB_QUEUE_DEPTH - 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,6 +392,7 @@ module stpb_sata_rx
   assign split_valid = sdb_last | gen_take;
   assign split_mask = sdb_commit ? in_data : (sdb_last ? 32'd0 : gen_mask);
   assign split_release = sdb_commit;
+  assign split_mark = sdb_last ? SPLIT_MARK_NONE : gen_mark;
   assign lookup_tag = in_data[4:0];
 
   // split vectors for contexts still affiliated
@@ -460,7 +463,7 @@ module stpb_sata_rx
       if (in_valid & (class_now == CLASS_DATA) & frame_identify & (index == 8'd38)) begin
         identify_delta <= identify_byte - in_data[23:16];
       end
-      split_pending <= split_pending + {1'b0, split_valid} - {1'b0, split_done};
+      split_pending <= split_pending + {2'd0, split_valid} - {2'd0, split_done};
     end
   end
 
@@ -589,7 +592,7 @@ module stpb_sata_rx
                              | ((written | (class_now == CLASS_NCQ_ERROR) | (class_now == CLASS_CLEANUP)) & ~length_ok));
 
   // invariants
-  split_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(split_done && split_pending == 2'd0));
+  split_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(split_done && split_pending == 3'd0));
   one_split_a_cycle: assert property (@(posedge clk) disable iff (!rst_n) !(sdb_last && gen_take));
 
 endmodule

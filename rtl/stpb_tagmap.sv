@@ -31,29 +31,31 @@ module stpb_tagmap
   output logic [2:0]                  lookup_ctx,
   output logic [4:0]                  lookup_itag,
 
-  // Split request from the drive-to-host side: an SDB completion
-  // (split_release 1, the allocated tags of split_mask are freed at this
-  // edge) or an abort answer (split_release 0, nothing changes).
+  // Split request from the drive-to-host side, at most SDB_QUEUE_DEPTH
+  // waiting or running: an SDB completion (split_release 1, its hit tags
+  // are freed at the split's last cycle) or an answer of the serializer
+  // (split_release 0, nothing changes), with the answer's mark.
   input  logic                        split_valid,
   input  logic [31:0]                 split_mask,
   input  logic                        split_release,
+  input  logic [1:0]                  split_mark,
 
-  // One split_done for every split_valid, in order, one or two cycles
-  // later. With it, per context c: split_vector[c*32 +: 32] holds the
-  // initiator tags of the allocated mask bits owned by c, split_count
-  // [c*4 +: 4] the number of tags freed (0 without split_release),
-  // split_freed echoes split_release, and split_unallocated flags a mask
-  // bit of a free tag on a release.
+  // One split_done for every split_valid, in order. With it, per context
+  // c: split_vector[c*32 +: 32] holds the initiator tags of the hit tags
+  // owned by c, split_count[c*4 +: 4] the number of tags freed (0 without
+  // split_release), split_freed echoes split_release, split_unallocated
+  // flags a completion's bit outside its hit mask, and split_done_mark
+  // returns the mark.
   output logic                        split_done,
   output logic [NUM_CONTEXTS*32-1:0]  split_vector,
   output logic [NUM_CONTEXTS*4-1:0]   split_count,
   output logic                        split_freed,
-  output logic                        split_unallocated
+  output logic                        split_unallocated,
+  output logic [1:0]                  split_done_mark
 );
 
-  localparam int GROUP = 16;
-  localparam int LOOKUP_WIDTH = 32 * 9;
-  localparam int SPLIT_WIDTH = NUM_CONTEXTS * 36;
+  localparam int DEPTH = SDB_QUEUE_DEPTH;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   // ones in a 32-bit vector, added as a tree
   function automatic logic [5:0] count_ones(input logic [31:0] bits);
@@ -97,9 +99,11 @@ module stpb_tagmap
   logic [4:0]  entry_itag [32];
   logic [31:0] alloc_select;
   logic [31:0] release_select;
+  logic        release_now;
+  logic [31:0] head_hit;
 
   assign alloc_select = tag_decode(alloc_tag) & {32{alloc_valid}};
-  assign release_select = split_mask & {32{split_valid & split_release}};
+  assign release_select = head_hit & {32{release_now}};
 
   for (genvar tag = 0; tag < 32; tag++) begin : g_entry
     logic       entry_clk;
@@ -121,7 +125,7 @@ module stpb_tagmap
     assign entry_ctx[tag] = ctx_q;
     assign entry_itag[tag] = itag_q;
 
-    // An issue on a tag that an SDB frees at the same edge keeps it.
+    // An issue would win over a free of its tag at the same edge.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[tag] <= 1'b0;
@@ -138,13 +142,123 @@ module stpb_tagmap
   assign tag_free = ~entry_valid;
   assign free_count = count_ones(tag_free);
 
-  // DMA Setup lookup as an AND-OR of the one-hot tag
+  // Request queue. A request's hit mask is fixed as it enters; an entry
+  // made stale by free_all names no tag from then on.
+  logic [31:0]           request_hit [DEPTH];
+  logic [DEPTH-1:0]      request_release;
+  logic [DEPTH-1:0]      request_unallocated;
+  logic [1:0]            request_mark [DEPTH];
+  logic [DEPTH-1:0]      request_valid;
+  logic [DEPTH-1:0]      request_stale;
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [31:0]           pending_free;
+  logic [31:0]           live;
+  logic                  pop;
+
+  always_comb begin
+    pending_free = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      pending_free = pending_free
+                   | (request_hit[entry] & {32{request_valid[entry] & request_release[entry] & ~request_stale[entry]}});
+    end
+  end
+
+  assign live = entry_valid & ~pending_free;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_request
+    logic        write;
+    logic        request_clk;
+    logic [31:0] hit_q;
+    logic [1:0]  mark_q;
+    logic        release_q;
+    logic        unallocated_q;
+
+    assign write = split_valid & (tail == INDEX_BITS'(entry));
+
+    stpb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      hit_q <= split_mask & live;
+      mark_q <= split_mark;
+      release_q <= split_release;
+      unallocated_q <= split_release & ((split_mask & ~live) != 32'd0);
+    end
+
+    assign request_hit[entry] = hit_q;
+    assign request_mark[entry] = mark_q;
+    assign request_release[entry] = release_q;
+    assign request_unallocated[entry] = unallocated_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_valid[entry] <= 1'b0;
+        request_stale[entry] <= 1'b0;
+      end else begin
+        if (write) begin
+          request_valid[entry] <= 1'b1;
+        end else if (pop & (head == INDEX_BITS'(entry))) begin
+          request_valid[entry] <= 1'b0;
+        end
+        if (write) begin
+          request_stale[entry] <= free_all;
+        end else if (free_all) begin
+          request_stale[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (split_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+    end
+  end
+
+  // head request
+  logic       busy;
+  logic       head_release;
+  logic       head_unallocated;
+  logic [1:0] head_mark;
+  logic [DEPTH-1:0] head_select;
+
+  always_comb begin
+    head_hit = '0;
+    head_release = 1'b0;
+    head_unallocated = 1'b0;
+    head_mark = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_select[entry] = head == INDEX_BITS'(entry);
+      head_hit = head_hit | (request_hit[entry] & {32{head_select[entry] & ~request_stale[entry]}});
+      head_release = head_release | (request_release[entry] & head_select[entry]);
+      head_unallocated = head_unallocated | (request_unallocated[entry] & head_select[entry]);
+      head_mark = head_mark | (request_mark[entry] & {2{head_select[entry]}});
+    end
+  end
+
+  assign busy = (request_valid & head_select) != '0;
+
+  // DMA Setup lookup as an AND-OR of the one-hot tag, blind to the tags
+  // that a completion in the queue will free
   logic [31:0] lookup_select;
 
   assign lookup_select = tag_decode(lookup_tag);
 
   always_comb begin
-    lookup_hit = |(lookup_select & entry_valid);
+    lookup_hit = |(lookup_select & live);
     lookup_ctx = '0;
     lookup_itag = '0;
     for (int tag = 0; tag < 32; tag++) begin
@@ -153,150 +267,130 @@ module stpb_tagmap
     end
   end
 
-  // First split cycle: the allocated mask bits with the owner and
-  // initiator tag of each, read from the table at the edge that frees
-  // them. The second cycle works only from these registers, because by
-  // then a freed entry may hold a new command.
-  logic [LOOKUP_WIDTH-1:0] lookup_d;
-  logic [LOOKUP_WIDTH-1:0] lookup_q;
-  logic                    lookup_valid;
-  logic                    lookup_release;
-  logic                    lookup_unallocated;
-  logic [31:0]             lookup_hits;
-  logic [2:0]              lookup_owner [32];
-  logic [4:0]              lookup_owner_itag [32];
+  // Split engine: one cycle for each context that owns a hit tag, lowest
+  // first, and one cycle for an empty hit mask. Owner and initiator tag
+  // are read from the table, since a hit tag stays allocated until the
+  // engine's last cycle on it.
+  logic [NUM_CONTEXTS-1:0] owner_is [32];
+  logic [NUM_CONTEXTS-1:0] owners;
+  logic [NUM_CONTEXTS-1:0] served;
+  logic [NUM_CONTEXTS-1:0] remaining;
+  logic [NUM_CONTEXTS-1:0] current;
+  logic                    last;
+  logic [31:0]             owned;
+  logic [7:0]              itag_low [32];
+  logic [3:0]              owned_high [32];
+  logic [31:0]             pieces;
+  logic [3:0]              freed;
 
   always_comb begin
-    lookup_d[31:0] = split_mask & entry_valid;
+    owners = '0;
     for (int tag = 0; tag < 32; tag++) begin
-      lookup_d[32 + tag*8 +: 3] = entry_ctx[tag];
-      lookup_d[35 + tag*8 +: 5] = entry_itag[tag];
+      for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
+        owner_is[tag][ctx] = entry_ctx[tag] == 3'(ctx);
+      end
+      owners = owners | (owner_is[tag] & {NUM_CONTEXTS{head_hit[tag]}});
+    end
+    remaining = owners & ~served;
+    current = remaining & ~(remaining - 1'b1);
+    last = (remaining & ~current) == '0;
+  end
+
+  always_comb begin
+    for (int tag = 0; tag < 32; tag++) begin
+      owned[tag] = head_hit[tag] & ((owner_is[tag] & current) != '0);
+      for (int low = 0; low < 8; low++) begin
+        itag_low[tag][low] = entry_itag[tag][2:0] == 3'(low);
+      end
+      for (int high = 0; high < 4; high++) begin
+        owned_high[tag][high] = owned[tag] & (entry_itag[tag][4:3] == 2'(high));
+      end
     end
   end
 
-  for (genvar group = 0; group < LOOKUP_WIDTH / GROUP; group++) begin : g_lookup
-    logic             group_clk;
-    logic [GROUP-1:0] bits_q;
-
-    stpb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (split_valid),
-      .scan_en   (scan_en),
-      .gated_clk (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-      bits_q <= lookup_d[group*GROUP +: GROUP];
+  // initiator tag i collects every owned drive tag that holds it
+  always_comb begin
+    pieces = '0;
+    for (int itag = 0; itag < 32; itag++) begin
+      for (int tag = 0; tag < 32; tag++) begin
+        pieces[itag] = pieces[itag] | (owned_high[tag][itag/8] & itag_low[tag][itag%8]);
+      end
     end
-
-    assign lookup_q[group*GROUP +: GROUP] = bits_q;
   end
+
+  assign freed = 4'(count_ones(owned));
+  assign pop = busy & last;
+  assign release_now = pop & head_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
-      lookup_release <= 1'b0;
-      lookup_unallocated <= 1'b0;
+      served <= '0;
+    end else if (pop) begin
+      served <= '0;
+    end else if (busy) begin
+      served <= served | current;
+    end
+  end
+
+  // Each context's vector and count, written in its cycle. At free_all the
+  // vector formed in that cycle is dropped.
+  logic                    first;
+  logic [NUM_CONTEXTS-1:0] present;
+  logic [NUM_CONTEXTS-1:0] formed;
+
+  assign first = busy & (served == '0);
+  assign formed = current & {NUM_CONTEXTS{busy & ~free_all}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present <= '0;
+    end else if (first) begin
+      present <= formed;
     end else begin
-      lookup_valid <= split_valid;
-      lookup_release <= split_valid & split_release;
-      lookup_unallocated <= split_valid & split_release & ((split_mask & ~entry_valid) != 32'd0);
-    end
-  end
-
-  always_comb begin
-    lookup_hits = lookup_q[31:0];
-    for (int tag = 0; tag < 32; tag++) begin
-      lookup_owner[tag] = lookup_q[32 + tag*8 +: 3];
-      lookup_owner_itag[tag] = lookup_q[35 + tag*8 +: 5];
-    end
-  end
-
-  // Second split cycle. Each context keeps its own compare of the upper
-  // initiator tag bits, so that no select fans out to more than 16
-  // AND-OR inputs; the lower three bits are decoded once per tag.
-  logic [7:0]             itag_low [32];
-  logic [3:0]             itag_high [32];
-  logic [SPLIT_WIDTH-1:0] split_d;
-  logic [SPLIT_WIDTH-1:0] split_q;
-
-  always_comb begin
-    for (int tag = 0; tag < 32; tag++) begin
-      for (int low = 0; low < 8; low++) begin
-        itag_low[tag][low] = lookup_owner_itag[tag][2:0] == 3'(low);
-      end
-      for (int high = 0; high < 4; high++) begin
-        itag_high[tag][high] = lookup_owner_itag[tag][4:3] == 2'(high);
-      end
+      present <= present | formed;
     end
   end
 
   for (genvar ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin : g_split
-    logic [31:0] owned;
-    logic [3:0]  owned_high [32];
-    logic [31:0] pieces;
-    logic [3:0]  freed;
-
-    always_comb begin
-      for (int tag = 0; tag < 32; tag++) begin
-        owned[tag] = lookup_hits[tag] & (lookup_owner[tag] == 3'(ctx));
-        owned_high[tag] = itag_high[tag] & {4{owned[tag]}};
-      end
-    end
-
-    // initiator tag i collects every owned drive tag that holds it
-    always_comb begin
-      pieces = '0;
-      for (int itag = 0; itag < 32; itag++) begin
-        for (int tag = 0; tag < 32; tag++) begin
-          pieces[itag] = pieces[itag] | (owned_high[tag][itag/8] & itag_low[tag][itag%8]);
-        end
-      end
-    end
-
-    assign freed = 4'(count_ones(owned));
-    assign split_d[ctx*32 +: 32] = pieces;
-    assign split_d[NUM_CONTEXTS*32 + ctx*4 +: 4] = lookup_release ? freed : 4'd0;
-  end
-
-  for (genvar group = 0; group < (SPLIT_WIDTH + GROUP - 1) / GROUP; group++) begin : g_piece
-    localparam int LOW = group * GROUP;
-    localparam int WIDTH = (SPLIT_WIDTH - LOW < GROUP) ? SPLIT_WIDTH - LOW : GROUP;
-
-    logic             group_clk;
-    logic [WIDTH-1:0] bits_q;
+    logic        piece_clk;
+    logic [31:0] vector_q;
+    logic [3:0]  count_q;
 
     stpb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (lookup_valid),
+      .enable    (formed[ctx]),
       .scan_en   (scan_en),
-      .gated_clk (group_clk)
+      .gated_clk (piece_clk)
     );
 
-    always_ff @(posedge group_clk) begin
-      bits_q <= split_d[LOW +: WIDTH];
+    always_ff @(posedge piece_clk) begin
+      vector_q <= pieces;
+      count_q <= head_release ? freed : 4'd0;
     end
 
-    assign split_q[LOW +: WIDTH] = bits_q;
+    assign split_vector[ctx*32 +: 32] = vector_q & {32{present[ctx]}};
+    assign split_count[ctx*4 +: 4] = count_q & {4{present[ctx]}};
   end
-
-  assign split_vector = split_q[NUM_CONTEXTS*32-1:0];
-  assign split_count = split_q[SPLIT_WIDTH-1:NUM_CONTEXTS*32];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_done <= 1'b0;
       split_freed <= 1'b0;
       split_unallocated <= 1'b0;
+      split_done_mark <= '0;
     end else begin
-      split_done <= lookup_valid;
-      split_freed <= lookup_release;
-      split_unallocated <= lookup_unallocated;
+      split_done <= pop;
+      if (pop) begin
+        split_freed <= head_release;
+        split_unallocated <= head_unallocated;
+        split_done_mark <= head_mark;
+      end
     end
   end
 
   // invariants
   no_issue_at_clear: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && free_all));
-  issue_on_free_tag: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && entry_valid[alloc_tag] && !release_select[alloc_tag]));
+  issue_on_free_tag: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && entry_valid[alloc_tag]));
+  request_room: assert property (@(posedge clk) disable iff (!rst_n) !(split_valid && request_valid[tail]));
 
 endmodule

@@ -67,6 +67,8 @@ module stpb_d2h_path_tb;
   logic                                split_valid;
   logic [31:0]                         split_mask;
   logic                                split_release;
+  logic [1:0]                          split_mark;
+  logic [1:0]                          split_done_mark;
   logic                                split_done;
   logic [NUM_CONTEXTS*32-1:0]          split_vector;
   logic [NUM_CONTEXTS*4-1:0]           split_count;
@@ -138,6 +140,7 @@ module stpb_d2h_path_tb;
     .gen_valid          (1'b0),
     .gen_dword0         (32'd0),
     .gen_mask           (32'd0),
+    .gen_mark           (2'd0),
     .gen_ack            (),
     .lookup_tag         (lookup_tag),
     .lookup_hit         (lookup_hit),
@@ -146,6 +149,7 @@ module stpb_d2h_path_tb;
     .split_valid        (split_valid),
     .split_mask         (split_mask),
     .split_release      (split_release),
+    .split_mark         (split_mark),
     .split_done         (split_done),
     .split_vector       (split_vector),
     .split_freed        (split_freed),
@@ -200,11 +204,13 @@ module stpb_d2h_path_tb;
     .split_valid       (split_valid),
     .split_mask        (split_mask),
     .split_release     (split_release),
+    .split_mark        (split_mark),
     .split_done        (split_done),
     .split_vector      (split_vector),
     .split_count       (split_count),
     .split_freed       (split_freed),
-    .split_unallocated (split_unallocated)
+    .split_unallocated (split_unallocated),
+    .split_done_mark   (split_done_mark)
   );
 
   stpb_fis_buf #(
@@ -715,6 +721,21 @@ module stpb_d2h_path_tb;
     check_count("command completions", d2h_done, 2);
     if (u_tagmap.tag_free[4] !== 1'b1 || u_tagmap.tag_free[6] !== 1'b1 || u_tagmap.tag_free[5] !== 1'b0) begin
       $display("ERROR: mixed SDB did not free exactly tags 4 and 6");
+      errors++;
+    end
+
+    section("one-dword SDB frames back to back ask for empty splits; the next SDB gets its own piece");
+    allocate(8, 2, 21);
+    settle();
+    begin
+      int accepted;
+      repeat (3) send(32'h0050_40A1, 1'b1, 1'b1, 1'b0, accepted);
+    end
+    sdb(32'h0051_40A1, 32'h0000_0100, 1'b0);
+    expect_piece(32'h0051_40A1, 2, 32'h0020_0000);
+    settle();
+    if (u_tagmap.tag_free[8] !== 1'b1) begin
+      $display("ERROR: SDB behind one-dword SDB frames did not free tag 8");
       errors++;
     end
 

@@ -37,6 +37,7 @@ module stpb_ncq
   input  logic [NUM_CONTEXTS*32-1:0]  split_vector,
   input  logic [NUM_CONTEXTS*4-1:0]   split_count,
   input  logic                        split_freed,
+  input  logic [1:0]                  split_done_mark,
   output logic [NUM_CONTEXTS*32-1:0]  split_extra,
   output logic                        error_split,
   output logic                        tx_valid,
@@ -71,6 +72,7 @@ module stpb_ncq
   output logic                        gen_valid,
   output logic [31:0]                 gen_dword0,
   output logic [31:0]                 gen_mask,
+  output logic [1:0]                  gen_mark,
   input  logic                        gen_ack,
   output logic                        stat_drive_ready
 );
@@ -215,6 +217,7 @@ module stpb_ncq
   assign gen_valid = bench_gen;
   assign gen_dword0 = bench_gen_dword0;
   assign gen_mask = bench_gen_mask;
+  assign gen_mark = SPLIT_MARK_NONE;
   assign queue_flush = '0;
   assign split_extra = '0;
   assign log_wait = bench_log_wait;

@@ -48,6 +48,8 @@ module stpb_ncq_tb;
   logic                       split_valid;
   logic [31:0]                split_mask;
   logic                       split_release;
+  logic [1:0]                 split_mark;
+  logic [1:0]                 split_done_mark;
   logic                       split_done;
   logic [NUM_CONTEXTS*32-1:0] split_vector;
   logic [NUM_CONTEXTS*4-1:0]  split_count;
@@ -89,6 +91,7 @@ module stpb_ncq_tb;
   logic                       gen_valid;
   logic [31:0]                gen_dword0;
   logic [31:0]                gen_mask;
+  logic [1:0]                 gen_mark;
   logic                       gen_ack;
   logic                       stat_drive_ready;
 
@@ -101,6 +104,7 @@ module stpb_ncq_tb;
   assign split_valid = sdb_request | gen_ack;
   assign split_mask = sdb_request ? sdb_mask : gen_mask;
   assign split_release = sdb_request;
+  assign split_mark = sdb_request ? SPLIT_MARK_NONE : gen_mark;
 
   stpb_ncq #(.NUM_CONTEXTS(NUM_CONTEXTS)) u_ncq (
     .clk                (clk),
@@ -135,6 +139,7 @@ module stpb_ncq_tb;
     .split_vector       (split_vector),
     .split_count        (split_count),
     .split_freed        (split_freed),
+    .split_done_mark    (split_done_mark),
     .split_extra        (split_extra),
     .error_split        (error_split),
     .tx_valid           (tx_valid),
@@ -169,6 +174,7 @@ module stpb_ncq_tb;
     .gen_valid          (gen_valid),
     .gen_dword0         (gen_dword0),
     .gen_mask           (gen_mask),
+    .gen_mark           (gen_mark),
     .gen_ack            (gen_ack),
     .stat_drive_ready   (stat_drive_ready)
   );
@@ -191,11 +197,13 @@ module stpb_ncq_tb;
     .split_valid       (split_valid),
     .split_mask        (split_mask),
     .split_release     (split_release),
+    .split_mark        (split_mark),
     .split_done        (split_done),
     .split_vector      (split_vector),
     .split_count       (split_count),
     .split_freed       (split_freed),
-    .split_unallocated (split_unallocated)
+    .split_unallocated (split_unallocated),
+    .split_done_mark   (split_done_mark)
   );
 
   int errors = 0;
