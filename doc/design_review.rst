@@ -10,7 +10,10 @@ reading of the plan after the RTL freeze, and their fixes changed the RTL.
 Rows DR19 to DR22 come from a review of the rewritten clock tree plan, and
 rows DR23 to DR26 from a review of the clock tree as the specification now
 gives it, by a reviewer who had only the requirements and the
-specification's clocking and floorplan sections.
+specification's clocking and floorplan sections. Rows DR27 to DR43 come
+from a review of the release 1.1 SDB split, given only the requirements and
+the changed sections of the specification (tag translation and the SDB split)
+before the split's RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +323,132 @@ specification's clocking and floorplan sections.
      - The clock stage's count of sinks outside the bands; sign-off sees
        those registers at 3.19 to 3.35 ns against a mean of 3.20 ns (run
        record of the H-tree).
+   * - DR27
+     - An abort's ``split_done`` ends recovery, but all tags are freed only
+       once no split waits; a command issued in between takes a freed tag,
+       and the late free clears its entry.
+     - high
+     - All tags are freed at the abort's ``split_done``, as in release 1.0,
+       and issue resumes only then. Every request that waits, runs or enters
+       at that edge loses its hit mask.
+     - Tag map unit bench (abort then three completions, free_all at the
+       abort's ``split_done``; random free_all at abort splits); bench run
+       ``test=recovery``; pipeline model.
+   * - DR28
+     - With the free tied to an idle engine, a drive that keeps sending SDB
+       frames holds recovery open.
+     - medium
+     - As DR27: the end of recovery waits for the abort's split only.
+     - Serializer unit bench (recovery and reset cases); bench run
+       ``test=recovery``.
+   * - DR29
+     - An SDB held in front of the table by ``ready`` across an all-free gets
+       a hit mask afterwards and completes a new command.
+     - high
+     - No such hold exists: the input register takes a dword only with
+       ``ready`` and passes it on in the next cycle, and a request entering at
+       the all-free edge loses its hit mask. The specification now names the
+       request edge as the one after the last dword is accepted.
+     - Tag map unit bench (a request entering at free_all).
+   * - DR30
+     - A one-dword SDB frame has no dword 1 and so makes no request; the sender
+       then pairs later vectors with the wrong frames.
+     - high
+     - Every SDB frame requests at its last dword, whatever its length; a
+       malformed one asks for an empty split (as in release 1.0).
+     - Bench run ``test=events`` (short and long SDB frames); receive path
+       unit bench.
+   * - DR31
+     - The text named a free bypass to the allocator and also said the
+       allocator sees a freed tag one edge later.
+     - medium
+     - The bypass is gone from the text: the allocator reads the registered
+       free vector. An issue would still win over a free of its entry.
+     - Tag map unit bench, assertion ``issue_on_free_tag``.
+   * - DR32
+     - The DMA Setup mask was unclear: waiting only, or running too, and
+       SActive bits or hit masks.
+     - medium
+     - The lookup masks the hit masks of every completion that waits or runs,
+       through the engine's last cycle on it.
+     - Tag map unit bench (lookup masked while a split runs, random lookups
+       against the model).
+   * - DR33
+     - A drive SDB and an answer could enter at one edge, each missing the
+       other's mask, and free tags twice.
+     - high
+     - An answer is taken only between drive frames, so at most one request
+       enters at an edge, in buffer order (assertion ``one_split_a_cycle``).
+     - Receive side assertion in every bench run.
+   * - DR34
+     - Answers and clean-up SDBs would raise unallocated-tag flags.
+     - medium
+     - Only completions flag; answers free nothing and flag nothing, and the
+       clean-up SDB makes no split.
+     - Tag map unit bench (abort splits flag nothing); bench run
+       ``test=recovery``.
+   * - DR35
+     - Whether the hit mask sees the table before or after the request edge
+       was not stated.
+     - medium
+     - Before the edge; a split in its last cycle still counts as pending.
+     - Tag map unit bench (random issues at request edges against the model).
+   * - DR36
+     - The sender could reach an SDB frame before its split is done.
+     - medium
+     - The sender waits in buffer order at an SDB frame until its SDB queue
+       entry is written (unchanged from release 1.0), now stated.
+     - Drive-to-host unit bench; bench runs ``test=translation`` and
+       ``test=staging``.
+   * - DR37
+     - The room rule at ``sataN_rx_ready`` did not count the frames between
+       the port and the request queue.
+     - medium
+     - The receive side counts requests not yet done against the SDB queue
+       with two entries of slack for the registered ``ready``, so at most
+       ``SDB_QUEUE_DEPTH`` requests are ever open (assertion
+       ``request_room``).
+     - Tag map assertion in every bench run; bench run ``test=staging``.
+   * - DR38
+     - "At its split" named two edges, and the all-free's priority over the
+       count formula was not stated.
+     - medium
+     - Tags are freed at the last engine edge; counts and held tags change at
+       ``split_done``; the end of recovery clears the counts instead.
+     - Serializer unit bench (counts after completions and recovery).
+   * - DR39
+     - One engine cycle a context made SDB-dense traffic depend on
+       ``NUM_CONTEXTS``.
+     - medium
+     - The engine skips contexts that own no hit tag, so it takes one cycle
+       for each piece, which the sender's two cycles a piece always cover. A
+       two-cycle engine, with half the decode, was tried and dropped: its
+       third cycle for a one-owner SDB stalled the drive-to-host stream.
+     - Tag map unit bench (one owner ends two cycles after its request);
+       drive-to-host unit bench (mixed frames with an SDB stream one dword
+       a cycle). A sustained SDB-only workload is not run.
+   * - DR40
+     - A DMA Setup held in the dword 1 register might be looked up more than
+       once.
+     - medium
+     - The lookup is made once, in the cycle after dword 1 is accepted, and
+       its result travels with the frame (unchanged), now stated.
+     - Bench run ``test=translation``.
+   * - DR41
+     - The drive reset's abort and the width of the answer mark were not
+       stated.
+     - low
+     - Every drive reset and every recovery writes one abort; the mark has
+       two bits (error, abort).
+     - Serializer unit bench (drive reset cases).
+   * - DR42
+     - The completion's port-visible timing moved.
+     - low
+     - None needed: the interface allows the command to take the tag at the
+       SDB's edge or later, and gives no cycle count for completions.
+     - None.
+   * - DR43
+     - The cycle figures held only at three contexts.
+     - low
+     - The specification gives them in terms of k owning contexts.
+     - None.

@@ -101,21 +101,24 @@ mux2 and AOI trees, because mux4 is not approved. Tag compares and the one-hot
 tag decode are duplicated where their fan-out would pass about 16.
 Dword 0 of an SDB is copied into each per-initiator piece.
 
-The DMA Setup lookup needs no stall and no bypass beyond ``ready``, the free
-bypass to the tag allocator, and the mask of tags that a waiting SDB split
-will free (see below). The protocol models fixed these cycle relations:
+The DMA Setup lookup is made once, in the cycle after dword 1 is accepted,
+and its result travels with the frame. It needs no stall and no bypass beyond
+``ready`` and the mask of tags that an SDB split still has to free (see
+below). The protocol models fixed these cycle relations:
 
 * A DMA Setup that follows an SDB finds every tag that the SDB completes
-  unallocated, even while the SDB's split still waits, because the lookup
-  masks the tags of every waiting release.
+  unallocated, even while the SDB's split waits or runs, because the lookup
+  masks the hit masks of every completion that waits or runs.
 * A command takes a drive tag only from the edge after the one at which an
-  SDB's split frees it, because the allocator sees the tag free only then.
-* Each active count is updated once a cycle, as count + issued - freed.
-* An SDB frees its tags and lowers the counts exactly once, at its split,
-  never while ``ready`` holds its dword 1.
+  SDB's split frees it, because the allocator reads the registered free
+  vector. The issue's write would still win over a free of the same entry.
+* Each active count is updated once a cycle, as count + issued - freed, and
+  the end of recovery or a drive reset clears it instead.
+* An SDB frees its tags in the table at its split's last context edge, and
+  lowers the counts and clears the held initiator tags at ``split_done``, one
+  cycle later, exactly once.
 * No command is issued at an edge at which all tags are freed (end of
-  recovery, drive reset), and all tags are freed only while no split waits or
-  runs.
+  recovery, drive reset).
 * The tag map entry is written at the issue edge, before the command's first
   dword leaves on ``sataN_tx``.
 
@@ -125,36 +128,53 @@ SDB split
 Every SDB that enters the drive-to-host buffer, and every error or abort
 answer that the serializer writes there, asks the tag map for a split: one
 32-bit vector a context, holding the initiator tags of the drive tags that it
-names and that context owns, and the count of tags it frees. The split is
-formed one context at a time by one engine, in ascending context order, so the
-tag map holds one 32 by 32 tag-to-initiator-tag decode instead of one for
-each context. Release 1.0 formed all contexts in one cycle, which cost about
-1,200 cells a context and port.
+names and that context owns, and the count of tags it frees. One engine forms
+the vectors one context at a time, so the tag map holds a single 32 by 32
+tag-to-initiator-tag decode. Release 1.0 formed all contexts in one cycle with
+a decode for each, which cost about 1,200 cells a context and port.
 
-A request enters a queue of four in the tag map at the edge at which its
-dword 1 leaves the dword 1 register (for an answer, at its acknowledge). At
-that edge the request's hit mask is fixed: the SActive bits whose tags are
-allocated and not freed by an earlier request that still waits or runs. A bit
-outside the hit mask is flagged as an unallocated tag. The engine takes the
-oldest request, and then takes one cycle for each context. In each of these
-cycles it reads the owner and initiator tag of the hit-mask tags from the
-table itself. These fields cannot change while the tags stay allocated,
-because the allocator writes only free entries, and the tags stay allocated
-until the engine's last context cycle, at whose edge a completion frees them.
-The split's vectors, counts and flags reach the serializer and the SDB queue
-one cycle later, as ``split_done``.
+At most one request enters at an edge, in buffer order: a drive SDB's at the
+edge after its last dword is accepted (the edge at which that dword leaves the
+input register, whatever the frame's length), and an answer's at its
+acknowledge, which never meets a drive frame's write. A request enters a
+queue of ``SDB_QUEUE_DEPTH`` (four) in the tag map, and its hit mask is fixed
+there from the table as it stands before that edge: the named tags that are
+allocated and that no completion waiting or running in the queue will free. A
+drive SDB that is malformed asks for an empty split. A completion's named bit
+outside the hit mask is flagged as an unallocated tag, which sets
+ERR_STATUS.UNALLOCATED_TAG and starts a drive reset as before. Answers free
+nothing and flag nothing.
 
-At three contexts a split therefore ends four cycles after its request when
-the engine is idle, two cycles later than in release 1.0, and the engine takes
-a new request every three cycles. Waiting requests count against the SDB
-queue's room, as the split in flight did before, so ``sataN_rx_ready`` still
-falls only when the SDB queue has no room. The serializer marks its error and
-abort answers, and the tag map returns the mark with their ``split_done``. The
-abort's mark, not a fixed delay, tells the serializer that the abort's pieces
-are formed. All tags are freed (end of recovery, drive reset) at the abort's
-``split_done`` when no other split waits or runs, and otherwise as soon as the
-last one has ended, so that no waiting split can free a tag that a new
-command has taken.
+The engine takes the oldest request and spends one cycle on each context that
+owns a hit-mask tag, in ascending order, and one cycle on a request whose hit
+mask is empty. In each of these cycles it reads the owner and initiator tag
+of the hit-mask tags from the table itself. These fields cannot change while
+the tags stay allocated, because the allocator writes only free entries, and
+a completion's tags stay allocated until the engine's last cycle on it, at
+whose edge they are freed. The vectors, counts, flags and the answer's mark
+reach the serializer and the SDB queue one cycle later, as ``split_done``.
+
+An SDB whose tags belong to one context therefore ends two cycles after its
+request, as in release 1.0, so a stream of frames with such SDBs among them
+still moves one dword a cycle. One that completes tags of k contexts ends
+k + 1 cycles after its request when the engine is idle, k - 1 cycles later
+than in release 1.0, and the sender may wait that long at it. The sender needs
+two cycles for each piece, so the engine never limits the rate of the
+drive-to-host stream, at any value of ``NUM_CONTEXTS``. The sender waits in buffer order at an SDB frame
+until its SDB queue entry has been written. Requests that wait or run count
+against the SDB queue's room, as the split in flight did before, so
+``sataN_rx_ready`` still falls only when the SDB queue has no room, and the
+request queue never holds more than ``SDB_QUEUE_DEPTH``.
+
+The serializer marks its error answer and its abort answer with a two-bit
+mark, and the tag map returns the mark with their ``split_done``. Recovery
+and drive resets end, and all tags are freed, at the abort's ``split_done``,
+as they did two cycles after the abort in release 1.0. At that edge every
+request that waits, runs or enters loses its hit mask, and the vector that
+the engine forms in that cycle is dropped, so that no later split can free or
+name a tag that a new command takes. Such a request entered after the abort,
+whose hit mask held every allocated tag that no completion was to free, so
+its tags have already been answered.
 
 Command queues
 ^^^^^^^^^^^^^^
