@@ -10,9 +10,21 @@ proc setting {name} {
 set top [setting SYNTH_TOP]
 set output [setting SYNTH_OUTPUT]
 set libraries [setting LIB_FOLDER]
-set contexts [setting NUM_CONTEXTS]
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
-puts "synth: $top with NUM_CONTEXTS=$contexts into $output"
+
+# Parameters of the top as NAME=VALUE words. The setting must exist but may be empty,
+# because units without parameters are synthesized alone too.
+if {![info exists ::env(SYNTH_PARAMETERS)]} { error "synth.tcl: SYNTH_PARAMETERS is not set" }
+set parameters [string trim $::env(SYNTH_PARAMETERS)]
+set parameter_options {}
+foreach assignment $parameters {
+    if {![regexp {^[A-Za-z_][A-Za-z0-9_]*=[^=]+$} $assignment]} {
+        error "synth.tcl: SYNTH_PARAMETERS holds '$assignment', not NAME=VALUE"
+    }
+    lappend parameter_options -parameter $assignment
+}
+set described [expr {[llength $parameters] ? [join $parameters ", "] : "default parameters"}]
+puts "synth: $top with $described into $output"
 
 # Read the restricted slow corner first, since it sets the units, and the SRAM last
 read_liberty $libraries/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -33,7 +45,7 @@ set includes {}
 foreach folder [split [string trim [expr {[info exists env(SYNTH_INCLUDE)] ? $env(SYNTH_INCLUDE) : ""}]]] {
     if {$folder ne ""} { lappend includes -include $folder }
 }
-read_rtl -top $top -parameter NUM_CONTEXTS=$contexts {*}$includes {*}[setting SYNTH_FILES]
+read_rtl -top $top {*}$parameter_options {*}$includes {*}[setting SYNTH_FILES]
 
 # Keep stored values and every register of the RTL, for the equivalence and RTL checks
 set_design_rules -same_polarity
@@ -43,6 +55,13 @@ set_keep_registers
 # Gate enables of 8 bits or more with the scan clock gate, at most 16 flops behind each
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 8 -max_bits 16
 set_thread_count [setting SYNTH_THREADS]
+
+# Drop output ports with the logic that only they need, to measure a block by difference
+set removed [expr {[info exists ::env(SYNTH_REMOVE_PORTS)] ? [string trim $::env(SYNTH_REMOVE_PORTS)] : ""}]
+if {[llength $removed]} {
+    puts "synth: removing the outputs $removed"
+    remove_ports $removed
+}
 
 # Functional constraints
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
@@ -95,7 +114,7 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 set lines {}
-lappend lines "Cell count of $top, NUM_CONTEXTS=$contexts, ss_100C_1v60, restricted library"
+lappend lines "Cell count of $top, $described, ss_100C_1v60, restricted library"
 lappend lines [format "%-36s %10d" "standard cells (no SRAM)" [dict get $counts cells]]
 lappend lines [format "%-36s %10d" "  buffers" [dict get $counts buffers]]
 lappend lines [format "%-36s %10d" "  inverters" [dict get $counts inverters]]
@@ -109,3 +128,11 @@ set channel [open $output/cells.txt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+# Same counts as one CSV row, for tables
+set channel [open $output/cells.csv w]
+puts $channel "module,parameters,cells,flip_flops,clock_gates,inverters,buffers,ties,area_um2,macros"
+puts $channel [format "%s,%s,%d,%d,%d,%d,%d,%d,%.1f,%d" $top $parameters \
+    [dict get $counts cells] [dict get $counts flops] [dict get $counts gates] [dict get $counts inverters] \
+    [dict get $counts buffers] [dict get $counts ties] [dict get $counts area] [dict get $counts macros]]
+close $channel
