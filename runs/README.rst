@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `area_recovery`_
+     - 15bc7fa
+     - 3, 1
+     - synthesis of each unit alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.897 (units), 0.878 (flat)
+     - 
    * - `release_1.0`_
      - b9b0ea2
      - 3
@@ -226,3 +237,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _eco_stage: eco_stage.rst
 .. _signoff_4: signoff_4.rst
 .. _release_1.0: release_1.0.rst
+.. _area_recovery: area_recovery.rst
