@@ -6,8 +6,9 @@ contexts, but its combinational cells carry no unit name. To see where the
 cells go, every unit was synthesized alone with the build's restricted
 library, settings and four threads, under the unit constraints
 (``constraints/stpb_unit.sdc``: core_clk at 13.333 ns, cfg_clk where the unit
-has it, and 6 ns outside the unit on every other port). The figures come from
-commit 15bc7fa, whose RTL is that of release 1.0 (b9b0ea2).
+has it, and 6 ns outside the unit on every other port). The figures of this table come from
+the RTL of release 1.0 (commit b9b0ea2) with the target and script of commit
+735b1ef.
 
 Cells by unit
 -------------
@@ -297,4 +298,51 @@ that found no clock port.
 Release 1.1
 -----------
 
-The figures of release 1.1 will follow here.
+The 1.1 RTL (commit e34ee27) forms the SDB split one context at a time with a
+single engine, as the specification's SDB split section describes. The same
+target and script, run on it at four threads, give:
+
+.. code-block:: text
+
+   unit                                  n     cells     flops     gates  area um2
+   stpb_ncq (port)                       4    26,968    12,072       708   353,534
+   stpb_tagmap (port)                    4    12,648     2,252       156   114,130
+   stpb_sata_rx (port)                   4     4,484     1,096        40    46,059
+   sum of units                               70,967    24,892     1,216   837,626
+   flat synthesis                             68,317    24,852     1,188   825,363
+
+================  ==========  ==========  ===========
+Quantity          Release 1.0 Release 1.1 Change
+================  ==========  ==========  ===========
+Tag map, a port   4,993       3,162       -1,831
+Flat cells        75,707      68,317      -7,390 (-9.8%)
+Flip-flops        25,372      24,852      -520
+Cell area (um2)   877,829     825,363     -52,466 (-6.0%)
+================  ==========  ==========  ===========
+
+The tag map loses its 288 lookup registers and two of its three 32 by 32
+decodes, and gains a request queue of four (144 flip-flops) and the engine's
+control. The other units are unchanged, apart from the marks of the
+serializer's answers.
+
+The target of 60,000 cells is not reached. Three changes were tried:
+
+1. The one-context engine above: 75,707 to 68,317 cells. Taken.
+2. An engine of two cycles a context, one for each half of the table, so that
+   the decode is 16 by 32: 66,524 cells at synthesis, 1,793 fewer. Dropped,
+   because an SDB of one owner then ends three cycles after its request, and
+   the drive-to-host unit bench's stream of mixed frames (an SDB among DMA
+   Setup, Data, Activate and Register frames) lost its one dword a cycle.
+3. The serializer's queue read: the context select folded into the entry
+   select as one 24-way AND-OR gave 6,735 cells for ``stpb_ncq`` against
+   6,742, so synthesis already builds the two levels as cheaply. Not taken.
+   Sending the command straight from its queue entry instead of the 128-bit
+   frame register would save an estimated 290 cells a port, but a context
+   release while the drive holds the frame lets a new command overwrite the
+   entry being sent. Not tried.
+
+What is left is mostly function. The command queues hold 10,752 flip-flops
+(8 commands of 112 bits for each of three contexts, in four ports) and their
+read multiplexers an estimated 1,900 cells a port; flip-flops are 24,852 of
+the 68,317 cells. The 8,317 cells over the target would need fewer contexts
+or a shallower queue, and release 1.1 keeps three contexts of eight commands.
