@@ -31,11 +31,14 @@ MESSAGE_FAULTS = \
 
 # Old rules of the pipeline model
 PIPELINE_FAULTS = \
-  SPLIT_REREAD:stale_tag_map_entry \
-  CLEAR_WINS:active_count_matches_the_tag_map \
   COUNT_PRIORITY:active_count_matches_the_tag_map \
   FREE_WHILE_STALLED:SDB_bit_for_an_unallocated_tag \
-  ISSUE_AT_CLEAR:every_tag_at_the_drive_is_allocated
+  ISSUE_AT_CLEAR:every_tag_at_the_drive_is_allocated \
+  NO_LOOKUP_MASK:DMA_Setup_for_a_completed_tag_finds_an_owner \
+  CLEAR_WITH_WAITING:split_reads_a_freed_tag_map_entry \
+  FREE_AT_REQUEST:split_reads_a_freed_tag_map_entry \
+  HIT_ALLOCATED:split_reads_a_freed_tag_map_entry \
+  REQUEST_AT_CLEAR:split_reads_a_freed_tag_map_entry
 
 .PHONY: model model-faults
 
