@@ -132,49 +132,93 @@ run, and no other release or reset happens before that release.
 Pipeline model
 --------------
 
-``model/tagmap_pipeline.m`` has one rule, a core cycle, whose parameters are
-the cycle's inputs: the frame that the drive starts (Register D2H
-acceptance, DMA Setup of a tag, SDB of a set of tags), the buffer's
-``ready``, a command issued by the serializer for a context and initiator
-tag, and a clear of all tags (NCQ error recovery or drive reset). It holds
-two contexts, two drive tags and two initiator tags.
+``model/tagmap_pipeline.m`` follows the tag map of release 1.1, in which one
+engine forms the SDB split a context at a time from the live table. It has
+one rule, a core cycle, whose parameters are the cycle's inputs: the frame
+that the drive starts (Register D2H acceptance, DMA Setup of a tag, SDB of a
+set of tags), the buffer's ``ready``, a command issued by the serializer for
+a context and initiator tag, the acknowledge of a serializer answer (error
+or abort SDB) that names a set of tags, and a clear of all tags (end of NCQ
+error recovery or of a drive reset). It holds two contexts, two drive tags
+and two initiator tags, so the engine takes two cycles a split.
 
 ==============  ==================================================================
 Register        Content
 ==============  ==================================================================
 input           dword 0, then dword 1 of the drive's frame
 dword 1         DMA Setup tag or SActive vector, beside the table
-lookup          owner context and initiator tag read in the lookup cycle
-split           SDB pieces toward the drive-to-host buffer
+lookup          the frame after its lookup, toward the drive-to-host buffer
+request queue   two split requests, each a release or an answer with its hit mask
+                and the owner that each hit tag must reach
+engine          the request being split, its context cycle and the counts formed
+split_done      the counts of the split that ended at the last edge
 tag map         valid, owner context, initiator tag for each drive tag
 active counts   one per context
 ==============  ==================================================================
 
 Frames are two dwords long, which is exact for an SDB and the tightest
 spacing for a DMA Setup. The only stall is ``ready``: a register moves when
-the next one is empty or moves. The drive takes a command at the issue edge
-and may answer in the next cycle, which is faster than any real drive. The
-serializer issues when no command is in flight and takes the lowest tag that
-is free or freed at that edge. Invariants hold the active counts equal to
-the table, every tag at the drive allocated, every allocated tag at the
-drive or in an SDB not yet looked up, and at most one command in flight. The
-lookup asserts that a DMA Setup or an SDB bit finds an allocated entry whose
-owner is the drive's owner of that tag.
+the next one is empty or moves. An SDB asks for its split at the edge at
+which its dword 1 leaves the dword 1 register, and an answer at its
+acknowledge, which the model gives only at an edge at which no SDB asks. An
+idle engine takes a request at the edge at which it enters, so that its
+first context cycle is the next one, as the specification's latency requires.
+The model's ``sataN_rx_ready`` lets the drive start a frame, and the
+serializer have an answer acknowledged, only while the queue has room for
+every SDB in the input and dword 1 registers and one more.
+
+The design's queue holds four requests, the model's two. With two drive tags
+at most two releases hold tags at once, so two places behind the running
+split already take a release behind a release and an answer behind both. A
+queue of three gives 608,492 states and takes about six minutes, over the
+budget.
+
+The drive takes a command at the issue edge and may answer in the next
+cycle, which is faster than any real drive. As a fault, it may also send a
+DMA Setup for a tag that it has completed while the port still holds that
+completion. The serializer issues when no command is in flight, on the
+lowest tag that is free before the edge, and never at a clear. A clear comes
+only while no split waits or runs, and consumes the frames in the input and
+dword 1 registers, the SDB whose dword 1 leaves at its edge included.
+
+The model checks:
+
+* ownership: in each context cycle every hit-mask tag is still allocated,
+  and each entry read for that context names the owner and initiator tag
+  that the drive held when it sent the completion, or that the table held
+  when the answer asked for its split;
+* freeing: every SActive bit of a tag that the drive held is in the hit
+  mask, and a release frees its tags at its last context cycle only while the
+  drive holds no newer command on them, so each tag is freed exactly once;
+* the DMA Setup lookup: a DMA Setup for a tag that the drive holds finds the
+  drive's owner, and one for a tag whose completion waits or runs finds none;
+* counts: each active count equals the context's entries plus the count
+  that the split_done cycle carries for it;
+* order: splits end in the order of their requests;
+* the invariants kept from release 1.0: every tag at the drive is allocated,
+  every allocated tag is at the drive or completing, and at most one command
+  is in flight;
+* deadlock: the liveness property "every split ends" requires that the queue
+  and the engine can always become empty, and Rumur's deadlock check reports
+  a state from which every step leads back to itself.
 
 Results
 -------
 
 Both models pass with the rules in force. The figures are from ``make
-model`` with four threads, on the model file of commit 7a36ddf:
+model`` with four threads, on the message model file of commit 7a36ddf and
+the pipeline model file of commit b495c07:
 
 ==============================  ==========  ======  ========================
 Model                           States      Time    Result
 ==============================  ==========  ======  ========================
 ncq_messages                    3,754,690   229 s   no error, liveness holds
-tagmap_pipeline                 43,504      4 s     no error
+tagmap_pipeline                 168,298     92 s    no error, liveness holds
 ==============================  ==========  ======  ========================
 
-The state search of the message model takes 48 s on four threads and the
+The state search of the pipeline model takes about 18 s on four threads and
+its liveness search about 74 s on one, with the machine's load average near
+9. The state search of the message model takes 48 s on four threads and the
 liveness search 180 s on one. Two runs took 228 s and 229 s while the
 machine's load average stood between 10 and 30, which leaves about 70 s of
 the budget. Before the additions below, the model had 3,744,292 states and
@@ -224,11 +268,14 @@ LOG_OWNER_RELEASE      B's log answer names A's failed command             89,88
 UNPRESENTED_OPEN       A's log answer reaches B                            7,789
 FLAGGED_COMMAND        log answer for no open command                      119
 FLAGGED_DATA           corrupted write data reaches the drive as good      28,750
-SPLIT_REREAD           stale tag map entry at the split                    789
-CLEAR_WINS             active count differs from the table                 302
-COUNT_PRIORITY         active count differs from the table                 302
-FREE_WHILE_STALLED     SDB bit for an unallocated tag                      2,104
-ISSUE_AT_CLEAR         tag at the drive not allocated                      2
+COUNT_PRIORITY         active count differs from the table                 47,110
+FREE_WHILE_STALLED     SDB bit for an unallocated tag                      15,322
+ISSUE_AT_CLEAR         tag at the drive not allocated                      3
+NO_LOOKUP_MASK         DMA Setup for a completed tag finds an owner        29,859
+CLEAR_WITH_WAITING     split reads a freed tag map entry                   222
+FREE_AT_REQUEST        split reads a freed tag map entry                   15,309
+HIT_ALLOCATED          split reads a freed tag map entry                   55,400
+REQUEST_AT_CLEAR       split reads a freed tag map entry                   15,345
 =====================  ==================================================  ==========
 
 A safety error stops the search at once. On one thread the search is
@@ -389,27 +436,46 @@ UNPRESENTED_OPEN the connection manager opens toward A to deliver A's log
 answer while the port still holds B's connection, A reads the log again on
 that connection, and B receives the answer.
 
-The tag map pipeline needs no stall and no bypass beyond ``ready`` and the
-free bypass to the tag allocator. A command may take a drive tag at the edge
-at which an SDB frees it, and this is safe under these rules:
+The tag map pipeline of release 1.1 needs no stall and no bypass beyond
+``ready``, the engine's take of a request at the edge at which it enters, and
+the lookup's mask of waiting releases. A command takes a freed tag only from
+the edge after the free. The model also passes when the allocator takes a tag
+at the edge at which a split frees it, with the issue's write winning
+(184,774 states), so that rule is a choice and has no switch. The rules below
+hold, and the old form of each is a switch:
 
 ==================  ================================================================  ==========================
 Switch              Rule                                                              Bench test
 ==================  ================================================================  ==========================
-SPLIT_REREAD        The SDB split uses the owner and initiator tag read in the        model_pipeline_same_edge
-                    lookup cycle and registered with the vector. It never reads
-                    the table again, because the entry may be free or belong to a
-                    new command by then.
-CLEAR_WINS          When an SDB frees tag t and an issue takes t at one edge, the     model_pipeline_same_edge
-                    issue's write of valid, owner and initiator tag wins.
-COUNT_PRIORITY      Each active count is updated once a cycle with                    model_pipeline_same_edge
-                    count + issued - freed, where freed is the number of the
-                    context's bits in the SDB (0 to 2 here, up to 32).
-FREE_WHILE_STALLED  An SDB frees its tags and lowers the counts exactly once, at      model_pipeline_same_edge
-                    the edge at which its dword 1 leaves the dword 1 register
-                    into the lookup register, never while ``ready`` holds it.
-ISSUE_AT_CLEAR      No command is issued at an edge at which all tags are freed       model_pipeline_same_edge
-                    (end of recovery, drive reset).
+COUNT_PRIORITY      Each active count is updated once a cycle with count + issued -   model_pipeline_same_edge
+                    freed, where freed is the count that split_done carries for the
+                    context (0 to 2 here, up to 32).
+FREE_WHILE_STALLED  An SDB asks for its split once, at the edge at which its dword 1  model_pipeline_same_edge
+                    leaves the dword 1 register, never while ``ready`` holds it.
+                    Otherwise the second request finds the SDB's tags named by the
+                    first and flags them as unallocated.
+ISSUE_AT_CLEAR      No command is issued at an edge at which all tags are freed (end  model_pipeline_same_edge
+                    of recovery, drive reset).
+NO_LOOKUP_MASK      The DMA Setup lookup takes the hit-mask tags of every waiting or  none
+                    running release as unallocated. Otherwise a DMA Setup that the
+                    drive sends for a tag after completing it reaches the owner of
+                    the completed command.
+CLEAR_WITH_WAITING  All tags are freed only while no split waits or runs. Otherwise   none
+                    an answer's split that still waits or runs reads entries that
+                    the clear has freed. Release 1.0 freed them a fixed time after
+                    the abort's acknowledge.
+FREE_AT_REQUEST     A release frees its hit mask at the edge of the engine's last     none
+                    context cycle. Freed at the request edge, as in release 1.0, the
+                    entries are read by the engine after the free, when a new
+                    command may already hold them.
+HIT_ALLOCATED       A request's hit mask leaves out the tags in the hit mask of an    none
+                    earlier release that waits or runs. Otherwise an answer that
+                    asks behind the completion of a tag reads its entry after the
+                    completion has freed it.
+REQUEST_AT_CLEAR    A request that enters at the edge of a clear has an empty hit     none
+                    mask: the SDB whose dword 1 leaves at that edge is consumed with
+                    the frames not yet looked up. Otherwise its split reads the
+                    entries that the clear freed.
 ==================  ================================================================  ==========================
 
 The tag map entry is written at the issue edge, before the command's first
@@ -477,6 +543,12 @@ What the models leave out
 * ``sataN_rx_err``, DMA Activate, several Data FIS per command, the IDENTIFY
   DEVICE rewrite, port enable (and with it the rule that a disabled port
   accepts the initiator it is sending to), register writes and cfg_clk.
-* The pipeline model does not hold the serializer's queues or the NCQ
-  recovery frames. It issues for any context in any cycle when no command is
-  in flight.
+* The pipeline model does not hold the serializer's queues, the NCQ
+  recovery frames, the SDB queue or the sender after ``split_done``. It
+  issues for any context in any cycle when no command is in flight, and its
+  answers and clears come in any cycle, not paired as an abort and the clear
+  after it. Its request queue has two places, not four.
+* A drive SDB bit for a tag that the drive does not hold. The port may give
+  such a tag to a new command before the SDB is looked up, and the model
+  cannot tell that case from a fault of the port, so only the DMA Setup is
+  sent as a fault.
