@@ -177,9 +177,12 @@ The drive takes a command at the issue edge and may answer in the next
 cycle, which is faster than any real drive. As a fault, it may also send a
 DMA Setup for a tag that it has completed while the port still holds that
 completion. The serializer issues when no command is in flight, on the
-lowest tag that is free before the edge, and never at a clear. A clear comes
-only while no split waits or runs, and consumes the frames in the input and
-dword 1 registers, the SDB whose dword 1 leaves at its edge included.
+lowest tag that is free before the edge, and never at a clear. A clear may
+come in any cycle without an answer; it empties the hit mask of every split
+that waits or runs, drops the counts they have not handed over, and consumes
+the frames in the input and dword 1 registers, the SDB whose dword 1 leaves at
+its edge included. The design clears only at the abort's split_done, so the
+model's clear covers more cases than the design has.
 
 The model checks:
 
@@ -207,13 +210,16 @@ Results
 
 Both models pass with the rules in force. The figures are from ``make
 model`` with four threads, on the message model file of commit 7a36ddf and
-the pipeline model file of commit b495c07:
+the pipeline model file of the commit that made the clear empty the waiting
+hit masks (the pass below; the old rules' runs are from commit b495c07's
+file, except CLEAR_WITH_WAITING, REQUEST_AT_CLEAR and NO_LOOKUP_MASK, which
+were run again on the new file):
 
 ==============================  ==========  ======  ========================
 Model                           States      Time    Result
 ==============================  ==========  ======  ========================
 ncq_messages                    3,754,690   229 s   no error, liveness holds
-tagmap_pipeline                 168,298     92 s    no error, liveness holds
+tagmap_pipeline                 178,282     107 s   no error, liveness holds
 ==============================  ==========  ======  ========================
 
 The state search of the pipeline model takes about 18 s on four threads and
@@ -460,8 +466,9 @@ NO_LOOKUP_MASK      The DMA Setup lookup takes the hit-mask tags of every waitin
                     running release as unallocated. Otherwise a DMA Setup that the
                     drive sends for a tag after completing it reaches the owner of
                     the completed command.
-CLEAR_WITH_WAITING  All tags are freed only while no split waits or runs. Otherwise   none
-                    an answer's split that still waits or runs reads entries that
+CLEAR_WITH_WAITING  When all tags are freed, every split that waits or runs loses its  none
+                    hit mask, and the counts it has not handed over are dropped.
+                    Otherwise a split that still waits or runs reads entries that
                     the clear has freed. Release 1.0 freed them a fixed time after
                     the abort's acknowledge.
 FREE_AT_REQUEST     A release frees its hit mask at the edge of the engine's last     none

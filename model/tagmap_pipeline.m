@@ -237,7 +237,6 @@ ruleset frame: 0..6; ready: boolean; command: 0..4; answer: 0..3;
     & (issue -> !in_flight & !itag_held(c, i)
                 & exists t: DTag do !tagmap[t].valid endexists)
     & (issue & clear_all -> OLD_ISSUE_AT_CLEAR = 1)
-    & (clear_all -> OLD_CLEAR_WITH_WAITING = 1 | (fill = 0 & !engine_busy))
     & (answer != 0 -> room() & !clear_all & !sdb_leaves(ready))
   ==>
   var lookup_moves: boolean;
@@ -476,8 +475,22 @@ ruleset frame: 0..6; ready: boolean; command: 0..4; answer: 0..3;
     endfor;
 
     -- Clear every tag: the drive is reset or has aborted its queue, and
-    -- the frames not yet looked up are consumed.
+    -- the frames not yet looked up are consumed. Every split that waits or
+    -- runs loses its hit mask, and the counts not yet handed over are
+    -- dropped, since the clear answers for them.
     if clear_all then
+      if OLD_CLEAR_WITH_WAITING = 0 then
+        for t: DTag do
+          if engine_busy then engine.hit[t] := false; endif;
+          for s: Slot do
+            if s < fill then queue[s].hit[t] := false; endif;
+          endfor;
+        endfor;
+        for x: Ctx do
+          engine_count[x] := 0;
+          done_count[x] := 0;
+        endfor;
+      endif;
       for t: DTag do
         tagmap[t].valid := false;
         undefine tagmap[t].owner;
