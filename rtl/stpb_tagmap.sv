@@ -391,6 +391,7 @@ module stpb_tagmap
   // invariants
   no_issue_at_clear: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && free_all));
   issue_on_free_tag: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && entry_valid[alloc_tag]));
+  clear_before_any_piece: assert property (@(posedge clk) disable iff (!rst_n) !(free_all && busy && served != '0));
   request_room: assert property (@(posedge clk) disable iff (!rst_n) !(split_valid && request_valid[tail]));
 
 endmodule
