@@ -79,9 +79,12 @@ export PLACE_DIR
 10_eco_SCRIPT        = eco.tcl
 
 # ECO margins in ns, and a file of clock-leaf delays for port registers, one
-# line each: the register's clock pin, the buffer master and a count
+# line each: the register's clock pin, the buffer master and a count. The
+# hold margin keeps hold at ff at least at release 1.0's 0.058 ns; the route
+# stage repairs to 0.05 ns on its estimate, which the extracted AXI input
+# paths of release 1.1 undercut (0.042 ns).
 ECO_SETUP_MARGIN ?= 0.0
-ECO_HOLD_MARGIN  ?= 0.0
+ECO_HOLD_MARGIN  ?= 0.06
 ECO_LEAF_DELAYS  ?=
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_DELAYS
 10_eco_SETTINGS = setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN), leaf delays $(or $(ECO_LEAF_DELAYS),none)

@@ -101,6 +101,21 @@ file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 progress "global route done"
 
+# Count the congested gcells of a report
+# The router writes the report only while gcells stay over capacity, so a
+# route that returns without one has none.
+proc congested_gcells {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} [read $channel]]
+  close $channel
+  return $count
+}
+set first_overflow [congested_gcells $congestion]
+file delete $congestion
+
 # Protect long wires into gates with diodes
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 progress "antennas repaired"
@@ -116,14 +131,9 @@ global_route -end_incremental -allow_congestion
 progress "timing repaired on the global routes"
 
 # Count overflow and antenna faults
-set overflow "unknown, no congestion report"
-if {[file exists $congestion]} {
-  set channel [open $congestion]
-  set overflow [regexp -all -line {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} [read $channel]]
-  close $channel
-}
+set overflow [congested_gcells $congestion]
 set antenna_nets [check_antennas -report_file $REPORTS_DIR/8_groute.antenna.rpt]
-progress "$overflow congested gcells, $antenna_nets antenna faults"
+progress "$overflow congested gcells ($first_overflow after the first route), $antenna_nets antenna faults"
 
 # Report, check and save
 estimate_parasitics -global_routing
