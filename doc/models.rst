@@ -212,14 +212,14 @@ Both models pass with the rules in force. The figures are from ``make
 model`` with four threads, on the message model file of commit 7a36ddf and
 the pipeline model file of the commit that made the clear empty the waiting
 hit masks (the pass below; the old rules' runs are from commit b495c07's
-file, except CLEAR_WITH_WAITING, REQUEST_AT_CLEAR and NO_LOOKUP_MASK, which
-were run again on the new file):
+file, except CLEAR_WITH_WAITING and NO_LOOKUP_MASK, which were run again on
+the new file):
 
 ==============================  ==========  ======  ========================
 Model                           States      Time    Result
 ==============================  ==========  ======  ========================
 ncq_messages                    3,754,690   229 s   no error, liveness holds
-tagmap_pipeline                 178,282     107 s   no error, liveness holds
+tagmap_pipeline                 183,174     99 s    no error, liveness holds
 ==============================  ==========  ======  ========================
 
 The state search of the pipeline model takes about 18 s on four threads and
@@ -281,7 +281,6 @@ NO_LOOKUP_MASK         DMA Setup for a completed tag finds an owner        29,85
 CLEAR_WITH_WAITING     split reads a freed tag map entry                   222
 FREE_AT_REQUEST        split reads a freed tag map entry                   15,309
 HIT_ALLOCATED          split reads a freed tag map entry                   55,400
-REQUEST_AT_CLEAR       split reads a freed tag map entry                   15,345
 =====================  ==================================================  ==========
 
 A safety error stops the search at once. On one thread the search is
@@ -466,8 +465,9 @@ NO_LOOKUP_MASK      The DMA Setup lookup takes the hit-mask tags of every waitin
                     running release as unallocated. Otherwise a DMA Setup that the
                     drive sends for a tag after completing it reaches the owner of
                     the completed command.
-CLEAR_WITH_WAITING  When all tags are freed, every split that waits or runs loses its  none
-                    hit mask, and the counts it has not handed over are dropped.
+CLEAR_WITH_WAITING  When all tags are freed, every split that waits, runs or enters    none
+                    at that edge loses its hit mask, and the counts it has not handed
+                    over are dropped.
                     Otherwise a split that still waits or runs reads entries that
                     the clear has freed. Release 1.0 freed them a fixed time after
                     the abort's acknowledge.
@@ -479,10 +479,6 @@ HIT_ALLOCATED       A request's hit mask leaves out the tags in the hit mask of 
                     earlier release that waits or runs. Otherwise an answer that
                     asks behind the completion of a tag reads its entry after the
                     completion has freed it.
-REQUEST_AT_CLEAR    A request that enters at the edge of a clear has an empty hit     none
-                    mask: the SDB whose dword 1 leaves at that edge is consumed with
-                    the frames not yet looked up. Otherwise its split reads the
-                    entries that the clear freed.
 ==================  ================================================================  ==========================
 
 The tag map entry is written at the issue edge, before the command's first

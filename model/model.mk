@@ -37,8 +37,7 @@ PIPELINE_FAULTS = \
   NO_LOOKUP_MASK:DMA_Setup_for_a_completed_tag_finds_an_owner \
   CLEAR_WITH_WAITING:split_reads_a_freed_tag_map_entry \
   FREE_AT_REQUEST:split_reads_a_freed_tag_map_entry \
-  HIT_ALLOCATED:split_reads_a_freed_tag_map_entry \
-  REQUEST_AT_CLEAR:split_reads_a_freed_tag_map_entry
+  HIT_ALLOCATED:split_reads_a_freed_tag_map_entry
 
 .PHONY: model model-faults
 

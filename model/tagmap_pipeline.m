@@ -21,7 +21,6 @@ const
   OLD_CLEAR_WITH_WAITING: 0;
   OLD_FREE_AT_REQUEST: 0;
   OLD_HIT_ALLOCATED: 0;
-  OLD_REQUEST_AT_CLEAR: 0;
 
 type
   Ctx: 0..NUM_CTX - 1;
@@ -317,12 +316,11 @@ ruleset frame: 0..6; ready: boolean; command: 0..4; answer: 0..3;
       endswitch;
     endif;
 
-    -- Form the request and fix its hit mask. A clear consumes the SDB
-    -- that leaves dword 1 at its edge.
+    -- Form the request and fix its hit mask. An SDB whose dword 1 leaves
+    -- at a clear's edge still asks for its split, which the clear empties.
     requested := false;
     undefine request;
-    if sdb_in(dword1_reg) & (!clear_all | OLD_REQUEST_AT_CLEAR = 1)
-       & (dword1_moves | OLD_FREE_WHILE_STALLED = 1) then
+    if sdb_in(dword1_reg) & (dword1_moves | OLD_FREE_WHILE_STALLED = 1) then
       requested := true;
       request.release := true;
       for t: DTag do
