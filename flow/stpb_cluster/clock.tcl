@@ -322,9 +322,15 @@ progress "$resized leaf resizes to slow early registers"
 # registers of the tag maps, 0.46 ns after the mean at ss, against the 0.5 ns
 # that the port budgets allow, below tips of 0.42 ns that drove four leaves
 # over a wide group.
+# A leaf's twin is a new load on its tip, so the tips are timed once more
+# after the leaves: a leaf split in one trial layout left its tip at 0.52 ns
+# with 0.48 ns of slew, 0.49 ns after the mean once routed.
 set late_limit 0.3
-set tip_insts [lmap inst [$block getInsts] {expr {[string match clock_tip_* [$inst getName]] ? $inst : [continue]}}]
-foreach kind {tips leaves} insts [list $tip_insts $leaf_insts] {
+proc clock_tips {block} {
+  return [lmap inst [$block getInsts] {expr {[string match clock_tip_* [$inst getName]] ? $inst : [continue]}}]
+}
+foreach kind {tips leaves tips} suffix {_late _late _late2} {
+  set insts [expr {$kind eq "tips" ? [clock_tips $block] : $leaf_insts}]
   estimate_parasitics -placement
   set arrivals [arrival_by_pin core_clk]
   set aim [expr {[mean [dict values $arrivals]] + $late_limit}]
@@ -341,7 +347,7 @@ foreach kind {tips leaves} insts [list $tip_insts $leaf_insts] {
     set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
     lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
     lassign [centroid $moved] x y
-    set twin [add_clock_stage [$inst getName]_late [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    set twin [add_clock_stage [$inst getName]$suffix [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
     move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
     lassign [centroid $kept] x y
     $inst setLocation [expr {[micron $x] - [[$inst getMaster] getWidth] / 2}] [micron $y]
