@@ -13,6 +13,14 @@ if {$stage eq "4_gplace"} {
   read_constraints func $SDC_FUNC
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+  # Pad the tag maps' registers by a site on each side
+  # Their table, request queue and split registers are the densest pin
+  # clusters of each port; without the padding the global route kept three
+  # to five gcells one met1 track over there.
+  set padded [get_cells -quiet {u_port*.u_tagmap.*}]
+  set_placement_padding -instances $padded -left 1 -right 1
+  progress "[llength $padded] tag map cells padded by a site on each side"
+
   # Place the cells
   global_placement -timing_driven -density $PLACE_DENSITY -routability_target_rc_metric $PLACE_ROUTABILITY_TARGET
   progress "global placement done"

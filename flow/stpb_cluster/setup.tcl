@@ -47,8 +47,14 @@ set SCAN_CHAIN_COUNT 16
 set SCAN_CLOCK_CHAINS {cfg_clk {14 15}}
 
 # placement
+# The density is a ceiling for each bin, not a spread: the placer packs each
+# port's logic up to it between the port's pins and its SRAMs and leaves the
+# rest of the band empty, so the 1.1 netlist, 7,400 cells smaller, takes less
+# of each band rather than thinning out. A ceiling of 0.65 made the clusters
+# denser and left 9 congested gcells against 5 at 0.60.
 # The placer stops making room for wires once its own estimate of the global
 # routes reaches this share of capacity. The clock tree and the repairs add
-# some 11,600 cells and 7,000 clock nets after it, so it aims below 1.0.
+# some 11,600 cells and 7,000 clock nets after it, so it aims below 1.0; at
+# 0.85 it also thins the tag maps, where the last congested gcells were.
 set PLACE_DENSITY 0.60
-set PLACE_ROUTABILITY_TARGET 0.9
+set PLACE_ROUTABILITY_TARGET 0.85
