@@ -407,6 +407,13 @@ discard, the stream error flags and the synchronous cfg reset, and about
 43,000 um2 of standard cells (75,707 cells in all). In the frozen outline the
 starting utilization of that netlist is 46.63%.
 
+Release 1.1 freezes the RTL again, at commit cb707d2, with the SDB split of
+the section above: 68,317 standard cells at synthesis (825,363 um2), 7,390
+fewer than release 1.0. It is placed in the same frozen outline, pins, SRAM
+places and power grid, at a starting utilization of 45.86% (``make
+check-outline``). As before, a later RTL change needs a reason from a report,
+a review or a failing test.
+
 The SRAMs form a double row across the middle of the die, four to a row:
 
 .. code-block:: text
