@@ -414,6 +414,14 @@ read_constraints func $SDC_FUNC
 estimate_parasitics -placement
 report_corner_slack "after the tree"
 
+# Repair the limits of the nets that the gate copies loaded
+# Each copy of a clock gate puts its SCE pin on the original's scan_en net,
+# which placement repaired before the copies existed. With the test controls
+# free here the timer sees those nets; in one trial layout a buffer drove 33
+# SCE pins at 1.17 ns of slew at ss, which sign-off's slew check counted.
+repair_design
+progress "limits repaired after the gate copies"
+
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup
 progress "setup repaired"
