@@ -356,8 +356,8 @@ before the split's RTL was written.
      - high
      - Every SDB frame requests at its last dword, whatever its length; a
        malformed one asks for an empty split (as in release 1.0).
-     - Bench run ``test=events`` (short and long SDB frames); receive path
-       unit bench.
+     - Drive-to-host unit bench (three one-dword SDB frames back to back,
+       then an SDB whose piece and freed tag must be its own).
    * - DR31
      - The text named a free bypass to the allocator and also said the
        allocator sees a freed tag one edge later.
