@@ -21,8 +21,19 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `layout_1_1`_
+     - 0ed54c5
+     - 3
+     - ECO stage, trial 8 of eight
+     - +0.518
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1.298
+     - 52.8%
    * - `area_recovery`_
-     - 15bc7fa
+     - 735b1ef
      - 3, 1
      - synthesis of each unit alone
      - 
@@ -238,3 +249,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _signoff_4: signoff_4.rst
 .. _release_1.0: release_1.0.rst
 .. _area_recovery: area_recovery.rst
+.. _layout_1_1: layout_1_1.rst
