@@ -182,9 +182,11 @@ Command queues
 Each context queue holds 8 commands of 112 bits: features and command from
 dword 0, and dwords 1 to 3. Dword 0's fixed bytes are regenerated and dword 4
 is sent as zero. The contexts' queues dominate the area: each context adds
-896 flip-flops of queue to a port, and a whole context about 14,500 cells to
-the block. ``NUM_CONTEXTS`` is 3, the supported value whose synthesized size
-comes nearest the planned 39,000 cells (see the run records).
+896 flip-flops of queue to a port, and in release 1.0 a whole context added
+about 14,500 cells to the block, some 4,900 of them in the SDB split that
+release 1.1 forms one context at a time. ``NUM_CONTEXTS`` is 3, the supported
+value whose synthesized size comes nearest the planned 39,000 cells (see the
+run records).
 
 Clocks and resets
 -----------------
