@@ -461,25 +461,31 @@ FREE_WHILE_STALLED  An SDB asks for its split once, at the edge at which its dwo
                     first and flags them as unallocated.
 ISSUE_AT_CLEAR      No command is issued at an edge at which all tags are freed (end  model_pipeline_same_edge
                     of recovery, drive reset).
-NO_LOOKUP_MASK      The DMA Setup lookup takes the hit-mask tags of every waiting or  none
+NO_LOOKUP_MASK      The DMA Setup lookup takes the hit-mask tags of every waiting or  tag map unit bench
                     running release as unallocated. Otherwise a DMA Setup that the
                     drive sends for a tag after completing it reaches the owner of
                     the completed command.
-CLEAR_WITH_WAITING  When all tags are freed, every split that waits, runs or enters    none
-                    at that edge loses its hit mask, and the counts it has not handed
-                    over are dropped.
-                    Otherwise a split that still waits or runs reads entries that
-                    the clear has freed. Release 1.0 freed them a fixed time after
-                    the abort's acknowledge.
-FREE_AT_REQUEST     A release frees its hit mask at the edge of the engine's last     none
+CLEAR_WITH_WAITING  When all tags are freed, every split that waits, runs or enters    tag map unit bench
+                    at that edge loses its hit mask, and the counts not yet handed
+                    over are dropped. Otherwise a split that still waits or runs
+                    reads entries that the clear has freed. Release 1.0 freed them
+                    a fixed time after the abort's acknowledge.
+FREE_AT_REQUEST     A release frees its hit mask at the edge of the engine's last     tag map unit bench
                     context cycle. Freed at the request edge, as in release 1.0, the
                     entries are read by the engine after the free, when a new
                     command may already hold them.
-HIT_ALLOCATED       A request's hit mask leaves out the tags in the hit mask of an    none
+HIT_ALLOCATED       A request's hit mask leaves out the tags in the hit mask of an    tag map unit bench
                     earlier release that waits or runs. Otherwise an answer that
                     asks behind the completion of a tag reads its entry after the
                     completion has freed it.
 ==================  ================================================================  ==========================
+
+The tag map's unit bench (``tb/unit/stpb_tagmap_tb.sv``) holds a case for
+each of the four new rules: a DMA Setup lookup of a tag whose split is
+running, an abort followed by three completions with all tags freed at the
+abort's split_done, the tags of a split still allocated until its last
+cycle, and a second SDB that names a tag a waiting split frees. Its random
+part checks every split, lookup and free against a model of the rules.
 
 The tag map entry is written at the issue edge, before the command's first
 dword leaves on ``sataN_tx``. The model lets the drive answer in the cycle

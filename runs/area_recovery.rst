@@ -311,14 +311,14 @@ target and script, run on it at four threads, give:
    sum of units                               70,967    24,892     1,216   837,626
    flat synthesis                             68,317    24,852     1,188   825,363
 
-================  ==========  ==========  ===========
-Quantity          Release 1.0 Release 1.1 Change
-================  ==========  ==========  ===========
-Tag map, a port   4,993       3,162       -1,831
-Flat cells        75,707      68,317      -7,390 (-9.8%)
-Flip-flops        25,372      24,852      -520
-Cell area (um2)   877,829     825,363     -52,466 (-6.0%)
-================  ==========  ==========  ===========
+================  ===========  ===========  ===============
+Quantity          Release 1.0  Release 1.1  Change
+================  ===========  ===========  ===============
+Tag map, a port   4,993        3,162        -1,831
+Flat cells        75,707       68,317       -7,390 (-9.8%)
+Flip-flops        25,372       24,852       -520
+Cell area (um2)   877,829      825,363      -52,466 (-6.0%)
+================  ===========  ===========  ===============
 
 The tag map loses its 288 lookup registers and two of its three 32 by 32
 decodes, and gains a request queue of four (144 flip-flops) and the engine's
