@@ -38,26 +38,27 @@ block's mean insertion, because the port budgets count from that arrival.
 The insertion of the final layout at each corner, from the clock pin to the
 register and SRAM clock pins, is:
 
-=============  ===  ========  =========  ========  ==========  =================
+=============  ===  ========  =========  ========  ===========  =================
 Corner         RC   Min (ns)  Mean (ns)  Max (ns)  Driver (ns)  cfg_clk mean (ns)
-=============  ===  ========  =========  ========  ==========  =================
-ss_100C_1v60   max  2.473     3.078      3.473     0.127       2.980 (-0.098)
-tt_025C_1v80   nom  1.364     1.688      1.896     0.075       1.617 (-0.071)
-ff_n40C_1v95   min  0.918     1.128      1.268     0.054       1.068 (-0.060)
-=============  ===  ========  =========  ========  ==========  =================
+=============  ===  ========  =========  ========  ===========  =================
+ss_100C_1v60   max  2.432     3.041      3.461     0.173        2.837 (-0.204)
+tt_025C_1v80   nom  1.352     1.674      1.914     0.102        1.549 (-0.125)
+ff_n40C_1v95   min  0.912     1.120      1.283     0.072        1.029 (-0.091)
+=============  ===  ========  =========  ========  ===========  =================
 
-Min, Mean and Max are core_clk's, over 25,289 sinks, and each is the middle
+Min, Mean and Max are core_clk's, over 24,769 sinks, and each is the middle
 of the early and late arrival. The minima are the 16 SRAM clock pins, which
 see the clock about 0.4 ns before the registers on purpose. The last column
 is cfg_clk's mean over its 99 registers, with its offset from core_clk's mean
 in parentheses. The driver column is the delay of the ``sky130_fd_sc_hd__buf_4``
 that the constraints put at the clock pin, up to the first cell of the tree.
 It stands for your own last buffer, so it is not part of the block's
-insertion; add your own driver's delay in its place. The figures come from
-``make clock-report`` on the 10_eco stage of the release build of commit
-b9b0ea2 (sign-off run release_1.0, release 1.0), on the kit's extraction that sign-off
-pairs with each corner, and the hand-off's ``stpb_cluster.clocks.rpt`` holds
-the same report.
+insertion; add your own driver's delay in its place. The figures are those
+of release 1.1: ``make clock-report`` on the 10_eco stage of the build of
+commit 4dc1b4e that sign-off run signoff_5 judged, on the kit's extraction
+that sign-off pairs with each corner; the hand-off's ``stpb_cluster.clocks.rpt``
+holds the same report. Release 1.0 (commit b9b0ea2) had a mean of 3.078 ns,
+3.473 ns at the latest register and a driver of 0.127 ns at ss.
 
 Port budgets
 ------------
@@ -156,7 +157,8 @@ must follow there.
 
 The static IR drop limit is 2% on each rail, counted from the chip's supply
 to the block's cells. The block's own share was 0.050% (0.90 mV on VDD,
-0.89 mV on VSS) in sign-off run release_1.0, with the supply applied at every
+0.89 mV on VSS) in sign-off run release_1.0, and 0.050% (0.90 mV and
+0.90 mV) in run signoff_5 on release 1.1, with the supply applied at every
 met5 strap, as
 sign-off does by default, and 6 mW for each SRAM (an estimate, as the SRAM
 views are typical only). That leaves 1.95% (35.1 mV at 1.8 V) for the chip's
@@ -171,7 +173,7 @@ Every flop is a scan flop on one of 16 chains from ``scan_in[i]`` to
 ======  ========  ============
 Chains  Clock     Length
 ======  ========  ============
-0-13    core_clk  1805 or 1806
+0-13    core_clk  1768 or 1769
 14      cfg_clk   49
 15      cfg_clk   50
 ======  ========  ============
@@ -181,7 +183,7 @@ The lengths are those of the final layout's chain list
 high and both resets high, and run ``core_clk`` and ``cfg_clk`` as one
 20 MHz clock with the same rising edges. Drive ``scan_in`` away from the
 rising edge, such as after the falling edge, and sample ``scan_out`` after
-it. A pattern needs 1806 shift cycles. With ``scan_en`` low the next rising
+it. A pattern needs 1769 shift cycles (1806 in release 1.0). With ``scan_en`` low the next rising
 edge captures. In test mode the reset synchronizers are bypassed, so the
 tester drives both resets directly. ``scan_out`` is low while ``test_mode``
 is low. In functional mode, tie ``test_mode`` and ``scan_en`` low.
@@ -211,20 +213,21 @@ the kit's views.
 
 The hand-off's banned-cell check reads both delivered netlists and the final
 DEF, fillers, taps, clock and hold buffers included, and keeps its result
-with the views (``stpb_cluster.cells.log``). On the views of release 1.0 (commit b9b0ea2)
-it found no banned cell among 1,164,808 cells in the three files. The DEF
-holds 529,362 cells:
+with the views (``stpb_cluster.cells.log``). On the views written from the
+release 1.1 build of sign-off run signoff_5 (commit 4dc1b4e) it found no
+banned cell among 1,141,341 cells in the three files (release 1.0: 1,164,808).
+The DEF holds 522,419 cells:
 
 =========  =======  ===========  =======
 Family     Cells    Family       Cells
 =========  =======  ===========  =======
-decap      320,506  clock gate   4,432
-tap        57,433   clkbuf       3,089
-fill       45,339   clkinv       2,663
-logic      44,482   dlygate      326
-flop       25,372   tie          117
-inv        13,886   diode        115
-buf        11,594   SRAM         8
+decap      327,859  clock gate   4,646
+tap        57,433   clkbuf       2,909
+fill       40,624   clkinv       2,612
+logic      38,615   dlygate      298
+flop       24,852   tie          76
+inv        12,137   diode        103
+buf        10,247   SRAM         8
 =========  =======  ===========  =======
 
 The clock tree itself holds no buffer: the clkbuf cells are data and hold
@@ -243,8 +246,9 @@ The hand-off compares each model with the block's own flat timing on the
 same parasitics, at 22 ports (SAS west, SATA east and AXI south, inputs and
 outputs): setup and hold at the inputs, and the latest and earliest
 clock-to-output at the outputs. On the views of release 1.0 they agreed
-within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, against a tolerance of
-10 ps. Apply the same derates to
+within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, and on the release 1.1
+views of run signoff_5's build within 5.3, 2.7 and 3.4 ps, against a
+tolerance of 10 ps. Apply the same derates to
 the model as to every other cell, 5% early and late, because the model's
 clock-to-output arcs are written without them, while its setup and hold arcs
 already hold them. The comparison does so.
@@ -286,7 +290,15 @@ File                                          Content
                                               checksum of every file above
 ============================================  ============================================
 
-The views quoted in these notes are those of release 1.0. They were written
+Release 1.1 has the same pins, outline, supply straps and port budgets as
+release 1.0, so it takes 1.0's place in the floorplan unchanged; its timing
+models, clock insertion and power are new. Its views quoted above were
+written from stage 10_eco of the build that sign-off run signoff_5 judged
+(commit 4dc1b4e); their check passed every line but the clean tree, because
+that run had renewed its record file in the clone. The views of the release
+itself will come from the release run of the release commit.
+
+The views of release 1.0, quoted where these notes name it, were written
 from stage 10_eco of the release build of commit b9b0ea2, the build that
 sign-off run release_1.0 judged with the release bars, from a clean tree,
 and the view check passed on them (30 of 30) against that run's report.
