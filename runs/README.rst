@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_5`_
+     - 4dc1b4e
+     - 3
+     - sign-off (record run), SIGNOFF PASS
+     - +0.518
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1.298
+     - 52.8%
    * - `layout_1_1`_
      - 0ed54c5
      - 3
@@ -250,3 +261,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _release_1.0: release_1.0.rst
 .. _area_recovery: area_recovery.rst
 .. _layout_1_1: layout_1_1.rst
+.. _signoff_5: signoff_5.rst
