@@ -8,114 +8,122 @@ in the drive's order. Data FIS payload passes through one 512x32 SRAM per
 direction and port. The block is built on sky130hd under a restricted cell
 list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
-![Routed layout: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
+![Routed layout of the release 1.1 candidate: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the final stage of the layout that runs
-[release_1.0](runs/release_1.0.rst) and [signoff_4](runs/signoff_4.rst)
-judged (the same DEF), drawn by `flow/picture.tcl`
+The picture is the final stage of the layout that run
+[signoff_5](runs/signoff_5.rst) judged, drawn by `flow/picture.tcl`
 (`make picture PICTURE_STAGE=10_eco`).
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is commit b9b0ea2, and it is signed off.** On a clean clone of
-that commit, with an empty build folder and the machine to itself,
-`make signoff SIGNOFF_RELEASE=1` built the layout, passed every own check
-and ran the sign-off command with the release bars
-(`signoff run signoff/stpb_cluster.toml --release`). Its verdict:
+| Release | Commit | State | What changed |
+|---|---|---|---|
+| 1.0 | b9b0ea2 | released, signed off with the release bars ([release_1.0](runs/release_1.0.rst)) | first release, 75,707 cells at three contexts |
+| 1.1 | not yet tagged; candidate RTL frozen at cb707d2, flow of 4dc1b4e | **not released**: the whole record run [signoff_5](runs/signoff_5.rst) gives SIGNOFF PASS; the release run with the release bars has not run | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline, pins, SRAM places and power grid ([layout_1_1](runs/layout_1_1.rst)) |
 
-    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
+Release 1.1 is meant as a drop-in replacement for 1.0 in the chip's
+floorplan: its die, pins and supply straps are those of 1.0, while its
+timing models, clock insertion and power are new (see the integration
+notes).
 
-The release bars fail on any open item; signoff/pending is empty, and the
-run's main figures agree with the record of [signoff_4](runs/signoff_4.rst)
-(commit 24b026a), whose rebuild gave the same netlist and DEF, byte for
-byte. The hand-off views, written from that build's final stage, pass their
-check against the release run's report (30 of 30, with the banned-cell
-check of the views and the pin table). Figures come from
-[release_1.0](runs/release_1.0.rst) unless the table names another source;
-the commits after b9b0ea2 change only documents, the equivalence check's
-make rules and job, and the list of own checks that `make signoff` runs.
+To rebuild release 1.0, clone the repository at commit b9b0ea2, give it an
+empty build folder and run `make signoff SIGNOFF_RELEASE=1` with the machine
+to itself (about two hours), then `make handoff HANDOFF_COMMIT=b9b0ea2
+HANDOFF_SIGNOFF=build/signoff/full/report.json` for its views. That commit
+was built and signed off this way, with the tools installed here, in run
+[release_1.0](runs/release_1.0.rst).
+
+## Release 1.1 candidate
+
+On a clean clone of commit 4dc1b4e, with an empty build folder and the
+machine to itself, `make signoff SIGNOFF_RECORD=1` built the layout (381 s),
+passed every own check and ran the whole sign-off command, which renewed
+`runs/signoff.csv`. Its verdict:
+
+    SIGNOFF PASS stpb_cluster: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The commits after 4dc1b4e change only documents and the record file. The
+release run on a clean checkout of the release commit, with the release bars,
+and its hand-off check are still to come. Figures come from
+[signoff_5](runs/signoff_5.rst) unless the table names another source;
+release 1.0's figures are in parentheses where they differ.
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit e2cb4c1 with an empty HOME: 19 passed, 0 failed, in 11 minutes.
+commit 5d882b0 with an empty HOME: 19 passed, 0 failed, in 10 minutes; the commits after it change only documents and the record file.
 
-The RTL and the outline are frozen (the specification's Floorplan section),
-and the die of the freeze is a locked goal of the sign-off limits. core_clk
-runs through an inverter H-tree built to a stage budget derived from the
-Liberty (the specification's Clock tree section). A scripted ECO stage
-(`10_eco`) ends the flow, which times the routed layout as sign-off does,
-within 1.3 ps on the worst setup and hold of every mode and corner.
+The RTL is frozen again for 1.1 (the specification's Floorplan section), in
+the outline frozen for 1.0, whose die is a locked goal of the sign-off
+limits. core_clk runs through the inverter H-tree built to a stage budget
+derived from the Liberty (the specification's Clock tree section). A
+scripted ECO stage (`10_eco`) ends the flow, times the routed layout as
+sign-off does and repairs hold to 0.06 ns.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, 31 checks passed, in a whole run | [release_1.0](runs/release_1.0.rst) |
-| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset and equivalence of the final netlist with the RTL pass | [release_1.0](runs/release_1.0.rst) |
-| Setup, both modes, three corners | slack >= 0 | +0.401 ns at ss (func), the worst; +2.916 at tt, +3.902 at ff | [release_1.0](runs/release_1.0.rst) |
-| Hold, both modes, three corners | slack >= 0 | +0.058 ns at ff, the worst (`axi_awaddr[8]` into the AXI engine) | [release_1.0](runs/release_1.0.rst) |
-| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [release_1.0](runs/release_1.0.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | 0.319 ns at ss (0 of 1672 port registers over) | [release_1.0](runs/release_1.0.rst) |
-| Clock-pin slew at tt | at most 150 ps | 133.9 ps | [release_1.0](runs/release_1.0.rst) |
-| core_clk insertion at ss | at most 3.5 ns | 3.078 ns mean, 3.473 ns at the latest register, from the pin (the outside driver's 0.127 ns apart) | `make clock-report`, [release_1.0](runs/release_1.0.rst), [clock_tree_h](runs/clock_tree_h.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.098 ns at ss | `make clock-report`, [release_1.0](runs/release_1.0.rst) |
-| Standard cells | about 71,000 planned (first estimate 39,000) | 75,707 synthesized at three contexts (70,790 at the RTL freeze) | [contexts](runs/contexts.rst), [release_1.0](runs/release_1.0.rst) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, in a whole record run; the release run is open | [signoff_5](runs/signoff_5.rst) |
+| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist pass | [signoff_5](runs/signoff_5.rst) |
+| Setup, both modes, three corners | slack >= 0 | +0.518 ns at ss (func), the worst (+0.401) | [signoff_5](runs/signoff_5.rst) |
+| Hold, both modes, three corners | slack >= 0 | +0.097 ns at ff, the worst (+0.058), `scan_in[15]` into a scan flop | [signoff_5](runs/signoff_5.rst) |
+| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_5](runs/signoff_5.rst) |
+| Port-register skew | within 0.5 ns of the mean arrival | 0.407 ns at ss (0.319), 0 of 1673 port registers over | [signoff_5](runs/signoff_5.rst) |
+| Clock-pin slew at tt | at most 150 ps | 133.7 ps (133.9) | [signoff_5](runs/signoff_5.rst) |
+| core_clk insertion at ss | at most 3.5 ns | 3.041 ns mean (3.078), 3.461 ns at the latest register (3.473), from the pin (the outside driver's 0.173 ns apart) | `make clock-report`, [signoff_5](runs/signoff_5.rst) |
+| cfg_clk mean against core_clk's | within 0.5 ns | -0.204 ns at ss (-0.098) | `make clock-report`, [signoff_5](runs/signoff_5.rst) |
+| Standard cells | about 71,000 planned (first estimate 39,000); 60,000 set for 1.1 | **68,317** synthesized at three contexts (75,707): the 60,000 aim is missed | [area_recovery](runs/area_recovery.rst) |
 | SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the freeze, 46.63% with the later fixes; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline`; [release_1.0](runs/release_1.0.rst) |
-| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams, also on the reference model alone | bench run `test=workload` in [release_1.0](runs/release_1.0.rst), `make bench-model` |
-| Latency edge to edge | at most 8 cycles | 6 cycles both ways on all four ports, also behind a DMA Setup | bench run `test=workload` in [release_1.0](runs/release_1.0.rst) |
-| Global route overflow | none before detailed routing (the flow's own rule; no limit of the requirements or the sign-off command) | **15 gcells over the planning capacity (10 before the repair at global route), each one track over with free tracks: missed**; detailed routing ends with no violation | [global_route_zero](runs/global_route_zero.rst), [release_1.0](runs/release_1.0.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (529,362 instances) | [release_1.0](runs/release_1.0.rst) |
-| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [release_1.0](runs/release_1.0.rst) |
-| Banned cells | none | none among 1,001,291 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [release_1.0](runs/release_1.0.rst) |
-| Coverage | 90% lines and branches | 97.6% lines (1467 of 1503), 95.5% branches (596 of 624) | [release_1.0](runs/release_1.0.rst), [bench_gaps](runs/bench_gaps.rst) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | [release_1.0](runs/release_1.0.rst) |
+| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the first freeze, 45.86% with the 1.1 netlist; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline` |
+| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` in [signoff_5](runs/signoff_5.rst) |
+| Latency edge to edge | at most 8 cycles | 6 cycles both ways on all four ports, also behind a DMA Setup | bench run `test=workload` |
+| Power at tt, workload | no limit | 150.5 mW (149.5), 81.5 mW of it in the SRAMs (estimate) | [signoff_5](runs/signoff_5.rst) |
+| Global route overflow | none before detailed routing (the flow's own rule) | **0 gcells** (15) | [layout_1_1](runs/layout_1_1.rst), [signoff_5](runs/signoff_5.rst) |
+| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (522,419 instances) | [signoff_5](runs/signoff_5.rst) |
+| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_5](runs/signoff_5.rst) |
+| Banned cells | none | none among 987,405 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [signoff_5](runs/signoff_5.rst) |
+| Coverage | 90% lines and branches | 97.7% lines (1509 of 1545), 95.7% branches (621 of 649) | [signoff_5](runs/signoff_5.rst) |
+| Mutants | 26 of 30, 14 of 20 | **29 of 30** (30 of 30), 20 of 20 | [signoff_5](runs/signoff_5.rst) |
 
-The planned size was corrected to about 71,000 standard cells at three
-contexts: the first estimate of 39,000 left out most of the command queues
-(896 flops a port for each context) and the SDB split with its tag remap,
-which the functional list requires ([contexts](runs/contexts.rst)).
-
-Closed: the specification and interface, the protocol models, the RTL at
-full size and its freeze, the fixes of the plan's second reading (DR13 to
-DR18), the self-checking testbench in both simulators with the bench gaps of
-the random runs closed, the four-state reset check, the scan flush of all 16
-chains, the restricted library and banned-cell check, the constraints for
-both modes, synthesis, the inverter H-tree with its stage budget and review
-(DR19 to DR26), the ECO stage, flow timing that agrees with sign-off,
-equivalence of the placed and of the final netlist with the RTL, the flow
-to GDS with its checks, the hand-off views from the final stage with their
-stamp and checks, the integration notes, and release 1.0 with the sign-off
-command's release bars.
+Closed: the specification and interface, the protocol models (the pipeline
+model reworked for the 1.1 split), the RTL at full size and its 1.1 freeze
+with the split's review (DR27 to DR43), the self-checking testbench in both
+simulators, unit benches for every changed unit, the four-state reset
+check, the scan flush of all 16 chains, the restricted library and
+banned-cell check, the constraints for both modes, synthesis and the count
+by unit, the inverter H-tree with its stage budget, the ECO stage, flow
+timing that agrees with sign-off, equivalence of the placed and final
+netlists with the RTL and with the synthesized netlist, the flow to GDS with
+zero global route overflow, the hand-off views with their checks, the
+integration notes, and release 1.0.
 
 Open:
 
-- Global route overflow: 10 gcells after the first global route and 15
-  after the repair's hold buffers, all on met1 in the tag maps, each one
-  track over and with free tracks. The horizontal cut through each port's
-  tag map is nearly full across the band, which the frozen column and pin
-  order fix; the count moves by about a factor of two with the placement
-  seed ([global_route_zero](runs/global_route_zero.rst)).
-- core_clk's latest register sits 27 ps inside the 3.5 ns cap on the kit's
-  extraction, 0.06 ns over the budget's 3.41 ns: the levels below the band
-  arms drive more wire than the budget gives where the tag maps' sinks
-  crowd ([clock_tree_h](runs/clock_tree_h.rst)).
-- The equivalence of the routed netlist against the RTL (gate copies
-  merged) still ends one of the three planted faults of
-  `make test-equivalence-routed` undecided (exit 2) rather than found. A
-  commit after the release added a second link, the routed netlist against
-  the synthesized netlist register by register, which finds all three faults
-  in seconds and passes the unchanged netlist; with it the test passes
-  ([equivalence_routed](runs/equivalence_routed.rst)); it was run by hand on
-  the release build, and `make signoff` runs it from then on. The release
-  run's own `make signoff` did not include that link. Both links take the
-  clock gate copies to power up like their originals: an argument in that
-  record, not a machine proof.
-- The cell count is 1.9 times the plan's first estimate; see
-  [contexts](runs/contexts.rst).
-- Hold at the fast corner passes by 58 ps (`axi_awaddr[8]` into the AXI
-  engine), and the latest core_clk register by 27 ps under the insertion
-  cap; both margins are thin.
-- The sign-off bench took 32.1 s of its 40 s limit in the release run, with
-  the machine to itself, and about 35 s on a loaded machine.
-- The rtl check of the sign-off command is not a full proof: 72 of its
-  77,068 compare points, in the tag maps, rest on 20,000 random cycles.
+- Release 1.1 is not released: its release run (`make signoff
+  SIGNOFF_RELEASE=1` on a clean checkout of the release commit) and the
+  hand-off check against it have not run.
+- The cell count is 68,317, over the 60,000 set for 1.1. Three changes were
+  tried; what is left is mostly the command queues' 10,752 flip-flops and
+  their read multiplexers, which three contexts of eight commands need
+  ([area_recovery](runs/area_recovery.rst)).
+- Power rose by 1.0 mW to 150.5 mW: the split's logic fell by 0.6 mW, but
+  the clock network rose by 1.4 mW with 286 more clock gate copies around
+  the padded tag map registers ([signoff_5](runs/signoff_5.rst)).
+- Port-register skew rose from 0.319 to 0.407 ns (limit 0.5 ns): one
+  sixteenth-level node of the north band drives six tips, three of them twins
+  from the tip splits, and takes 0.404 ns with 0.469 ns of slew; the latest
+  register and the latest port register lie below it.
+- One mutant survives the sign-off bench (29 of 30, against 30 of 30 in
+  1.0): it only delays a split by a cycle, which the locked top-level bench
+  does not measure; the tag map's unit bench fails on it.
+- An SDB that completes tags of k contexts now ends k + 1 cycles after its
+  request (2 in release 1.0); a one-owner SDB still ends after two. No
+  bench measures a sustained SDB-only stream.
+- The equivalence links rest on a written argument that a clock gate copy
+  powers up like its original, not a machine proof
+  ([equivalence_routed](runs/equivalence_routed.rst)).
+- The rtl check of the sign-off command is not a full proof: 67 of its
+  75,514 compare points, in the tag maps' split registers, rest on 20,000
+  random cycles.
+- The pipeline model's request queue is two deep, not four, to stay inside
+  its time budget, and it visits every context where the design skips those
+  without a tag ([models](doc/models.rst)).
 - Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
   [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
   release no context, so a release during the drive's transfer is tested by
@@ -150,6 +158,7 @@ protocol models also need the Debian package `rumur`.
 | `make test` | everything CI runs (`.ci/run` calls it) |
 | `make lib` | restricted library views under `build/lib` |
 | `make synth` | synthesized netlist and cell count |
+| `make synth-units`, `python3 scripts/unit_table.py` | every unit synthesized alone, and the cell count by unit against the flat netlist |
 | `make gplace`, `make place` | flow through global or detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock trees, global route, detailed route, the closing ECO stage (with `ECO_SETUP_MARGIN`, `ECO_HOLD_MARGIN`, `ECO_LEAF_DELAYS`), GDS from the ECO stage |
 | `make clock-report`, `make scan-flush`, `make reset-x` | insertion from the pin at three corners with the stage tables of the latest and earliest port register, scan chains, four-state reset check |
