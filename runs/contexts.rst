@@ -31,3 +31,7 @@ estimate, the largest blocks are the queue read multiplexers and the SDB
 split, which forms every context's 32-bit vector from all 32 tag map
 entries in parallel. Building the split one context at a time as the pieces
 are sent would save an estimated 4,000 to 6,000 cells a port; it is not done.
+Release 1.1 builds it one context at a time, and the tag map came down by
+1,831 cells a port, not 4,000 to 6,000: the estimate counted more of the split
+than the 1,229 cells a context that synthesis shows (the area recovery
+record).
