@@ -290,13 +290,15 @@ File                                          Content
                                               checksum of every file above
 ============================================  ============================================
 
-Release 1.1 has the same pins, outline, supply straps and port budgets as
-release 1.0, so it takes 1.0's place in the floorplan unchanged; its timing
-models, clock insertion and power are new. Its views quoted above were
-written from stage 10_eco of the build that sign-off run signoff_5 judged
-(commit 4dc1b4e); their check passed every line but the clean tree, because
-that run had renewed its record file in the clone. The views of the release
-itself will come from the release run of the release commit.
+Release 1.1 (commit 37df5e6) has the same pins, outline, supply straps and
+port budgets as release 1.0, so it takes 1.0's place in the floorplan
+unchanged; its timing models, clock insertion and power are new. Its views
+were written from stage 10_eco of the release build of commit 37df5e6, the
+build that sign-off run release_1.1 judged with the release bars, from a
+clean tree, and the view check passed on them (30 of 30) against that run's
+report. That build's netlist and DEF equal, byte for byte, those of run
+signoff_5's build (commit 4dc1b4e), from which the figures above were
+quoted.
 
 The views of release 1.0, quoted where these notes name it, were written
 from stage 10_eco of the release build of commit b9b0ea2, the build that

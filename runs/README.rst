@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `release_1.1`_
+     - 37df5e6
+     - 3
+     - sign-off with the release bars, SIGNOFF PASS
+     - +0.518
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1.298
+     - 52.8%
    * - `signoff_5`_
      - 4dc1b4e
      - 3
@@ -262,3 +273,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _area_recovery: area_recovery.rst
 .. _layout_1_1: layout_1_1.rst
 .. _signoff_5: signoff_5.rst
+.. _release_1.1: release_1.1.rst

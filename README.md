@@ -8,20 +8,21 @@ in the drive's order. Data FIS payload passes through one 512x32 SRAM per
 direction and port. The block is built on sky130hd under a restricted cell
 list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
-![Routed layout of the release 1.1 candidate: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
+![Routed layout of release 1.1: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the final stage of the layout that run
-[signoff_5](runs/signoff_5.rst) judged, drawn by `flow/picture.tcl`
+The picture is the final stage of the layout that runs
+[release_1.1](runs/release_1.1.rst) and [signoff_5](runs/signoff_5.rst)
+judged (the same DEF), drawn by `flow/picture.tcl`
 (`make picture PICTURE_STAGE=10_eco`).
 
 ## Releases
 
 | Release | Commit | State | What changed |
 |---|---|---|---|
+| 1.1 | 37df5e6 | released, signed off with the release bars ([release_1.1](runs/release_1.1.rst)) | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline, pins, SRAM places and power grid ([layout_1_1](runs/layout_1_1.rst)) |
 | 1.0 | b9b0ea2 | released, signed off with the release bars ([release_1.0](runs/release_1.0.rst)) | first release, 75,707 cells at three contexts |
-| 1.1 | not yet tagged; candidate RTL frozen at cb707d2, flow of 4dc1b4e | **not released**: the whole record run [signoff_5](runs/signoff_5.rst) gives SIGNOFF PASS; the release run with the release bars has not run | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline, pins, SRAM places and power grid ([layout_1_1](runs/layout_1_1.rst)) |
 
-Release 1.1 is meant as a drop-in replacement for 1.0 in the chip's
+Release 1.1 is a drop-in replacement for 1.0 in the chip's
 floorplan: its die, pins and supply straps are those of 1.0, while its
 timing models, clock insertion and power are new (see the integration
 notes).
@@ -33,22 +34,28 @@ HANDOFF_SIGNOFF=build/signoff/full/report.json` for its views. That commit
 was built and signed off this way, with the tools installed here, in run
 [release_1.0](runs/release_1.0.rst).
 
-## Release 1.1 candidate
+## Release 1.1
 
-On a clean clone of commit 4dc1b4e, with an empty build folder and the
-machine to itself, `make signoff SIGNOFF_RECORD=1` built the layout (381 s),
-passed every own check and ran the whole sign-off command, which renewed
-`runs/signoff.csv`. Its verdict:
+**Release 1.1 is commit 37df5e6, and it is signed off.** On a clean clone of
+that commit, with an empty build folder and the machine to itself,
+`make signoff SIGNOFF_RELEASE=1` built the layout, passed every own check
+and ran the sign-off command with the release bars
+(`signoff run signoff/stpb_cluster.toml --release`), in 7,065 s. Its verdict:
 
-    SIGNOFF PASS stpb_cluster: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
 
-The commits after 4dc1b4e change only documents and the record file. The
-release run on a clean checkout of the release commit, with the release bars,
-and its hand-off check are still to come. Figures come from
-[signoff_5](runs/signoff_5.rst) unless the table names another source;
-release 1.0's figures are in parentheses where they differ.
-CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit 5d882b0 with an empty HOME: 19 passed, 0 failed, in 10 minutes; the commits after it change only documents and the record file.
+The release bars fail on any open item; signoff/pending is empty, and the
+run's main figures agree with the record of the whole run
+[signoff_5](runs/signoff_5.rst) (commit 4dc1b4e, record 16 of 16 items), whose rebuild
+gave the same netlist and DEF, byte for byte. The hand-off views, written
+from the release build's final stage, pass their check against the release
+run's report. Figures come from [signoff_5](runs/signoff_5.rst) and
+[release_1.1](runs/release_1.1.rst) unless the table names another source;
+release 1.0's figures are in parentheses where they differ. The commits
+after 37df5e6 change only documents. CI's script (`.ci/run`, which calls
+`make test`) passed on a clean clone of commit 5d882b0 with an empty HOME:
+19 passed, 0 failed, in 10 minutes; the commits after it change only
+documents and the record file.
 
 The RTL is frozen again for 1.1 (the specification's Floorplan section), in
 the outline frozen for 1.0, whose die is a locked goal of the sign-off
@@ -59,7 +66,7 @@ sign-off does and repairs hold to 0.06 ns.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, in a whole record run; the release run is open | [signoff_5](runs/signoff_5.rst) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, 31 checks passed, in a whole run | [release_1.1](runs/release_1.1.rst), [signoff_5](runs/signoff_5.rst) |
 | Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist pass | [signoff_5](runs/signoff_5.rst) |
 | Setup, both modes, three corners | slack >= 0 | +0.518 ns at ss (func), the worst (+0.401) | [signoff_5](runs/signoff_5.rst) |
 | Hold, both modes, three corners | slack >= 0 | +0.097 ns at ff, the worst (+0.058), `scan_in[15]` into a scan flop | [signoff_5](runs/signoff_5.rst) |
@@ -91,13 +98,11 @@ by unit, the inverter H-tree with its stage budget, the ECO stage, flow
 timing that agrees with sign-off, equivalence of the placed and final
 netlists with the RTL and with the synthesized netlist, the flow to GDS with
 zero global route overflow, the hand-off views with their checks, the
-integration notes, and release 1.0.
+integration notes, and releases 1.0 and 1.1 with the sign-off command's
+release bars.
 
 Open:
 
-- Release 1.1 is not released: its release run (`make signoff
-  SIGNOFF_RELEASE=1` on a clean checkout of the release commit) and the
-  hand-off check against it have not run.
 - The cell count is 68,317, over the 60,000 set for 1.1. Three changes were
   tried; what is left is mostly the command queues' 10,752 flip-flops and
   their read multiplexers, which three contexts of eight commands need
