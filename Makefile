@@ -31,6 +31,7 @@ include flow/cfg_reset.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tb/bench.mk
+include tb/sdb_burst.mk
 include model/model.mk
 
 SIGNOFF_CONFIG := signoff/stpb_cluster.toml

@@ -522,6 +522,22 @@ Each port moves one dword per core cycle in each direction, with back-to-back
 frames, while the sinks are ready. When nothing stalls, a Data FIS dword
 leaves the block at most 8 core cycles after it was accepted.
 
+A Set Device Bits FIS has two dwords, so a drive that sends SDBs back to back
+sends one every two cycles. Each SDB leaves on ``sasN_tx`` as one frame for
+every context that owns one of its tags, so the port takes SDBs more slowly
+when their tags belong to several contexts. With ``sasN_tx`` always ready:
+
+* SDBs whose tags all belong to one context are taken every 2 cycles (500 in
+  1000 cycles), and ``sataN_rx_ready`` stays high.
+* SDBs with tags of two contexts are taken on average every 4 cycles (250 in
+  1000 cycles).
+* SDBs with tags of three contexts are taken on average every 6 cycles (167
+  in 1000 cycles). If they reach an idle port, ``sataN_rx_ready`` falls after
+  the fourth, before the first dword of the fifth.
+
+``make bench-sdb-burst`` measures these figures in the port unit bench for
+SDB bursts.
+
 Resets of one domain
 --------------------
 

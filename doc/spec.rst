@@ -166,6 +166,32 @@ against the SDB queue's room, as the split in flight did before, so
 ``sataN_rx_ready`` still falls only when the SDB queue has no room, and the
 request queue never holds more than ``SDB_QUEUE_DEPTH``.
 
+The sender therefore sets the rate of a stream of SDBs from the drive. An SDB
+has two dwords, so the stream carries one in two cycles. For SDBs that reach
+an idle port back to back while ``sasN_tx`` is always ready, with k the number
+of contexts whose tags each SDB completes, the port takes them at these
+rates:
+
+=  =============  ===================
+k  Cycles an SDB  SDBs in 1000 cycles
+=  =============  ===================
+1  2              500
+2  4              250
+3  6              167
+=  =============  ===================
+
+SDBs of one context leave as fast as they arrive, and ``sataN_rx_ready``
+stays high. SDBs with tags of three contexts fill the request queue and the
+SDB queue, so ``sataN_rx_ready`` falls after the fourth of them (8 dwords in
+8 cycles), before the fifth begins. From then on the port takes one such SDB
+each time the sender has sent the three pieces of an earlier one, on average
+one every 6 cycles. Three contexts hold at most 24 commands, so a drive can
+send at most eight such SDBs in a row. The rates are therefore measured on
+``sasN_tx`` over 120 SDBs in runs of 8, 12 and 24 (k = 3, 2 and 1), each run
+after every initiator has queued 8 commands. The SDB burst unit bench
+(``make bench-sdb-burst``) measures these figures and fails if they differ
+from this section.
+
 The serializer marks its error answer and its abort answer with a two-bit
 mark, and the tag map returns the mark with their ``split_done``. Recovery
 and drive resets end, and all tags are freed, at the abort's ``split_done``,

@@ -57,6 +57,7 @@ step reset_four_state make --no-print-directory reset-x
 step reset_four_state_bad_input make --no-print-directory test-reset-x
 step cfg_reset_structure make --no-print-directory check-cfg-reset
 step cfg_reset_structure_bad_input make --no-print-directory test-check-cfg-reset
+step sdb_burst make --no-print-directory bench-sdb-burst test-bench-sdb-burst
 after restricted_library synthesis make --no-print-directory synth
 after synthesis banned_cells_synthesis make --no-print-directory check-cells
 after synthesis global_placement make --no-print-directory gplace

@@ -6,7 +6,8 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/${UNIT_BUILD:-rtl_unit}"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-benches="${*:-stpb_fis_buf_tb stpb_d2h_path_tb stpb_h2d_path_tb stpb_port_phase_tb stpb_tagmap_tb stpb_ncq_tb stpb_regs_tb}"
+benches="${*:-stpb_fis_buf_tb stpb_d2h_path_tb stpb_h2d_path_tb stpb_port_phase_tb stpb_tagmap_tb stpb_ncq_tb stpb_regs_tb
+          stpb_sdb_burst_tb}"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 test -f "$sram" || { echo "FAIL: SRAM model not found: $sram"; exit 1; }
@@ -24,6 +25,7 @@ for bench in $benches; do
   case "$bench" in
     stpb_port_phase_tb) extra="rtl/stpb_write_phase.sv rtl/stpb_port.sv tb/unit/stpb_ncq_stand_in.sv" ;;
     stpb_ncq_tb) extra="rtl/stpb_ncq.sv" ;;
+    stpb_sdb_burst_tb) extra="rtl/stpb_write_phase.sv rtl/stpb_ncq.sv rtl/stpb_port.sv" ;;
     stpb_regs_tb) extra="rtl/stpb_reset_sync.sv rtl/stpb_regs.sv rtl/stpb_counters.sv" ;;
   esac
 
