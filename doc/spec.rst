@@ -481,6 +481,148 @@ those of ports 2 and 3 beside the south band, in port order from north to
 south, on met3. The east pins (about 304) follow the same order. The south
 pins (145) are on met2 around the centre gap, with core_clk in the middle.
 
+Spare cells
+-----------
+
+The layout holds groups of spare cells, so that a functional fix after
+tape-out can be made by a metal-only change. Each group holds what a fix of a
+few gates and a register field needs, and its own tie cell:
+
+===========  =============  =====  ===============================================
+Kind         Cell           Count  Use in an ECO
+===========  =============  =====  ===============================================
+inv          inv_2          2      inversions, a new enable
+buf          buf_4          1      a long new wire, or a tap on a loaded net
+nand2        nand2_2        2      decode of a condition
+nor2         nor2_2         2      decode of a condition
+nand3        nand3_2        1      three-input decode
+a21oi        a21oi_2        1      AND-OR, such as a set term of a next state
+o21ai        o21ai_2        1      OR-AND, such as a clear term of a next state
+a22oi        a22oi_2        1      two-way select, or a term of a read mux
+mux2         mux2_2         1      hold or load of a register bit
+xor2         xor2_2         1      compare or toggle
+delay        dlygate4sd3_1  2      hold fix on a new short path
+diode        diode_2        2      antenna fix on a new long wire
+clockin      clkinv_1       1      first inverter of a clock pair for the new flops
+clockout     clkinv_4       1      second inverter of that pair
+sdfrtp       sdfrtp_1       2      register bit with the asynchronous reset, as in
+                                   the ports and the register block
+sdfxtp       sdfxtp_1       2      register bit without a reset, as in the data
+                                   paths
+tie          conb_1         1      the group's tie cell
+===========  =============  =====  ===============================================
+
+The flops are the scan masters that every register of the layout uses, so a
+spare flop can join a chain later by the same kind of change. A group holds
+24 cells.
+
+Count and places
+^^^^^^^^^^^^^^^^
+
+The groups are counted from the logic: 2% of the 68,317 cells at synthesis,
+in groups of 24, gives 57 groups. They are shared among the regions of the
+data flow by their register count. The register block takes at least six,
+because every change that software can see adds a field there, and the
+counters at least two:
+
+==============================  ==================  =========
+Region                          Groups by count     Registers
+==============================  ==================  =========
+Port 0 to port 3, each          14                  5,984
+Register block and cfg reset    6                   402
+Counters                        2                   512
+==============================  ==================  =========
+
+Each region's groups are split between the south and north bands by the
+region's registers in each band, and each band's registers are cut by count
+into compact sets, with a group at the centre of each set. A port's groups
+therefore stand among its own logic, between its pins and its SRAMs, where
+its registers and their fan-in lie. Groups cut by count stand in the dense
+clusters, so more groups are then added, one at a time, at the band register
+that lies farthest from every group, until every register in the bands lies
+within 300 um of a group (at most 12 are added). Release 1.2 has 64 groups by
+count and 10 added, 74 in all, with 1,776 cells (2.6% of the synthesized
+cells). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
+group whose centre would fall there moves to the nearer band or to the strip
+beside the rows.
+
+The largest distances from a register's centre to the centre of the nearest
+group's cells, measured as x plus y, are these, and the floorplan check holds
+every placed and routed layout to them:
+
+=====================================  ==========
+Register                               Bound
+=====================================  ==========
+In a band or a side strip              300 um
+Between the SRAM rows                  700 um
+=====================================  ==========
+
+The registers between the SRAM rows are the SRAM write registers in the
+channel. Their nearest group is in a band, beyond an SRAM, about 470 um away
+at the least, and a wire to them runs through a gap, so it is longer than
+that bound.
+
+Construction
+^^^^^^^^^^^^
+
+The flow creates the groups after the scan chains are stitched and placed
+again, so that the placed database that the floorplan check reads holds them.
+Every input of a spare, the clock, reset, scan enable and scan data pins of
+the flops and the diodes' pins included, is tied to the LO output of the
+group's own tie cell. Every output is left open. The cells and their tie
+nets are marked dont_touch, so that repair, resizing and hold fixing leave
+them alone, and no spare is in a scan chain. A spare flop's clock pin is not
+on the clock tree: unused clock pins would cost clock power and leaf load for
+nothing. The flow's checks accept an unclocked register only where it is a
+spare flop, known by its name and by a clock pin on its own group's tie net.
+
+Names give the region, the group and the kind:
+``spare_<region>_<group>_<kind>_<copy>``, such as ``spare_port2_07_mux2_0``,
+with the tie cell ``spare_port2_07_tie`` and its net
+``spare_port2_07_tie_lo``. ``get_cells spare_port2_*`` finds one port's
+spares and ``get_cells spare_*_sdfrtp_*`` one kind.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+In sky130, the base layers (nwell, diff, tap, poly, the implants, licon1 and
+li1) and every shape that a cell draws stay as they are. A metal-only change
+may add or remove routing on mcon, met1, via, met2, via2, met3, via3 and met4.
+Via4 and met5 carry only the power grid and stay too.
+
+Most of the cells' pins are on li1. A few are on met1, such as RESET_B of
+sdfrtp_1 and CLK of sdlclkp_4. Signal routing starts on met1 and reaches an
+li1 pin by an mcon via whose li1 landing lies on the pin, so a tie is made of
+mcon and metal alone. To use a spare input, the ECO takes its pin off the tie
+net, removes the tie net's wiring and routes it again, and routes the new
+signal to the pin. That changes mcon and metal only, whatever the shape of the
+tie net's tree. The floorplan check on the routed layout holds every tie net
+to routing without li1 wires and to a via or wire on each of its pins.
+
+What an ECO draws
+^^^^^^^^^^^^^^^^^
+
+The next planned fix adds a register bit in each port with its next-state
+logic. For one port that is a flop (sdfrtp_1 where the port's registers have
+the reset), a mux2 for hold and load, up to two NAND or NOR gates for the
+load condition and an inverter, from the nearest group in the port's region.
+
+A new flop takes its clock from the group's own pair, clockin then clockout,
+whose input goes on the nearest leaf inverter that drives fewer than 13
+sinks. That gives it the depth and delay of a register behind a pair. The
+floorplan check on the routed layout holds such a leaf within 300 um of
+every group. It
+never takes a clock gate's output, which another bank's enable stops. Its
+reset pin goes to the port's reset net and its scan pins stay tied unless
+the chain is stitched again, which changes the chain's length and the shift
+patterns. A new path from a neighbouring register can be short, so each group
+holds two delay cells for hold at ff, and two diodes for a long new wire into
+a small gate, since a metal-only change cannot add diffusion. A wire across a
+band, or from a port to the register block, takes buffers from the groups
+along its way. A tap on an existing net adds load to its driver, which a
+metal-only change cannot resize, so a tap on a net with little setup slack
+goes through the group's buf_4 placed at the tap.
+
 Power
 -----
 

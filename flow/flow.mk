@@ -59,7 +59,7 @@ export PLACE_DIR
 2_pdn_INPUTS         = $(PNR_DIR)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl
 3_scan_swap_INPUTS   = $(PNR_DIR)/2_pdn.odb $(FLOW_DIR)/scan.tcl
 4_gplace_INPUTS      = $(PNR_DIR)/3_scan_swap.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
-5_scan_stitch_INPUTS = $(PNR_DIR)/4_gplace.odb $(FLOW_DIR)/scan.tcl $(SDC_FILES)
+5_scan_stitch_INPUTS = $(PNR_DIR)/4_gplace.odb $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(SDC_FILES)
 6_place_INPUTS       = $(PNR_DIR)/5_scan_stitch.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
 7_cts_INPUTS         = $(PLACE_DIR)/6_place.odb $(FLOW_DIR)/clock.tcl $(SDC_FILES) $(LATE_COMMON)
 8_groute_INPUTS      = $(PNR_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON)
@@ -89,7 +89,7 @@ ECO_LEAF_DELAYS  ?=
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LEAF_DELAYS
 10_eco_SETTINGS = setup margin $(ECO_SETUP_MARGIN), hold margin $(ECO_HOLD_MARGIN), leaf delays $(or $(ECO_LEAF_DELAYS),none)
 
-.PHONY: floorplan pdn scan-swap gplace place cts groute route eco gds clock-report picture clock-picture check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan-swap gplace place cts groute route eco gds clock-report picture clock-picture spare-picture check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -205,13 +205,15 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/10_eco.odb $(PNR_DIR)/$(DESIGN).lyt $(FLOW_
 
 # Layout pictures of a stage, the placed one unless PICTURE_STAGE names another
 PICTURE_STAGE ?= 6_place
-$(PNR_DIR)/layout.png $(PNR_DIR)/clock.png: flow/picture.tcl FORCE
+$(PNR_DIR)/layout.png $(PNR_DIR)/clock.png $(PNR_DIR)/spares.png: flow/picture.tcl FORCE
 	@test -s $(PNR_DIR)/$(PICTURE_STAGE).def || { echo "picture: no layout $(PNR_DIR)/$(PICTURE_STAGE).def"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$@ \
-	  PICTURE_CLOCK=$(if $(filter clock.png,$(notdir $@)),1,0) $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
+	  PICTURE_CLOCK=$(if $(filter clock.png,$(notdir $@)),1,0) PICTURE_SPARES=$(if $(filter spares.png,$(notdir $@)),1,0) \
+	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl
 
 picture: $(PNR_DIR)/layout.png
 clock-picture: $(PNR_DIR)/clock.png
+spare-picture: $(PNR_DIR)/spares.png
 
 # Floorplan and scan targets
 CHECK_STAGE ?= 5_scan_stitch
@@ -222,6 +224,31 @@ check-floorplan:
 	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def \
 	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+# The spare checks, seen to fail on a copy of the checked stage with spare
+# faults planted, each of which must be reported
+SPARES_TEST_DIR ?= $(BUILD)/spares_test
+.PHONY: test-check-spares
+test-check-spares:
+	@test -s $(PNR_DIR)/$(CHECK_STAGE).def || { echo "test-check-spares: FAIL: no layout $(PNR_DIR)/$(CHECK_STAGE).def"; exit 1; }
+	@mkdir -p $(SPARES_TEST_DIR)
+	python3 scripts/plant_spare_faults.py $(PNR_DIR)/$(CHECK_STAGE).def $(PNR_DIR)/scan_chains.txt \
+	  $(SPARES_TEST_DIR)/bad.def $(SPARES_TEST_DIR)/bad_chains.txt $(SPARES_TEST_DIR)/expected.txt
+	@echo "test-check-spares: checking $(SPARES_TEST_DIR)/bad.def"
+	@if CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(SPARES_TEST_DIR)/bad.def CHECK_CHAINS=$(SPARES_TEST_DIR)/bad_chains.txt \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_TEST_DIR)/bad.out 2>&1; then \
+	  grep -E '^(PASS|FAIL|INFO)' $(SPARES_TEST_DIR)/bad.out; echo "test-check-spares: FAIL: the check passed the planted faults"; exit 1; \
+	fi
+	@grep -q '^check_floorplan: [0-9]* checks, [0-9]* failed' $(SPARES_TEST_DIR)/bad.out \
+	  || { tail -n 20 $(SPARES_TEST_DIR)/bad.out; echo "test-check-spares: FAIL: the check did not finish"; exit 1; }
+	@while read -r expected; do \
+	  grep -F "$$expected" $(SPARES_TEST_DIR)/bad.out \
+	    || { grep '^FAIL' $(SPARES_TEST_DIR)/bad.out; echo "test-check-spares: FAIL: not reported: $$expected"; exit 1; }; \
+	done < $(SPARES_TEST_DIR)/expected.txt
+	@echo "test-check-spares: PASS ($$(wc -l < $(SPARES_TEST_DIR)/expected.txt) planted faults reported)"
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -36,6 +36,22 @@ if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) eq "1"} {
   gui::set_heatmap Placement GridY 40
 }
 
+# Mark the spare cells over the picture
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) eq "1"} {
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 3
+      incr spares
+    }
+  }
+  if {$spares == 0} {
+    puts "picture: no spare cell in $::env(PICTURE_DEF)"
+    exit 1
+  }
+  puts "picture: $spares spare cells marked"
+}
+
 # Give the area, since a fresh offscreen window has no size of its own
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

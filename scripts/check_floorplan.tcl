@@ -18,6 +18,21 @@ set chain_count 16
 set chain_balance 0.05
 set signal_layers {met1 met2 met3 met4}
 set supply_layer met5
+set spare_mix {
+  inv inv_2 2  buf buf_4 1  nand2 nand2_2 2  nor2 nor2_2 2  nand3 nand3_2 1
+  a21oi a21oi_2 1  o21ai o21ai_2 1  a22oi a22oi_2 1  mux2 mux2_2 1  xor2 xor2_2 1
+  delay dlygate4sd3_1 2  diode diode_2 2  clockin clkinv_1 1  clockout clkinv_4 1
+  sdfrtp sdfrtp_1 2  sdfxtp sdfxtp_1 2  tie conb_1 1
+}
+set spare_group_size 24
+set spare_region_groups {port0 14 port1 14 port2 14 port3 14 regs 6 counters 2}
+set spare_group_range {64 76}
+set spare_flop_masters {sdfrtp_1 sdfxtp_1}
+set spare_keep_out 15.0
+set spare_reach_band 300.0
+set spare_reach_rows 700.0
+set eco_leaf_fanout 13
+set eco_leaf_reach 300.0
 
 set failures 0
 set checks 0
@@ -345,6 +360,9 @@ expect {$PDN_TOP_LAYER eq $supply_layer} "flow puts the grid's top on $PDN_TOP_L
 # Read the layer of every wire of the signal nets from the DEF
 set signal_wires 0
 set routed_wires 0
+set tie_statements [dict create]
+set tie_net ""
+puts "check_floorplan: reading the signal wires"
 set channel [open $::env(CHECK_DEF)]
 set in_nets 0
 while {[gets $channel line] >= 0} {
@@ -353,6 +371,15 @@ while {[gets $channel line] >= 0} {
   } elseif {[regexp {^END NETS} $line]} {
     set in_nets 0
   } elseif {$in_nets} {
+    # Keep the whole statement of each spare tie net for its own checks
+    set text [string trimleft $line]
+    if {[string index $text 0] eq "-"} {
+      set tie_net ""
+      regexp {^-\s+(spare_\S+_tie_lo)\s} $text -> tie_net
+    }
+    if {$tie_net ne ""} {
+      dict append tie_statements $tie_net " $text"
+    }
     # A via statement names its bottom layer, li1 at the cells' pins, and has no second point
     foreach {all layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)\s+(?:\([^)]*\)\s+\(|\([^)]*\)\s+RECT)} $line] {
       incr routed_wires
@@ -371,6 +398,452 @@ foreach net [$block getNets] {
   }
 }
 expect {$special_signal == 0} "only supply nets have special wires ($special_signal signal nets do)"
+
+# Spare cells
+puts "check_floorplan: reading the spare cells"
+set library sky130_fd_sc_hd__
+set wanted_cells [dict create]
+set spare_kinds {}
+foreach {kind cell count} $spare_mix {
+  if {$kind eq "tie"} {
+    dict set wanted_cells tie $library$cell
+  } else {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      dict set wanted_cells ${kind}_$copy $library$cell
+    }
+  }
+  lappend spare_kinds $kind
+}
+set spare_groups [dict create]
+set misnamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[regexp {^(spare_[a-z0-9]+_[0-9]{2})_(tie|[a-z0-9]+_[0-9]+)$} $name -> prefix suffix]} {
+    dict set spare_groups $prefix $suffix $inst
+  } elseif {[incr misnamed] <= 5} {
+    fail "spare $name is named spare_<region>_<group>_<kind>_<copy>"
+  }
+}
+expect {$misnamed == 0} "every spare is named by region, group, kind and copy ($misnamed are not)"
+
+# Group mix and centres
+array set region_groups {}
+array set region_kinds {}
+array set region_cells {}
+array set region_numbers {}
+set spare_cells 0
+set odd_mix 0
+set centres {}
+dict for {prefix cells} $spare_groups {
+  regexp {^spare_([a-z0-9]+)_([0-9]{2})$} $prefix -> region number
+  incr region_groups($region)
+  lappend region_numbers($region) [scan $number %d]
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {suffix inst} $cells {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr region_kinds($region,[regsub {_[0-9]+$} $suffix {}])
+    incr region_cells($region)
+    incr spare_cells
+  }
+  lappend centres $prefix [um [expr {$sum_x / [dict size $cells]}]] [um [expr {$sum_y / [dict size $cells]}]]
+  set found [dict map {suffix inst} $cells {[$inst getMaster] getName}]
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $wanted_cells]} {
+    set differences {}
+    dict for {suffix master} $wanted_cells {
+      if {![dict exists $found $suffix]} {
+        lappend differences "no $suffix"
+      } elseif {[dict get $found $suffix] ne $master} {
+        lappend differences "$suffix is [dict get $found $suffix]"
+      }
+    }
+    dict for {suffix master} $found {
+      if {![dict exists $wanted_cells $suffix]} {
+        lappend differences "extra $suffix"
+      }
+    }
+    if {[incr odd_mix] <= 5} {
+      fail "group $prefix holds the mix of $spare_group_size cells ([join $differences {, }])"
+    }
+  }
+}
+set group_total [dict size $spare_groups]
+expect {$odd_mix == 0} "every spare group holds the mix of $spare_group_size cells ($odd_mix of $group_total do not)"
+
+# Count by region and kind
+set columns [concat region groups $spare_kinds cells]
+set regions [lsort -unique [concat [dict keys $spare_region_groups] [array names region_groups]]]
+set widths [lmap column $columns {expr {max([string length $column], 4) + 2}}]
+lset widths 0 [expr {[tcl::mathfunc::max {*}[lmap region $regions {string length $region}]] + 2}]
+puts "INFO  spare cells by region and kind"
+puts "INFO  [string trimright [join [lmap column $columns width $widths {format %-${width}s $column}] {}]]"
+foreach region $regions {
+  set row [list $region [expr {[info exists region_groups($region)] ? $region_groups($region) : 0}]]
+  foreach kind $spare_kinds {
+    lappend row [expr {[info exists region_kinds($region,$kind)] ? $region_kinds($region,$kind) : 0}]
+  }
+  lappend row [expr {[info exists region_cells($region)] ? $region_cells($region) : 0}]
+  puts "INFO  [string trimright [join [lmap value $row width $widths {format %-${width}s $value}] {}]]"
+}
+foreach {region wanted} $spare_region_groups {
+  set count [expr {[info exists region_groups($region)] ? $region_groups($region) : 0}]
+  expect {$count >= $wanted} "region $region holds at least $wanted spare groups ($count)"
+  if {$count > 0} {
+    set numbers [lsort -integer $region_numbers($region)]
+    expect {[lindex $numbers 0] == 0 && [lindex $numbers end] == $count - 1} \
+      [format "region %s numbers its spare groups 00 to %02d without a gap (%s)" $region [expr {$count - 1}] \
+        [join [lmap number $numbers {format %02d $number}] { }]]
+  }
+}
+foreach region [array names region_groups] {
+  if {![dict exists $spare_region_groups $region]} {
+    fail "spare region $region is one of [dict keys $spare_region_groups]"
+  }
+}
+lassign $spare_group_range fewest most
+expect {$group_total >= $fewest && $group_total <= $most} "$group_total spare groups, between $fewest and $most"
+expect {$spare_cells == $group_total * $spare_group_size} "$spare_cells spare cells, $spare_group_size in each of the $group_total groups"
+
+# Keep-out around the SRAM rows
+set rows_box {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  if {$rows_box eq ""} {
+    set rows_box $corners
+  } else {
+    lassign $rows_box lx ly ux uy
+    set rows_box [list [expr {min($lx, [lindex $corners 0])}] [expr {min($ly, [lindex $corners 1])}] \
+      [expr {max($ux, [lindex $corners 2])}] [expr {max($uy, [lindex $corners 3])}]]
+  }
+}
+if {$rows_box eq ""} {
+  fail "the SRAM rows are found for the spare keep-out"
+  set rows_box {0 0 0 0}
+}
+lassign $rows_box rows_lx rows_ly rows_ux rows_uy
+set inside 0
+foreach {prefix x y} $centres {
+  set depth [expr {min($x - ($rows_lx - $spare_keep_out), ($rows_ux + $spare_keep_out) - $x, \
+    $y - ($rows_ly - $spare_keep_out), ($rows_uy + $spare_keep_out) - $y)}]
+  if {$depth > 0 && [incr inside] <= 5} {
+    fail [format "group %s at (%.1f, %.1f) stands outside the SRAM rows and %.0f um from them (%.1f um inside)" \
+      $prefix $x $y $spare_keep_out $depth]
+  }
+}
+expect {$inside == 0} [format "no spare group stands between the SRAM rows or within %.0f um of an SRAM (%d do)" $spare_keep_out $inside]
+
+# Spare flops
+# A spare flop is known by its name and by its clock pin on its own group's
+# tie net, so that a spare moved onto a clock is held to the scan chains.
+set spare_flops [dict create]
+dict for {prefix cells} $spare_groups {
+  dict for {suffix inst} $cells {
+    set clock_pin [$inst findITerm CLK]
+    if {[$inst findITerm SCD] ne "NULL" && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" \
+        && [[$clock_pin getNet] getName] eq "${prefix}_tie_lo"} {
+      dict set spare_flops [$inst getName] $inst
+    }
+  }
+}
+set other_masters 0
+dict for {name inst} $spare_flops {
+  set master [[$inst getMaster] getName]
+  if {[string range $master [string length $library] end] ni $spare_flop_masters && [incr other_masters] <= 5} {
+    fail "spare flop $name is one of $spare_flop_masters ($master)"
+  }
+}
+expect {$other_masters == 0} "[dict size $spare_flops] spare flops are the scan masters [join $spare_flop_masters { and }] ($other_masters are not)"
+
+# Distance from the registers to the groups
+set farthest {band 0.0 rows 0.0}
+set farthest_name {band "" rows ""}
+set beyond {band 0 rows 0}
+set counted {band 0 rows 0}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [dict exists $spare_flops [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set nearest 1e9
+  foreach {prefix group_x group_y} $centres {
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set place [expr {$x > $rows_lx && $x < $rows_ux && $y > $rows_ly && $y < $rows_uy ? "rows" : "band"}]
+  dict incr counted $place
+  if {$nearest > [dict get $farthest $place]} {
+    dict set farthest $place $nearest
+    dict set farthest_name $place [$inst getName]
+  }
+  if {$nearest > ($place eq "rows" ? $spare_reach_rows : $spare_reach_band)} {
+    dict incr beyond $place
+  }
+}
+foreach place {band rows} bound [list $spare_reach_band $spare_reach_rows] title {"in the bands and side strips" "between the SRAM rows"} {
+  expect {[dict get $beyond $place] == 0} [format "the %d registers %s lie within %.0f um of a spare group (%d do not, farthest %.0f um, %s)" \
+    [dict get $counted $place] $title $bound [dict get $beyond $place] [dict get $farthest $place] [dict get $farthest_name $place]]
+}
+
+# Tie nets and open outputs
+proc unloaded {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+set untied 0
+set undriven 0
+set loaded 0
+set foreign 0
+set tie_pins [dict create]
+dict for {prefix cells} $spare_groups {
+  set net [$block findNet ${prefix}_tie_lo]
+  set group_pins {}
+  if {![dict exists $cells tie] || $net eq "NULL"} {
+    if {[incr undriven] <= 5} {
+      fail "group $prefix has its tie cell and tie net ${prefix}_tie_lo"
+    }
+    continue
+  }
+  set tie [dict get $cells tie]
+  set tie_low [$tie findITerm LO]
+  set tie_high [$tie findITerm HI]
+  if {$tie_low eq "NULL" || [$tie_low getNet] ne $net} {
+    if {[incr undriven] <= 5} {
+      fail "${prefix}_tie_lo is driven by LO of [$tie getName]"
+    }
+  } else {
+    lappend group_pins $tie_low
+  }
+  if {$tie_high ne "NULL" && ![unloaded $tie_high] && [incr loaded] <= 5} {
+    fail "[$tie getName] HI is left open (on [[$tie_high getNet] getName])"
+  }
+  dict for {suffix inst} $cells {
+    if {$suffix eq "tie"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {[$iterm getNet] ne $net} {
+          set other [expr {[$iterm getNet] eq "NULL" ? "open" : "on [[$iterm getNet] getName]"}]
+          if {[incr untied] <= 5} {
+            fail "[$inst getName] [$mterm getName] is on ${prefix}_tie_lo ($other)"
+          }
+        } else {
+          lappend group_pins $iterm
+        }
+      } elseif {![unloaded $iterm] && [incr loaded] <= 5} {
+        fail "[$inst getName] [$mterm getName] is left open (on [[$iterm getNet] getName])"
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $group_pins && [incr foreign] <= 5} {
+      fail "${prefix}_tie_lo holds only its group's pins ([[$iterm getInst] getName] [[$iterm getMTerm] getName])"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[incr foreign] <= 5} {
+      fail "${prefix}_tie_lo holds only its group's pins (port [$bterm getName])"
+    }
+  }
+  dict set tie_pins $prefix $group_pins
+}
+expect {$undriven == 0} "every tie net is driven by its group's [dict get $wanted_cells tie] LO ($undriven are not)"
+expect {$untied == 0} "every spare input is on its group's tie net ($untied are not)"
+expect {$foreign == 0} "the tie nets hold their groups' pins alone ($foreign other pins)"
+expect {$loaded == 0} "every spare output and tie HI is left open ($loaded are loaded)"
+
+# Routing of the tie nets
+# A via statement names its bottom layer, so the mcon access via of a pin
+# reads as li1 and is allowed. A wire or patch on li1 is a base-layer shape
+# that a metal-only change could not remove.
+proc read_routing {statement} {
+  set tech [$::block getTech]
+  set scale [expr {double([$tech getDbUnitsPerMicron]) / [$::block getDefUnits]}]
+  set wires {}
+  set vias {}
+  set patches {}
+  set unread {}
+  set layer ""
+  set routing 0
+  set tokens [regexp -all -inline {[()]|[^\s()]+} $statement]
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    set token [lindex $tokens $index]
+    if {$token eq "+"} {
+      set keyword [lindex $tokens [incr index]]
+      if {$keyword in {ROUTED FIXED COVER NOSHIELD}} {
+        set routing 1
+        set layer [lindex $tokens [incr index]]
+        set points {}
+      } elseif {$routing && $keyword eq "SHAPE"} {
+        incr index
+      } else {
+        set routing 0
+      }
+    } elseif {!$routing} {
+      continue
+    } elseif {$token eq "NEW"} {
+      set layer [lindex $tokens [incr index]]
+      set points {}
+    } elseif {$token eq "("} {
+      set end [lsearch -exact -start $index $tokens ")"]
+      set values [lrange $tokens $index+1 $end-1]
+      set index $end
+      lassign [expr {[llength $points] ? [lrange $points end-1 end] : {0 0}}] last_x last_y
+      lassign $values x y
+      set x [expr {$x eq "*" ? $last_x : round($x * $scale)}]
+      set y [expr {$y eq "*" ? $last_y : round($y * $scale)}]
+      if {[llength $points]} {
+        lappend wires [list $layer $last_x $last_y $x $y]
+      }
+      lappend points $x $y
+    } elseif {$token eq "RECT"} {
+      set end [lsearch -exact -start $index $tokens ")"]
+      lassign [lrange $tokens $index+2 $end-1] left bottom right top
+      lassign [lrange $points end-1 end] x y
+      lappend patches [list $layer [expr {$x + round($left * $scale)}] [expr {$y + round($bottom * $scale)}] \
+        [expr {$x + round($right * $scale)}] [expr {$y + round($top * $scale)}]]
+      set index $end
+    } elseif {$token eq ";"} {
+      set routing 0
+    } elseif {$token in {MASK STYLE TAPERRULE}} {
+      incr index
+    } elseif {$token eq "TAPER"} {
+      continue
+    } else {
+      set via [$tech findVia $token]
+      if {$via eq "NULL"} {
+        set via [$::block findVia $token]
+      }
+      if {$via eq "NULL" || [llength $points] < 2} {
+        lappend unread $token
+        continue
+      }
+      lappend vias [list {*}[lrange $points end-1 end] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+  }
+  return [list $wires $vias $patches $unread]
+}
+
+# A pin is reached by a via with either layer on the layer of a pin shape and
+# its origin inside that shape, or by a wire that crosses the shape.
+proc pin_reached {iterm wires vias} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set origin_x [[$inst getBBox] xMin]
+  set origin_y [[$inst getBBox] yMin]
+  set orient [$inst getOrient]
+  foreach pin [[$iterm getMTerm] getMPins] {
+    foreach shape [$pin getGeometry] {
+      set layer [[$shape getTechLayer] getName]
+      set lx [$shape xMin]
+      set ly [$shape yMin]
+      set ux [$shape xMax]
+      set uy [$shape yMax]
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $uy}] [expr {$height - $ly}]] ly uy
+      }
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $ux}] [expr {$width - $lx}]] lx ux
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        return 0
+      }
+      set lx [expr {$origin_x + $lx}]
+      set ux [expr {$origin_x + $ux}]
+      set ly [expr {$origin_y + $ly}]
+      set uy [expr {$origin_y + $uy}]
+      foreach via $vias {
+        lassign $via x y bottom top
+        if {$layer in [list $bottom $top] && $x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+          return 1
+        }
+      }
+      foreach wire $wires {
+        lassign $wire wire_layer x1 y1 x2 y2
+        if {$wire_layer eq $layer && min($x1, $x2) <= $ux && max($x1, $x2) >= $lx && min($y1, $y2) <= $uy && max($y1, $y2) >= $ly} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set via_layers [concat li1 [lrange $signal_layers 0 end-1]]
+if {$routed_wires == 0} {
+  if {[regexp {(9_route|10_eco)\.def$} $::env(CHECK_DEF)]} {
+    fail "the routed layout $::env(CHECK_DEF) has wires"
+  }
+  puts "INFO  no routing in this layout, so the tie nets' routing is left to the routed stage"
+} else {
+  puts "check_floorplan: reading the routing of [dict size $tie_statements] tie nets"
+  set unrouted 0
+  set unread 0
+  set li1_shapes 0
+  set other_shapes 0
+  set unreached 0
+  dict for {prefix group_pins} $tie_pins {
+    set net ${prefix}_tie_lo
+    if {![dict exists $tie_statements $net]} {
+      set statement ""
+    } else {
+      set statement [dict get $tie_statements $net]
+    }
+    lassign [read_routing $statement] wires vias patches tokens
+    if {[llength $tokens] > 0} {
+      incr unread
+      fail "the routing of $net is read ([llength $tokens] unknown words, such as [lindex $tokens 0])"
+    }
+    if {[llength $wires] + [llength $vias] == 0} {
+      if {[incr unrouted] <= 5} {
+        fail "$net is routed"
+      }
+      continue
+    }
+    foreach shape [concat $wires $patches] {
+      set layer [lindex $shape 0]
+      if {$layer eq "li1"} {
+        if {[incr li1_shapes] <= 5} {
+          fail "$net has no li1 wire ([lrange $shape 1 end])"
+        }
+      } elseif {$layer ni $signal_layers && [incr other_shapes] <= 5} {
+        fail "$net has wires on $signal_layers alone ($layer)"
+      }
+    }
+    foreach via $vias {
+      if {[lindex $via 2] ni $via_layers && [incr other_shapes] <= 5} {
+        fail "$net has vias below [lindex $signal_layers end] alone ([lindex $via 2] at [lrange $via 0 1])"
+      }
+    }
+    foreach iterm $group_pins {
+      if {![pin_reached $iterm $wires $vias] && [incr unreached] <= 5} {
+        fail "$net reaches [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set ties [dict size $tie_pins]
+  expect {$unread == 0} "the routing of every tie net is read ($unread are not)"
+  expect {$unrouted == 0} "the $ties tie nets are routed ($unrouted are not)"
+  expect {$li1_shapes == 0} "no tie net has an li1 wire ($li1_shapes found)"
+  expect {$other_shapes == 0} "the tie nets use $signal_layers and the vias between li1 and [lindex $signal_layers end] alone ($other_shapes other shapes)"
+  expect {$unreached == 0} "the tie nets reach every pin of theirs ($unreached are not reached)"
+}
 
 # Scan chains
 proc register_of {iterm} {
@@ -604,11 +1077,61 @@ foreach line $lines {
   }
   expect {$gate ne "" && [string match *and* [[$gate getMaster] getName]] && $gate in $test_mode_loads} "chain $index ends through an AND with test_mode on scan_out\[$index\]"
 }
-expect {$listed == $registers} "chains hold every scan register once ($listed of $registers)"
+set chain_registers [expr {$registers - [dict size $spare_flops]}]
+expect {$listed == $chain_registers} "chains hold every scan register once ($listed of $chain_registers, [dict size $spare_flops] spare flops left out)"
 foreach clock [array names lengths] {
   set longest [tcl::mathfunc::max {*}$lengths($clock)]
   set shortest [tcl::mathfunc::min {*}$lengths($clock)]
   expect {($longest - $shortest) <= $chain_balance * $longest} "chains on $clock are balanced within [expr {round($chain_balance * 100)}] % ($shortest to $longest)"
+}
+set listed_spares 0
+foreach line $lines {
+  foreach name [lrange $line 3 end] {
+    if {[string match spare_* $name] && [incr listed_spares] <= 5} {
+      fail "spare $name is in no scan chain (chain [lindex $line 0])"
+    }
+  }
+}
+expect {$listed_spares == 0} "no spare is in a scan chain ($listed_spares are)"
+
+# Clock leaves for an ECO register near each group
+# An ECO register takes its clock through its group's own inverter pair from
+# a leaf inverter of core_clk that drives fewer than 13 sinks.
+if {$routed_wires > 0 && [llength $centres] > 0} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_leaf_[0-9]+(_t[0-9]+)?$} [$inst getName]]} {
+      continue
+    }
+    set output [single_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks [llength [lmap load [load_objects [$output getNet]] {expr {[string match *ITerm* $load] ? $load : [continue]}}]]
+    if {$sinks < $eco_leaf_fanout} {
+      set box [$inst getBBox]
+      lappend taps [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  set farthest_tap 0.0
+  set farthest_group ""
+  foreach {prefix x y} $centres {
+    set nearest 1e9
+    set nearest_name ""
+    foreach {name tap_x tap_y} $taps {
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_name $name
+      }
+    }
+    if {$nearest > $farthest_tap} {
+      set farthest_tap $nearest
+      set farthest_group "$prefix to $nearest_name"
+    }
+  }
+  expect {[llength $taps] > 0 && $farthest_tap <= $eco_leaf_reach} [format "every spare group has a leaf with fewer than %d sinks within %.0f um ([expr {[llength $taps] / 3}] leaves, farthest %.0f um, %s)" \
+    $eco_leaf_fanout $eco_leaf_reach $farthest_tap $farthest_group]
 }
 
 finish

@@ -69,6 +69,7 @@ early_job=$!
 ( after global_placement scan_flush make --no-print-directory scan-flush ) &
 scan_job=$!
 after global_placement floorplan_targets make --no-print-directory check-floorplan CHECK_STAGE=5_scan_stitch
+after global_placement spares_bad_input make --no-print-directory test-check-spares CHECK_STAGE=5_scan_stitch
 after global_placement outline make --no-print-directory check-outline OUTLINE_DEF="$build/pnr/5_scan_stitch.def"
 after global_placement outline_bad_input make --no-print-directory test-check-outline OUTLINE_DEF="$build/pnr/5_scan_stitch.def"
 after global_placement banned_cells_placed make --no-print-directory check-cells NETLIST="$build/pnr/5_scan_stitch.v" DEF="$build/pnr/5_scan_stitch.def"

@@ -36,8 +36,32 @@ proc check_flow_state {legal} {
       }
     }
     unsuppress_message STA 3442
-    if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+    if {![check_setup -verbose -no_output_delay -multiple_clock -loops -generated_clocks]} {
       lappend failures "mode $mode: check_setup warns, see the log"
+    }
+
+    # List unclocked registers, but keep the spare flops
+    # A spare flop's clock pin is tied low on its group's own tie net until
+    # an ECO connects it.
+    sta::redirect_string_begin
+    check_setup -verbose -no_clock
+    set listing [sta::redirect_string_end]
+    set spares 0
+    foreach line [split $listing "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Warning:*" $name]} {
+        continue
+      }
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" \
+          && [regexp {^spare_.*_tie_lo$} [[$iterm getNet] getName]] && [string match spare_* [[$iterm getInst] getName]]} {
+        incr spares
+      } else {
+        lappend failures "mode $mode: unclocked register pin $name"
+      }
+    }
+    if {$spares > 0} {
+      progress "mode $mode: $spares spare flop clock pins tied low"
     }
 
     # List unconstrained endpoints, but keep those with a required time

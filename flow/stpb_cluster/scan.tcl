@@ -241,5 +241,8 @@ progress "chains listed in $RESULTS_DIR/scan_chains.txt"
 global_placement -incremental -density $PLACE_DENSITY
 progress "incremental global placement done"
 
+# Add the spare cells, out of the chains
+source [file dirname [info script]]/spares.tcl
+
 check_flow_state 0
 save_stage
