@@ -63,7 +63,7 @@ export PLACE_DIR
 6_place_INPUTS       = $(PNR_DIR)/5_scan_stitch.odb $(FLOW_DIR)/place.tcl $(SDC_FILES)
 7_cts_INPUTS         = $(PLACE_DIR)/6_place.odb $(FLOW_DIR)/clock.tcl $(SDC_FILES) $(LATE_COMMON)
 8_groute_INPUTS      = $(PNR_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON)
-9_route_INPUTS       = $(PNR_DIR)/8_groute.odb $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON) $(LIB_DIR)/approved.txt
+9_route_INPUTS       = $(PNR_DIR)/8_groute.odb $(REPORTS_DIR)/8_groute.overflow $(FLOW_DIR)/route.tcl $(SDC_FILES) $(LATE_COMMON) $(LIB_DIR)/approved.txt
 10_eco_INPUTS        = $(PNR_DIR)/9_route.odb $(call stage_spefs,9_route) $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(LATE_COMMON) \
                        $(LIB_DIR)/approved.txt $(ECO_LEAF_DELAYS)
 
@@ -108,7 +108,7 @@ gds: $(PNR_DIR)/$(DESIGN).gds $(REPORTS_DIR)/9_route.slack $(REPORTS_DIR)/10_eco
 # A stage reruns only when the checksum of its inputs changes: the sum file is
 # rewritten, and so dated anew, only when its content differs.
 define stage_rules
-$(PNR_DIR)/$(1).sum: FORCE $(filter %.odb %.spef,$($(1)_INPUTS))
+$(PNR_DIR)/$(1).sum: FORCE $(filter %.odb %.spef %.overflow,$($(1)_INPUTS))
 	@mkdir -p $(PNR_DIR)
 	@for input in $$($(1)_INPUTS) $(FLOW_COMMON) $(DESIGN_VIEWS); do \
 	  test -s $$$$input || { echo "$(1): missing input $$$$input" >&2; exit 1; }; \
@@ -170,6 +170,16 @@ endef
 $(eval $(call timing_rules,9_route))
 $(eval $(call timing_rules,10_eco,9_route))
 
+# Global-route overflow, read from the router's own log
+# Detailed routing starts only from a global route whose overflow was read
+# and is zero.
+ROUTE_OVERFLOW = tools/route_overflow.tcl
+$(REPORTS_DIR)/8_groute.overflow: $(PNR_DIR)/8_groute.odb $(ROUTE_OVERFLOW)
+	@mkdir -p $(REPORTS_DIR)
+	@tclsh $(ROUTE_OVERFLOW) $(PNR_DIR)/8_groute.log > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "== 8_groute: global route $$(cat $@), read from $(PNR_DIR)/8_groute.log"
+
 # Clock insertion at the three corners, one session each
 CLOCK_STAGE   ?= 10_eco
 CLOCK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -224,9 +234,6 @@ check-floorplan:
 	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def \
 	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
-
-clean-pnr:
-	rm -rf $(PNR_DIR)
 
 # The spare checks, seen to fail on a copy of the checked stage with spare
 # faults planted, each of which must be reported

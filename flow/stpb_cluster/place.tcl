@@ -13,13 +13,15 @@ if {$stage eq "4_gplace"} {
   read_constraints func $SDC_FUNC
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-  # Pad the tag maps' registers by a site on each side
+  # Pad the tag maps' and the receive logs' registers by a site on each side
   # Their table, request queue and split registers are the densest pin
   # clusters of each port; without the padding the global route kept three
-  # to five gcells one met1 track over there.
-  set padded [get_cells -quiet {u_port*.u_tagmap.*}]
+  # to five gcells one met1 track over there. With the spares and the fuller
+  # clock gates of release 1.2 the receive logs' registers, read through
+  # a22oi muxes, left one or two met1 edges over in the same way.
+  set padded [get_cells -quiet {u_port*.u_tagmap.* u_port*.u_sata_rx.g_log*}]
   set_placement_padding -instances $padded -left 1 -right 1
-  progress "[llength $padded] tag map cells padded by a site on each side"
+  progress "[llength $padded] tag map and receive log cells padded by a site on each side"
 
   # Place the cells
   global_placement -timing_driven -density $PLACE_DENSITY -routability_target_rc_metric $PLACE_ROUTABILITY_TARGET

@@ -15,6 +15,20 @@ if {$stage eq "9_route"} {
   set ::clock_tree_built 1
   read_constraints func $SDC_FUNC
 
+  # Start only from a global route without overflow
+  set overflow_file $REPORTS_DIR/8_groute.overflow
+  require_files "global-route overflow" [list $overflow_file]
+  set channel [open $overflow_file]
+  set overflow_line [string trim [read $channel]]
+  close $channel
+  if {![regexp {^overflow (\d+)$} $overflow_line -> overflow]} {
+    error "route: cannot read the global-route overflow from $overflow_file"
+  }
+  if {$overflow != 0} {
+    error "route: global route left an overflow of $overflow"
+  }
+  progress "global route without overflow"
+
   # Route on the tracks along the global routes
   # The time limit stops a route that does not converge, with its violations
   # left in the report.
@@ -85,9 +99,12 @@ read_constraints func $SDC_FUNC
 # quarter of its tracks. In the bands the overflow is horizontal, on met1
 # and met3 together across each port's tag map, while the vertical layers
 # carry a quarter of their tracks or less. met3 holds no cell pins and no
-# rails there, so it keeps no reserve. met1 keeps its cut for pin access.
+# rails there, so it keeps no reserve. met1 keeps a cut for pin access, of
+# 0.40: at 0.45 the route ended with one to seven met1 edges one track over,
+# each with free tracks left, and detailed routing of a layout routed at 0.40
+# still ended without violations.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.40
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
@@ -101,20 +118,51 @@ file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 progress "global route done"
 
-# Count the congested gcells of a report
-# The router writes the report only while gcells stay over capacity, so a
-# route that returns without one has none.
-proc congested_gcells {file} {
-  if {![file exists $file]} {
+# Spread the cells under the gcell edges that the route leaves over capacity
+# The router ends its rounds once every edge over its cut capacity still has
+# free tracks, and in release 1.2 it left two to four met1 edges one track
+# over, each where the pins of a register cluster crowd. Those cells get as
+# many sites of padding on each side as the round's number for one
+# legalization, and the moved cells are routed again, up to five times. The
+# padding is taken off again, since the ECO stage's legalization checks it.
+# The report exists only while edges stay over.
+proc relieve_congestion {report round} {
+  if {![file exists $report]} {
     return 0
   }
-  set channel [open $file]
-  set count [regexp -all -line {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} [read $channel]]
+  set channel [open $report]
+  set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]]
   close $channel
-  return $count
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin 6.9
+  set cells {}
+  foreach {- x1 y1 x2 y2} $boxes {
+    set lx [expr {round(($x1 - $margin) * $dbu)}]
+    set ly [expr {round(($y1 - $margin) * $dbu)}]
+    set ux [expr {round(($x2 + $margin) * $dbu)}]
+    set uy [expr {round(($y2 + $margin) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy
+          && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+        lappend cells $inst
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  set_placement_padding -instances [lsort -unique $cells] -left $round -right $round
+  legalize_placement
+  set_placement_padding -instances [lsort -unique $cells] -left 0 -right 0
+  file delete $report
+  global_route -end_incremental -allow_congestion -verbose
+  progress "round $round: [llength [lsort -unique $cells]] cells under [expr {[llength $boxes] / 5}] edges over capacity padded and routed again"
+  return 1
 }
-set first_overflow [congested_gcells $congestion]
-file delete $congestion
+for {set round 1} {$round <= 5 && [relieve_congestion $congestion $round]} {incr round} {}
 
 # Protect long wires into gates with diodes
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
@@ -127,13 +175,14 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 legalize_placement
-global_route -end_incremental -allow_congestion
+# Print the congestion table of the updated routes, from which make reads the overflow
+global_route -end_incremental -allow_congestion -verbose
 progress "timing repaired on the global routes"
+for {set round 1} {$round <= 5 && [relieve_congestion $congestion $round]} {incr round} {}
 
-# Count overflow and antenna faults
-set overflow [congested_gcells $congestion]
+# Count antenna faults
 set antenna_nets [check_antennas -report_file $REPORTS_DIR/8_groute.antenna.rpt]
-progress "$overflow congested gcells ($first_overflow after the first route), $antenna_nets antenna faults"
+progress "$antenna_nets antenna faults"
 
 # Report, check and save
 estimate_parasitics -global_routing
@@ -141,7 +190,6 @@ report_corner_slack "repaired"
 report_stage_figures
 check_flow_state 1
 set channel [open $REPORTS_DIR/8_groute.route w]
-puts $channel "overflow $overflow"
 puts $channel "antenna $antenna_nets"
 puts $channel "setup [format %.3f [worst_slack -max -scene $SLOW_CORNER]]"
 close $channel
