@@ -279,14 +279,26 @@ depth, and every sink of a kind sits at the same depth:
 * Each group has a tip inverter for every four leaf inverters of up to 13
   sinks, usually one. The sinks of a leaf are clock gates and the pairs
   below, and each SRAM clock pin has a leaf of its own beside it.
-* A clock gate (sdlclkp_4) drives at most 9 registers within 80 um, with no
-  buffer after it, because at tt its output slew reaches the 150 ps bar near
-  47 fF.
-* Registers without a gate are clocked, in groups of up to 9 within 80 um,
+* A clock gate (sdlclkp_4) drives at most 9 registers and an estimated
+  27 fF, with no buffer after it. At tt its output slew reaches the 150 ps
+  bar near 47 fF, and at ss gates filled to 40 fF or 30 fF took 0.45 to
+  0.50 ns, which put the latest register of trial layouts over the 3.5 ns
+  cap.
+* Registers without a gate are clocked, in groups cut by the same rule,
   through a pair of inverters (clkinv_1 then clkinv_4) whose delay matches a
   gate's, so that a port register without an enable is not a gate delay
   early. The SRAM clock pins have no gate, so they see the clock about
   0.4 ns before the registers, which gives the SRAM read half-cycle that time.
+
+The estimated load of a group is its pins' capacitance plus 0.2 fF/um of
+wire over its half perimeter, lengthened by 0.6 + 0.4 sqrt(n/3) for n pins
+above three. Groups are formed greedily: each starts from the pin farthest
+from the centre of those left and takes the pin nearest its own centre while
+both bounds hold. Release 1.1 halved each gate's registers until a group held
+9 within 80 um, which left 4.7 registers a gate and copy on average (4,646
+gates and 620 pairs). The gates' own power then was a third of the clock
+network's, and the leaves that fed their clock pins another third. The
+greedy cut fills each gate up to its load instead.
 
 The budget below is derived from the ss Liberty tables, with the slew carried
 from stage to stage, and from the flow's layer RC (met3 0.215 fF/um, met4
@@ -328,10 +340,18 @@ whose registers see the clock more than 0.15 ns before the mean of all
 registers is made one size smaller (clkinv_4, then clkinv_2) while its output
 slew at ss stays under 0.3 ns, which delays its own registers. A tip or leaf
 whose latest register lies more than 0.3 ns after the mean shares its loads
-with a second cell of its size on the same net. The trunk nets (spine,
-channel, gap and band arms), the levels below them and the tips have double
-spacing on met3 and met4, since on the kit's extraction much of their load
-is coupling to their neighbours.
+with a twin of its size on the same net.
+
+Every node has a load budget: a band arm drives its quarter's root and at
+most one twin, an H-tree node two halves and at most one twin, a tip at most
+four leaves and a leaf at most 13 sinks. A twin that would take its driver
+over budget splits the driver first, one level up at most, and no twin is
+hung on the trunk above the band arms. The clock stage stops with an error
+when any node drives more than its budget. In release 1.1 the twins of two
+rounds hung on one sixteenth-level node, which then drove six tips with
+0.47 ns of slew at ss, and the port registers below it came 0.2 ns late.
+Splitting full drivers in turn up to the band arms loaded whole quarters
+instead, and in a trial layout the latest register came 0.09 ns later.
 
 The cfg_clk tree has an inverter at its pin, leaf inverters over its gates
 and pairs, and pairs of clkinv_2 at the pin that delay it to about 0.25 ns

@@ -1,19 +1,6 @@
 # Clock tree procedures
 
-proc micron {value} {
-  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-proc location_of {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
+source [file dirname [info script]]/location.tcl
 
 proc clock_loads {net} {
   set loads {}
@@ -56,37 +43,6 @@ proc move_loads {iterms net} {
     $iterm disconnect
     $iterm connect $net
   }
-}
-
-# Splits located items {x y object} into groups of at most max_count items
-# whose spread (width plus height) is at most max_span um, by halving the
-# longer side of the spread, so that each group stays compact.
-proc split_by_location {items max_count max_span} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set size [llength $items]
-  if {$size <= 1 || ($size <= $max_count && $width + $height <= $max_span)} {
-    return [list $items]
-  }
-  set count [expr {max(2, int(ceil(double($size) / $max_count)))}]
-  set first_count [expr {$count / 2}]
-  set first_size [expr {int(ceil(double($size) * $first_count / $count))}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-  return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$first_size - 1}]] $max_count $max_span] \
-    [split_by_location [lrange $sorted $first_size end] $max_count $max_span]]
-}
-
-proc centroid {items} {
-  set x 0.0
-  set y 0.0
-  foreach item $items {
-    set x [expr {$x + [lindex $item 0]}]
-    set y [expr {$y + [lindex $item 1]}]
-  }
-  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
 # Late arrivals of the clock at the clock pins of its edge-triggered
@@ -182,10 +138,10 @@ proc build_h_tree {sinks feed prefix levels master} {
 }
 
 # Clocks registers that have no gate of their own through a pair of
-# inverters, compact groups of up to max_count, so that they see the clock
+# inverters, in groups of up to max_count and max_load pF, so that they see the clock
 # about as late as the registers behind a gate. Returns the input pins of
 # the pairs, which take the registers' place on the net.
-proc add_stand_ins {net prefix max_count max_span first_master second_master} {
+proc add_stand_ins {net prefix max_count max_load first_master second_master} {
   set registers {}
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
@@ -196,7 +152,7 @@ proc add_stand_ins {net prefix max_count max_span first_master second_master} {
   }
   set inputs {}
   set index 0
-  foreach group [split_by_location $registers $max_count $max_span] {
+  foreach group [cluster_by_load $registers $max_count $max_load] {
     lassign [centroid $group] x y
     set second [add_clock_buffer ${prefix}_${index}_second $second_master $x $y]
     move_loads [lmap item $group {lindex $item 2}] [clock_output $second]
@@ -332,3 +288,211 @@ proc port_register_clock_pins {clock} {
   return [dict values $found]
 }
 
+
+proc clock_tips {block} {
+  return [lmap inst [$block getInsts] {expr {[string match clock_tip_* [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Loads that a tree cell may drive: an H-tree and a twin for a band arm, two
+# halves and a twin for an H-tree node, four leaves for a tip. The trunk
+# above the band arms takes no twin.
+proc tree_budget {inst} {
+  switch -glob -- [$inst getName] {
+    clock_band_* { return 2 }
+    clock_h_* { return 3 }
+    clock_tip_* { return 4 }
+    clock_leaf_* { return 13 }
+    default { return 0 }
+  }
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Adds a twin of a tree cell on its input net and moves to it the loads on
+# the far side of a cut across the longer side of their spread. A driver
+# without room for the twin is split first while levels are left, and a
+# twin that would load the trunk is not made. Returns the twin, or an empty
+# string.
+proc split_tree_cell {inst {levels 1}} {
+  set feed [[$inst findITerm A] getNet]
+  set driver [net_driver_inst $feed]
+  if {$driver eq "" || [tree_budget $driver] == 0} {
+    return ""
+  }
+  if {[llength [clock_loads $feed]] + 1 > [tree_budget $driver]} {
+    if {$levels == 0 || [split_tree_cell $driver [expr {$levels - 1}]] eq ""} {
+      return ""
+    }
+    set feed [[$inst findITerm A] getNet]
+  }
+  set located [lmap iterm [clock_loads [clock_output $inst]] {concat [location_of $iterm] [list $iterm]}]
+  if {[llength $located] < 2} {
+    return ""
+  }
+  lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
+  lassign [centroid $moved] x y
+  set twin [add_clock_stage [$inst getName]_t[incr ::tree_twins] [[$inst getMaster] getName] $x $y $feed]
+  move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
+  lassign [centroid $kept] x y
+  $inst setLocation [expr {[micron $x] - [[$inst getMaster] getWidth] / 2}] [micron $y]
+  if {[regexp {^clock_(h|tip)_} [$twin getName]] && [[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
+    assign_ndr -ndr clock_trunk -net [[clock_output $twin] getName]
+  }
+  return $twin
+}
+
+# Splits every H-tree node and tip that drives more than its budget
+proc enforce_tree_budgets {block} {
+  set split 0
+  foreach inst [$block getInsts] {
+    while {[tree_budget $inst] > 0 && [regexp {^clock_(h|tip)_} [$inst getName]] \
+        && [llength [clock_loads [clock_output $inst]]] > [tree_budget $inst]} {
+      if {[split_tree_cell $inst] eq ""} {
+        break
+      }
+      incr split
+    }
+  }
+  return $split
+}
+
+# Counts the H-tree nodes, tips and leaves by the number of loads they drive
+proc tree_load_summary {block} {
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_(h|tip|leaf)_} [$inst getName]] && ![string match clock_cfg_* [$inst getName]]} {
+      set kind [lindex [split [$inst getName] _] 1]
+      dict incr counts "$kind [llength [clock_loads [clock_output $inst]]]"
+    }
+  }
+  return [join [lmap key [lsort -dictionary [dict keys $counts]] {format "%s: %d" $key [dict get $counts $key]}] ", "]
+}
+
+# Estimated load in pF of a group of located pins {x y iterm}: the pins'
+# capacitance and a wire of the group's half perimeter, lengthened for the
+# branches that more than three pins need
+proc estimated_load {items} {
+  set load 0.0
+  foreach item $items {
+    set load [expr {$load + [pin_capacitance [lindex $item 2]]}]
+  }
+  set count [llength $items]
+  if {$count < 2} {
+    return [expr {$load + $::clock_wire_cap * 5.0}]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set factor [expr {$count <= 3 ? 1.0 : 0.6 + 0.4 * sqrt($count / 3.0)}]
+  return [expr {$load + $::clock_wire_cap * $span * $factor}]
+}
+
+proc pin_capacitance {iterm} {
+  if {[string is double -strict $iterm]} {
+    return $iterm
+  }
+  if {[string match *MTerm* $iterm]} {
+    set pin [lindex [get_lib_pins -quiet */[[$iterm getMaster] getName]/[$iterm getName]] 0]
+    return [expr {$pin eq "" ? 0.0025 : [get_property $pin capacitance]}]
+  }
+  set master [[$iterm getInst] getMaster]
+  set key "[$master getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::pin_capacitances($key)]} {
+    set pin [lindex [get_lib_pins -quiet */$key] 0]
+    set ::pin_capacitances($key) [expr {$pin eq "" ? 0.0025 : [get_property $pin capacitance]}]
+  }
+  return $::pin_capacitances($key)
+}
+
+# Groups located pins {x y iterm} so that each group holds at most max_count
+# pins and an estimated load of at most max_load pF. Each group starts from
+# the pin farthest from the centre of those left and takes the pin nearest
+# its own centre while both bounds hold. Large sets are first cut by count,
+# to keep the search short.
+proc cluster_by_load {items max_count max_load} {
+  if {[llength $items] > 200} {
+    set groups {}
+    foreach part [split_by_location $items 200 1e9] {
+      lappend groups {*}[cluster_by_load $part $max_count $max_load]
+    }
+    return $groups
+  }
+  set groups {}
+  set left $items
+  while {[llength $left]} {
+    lassign [centroid $left] cx cy
+    set seed 0
+    set best -1.0
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
+      if {$distance > $best} {
+        set best $distance
+        set seed $index
+      }
+      incr index
+    }
+    set group [list [lindex $left $seed]]
+    set left [lreplace $left $seed $seed]
+    while {[llength $group] < $max_count && [llength $left]} {
+      lassign [centroid $group] gx gy
+      set nearest 0
+      set best 1e9
+      set index 0
+      foreach item $left {
+        set distance [expr {abs([lindex $item 0] - $gx) + abs([lindex $item 1] - $gy)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      if {[estimated_load [concat $group [list [lindex $left $nearest]]]] > $max_load} {
+        break
+      }
+      lappend group [lindex $left $nearest]
+      set left [lreplace $left $nearest $nearest]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+
+# Tree cells that drive more than their budget, as {name loads budget}
+proc tree_budget_faults {block} {
+  set faults {}
+  foreach inst [$block getInsts] {
+    set budget [tree_budget $inst]
+    if {$budget == 0 || [string match clock_cfg_* [$inst getName]]} {
+      continue
+    }
+    set loads [llength [clock_loads [clock_output $inst]]]
+    if {$loads > $budget} {
+      lappend faults [list [$inst getName] $loads $budget]
+    }
+  }
+  return $faults
+}
+
+# Registers a clock gate or pair drives, as a count of cells by register count
+proc register_histogram {block} {
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      dict incr counts [llength [clock_loads [$gated getNet]]]
+    } elseif {[string match clock_pair_*_second $name]} {
+      dict incr counts [llength [clock_loads [clock_output $inst]]]
+    }
+  }
+  return [join [lmap key [lsort -integer [dict keys $counts]] {format "%d: %d" $key [dict get $counts $key]}] ", "]
+}

@@ -26,16 +26,20 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-met
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Copy every clock gate that drives more than 9 registers or spread ones
+# Copy every clock gate whose registers exceed one gate's load
 # Each gate and copy takes a compact group of the registers and stands at its
 # centre, so that no gate needs a buffer behind it. A gate left where the
 # placer put it drove its registers over 1 mm of wire (1.05 ns slew). Every
-# gate gets drive 4 to keep the last stage of the tree short. Gates with 14 to
-# 16 registers over 150 um reached 250 ps of slew at the typical corner, where
-# the limit is 150 ps, and 10 registers over 100 um still reached 155 ps.
+# gate gets drive 4 to keep the last stage of the tree short. A group holds
+# at most 9 registers and an estimated 27 fF of pins and wire. Release 1.1
+# cut groups at 9 registers within 80 um by halving, which left 4.7
+# registers a gate on average, and the gates' own power was a third of the
+# clock network's. Filled to 40 fF or 30 fF, the gates were slow enough at
+# ss that the latest register of trial layouts passed the 3.5 ns cap.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_fanout 9
-set gate_span 80.0
+set gate_load 0.027
+set ::clock_wire_cap 0.0002
 set copies 0
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -45,7 +49,7 @@ foreach inst [$block getInsts] {
   set net [$gated getNet]
   set loads [clock_loads $net]
   set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
-  set groups [split_by_location $located $gate_fanout $gate_span]
+  set groups [cluster_by_load $located $gate_fanout $gate_load]
   $inst swapMaster $gate_master
   set index 0
   foreach group $groups {
@@ -112,7 +116,7 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 # about 0.45 ns at ss, before the registers behind gates. The pair matches
 # that delay and keeps the inversion count even.
 set core_net [[$block findBTerm core_clk] getNet]
-set stand_ins [add_stand_ins $core_net clock_pair $gate_fanout $gate_span \
+set stand_ins [add_stand_ins $core_net clock_pair $gate_fanout $gate_load \
   sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4]
 progress "[llength $stand_ins] inverter pairs ahead of registers without a gate"
 set tree_sinks [clock_loads $core_net]
@@ -194,13 +198,14 @@ progress "[llength $trunk_nets] trunk nets, [llength $tip_groups] tip groups"
 
 # Drive each group's sinks from leaf inverters and the leaves from tip inverters
 # Groups are cut by count alone: a leaf drives up to 13 sinks and a tip up to
-# 4 leaves. Leaves cut by spread as well came out in uneven numbers. With 10
-# sinks a leaf the tips drove more leaves and the latest register came 0.1 ns
-# later at placement, and 16 was no better once routed. Each SRAM
-# clock pin gets a leaf of its own beside it: the write clock pins face the
-# gaps, some 400 um from the nearest band leaf, and a band leaf that reached
-# them gave them 0.30 ns of slew at tt.
+# 4 leaves. Leaves and tips cut by load as well came out in uneven numbers,
+# and the groups whose tips then outnumbered their node's budget could not
+# be split within it. Each SRAM clock pin gets a leaf of its own beside it:
+# the write clock pins face the gaps, some 400 um from the nearest band leaf,
+# and a band leaf that reached them gave them 0.30 ns of slew at tt.
 set leaf_fanout 13
+set tip_fanout 4
+set leaf_input [pin_capacitance [[[ord::get_db] findMaster $inverter] findMTerm A]]
 set tips 0
 set leaf_insts {}
 set group_index 0
@@ -210,17 +215,16 @@ foreach group $tip_groups {
   set sram_pins [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? $item : [continue]}}]
   set others [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? [continue] : $item}}]
   set leaf_groups [lmap leaf_sinks [split_by_location $others $leaf_fanout 100000.0] {
-    concat [centroid $leaf_sinks] [list $leaf_sinks]
+    concat [centroid $leaf_sinks] [list $leaf_input $leaf_sinks]
   }]
   foreach item $sram_pins {
-    lappend leaf_groups [list [lindex $item 0] [lindex $item 1] [list $item]]
+    lappend leaf_groups [list [lindex $item 0] [lindex $item 1] $leaf_input [list $item]]
   }
-  set tip_fanout 4
   foreach tip_group [split_by_location $leaf_groups $tip_fanout 100000.0] {
     lassign [centroid $tip_group] x y
     set tip [add_clock_stage clock_tip_${group_index}_$tips $inverter $x $y $feed]
     foreach leaf_group $tip_group {
-      lassign $leaf_group x y leaf_sinks
+      lassign $leaf_group x y - leaf_sinks
       set leaf [add_clock_stage clock_leaf_[llength $leaf_insts] $inverter $x [expr {$y + 2.72}] [clock_output $tip]]
       move_loads [lmap item $leaf_sinks {lindex $item 2}] [clock_output $leaf]
       lappend leaf_insts $leaf
@@ -236,12 +240,14 @@ if {[llength [clock_loads $core_net]] != 1} {
   error "clock: [expr {[llength [clock_loads $core_net]] - 1}] sinks left on core_clk"
 }
 progress "[llength $leaf_insts] leaves below $tips tips"
+set ::tree_twins 0
+progress "[enforce_tree_budgets $block] tree cells split to keep their drivers within budget"
 
 # Build cfg_clk from its pin: an inverter, leaves, then gates or pairs
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set cfg_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}]
-set cfg_pairs [add_stand_ins $cfg_net clock_cfg_pair $gate_fanout $gate_span \
+set cfg_pairs [add_stand_ins $cfg_net clock_cfg_pair $gate_fanout $gate_load \
   sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4]
 set cfg_sinks [lmap iterm [clock_loads $cfg_net] {concat [location_of $iterm] [list $iterm]}]
 set cfg_root [add_clock_stage clock_cfg_root $inverter $cfg_x [expr {$core_ly + 2.0}] $cfg_net]
@@ -322,14 +328,14 @@ progress "$resized leaf resizes to slow early registers"
 # registers of the tag maps, 0.46 ns after the mean at ss, against the 0.5 ns
 # that the port budgets allow, below tips of 0.42 ns that drove four leaves
 # over a wide group.
-# A leaf's twin is a new load on its tip, so the tips are timed once more
-# after the leaves: a leaf split in one trial layout left its tip at 0.52 ns
-# with 0.48 ns of slew, 0.49 ns after the mean once routed.
+# A twin is a new load on its driver, so a driver that has used its budget
+# is split first, one level up at most. In release 1.1 the twins of two
+# rounds hung on one sixteenth-level node, which then drove six tips at
+# 0.40 ns and 0.47 ns of slew, and its port registers came 0.2 ns late.
+# Splitting full drivers in turn, up to the band arms, loaded whole quarters
+# instead: a trial layout's latest register came 0.09 ns later.
 set late_limit 0.3
-proc clock_tips {block} {
-  return [lmap inst [$block getInsts] {expr {[string match clock_tip_* [$inst getName]] ? $inst : [continue]}}]
-}
-foreach kind {tips leaves tips} suffix {_late _late _late2} {
+foreach kind {tips leaves tips} {
   set insts [expr {$kind eq "tips" ? [clock_tips $block] : $leaf_insts}]
   estimate_parasitics -placement
   set arrivals [arrival_by_pin core_clk]
@@ -340,21 +346,23 @@ foreach kind {tips leaves tips} suffix {_late _late _late2} {
       continue
     }
     set known [lmap pin [clock_sinks $inst] { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]} }]
-    set loads [clock_loads [clock_output $inst]]
-    if {[llength $known] == 0 || [tcl::mathfunc::max {*}$known] <= $aim || [llength $loads] < 2} {
+    if {[llength $known] == 0 || [tcl::mathfunc::max {*}$known] <= $aim || [llength [clock_loads [clock_output $inst]]] < 2} {
       continue
     }
-    set located [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
-    lassign [split_by_location $located [expr {([llength $located] + 1) / 2}] 100000.0] kept moved
-    lassign [centroid $moved] x y
-    set twin [add_clock_stage [$inst getName]$suffix [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
-    move_loads [lmap item $moved {lindex $item 2}] [clock_output $twin]
-    lassign [centroid $kept] x y
-    $inst setLocation [expr {[micron $x] - [[$inst getMaster] getWidth] / 2}] [micron $y]
-    incr split
+    if {[split_tree_cell $inst 1] ne ""} {
+      incr split
+    }
   }
   legalize_placement
   progress "$split late $kind split"
+}
+progress "tree nodes by load: [tree_load_summary $block]"
+progress "gates and pairs by registers driven: [register_histogram $block]"
+
+# Stop on a node over its budget
+set faults [tree_budget_faults $block]
+if {[llength $faults]} {
+  error "clock: [llength $faults] tree cells drive more than their budget: [lrange $faults 0 9]"
 }
 
 # Report the insertion from the pin, without the outside driver
