@@ -13,7 +13,11 @@ gives it, by a reviewer who had only the requirements and the
 specification's clocking and floorplan sections. Rows DR27 to DR43 come
 from a review of the release 1.1 SDB split, given only the requirements and
 the changed sections of the specification (tag translation and the SDB split)
-before the split's RTL was written.
+before the split's RTL was written. Rows DR44 to DR61 come from a review of
+release 1.2's spare cells and clock tree changes, given only the requirements
+and the specification's clock gating, clock tree and spare cells sections
+before the layout, by a reviewer who worked a sticky error bit per port and
+clock paths to a far corner, the channel and the SRAMs through them.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +456,132 @@ before the split's RTL was written.
      - low
      - The specification gives them in terms of k owning contexts.
      - None.
+   * - DR44
+     - An ECO flop clocked from the nearest clock gate copy would stop
+       whenever that gate's unrelated enable is low, and a gate filled to its
+       load has no room for another clock pin.
+     - high
+     - Each group holds its own clock pair (clkinv_1, clkinv_4); a new flop
+       is clocked through it from the nearest leaf that drives fewer than 13
+       sinks, never from a gate.
+     - Floorplan check on the routed layout: every group has such a leaf
+       within 300 um. A trial ECO is not run in this release.
+   * - DR45
+     - A bit that software clears and reads also needs logic in the register
+       block, which had two groups, and a wire from a north port to the
+       register block is some 1.3 mm, more than one spare buffer drives.
+     - high
+     - The register block takes at least six groups; each group's buffer is
+       a buf_4, and a long wire takes buffers from the groups along its way.
+     - Floorplan check (groups by region). A trial ECO of the planned fix on
+       the routed database is open for the next job.
+   * - DR46
+     - The leaf resizing rule keeps ss slew under 0.3 ns, which is about
+       0.18 ns at tt, and the section did not say which pins the 150 ps bar
+       covers.
+     - high
+     - The bar is sign-off's clock-pin slew at tt, on register, gate and SRAM
+       clock pins; a resized leaf drives gates, whose own output slew is
+       bounded by the 40 fF load.
+     - Sign-off's clocks check in the whole run.
+   * - DR47
+     - The 3.5 ns insertion cap has about 90 ps of margin on the budget path,
+       and the twin rule acts only on registers 0.3 ns after the mean.
+     - high
+     - The insertion convention (middle of early and late, from the pin) is
+       the specification's and the locked limit's. Release 1.2 aims at
+       3.40 ns at ss on the extracted layout.
+     - ``make clock-report`` on the extracted layout (the whole run's record).
+   * - DR48
+     - The channel's write registers and the SRAM clock pins have no place
+       of their own in the tree, and a node at a centroid over an SRAM cannot
+       stand there.
+     - high
+     - They join the nearer band's quarter, each SRAM clock pin with a leaf
+       of its own; legalization moves a node off a macro to the nearest row.
+     - Clock report (SRAM pins and every register, latest listed).
+   * - DR49
+     - Leaves and tips cut by load can give a group more tips than its node's
+       budget, and the split rule had no end at the band arm.
+     - high
+     - A full driver is split first, one level up at most, and no twin is
+       hung on the trunk; a split that cannot be made within budget is not
+       made, and the clock stage stops with an error when any node drives
+       more than its budget.
+     - Clock stage budget check, seen to fail with the tip and leaf budgets
+       lowered to 2 and 8 (337 faults listed).
+   * - DR50
+     - Hold at ff on a new short path cannot be fixed from spares that hold no
+       delay cell.
+     - high
+     - Two dlygate4sd3_1 in each group.
+     - Floorplan check (mix of every group).
+   * - DR51
+     - A tap on an existing net adds up to 60 fF that a metal-only change
+       cannot resize the driver for.
+     - medium
+     - A tap on a net with little setup slack goes through the group's
+       buf_4 placed at the tap.
+     - Open: the next job's trial ECO reports setup before and after.
+   * - DR52
+     - An ECO flop left out of the chains is not scanned, and captures in
+       shift mode.
+     - medium
+     - The specification says that it stays out unless the chain is
+       stitched again, which changes the chain's length.
+     - Open: the next job's scan flush of the patched netlist.
+   * - DR53
+     - Cutting one branch of a tie net whose router tree runs through pins
+       could leave other pins open.
+     - medium
+     - The ECO takes the pin off the net and routes the tie net again, so
+       its old tree does not matter.
+     - Floorplan check: every tie net reaches each of its pins.
+   * - DR54
+     - Nothing keeps routing room over the spare pins in dense clusters.
+     - medium
+     - None in this release.
+     - Open: the next job's route of the patch.
+   * - DR55
+     - A long new wire into a small spare gate can break the antenna rule,
+       and a metal-only change cannot add a diode.
+     - medium
+     - Two diode_2 in each group, tied like the other inputs.
+     - Floorplan check (mix of every group).
+   * - DR56
+     - The 700 um bound for the channel registers understates the route,
+       which must pass a gap.
+     - medium
+     - The specification says so; no group may stand between the rows.
+     - None.
+   * - DR57
+     - Accepting unclocked spare flops could hide a real unclocked register.
+     - medium
+     - Only a cell named as a spare flop whose clock pin is on its own
+       group's tie net is accepted.
+     - Flow check, seen to fail on a layout with one real register's clock
+       moved off the tree; floorplan check's planted faults.
+   * - DR58
+     - The wire estimate of the load-based grouping may undercount.
+     - medium
+     - The gate cut is 27 fF, 20 fF under the 47 fF bar.
+     - Sign-off's clock-pin slew at tt in the whole run.
+   * - DR59
+     - The greedy grouping leaves stragglers, each with a gate copy of its
+       own.
+     - medium
+     - The clock stage prints how many gates and pairs drive each number of
+       registers.
+     - Clock stage log (the layout record).
+   * - DR60
+     - Counts disagreed between paragraphs (groups, sinks a group).
+     - low
+     - Each figure is given once, from the layout.
+     - None.
+   * - DR61
+     - Some pins are on met1, the falling edge at the SRAMs is not budgeted,
+       and cfg_clk is aligned on the placed estimate only.
+     - low
+     - The metal-only rule names the met1 pins. The falling edge and the
+       cfg_clk alignment are as in release 1.1.
+     - Clock report (cfg_clk against core_clk on the extracted layout).
