@@ -21,6 +21,28 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_6`_
+     - 2d09327
+     - 3
+     - sign-off (record run), routing and DRC fail on one spare tie net, verdict not printed
+     - +0.529
+     - 0
+     - +0.092
+     - 0
+     - 1
+     - 1.314
+     - 53.1%
+   * - `layout_1_2`_
+     - 2d09327
+     - 3
+     - ECO stage, trial 18 of nineteen
+     - +0.529
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1.314
+     - 53.1%
    * - `release_1.1`_
      - 37df5e6
      - 3
@@ -274,3 +296,5 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _layout_1_1: layout_1_1.rst
 .. _signoff_5: signoff_5.rst
 .. _release_1.1: release_1.1.rst
+.. _layout_1_2: layout_1_2.rst
+.. _signoff_6: signoff_6.rst

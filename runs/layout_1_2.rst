@@ -56,13 +56,16 @@ Trial                               Overflow  Latest   Port   Setup   Hold    Cl
     one level up
 17. 13 at met1 0.40                 0         3.510    0.503  +0.476  +0.100  --
 18. 17, gates at 27 fF              0         3.445    0.402  +0.529  +0.092  33.9 e
+19. 18, spare inputs on LO and HI   0         3.510    0.458  +0.477  +0.081  --
+    in turn
 ==================================  ========  =======  =====  ======  ======  ======
 
 Clock power marked e is the static estimate; the others are the power
 check's clock_power_mw on the workload (``signoff run --only power``). For
 trial 9 the static estimate was 31.8 mW against 30.37 mW from the power
 check, whose power_mw was 146.22 mW; for the rebuilt 1.1 layout 35.9 mW
-against 34.53 mW. Trial 18 is the layout that release 1.2 builds.
+against 34.53 mW. Trial 18 is the layout that commit 2d09327 builds and that the whole run
+`signoff_6`_ judged. Trial 19 ran after that run, from the netlist.
 
 Causes and fixes
 ----------------
@@ -118,6 +121,15 @@ channel and gap sinks (trials 8 and 12) and an earlier late aim (trial 11)
 did not help. Gates at 27 fF (trial 18) took that register to 3.445 ns, at
 the cost of about 2 mW of clock power against 30 fF.
 
+**Tie nets.** The whole run on trial 18 found one cut spacing fault on a
+spare tie net, where the router reached input A of an xor2 0.17 um from the
+cell's own mcon under input B, both on the tie net (`signoff_6`_). Trial 19
+tied each cell's inputs to LO and HI in turn, so that no two inputs of one
+cell share a net. Its new tie nets changed the repairs and the clock tree:
+the latest register came 65 ps later, over the 3.5 ns cap, and one band
+register just over 300 um from its nearest group, so the floorplan check
+failed. The change was left out; its routing was not judged by sign-off.
+
 Targets missed
 --------------
 
@@ -126,7 +138,9 @@ channel leaves, gate load) leave three of the issue's targets open in the
 chosen layout, whose figures the whole run gives:
 
 * The latest register at 3.40 ns: 3.445 ns in trial 18, limited by the gap
-  subtree above.
+  subtree above. Trials 18 and 19 also show that the margin to the 3.5 ns
+  cap is not robust: a change of the tie nets alone moved the latest
+  register by 65 ps.
 * Port-register skew at 0.319 ns: 0.402 ns in trial 18, against 0.280 ns in
   trial 9, whose latest register broke the 3.5 ns cap.
 * clock_power_mw at 31.0 mW: trial 9 met it (30.37 mW, power_mw 146.22 mW)
@@ -138,3 +152,5 @@ Not checked
 The static power estimates assume the clock's own activity below the gates
 and 0.1 on other nets, so they only rank trials. Trials 2 and 3 have no
 spares. Only trials 1 and 9 had the power check run.
+
+.. _signoff_6: signoff_6.rst

@@ -57,8 +57,11 @@ def main():
     if rows == 0 or not totals:
         sys.exit(f"clock_power: no clock cells in {args.instances}")
 
-    with open(args.report) as handle:
-        figures = json.load(handle).get("figures", {})
+    try:
+        with open(args.report) as handle:
+            figures = json.load(handle).get("figures", {})
+    except (OSError, ValueError) as error:
+        sys.exit(f"clock_power: cannot read {args.report}: {error}")
     if "clock_power_mw" not in figures:
         sys.exit(f"clock_power: no clock_power_mw in {args.report}")
 

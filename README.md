@@ -8,148 +8,146 @@ in the drive's order. Data FIS payload passes through one 512x32 SRAM per
 direction and port. The block is built on sky130hd under a restricted cell
 list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
-![Routed layout of release 1.1: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
+![Routed layout of release 1.2: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-The picture is the final stage of the layout that runs
-[release_1.1](runs/release_1.1.rst) and [signoff_5](runs/signoff_5.rst)
-judged (the same DEF), drawn by `flow/picture.tcl`
-(`make picture PICTURE_STAGE=10_eco`).
+![The 74 spare cell groups of release 1.2, marked over the cell density](doc/images/spares.png)
+
+The pictures are the final stage of the layout that run
+[signoff_6](runs/signoff_6.rst) judged, drawn by `flow/picture.tcl`
+(`make picture spare-picture PICTURE_STAGE=10_eco`).
 
 ## Releases
 
 | Release | Commit | State | What changed |
 |---|---|---|---|
-| 1.1 | 37df5e6 | released, signed off with the release bars ([release_1.1](runs/release_1.1.rst)) | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline, pins, SRAM places and power grid ([layout_1_1](runs/layout_1_1.rst)) |
+| 1.2 | 2d09327 | candidate, not signed off: the record run of the whole sign-off fails routing and DRC on one spare tie net ([signoff_6](runs/signoff_6.rst)); the release run is not made yet | spare cell groups for metal-only ECOs, clock gates and pairs cut by load, node budgets for the clock tree, overflow read from the router's log; the 1.1 RTL in the same outline, pins, SRAM places and power grid ([layout_1_2](runs/layout_1_2.rst)) |
+| 1.1 | 37df5e6 | released, signed off with the release bars ([release_1.1](runs/release_1.1.rst)) | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline ([layout_1_1](runs/layout_1_1.rst)) |
 | 1.0 | b9b0ea2 | released, signed off with the release bars ([release_1.0](runs/release_1.0.rst)) | first release, 75,707 cells at three contexts |
 
-Release 1.1 is a drop-in replacement for 1.0 in the chip's
-floorplan: its die, pins and supply straps are those of 1.0, while its
-timing models, clock insertion and power are new (see the integration
-notes).
+To rebuild release 1.1 or 1.0, clone the repository at commit 37df5e6 or
+b9b0ea2, give it an empty build folder and run `make signoff
+SIGNOFF_RELEASE=1` with the machine to itself (about two hours), then `make
+handoff HANDOFF_COMMIT=37df5e6 HANDOFF_SIGNOFF=build/signoff/full/report.json`
+(or b9b0ea2) for its views. Both commits were built and signed off this way,
+with the tools installed here, in runs [release_1.1](runs/release_1.1.rst)
+and [release_1.0](runs/release_1.0.rst).
 
-To rebuild release 1.0, clone the repository at commit b9b0ea2, give it an
-empty build folder and run `make signoff SIGNOFF_RELEASE=1` with the machine
-to itself (about two hours), then `make handoff HANDOFF_COMMIT=b9b0ea2
-HANDOFF_SIGNOFF=build/signoff/full/report.json` for its views. That commit
-was built and signed off this way, with the tools installed here, in run
-[release_1.0](runs/release_1.0.rst).
+## Release 1.2
 
-## Release 1.1
+**Release 1.2 is not signed off yet.** The whole sign-off on a clean clone of
+commit 2d09327 ([signoff_6](runs/signoff_6.rst)) passed every own check. Of
+the sign-off command's checks that reported, 27 passed, 3 were not
+applicable and 2 failed: the routing check and DRC found the same cut
+spacing fault, on a spare group's tie net, where the router reached input A of an xor2 0.17 um from the cell's
+own mcon under input B, both inputs on the tie net. The run had not printed
+its verdict when its record was written (the faults check was still
+running), and with those two failures it cannot pass.
 
-**Release 1.1 is commit 37df5e6, and it is signed off.** On a clean clone of
-that commit, with an empty build folder and the machine to itself,
-`make signoff SIGNOFF_RELEASE=1` built the layout, passed every own check
-and ran the sign-off command with the release bars
-(`signoff run signoff/stpb_cluster.toml --release`), in 7,065 s. Its verdict:
+The fix is to keep two inputs of one cell off one tie net. A trial with the
+inputs tied to LO and HI in turn (trial 19 of
+[layout_1_2](runs/layout_1_2.rst)) moved the latest register 65 ps later,
+over the 3.5 ns cap, so it is not in this commit: the clock tree's margin to
+the cap must first grow. The release run (`make signoff SIGNOFF_RELEASE=1`
+on the release commit) and `make handoff` for 1.2 are not made yet.
 
-    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
+CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
+commit 2d09327 with an empty HOME: 21 passed, 0 failed, in 13 minutes. The
+commits after it change documents and two report scripts that no test calls.
 
-The release bars fail on any open item; signoff/pending is empty, and the
-run's main figures agree with the record of the whole run
-[signoff_5](runs/signoff_5.rst) (commit 4dc1b4e, record 16 of 16 items), whose rebuild
-gave the same netlist and DEF, byte for byte. The hand-off views, written
-from the release build's final stage, pass their check against the release
-run's report. Figures come from [signoff_5](runs/signoff_5.rst) and
-[release_1.1](runs/release_1.1.rst) unless the table names another source;
-release 1.0's figures are in parentheses where they differ. The commits
-after 37df5e6 change only documents. CI's script (`.ci/run`, which calls
-`make test`) passed on a clean clone of commit 5d882b0 with an empty HOME:
-19 passed, 0 failed, in 10 minutes; the commits after it change only
-documents and the record file.
+What 1.2 changes, on the 1.1 RTL (frozen at cb707d2, 68,317 cells at
+synthesis) in the same outline, pins, SRAM places and power grid:
 
-The RTL is frozen again for 1.1 (the specification's Floorplan section), in
-the outline frozen for 1.0, whose die is a locked goal of the sign-off
-limits. core_clk runs through the inverter H-tree built to a stage budget
-derived from the Liberty (the specification's Clock tree section). A
-scripted ECO stage (`10_eco`) ends the flow, times the routed layout as
-sign-off does and repairs hold to 0.06 ns.
+- Spare cells (the specification's Spare cells section): 74 groups of 24
+  cells, 1,776 in all (2.6% of the synthesized cells), created after the scan
+  chains are placed, shared among the ports (16, 16, 18 and 16 groups), the
+  register block (6) and the counters (2), every band register within
+  300 um of a group. Each group holds inverters, a buffer, NAND, NOR, AND-OR,
+  OR-AND, a mux2, an XOR, two delay cells, two diodes, a clock pair, two
+  flops with the asynchronous reset and two without, and its tie cell. The
+  floorplan check holds them in CI and on the routed layout, and fails on
+  planted faults.
+- The clock tree: gates and pairs cut greedily to 9 registers and an
+  estimated 27 fF (4,323 gates where 1.1 had 4,646, 504 pairs where it had
+  620), load budgets for every tree node with a full driver split one level
+  up at most, and a stop on any node over budget. The node that drove six
+  tips in 1.1 is gone.
+- Routing: the global-route overflow is read from the router's log, and
+  detailed routing starts only from zero; met1 keeps a cut of 0.40 for pin
+  access.
+- The SDB burst bench: a port takes four back-to-back SDBs that complete
+  tags of three contexts before `sataN_rx_ready` falls, and SDBs of one, two
+  and three contexts at one every 2, 4 and 6 cycles (the specification's SDB
+  split section).
 
-| Target | Specification | Measured | Source |
+Figures of [signoff_6](runs/signoff_6.rst) (commit 2d09327), against
+release 1.1's ([signoff_5](runs/signoff_5.rst)):
+
+| Target | Specification or aim | Measured | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, 31 checks passed, in a whole run | [release_1.1](runs/release_1.1.rst), [signoff_5](runs/signoff_5.rst) |
-| Own checks | all pass | banned cells, outline, floorplan (156 checks), clock report, scan flush (16 of 16 chains), four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist pass | [signoff_5](runs/signoff_5.rst) |
-| Setup, both modes, three corners | slack >= 0 | +0.518 ns at ss (func), the worst (+0.401) | [signoff_5](runs/signoff_5.rst) |
-| Hold, both modes, three corners | slack >= 0 | +0.097 ns at ff, the worst (+0.058), `scan_in[15]` into a scan flop | [signoff_5](runs/signoff_5.rst) |
-| Slew, capacitance, fanout, port buffers | the constraints' and Liberty's limits | pass (19 of 19 items) | [signoff_5](runs/signoff_5.rst) |
-| Port-register skew | within 0.5 ns of the mean arrival | 0.407 ns at ss (0.319), 0 of 1673 port registers over | [signoff_5](runs/signoff_5.rst) |
-| Clock-pin slew at tt | at most 150 ps | 133.7 ps (133.9) | [signoff_5](runs/signoff_5.rst) |
-| core_clk insertion at ss | at most 3.5 ns | 3.041 ns mean (3.078), 3.461 ns at the latest register (3.473), from the pin (the outside driver's 0.173 ns apart) | `make clock-report`, [signoff_5](runs/signoff_5.rst) |
-| cfg_clk mean against core_clk's | within 0.5 ns | -0.204 ns at ss (-0.098) | `make clock-report`, [signoff_5](runs/signoff_5.rst) |
-| Standard cells | about 71,000 planned (first estimate 39,000); 60,000 set for 1.1 | **68,317** synthesized at three contexts (75,707): the 60,000 aim is missed | [area_recovery](runs/area_recovery.rst) |
-| SRAMs | eight 512x32 | 8 | |
-| Outline | 1.6:1, 46% starting utilization, frozen at RTL freeze | 3345.58 x 2091.68 um (1.599), 46.00% at the first freeze, 45.86% with the 1.1 netlist; the die is a locked goal | doc/spec.rst, Floorplan; `make check-outline` |
-| Throughput | 1000 dwords per kcycle on each stream | 1000 on all eight streams | bench run `test=workload` in [signoff_5](runs/signoff_5.rst) |
-| Latency edge to edge | at most 8 cycles | 6 cycles both ways on all four ports, also behind a DMA Setup | bench run `test=workload` |
-| Power at tt, workload | no limit | 150.5 mW (149.5), 81.5 mW of it in the SRAMs (estimate) | [signoff_5](runs/signoff_5.rst) |
-| Global route overflow | none before detailed routing (the flow's own rule) | **0 gcells** (15) | [layout_1_1](runs/layout_1_1.rst), [signoff_5](runs/signoff_5.rst) |
-| Routing | met1 to met4, no violation | 0 router violations, antennas pass, DRC 0 markers (density not checked), LVS passes (522,419 instances) | [signoff_5](runs/signoff_5.rst) |
-| Static IR drop | at most 2% per rail | 0.050% (0.90 mV) on each rail, SRAMs at 6 mW (estimate) | [signoff_5](runs/signoff_5.rst) |
-| Banned cells | none | none among 987,405 cells of the final netlist and DEF, fillers, taps, clock and hold buffers included | `make check-cells`, [signoff_5](runs/signoff_5.rst) |
-| Coverage | 90% lines and branches | 97.7% lines (1509 of 1545), 95.7% branches (621 of 649) | [signoff_5](runs/signoff_5.rst) |
-| Mutants | 26 of 30, 14 of 20 | **29 of 30** (30 of 30), 20 of 20 | [signoff_5](runs/signoff_5.rst) |
+| Sign-off command | SIGNOFF PASS | 27 checks passed and 3 not applicable; faults and record had not reported; **routing and DRC fail** on one cut spacing fault of a spare tie net | [signoff_6](runs/signoff_6.rst) |
+| Own checks | all pass | banned cells, outline, floorplan (187 checks, spares included), clock report, scan flush (16 of 16), four-state reset, both equivalence checks pass | [signoff_6](runs/signoff_6.rst) |
+| Setup at ss | slack >= 0; no worse than 1.1 (+0.518 ns) | +0.529 ns (func, `sas1_tx_ready` into port 1's SDB queue count) | [signoff_6](runs/signoff_6.rst) |
+| Hold at ff | slack >= 0; no worse than 1.1 (+0.097 ns) | +0.092 ns (func and shift, `axi_araddr[7]` into `u_regs.read_addr[5]`): 5 ps under 1.1's, on an AXI input whose register sees the clock later against the mean than 1.1's worst end did | [signoff_6](runs/signoff_6.rst) |
+| Port-register skew at ss | within 0.5 ns; aim 0.319 ns (1.0) | 0.402 ns (0.407): **the aim is missed** | [signoff_6](runs/signoff_6.rst) |
+| core_clk insertion at ss | at most 3.5 ns; aim 3.40 ns at the latest register | 2.993 ns mean (3.041), 3.445 ns at the latest register (3.461), from the pin: **the aim is missed** | `make clock-report`, [signoff_6](runs/signoff_6.rst) |
+| Clock-pin slew at tt | at most 150 ps; no worse than 1.1 (133.7 ps) | 100.6 ps at the registers' clock pins (sign-off's own figure not read) | [signoff_6](runs/signoff_6.rst) |
+| clock_power_mw at tt, workload | aim 31.0 mW | **32.37 mW** (34.53): the aim is missed | [signoff_6](runs/signoff_6.rst) |
+| power_mw at tt, workload | aim 147.0 mW, SRAMs at 6 mW each | **148.25 mW** (150.5): the aim is missed | [signoff_6](runs/signoff_6.rst) |
+| Global route overflow | zero before detailed routing, read from the router's log | 0 (1.1's could not be read) | [layout_1_2](runs/layout_1_2.rst) |
+| DRC, LVS | no marker, LVS clean | **1 marker** (ct.2, mcon spacing, the same fault); LVS passes | [signoff_6](runs/signoff_6.rst) |
+| Cells | 68,317 at synthesis, unchanged | 68,317; 98,110 in the layout besides fill, decap and taps, 96,334 without the spares (96,495) | `scripts/layout_cells.py` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | coverage and mutants pass; 28 mutants caught, 1 hung, 1 survivor (1.1's latency mutant), 1 set aside; 20 of 20 control | [signoff_6](runs/signoff_6.rst) |
 
-Closed: the specification and interface, the protocol models (the pipeline
-model reworked for the 1.1 split), the RTL at full size and its 1.1 freeze
-with the split's review (DR27 to DR43), the self-checking testbench in both
-simulators, unit benches for every changed unit, the four-state reset
-check, the scan flush of all 16 chains, the restricted library and
-banned-cell check, the constraints for both modes, synthesis and the count
-by unit, the inverter H-tree with its stage budget, the ECO stage, flow
-timing that agrees with sign-off, equivalence of the placed and final
-netlists with the RTL and with the synthesized netlist, the flow to GDS with
-zero global route overflow, the hand-off views with their checks, the
-integration notes, and releases 1.0 and 1.1 with the sign-off command's
-release bars.
+Closed in 1.2: the spare cells with their specification section, checks and
+integration table; the review of the spare cells and clock tree sections
+before the layout (DR44 to DR61); the clock tree's node budgets and the
+1.1 node that drove six tips; the clock power split by stage; the overflow
+read from the router's log; the SDB burst and rate measurement; the layout
+trials' record; the whole run on the 1.2 layout, all but routing.
 
 Open:
 
-- The cell count is 68,317, over the 60,000 set for 1.1. Three changes were
-  tried; what is left is mostly the command queues' 10,752 flip-flops and
-  their read multiplexers, which three contexts of eight commands need
-  ([area_recovery](runs/area_recovery.rst)).
-- Power rose by 1.0 mW to 150.5 mW: the split's logic fell by 0.6 mW, but
-  the clock network rose by 1.4 mW with 286 more clock gate copies around
-  the padded tag map registers ([signoff_5](runs/signoff_5.rst)).
-- Port-register skew rose from 0.319 to 0.407 ns (limit 0.5 ns): one
-  sixteenth-level node of the north band drives six tips, three of them twins
-  from the tip splits, and takes 0.404 ns with 0.469 ns of slew; the latest
-  register and the latest port register lie below it.
-- One mutant survives the sign-off bench (29 of 30, against 30 of 30 in
-  1.0): it only delays a split by a cycle, which the locked top-level bench
-  does not measure; the tag map's unit bench fails on it.
-- An SDB that completes tags of k contexts now ends k + 1 cycles after its
-  request (2 in release 1.0); a one-owner SDB still ends after two. No
-  bench measures a sustained SDB-only stream.
-- The equivalence links rest on a written argument that a clock gate copy
-  powers up like its original, not a machine proof
-  ([equivalence_routed](runs/equivalence_routed.rst)).
-- The rtl check of the sign-off command is not a full proof: 67 of its
-  75,514 compare points, in the tag maps' split registers, rest on 20,000
-  random cycles.
-- The pipeline model's request queue is two deep, not four, to stay inside
-  its time budget, and it visits every context where the design skips those
-  without a tag ([models](doc/models.rst)).
-- Bench weaknesses, listed in [bench_gaps](runs/bench_gaps.rst) and
-  [bench_interface_rules](runs/bench_interface_rules.rst): the random runs
-  release no context, so a release during the drive's transfer is tested by
-  directed cases only; they hold a command that would arrive between the
-  frame that ends an NCQ error log and the SDBs of its discard, and send no
-  page 10h read near a recovery, since the interface fixes neither edge at
-  the pins; a drive reset during a drive frame is not modelled; a cfg_rst_n
-  pulse shorter than three cfg_clk edges is not tested (the interface rules
-  it out); the check that a cfg reset never leaves a mixed register value
-  was seen to fail only on a patch kept as text in that record, since
-  zero-delay simulation cannot show the hazard itself, which
-  `make check-cfg-reset` checks by structure.
-- The message model's run takes about 230 s of its 300 s budget on a busy
-  machine, most of it in the liveness search, which uses one thread. It
-  leaves out the dwords of a frame on `sasN_tx`, the tag that a log answer
-  names, port enable and `sataN_rx_err` ([models](doc/models.rst)).
-- `make check-cfg-reset` follows cfg_clk directly and through the clock gate
-  wrapper only; a flop behind other clock logic would not be seen, though
-  its printed count and names would show the gap.
-- The SRAM timing and power views are typical only, so paths and power
-  through them are estimates, and the timing models' arcs through them too.
+- Routing: one cut spacing fault on a spare tie net (above). Two inputs of
+  one cell must not share a tie net; the trial that did so lost the clock
+  tree's margin to the 3.5 ns cap.
+- The clock tree's margin to the 3.5 ns cap is about 55 ps and not robust:
+  a change of the spares' tie nets moved the latest register 65 ps. Its
+  latest registers are one subtree, the SRAM registers of ports 2 and 3 up
+  the west gap and at the south row's edge.
+- Three aims are missed after three attempts each
+  ([layout_1_2](runs/layout_1_2.rst)): the latest register at 3.40 ns
+  (3.445), port-register skew at 0.319 ns (0.402 ns), and clock power at
+  31.0 mW (32.37) with power at 147.0 mW (148.25 mW). Gates filled to 30 fF
+  met both power aims (30.37 and 146.22 mW) but broke the 3.5 ns cap.
+- The release run and the hand-off views of 1.2 are not made.
+- No trial ECO has been made on the spares: the planned fix's draw, its
+  timing at ss and ff, routing access to the spare pins and the scan
+  restitch are open for the next job (DR45, DR51, DR52, DR54).
+- Verilator, which the sign-off command runs the locked testbench in, loses
+  pushes into arrays of queues indexed by a variable, a pattern the locked
+  bench uses ([simulator_queues](runs/simulator_queues.rst)); the bench's
+  Verilator runs may check less than the four-state simulator's.
+- The SDB burst bench keeps `sasN_tx` ready throughout, and measures no
+  held sink or SDBs mixed with other frames; `sataN_rx_ready` falls with
+  three of the four SDB queue entries claimed, one earlier than the
+  specification's wording needs.
+- Carried from 1.1: the 60,000-cell aim (68,317), the surviving latency
+  mutant, the equivalence argument for gate copies, the rtl check's 67
+  random-cycle points, the pipeline model's two-deep queue, the bench and
+  model weaknesses of [bench_gaps](runs/bench_gaps.rst) and
+  [bench_interface_rules](runs/bench_interface_rules.rst), the message
+  model's time, the check-cfg-reset limits and the typical-only SRAM views.
+
+## Release 1.1
+
+Release 1.1 is commit 37df5e6, signed off with the release bars on a clean
+clone ([release_1.1](runs/release_1.1.rst)):
+
+    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures are in [signoff_5](runs/signoff_5.rst), its layout in
+[layout_1_1](runs/layout_1_1.rst), and its cell count in
+[area_recovery](runs/area_recovery.rst).
 
 ## Using it
 
