@@ -16,8 +16,8 @@ the changed sections of the specification (tag translation and the SDB split)
 before the split's RTL was written. Rows DR44 to DR61 come from a review of
 release 1.2's spare cells and clock tree changes, given only the requirements
 and the specification's clock gating, clock tree and spare cells sections
-before the layout, by a reviewer who worked a sticky error bit per port and
-clock paths to a far corner, the channel and the SRAMs through them.
+before the layout, which worked a sticky error bit per port and clock paths
+to a far corner, the channel and the SRAMs through them.
 
 .. list-table::
    :header-rows: 1
