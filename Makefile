@@ -6,6 +6,7 @@
 #   make place            flow through detailed placement
 #   make picture          layout picture of the latest placed database
 #   make bench            top-level testbench in the sign-off simulator and in the four-state simulator
+#   make bench-directed   directed benches of single cases at the pins, each seen to fail on its planted fault
 #   make reset-x          four-state check that no control output is unknown after reset
 #   make check-cfg-reset  no flop on cfg_clk takes the cfg reset asynchronously
 #   make scan-flush       shift a pattern through every scan chain of the placed netlist
@@ -30,8 +31,7 @@ include flow/scan.mk
 include flow/cfg_reset.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include tb/bench.mk
-include tb/sdb_burst.mk
+include $(sort $(wildcard tb/*.mk))
 include model/model.mk
 
 SIGNOFF_CONFIG := signoff/stpb_cluster.toml
@@ -52,3 +52,8 @@ test:
 # both simulators
 bench: bench-verilator bench-four-state
 .PHONY: bench
+
+# directed benches, each with its planted faults; a bench's own .mk adds its targets
+DIRECTED_BENCHES ?=
+bench-directed: $(DIRECTED_BENCHES)
+.PHONY: bench-directed
