@@ -195,8 +195,8 @@ Spare cells
 
 The layout holds 74 groups of 24 spare cells (1,776 cells) for a later
 metal-only fix, as the specification's Spare cells section describes. Every
-input of a spare is tied low by its group's own conb_1 and every output is
-open, so they draw only leakage, and none is on a scan chain or the clock
+input of a spare is tied by its group's own conb_1 (high for a pin on met1,
+low for the rest) and every output is open, so they draw only leakage, and none is on a scan chain or the clock
 tree. A fix reconnects them on mcon and met1 to met4 only. The synthesized
 netlist keeps its 68,317 cells. The final layout of release 1.2 holds 98,110
 standard cells besides fill, decap and taps, 96,334 of them without the

@@ -588,8 +588,11 @@ Construction
 The flow creates the groups after the scan chains are stitched and placed
 again, so that the placed database that the floorplan check reads holds them.
 Every input of a spare, the clock, reset, scan enable and scan data pins of
-the flops and the diodes' pins included, is tied to the LO output of the
-group's own tie cell. Every output is left open. The cells and their tie
+the flops and the diodes' pins included, is tied to the group's own tie cell.
+An input whose pin lies on met1 (B of xor2_2 and RESET_B of sdfrtp_1) is tied
+to HI and every other input to LO, so that no two pins of one cell on one tie
+net stand close enough for the router's access via to break the 0.19 um mcon
+spacing. Every output is left open. The cells and their tie
 nets are marked dont_touch, so that repair, resizing and hold fixing leave
 them alone, and no spare is in a scan chain. A spare flop's clock pin is not
 on the clock tree: unused clock pins would cost clock power and leaf load for
@@ -598,8 +601,8 @@ spare flop, known by its name and by a clock pin on its own group's tie net.
 
 Names give the region, the group and the kind:
 ``spare_<region>_<group>_<kind>_<copy>``, such as ``spare_port2_07_mux2_0``,
-with the tie cell ``spare_port2_07_tie`` and its net
-``spare_port2_07_tie_lo``. ``get_cells spare_port2_*`` finds one port's
+with the tie cell ``spare_port2_07_tie`` and its nets
+``spare_port2_07_tie_lo`` and ``spare_port2_07_tie_hi``. ``get_cells spare_port2_*`` finds one port's
 spares and ``get_cells spare_*_sdfrtp_*`` one kind.
 
 Metal-only changes

@@ -375,7 +375,7 @@ while {[gets $channel line] >= 0} {
     set text [string trimleft $line]
     if {[string index $text 0] eq "-"} {
       set tie_net ""
-      regexp {^-\s+(spare_\S+_tie_lo)\s} $text -> tie_net
+      regexp {^-\s+(spare_\S+_tie_(?:lo|hi))\s} $text -> tie_net
     }
     if {$tie_net ne ""} {
       dict append tie_statements $tie_net " $text"
@@ -595,6 +595,17 @@ foreach place {band rows} bound [list $spare_reach_band $spare_reach_rows] title
 }
 
 # Tie nets and open outputs
+proc pin_on_met1 {mterm} {
+  foreach pin [$mterm getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met1"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc unloaded {iterm} {
   set net [$iterm getNet]
   return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
@@ -606,25 +617,24 @@ set foreign 0
 set tie_pins [dict create]
 dict for {prefix cells} $spare_groups {
   set net [$block findNet ${prefix}_tie_lo]
-  set group_pins {}
-  if {![dict exists $cells tie] || $net eq "NULL"} {
+  set high_net [$block findNet ${prefix}_tie_hi]
+  if {![dict exists $cells tie] || $net eq "NULL" || $high_net eq "NULL"} {
     if {[incr undriven] <= 5} {
-      fail "group $prefix has its tie cell and tie net ${prefix}_tie_lo"
+      fail "group $prefix has its tie cell and tie nets ${prefix}_tie_lo and ${prefix}_tie_hi"
     }
     continue
   }
+  set group_pins [dict create $net {} $high_net {}]
   set tie [dict get $cells tie]
-  set tie_low [$tie findITerm LO]
-  set tie_high [$tie findITerm HI]
-  if {$tie_low eq "NULL" || [$tie_low getNet] ne $net} {
-    if {[incr undriven] <= 5} {
-      fail "${prefix}_tie_lo is driven by LO of [$tie getName]"
+  foreach output {LO HI} tie_net [list $net $high_net] {
+    set iterm [$tie findITerm $output]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $tie_net} {
+      if {[incr undriven] <= 5} {
+        fail "[$tie_net getName] is driven by $output of [$tie getName]"
+      }
+    } else {
+      dict lappend group_pins $tie_net $iterm
     }
-  } else {
-    lappend group_pins $tie_low
-  }
-  if {$tie_high ne "NULL" && ![unloaded $tie_high] && [incr loaded] <= 5} {
-    fail "[$tie getName] HI is left open (on [[$tie_high getNet] getName])"
   }
   dict for {suffix inst} $cells {
     if {$suffix eq "tie"} {
@@ -636,35 +646,38 @@ dict for {prefix cells} $spare_groups {
         continue
       }
       if {[$mterm getIoType] eq "INPUT"} {
-        if {[$iterm getNet] ne $net} {
+        set wanted [expr {[pin_on_met1 $mterm] ? $high_net : $net}]
+        if {[$iterm getNet] ne $wanted} {
           set other [expr {[$iterm getNet] eq "NULL" ? "open" : "on [[$iterm getNet] getName]"}]
           if {[incr untied] <= 5} {
-            fail "[$inst getName] [$mterm getName] is on ${prefix}_tie_lo ($other)"
+            fail "[$inst getName] [$mterm getName] is on [$wanted getName] ($other)"
           }
         } else {
-          lappend group_pins $iterm
+          dict lappend group_pins $wanted $iterm
         }
       } elseif {![unloaded $iterm] && [incr loaded] <= 5} {
         fail "[$inst getName] [$mterm getName] is left open (on [[$iterm getNet] getName])"
       }
     }
   }
-  foreach iterm [$net getITerms] {
-    if {$iterm ni $group_pins && [incr foreign] <= 5} {
-      fail "${prefix}_tie_lo holds only its group's pins ([[$iterm getInst] getName] [[$iterm getMTerm] getName])"
+  dict for {tie_net pins} $group_pins {
+    foreach iterm [$tie_net getITerms] {
+      if {$iterm ni $pins && [incr foreign] <= 5} {
+        fail "[$tie_net getName] holds only its group's pins ([[$iterm getInst] getName] [[$iterm getMTerm] getName])"
+      }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[incr foreign] <= 5} {
-      fail "${prefix}_tie_lo holds only its group's pins (port [$bterm getName])"
+    foreach bterm [$tie_net getBTerms] {
+      if {[incr foreign] <= 5} {
+        fail "[$tie_net getName] holds only its group's pins (port [$bterm getName])"
+      }
     }
+    dict set tie_pins [$tie_net getName] $pins
   }
-  dict set tie_pins $prefix $group_pins
 }
-expect {$undriven == 0} "every tie net is driven by its group's [dict get $wanted_cells tie] LO ($undriven are not)"
-expect {$untied == 0} "every spare input is on its group's tie net ($untied are not)"
+expect {$undriven == 0} "every group's tie nets are driven by its [dict get $wanted_cells tie] LO and HI ($undriven are not)"
+expect {$untied == 0} "every spare input is on its group's tie net, HI for a pin on met1 and LO for the rest ($untied are not)"
 expect {$foreign == 0} "the tie nets hold their groups' pins alone ($foreign other pins)"
-expect {$loaded == 0} "every spare output and tie HI is left open ($loaded are loaded)"
+expect {$loaded == 0} "every spare output is left open ($loaded are loaded)"
 
 # Routing of the tie nets
 # A via statement names its bottom layer, so the mcon access via of a pin
@@ -798,8 +811,7 @@ if {$routed_wires == 0} {
   set li1_shapes 0
   set other_shapes 0
   set unreached 0
-  dict for {prefix group_pins} $tie_pins {
-    set net ${prefix}_tie_lo
+  dict for {net group_pins} $tie_pins {
     if {![dict exists $tie_statements $net]} {
       set statement ""
     } else {

@@ -9,6 +9,7 @@ MISSING_CELL = "spare_port1_00_mux2_0"
 MOVED_GROUP = "spare_port1_01"
 REMOVED_GROUP = "spare_counters_00"
 UNTIED_INPUT = ("spare_port0_00_nand2_0", "A")
+LOW_TIED_INPUT = ("spare_port0_04_xor2_0", "B")
 LOADED_OUTPUT = ("spare_port0_01_inv_0", "Y")
 CLOCKED_FLOP = ("spare_port2_00_sdfxtp_0", "CLK")
 RESIZED_FLOP = ("spare_port2_01_sdfrtp_1", "sky130_fd_sc_hd__sdfrtp_2")
@@ -79,7 +80,8 @@ def main():
     # Find the cells to change
     report(f"reading {args.def_in}")
     components, net_names = read_layout(args.def_in)
-    wanted = [MISSING_CELL, UNTIED_INPUT[0], LOADED_OUTPUT[0], CLOCKED_FLOP[0], RESIZED_FLOP[0], CHAINED_FLOP]
+    wanted = [MISSING_CELL, UNTIED_INPUT[0], LOW_TIED_INPUT[0], LOADED_OUTPUT[0], CLOCKED_FLOP[0], RESIZED_FLOP[0],
+              CHAINED_FLOP]
     missing = [name for name in wanted if name not in components]
     removed = {name for name in components if name.startswith(REMOVED_GROUP + "_")}
     moved = {name for name in components if name.startswith(MOVED_GROUP + "_")}
@@ -103,6 +105,7 @@ def main():
 
     expected = [
         f"FAIL  {UNTIED_INPUT[0]} {UNTIED_INPUT[1]} is on {group_of(UNTIED_INPUT[0])}_tie_lo",
+        f"FAIL  {LOW_TIED_INPUT[0]} {LOW_TIED_INPUT[1]} is on {group_of(LOW_TIED_INPUT[0])}_tie_hi",
         f"FAIL  {LOADED_OUTPUT[0]} {LOADED_OUTPUT[1]} is left open",
         "FAIL  region counters numbers its spare groups",
         f"FAIL  group {group_of(MISSING_CELL)} holds the mix of 24 cells (no mux2_0)",
@@ -115,7 +118,7 @@ def main():
     # Write the layout with the faults
     report(f"writing {args.def_out}")
     moved_pins = [UNTIED_INPUT, CLOCKED_FLOP]
-    net_count_change = -1
+    net_count_change = -2
     routed_faults = 0
     with open(args.def_in) as layout, open(args.def_out, "w") as out:
         section = None
@@ -145,9 +148,13 @@ def main():
                 text = "".join(statement)
                 statement = []
                 name = re.match(r"\s*- (\S+)", text).group(1)
-                if name == REMOVED_GROUP + "_tie_lo":
+                if name in (REMOVED_GROUP + "_tie_lo", REMOVED_GROUP + "_tie_hi"):
                     continue
-                text = PIN.sub(lambda pin: "" if pin.group(1) in removed or pin.groups() in moved_pins else pin.group(0), text)
+                text = PIN.sub(lambda pin: "" if pin.group(1) in removed or pin.groups() in moved_pins + [LOW_TIED_INPUT]
+                               else pin.group(0), text)
+                if name == group_of(LOW_TIED_INPUT[0]) + "_tie_lo":
+                    pin = f"( {LOW_TIED_INPUT[0]} {LOW_TIED_INPUT[1]} )"
+                    text = re.sub(r"^(\s*- \S+ )", lambda head: head.group(1) + pin + " ", text, count=1)
                 if name == other_net:
                     pins = " ".join(f"( {instance} {pin} )" for instance, pin in moved_pins + [LOADED_OUTPUT])
                     text = re.sub(r"^(\s*- \S+ )", lambda head: head.group(1) + pins + " ", text, count=1)
@@ -171,6 +178,7 @@ def main():
     report(f"moved group {MOVED_GROUP} by ({shift_x / 1000:.1f}, {shift_y / 1000:.1f}) um among the SRAMs")
     report(f"moved {UNTIED_INPUT[0]} {UNTIED_INPUT[1]} and {CLOCKED_FLOP[0]} {CLOCKED_FLOP[1]} onto {other_net}, "
            f"and loaded {LOADED_OUTPUT[0]} {LOADED_OUTPUT[1]} there")
+    report(f"moved {LOW_TIED_INPUT[0]} {LOW_TIED_INPUT[1]}, a pin on met1, onto {group_of(LOW_TIED_INPUT[0])}_tie_lo")
     report(f"made {RESIZED_FLOP[0]} a {RESIZED_FLOP[1]}")
     report(f"routing faults: {routed_faults} (an li1 wire, a tie net without its mcon vias)" if routed_faults
            else "no routing in the layout, so no routing fault")

@@ -153,6 +153,21 @@ progress "[llength $spots] spare groups, $counted by register count and [expr {[
 # Place each group's cells in two rows about its spot
 # Every input is tied to the group's own tie cell, every output is left
 # open, and the cells and their tie nets are kept from repair and resizing.
+# An input whose pin lies on met1 (xor2 B, sdfrtp RESET_B) goes to HI and the
+# rest to LO. The router spaces mcon vias of one net by its own rule, not by
+# the DRC deck's 0.19 um, and put a li1 pin's via 0.17 um from the cell's own
+# mcon under the met1 pin when both were on one net.
+proc pin_on_layer {mterm layer} {
+  foreach pin [$mterm getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set tie_master [[ord::get_db] findMaster $TIE_CELL]
 set masters [list [list tie $tie_master]]
 foreach {kind cell count} $SPARE_MIX {
@@ -179,6 +194,7 @@ foreach spot [lsort -index 0 $spots] {
   set cursor [expr {$x - $width / 4.0 / $dbu}]
   set placed_width 0
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+  set tie_high_net [odb::dbNet_create $block ${prefix}_tie_hi]
   set cells {}
   foreach item $masters {
     lassign $item kind master
@@ -194,9 +210,15 @@ foreach spot [lsort -index 0 $spots] {
     incr placed_width [$master getWidth]
     if {$kind eq "tie"} {
       [$inst findITerm LO] connect $tie_net
+      [$inst findITerm HI] connect $tie_high_net
     } else {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[pin_on_layer [$iterm getMTerm] met1]} {
+          $iterm connect $tie_high_net
+        } else {
           $iterm connect $tie_net
         }
       }
@@ -207,6 +229,7 @@ foreach spot [lsort -index 0 $spots] {
     incr created
   }
   $tie_net setDoNotTouch 1
+  $tie_high_net setDoNotTouch 1
   lappend spare_groups [list $prefix {*}[centroid $cells] [llength $masters]]
 }
 global_connect
