@@ -114,6 +114,13 @@ link error. The SATA link layer must end a frame whose last dword carries
 ``sataN_tx_err`` with an invalid CRC, because most of a long write has
 already gone to the drive when the error becomes known.
 
+From each ``sataN_reset_req`` pulse until the drive's signature, the link
+layer must take every frame on ``sataN_tx`` and drop it, and pass on no frame
+from the drive that it received before the COMRESET. The block still
+finishes a frame that it had started or shown at the pulse. Without these
+rules an aborted command could reach the drive after the reset, and a stale
+Register D2H FIS would be taken as the signature.
+
 Resets
 ------
 
@@ -122,27 +129,28 @@ any order, because each domain has its own synchronizer. The rules are those
 of *Interface of stpb_cluster*, sections Clocks and resets, Resets of one
 domain and Drive reset.
 
-==============  ================================  =====================================
+==============  ================================  ======================================
 Reset           Low for at least                  First access
-==============  ================================  =====================================
-``core_rst_n``  one core_clk period, which is     the third core_clk edge after release
+==============  ================================  ======================================
+``core_rst_n``  one core_clk period, which is     the fourth core_clk edge after release
                 advice only: it asserts
                 asynchronously, and its width is
                 not timed
-``cfg_rst_n``   three cfg_clk edges               the second cfg_clk edge after release
-==============  ================================  =====================================
+``cfg_rst_n``   three cfg_clk edges               the fifth cfg_clk edge after release
+==============  ================================  ======================================
 
-During a core reset, and for two synchronizer cycles after it, the stream
+During a core reset, and until the third core_clk edge after it, the stream
 ``ready`` and ``valid`` outputs, ``sasN_open_ack`` and the AXI ready outputs
 are low. Each port then pulses ``sataN_reset_req`` within 8 core cycles and
 keeps its SATA side closed until the drive's signature FIS, so the link layer
 must act on that pulse. A register write whose effect falls inside a core
-reset is lost.
+reset, or before the synchronizer releases the core, is lost.
 
 The cfg synchronizer samples the pin on assertion as well as release. The AXI
 engine enters reset at the third cfg_clk edge after ``cfg_rst_n`` falls, and
-drops a transaction still in progress. From the second cfg_clk edge after
-release it answers as an idle slave. Traffic goes on meanwhile with the
+drops a transaction still in progress. From the third cfg_clk edge after
+release it answers as an idle slave, so a request shown earlier is taken at
+the fifth. Traffic goes on meanwhile with the
 configuration in force. Signals between the domains are used only while both
 are out of reset.
 

@@ -96,6 +96,9 @@ sataN_rx_err         in         With ``sataN_rx_eof``: the frame was received wi
 sataN_rx_valid       in         Dword present.
 sataN_rx_ready       out        Dword accepted.
 sataN_reset_req      out        One cycle: the link layer must reset the drive (COMRESET).
+                                From then until the drive's signature, it must take and
+                                drop every frame on ``sataN_tx``, and pass on no frame
+                                that it received from the drive before the COMRESET.
 ==================== =========  ========================================================
 
 AXI4-Lite slave (south edge, on cfg_clk):
@@ -107,7 +110,8 @@ axi_awaddr[11:0] in         Write address (byte address, bits 1:0 ignored).
 axi_awvalid      in
 axi_awready      out
 axi_wdata[31:0]  in
-axi_wstrb[3:0]   in         Byte strobes. A byte whose strobe is 0 is not written.
+axi_wstrb[3:0]   in         Byte strobes. A byte whose strobe is 0 is not written,
+                            counters aside.
 axi_wvalid       in
 axi_wready       out
 axi_bresp[1:0]   out        Always OKAY (00).
@@ -179,10 +183,12 @@ cycles after it first sees the request, and decides in this order:
    accepted on that context.
 3. Otherwise the lowest-numbered FREE context is affiliated with the address and
    the connection is accepted on it.
-4. Otherwise the request is rejected, and ERR_STATUS.OPEN_REJECTED is set.
+4. Otherwise the request is rejected.
 
-An accepted connection stays open until ``sasN_close``, a release of its
-context, or the next open request of the port, whether accepted or not. Frames
+Every reject sets ERR_STATUS.OPEN_REJECTED. An accepted connection stays open
+until ``sasN_close``, a release of its context, or the answer to the port's
+next open request, whether accepted or not. A close while that request waits
+closes the connection that was open before it. Frames
 on ``sasN_rx`` belong to the initiator of the open connection. A frame that
 arrives with no open connection is dropped and sets ERR_STATUS.NO_CONNECTION.
 An initiator that sends a frame on a connection that the connection manager
@@ -284,6 +290,8 @@ Command         Answer frames
 ==============  ===========================================================
 
 The log's Data FIS has 129 dwords: ``32'h0000_0046`` and 128 payload dwords.
+Each dword carries the kept page and the record of the failed tag's owner as
+they stand when it is placed on ``sasN_tx``.
 
 =================  ==========================================================
 Payload dword      Value
@@ -294,8 +302,8 @@ Payload dword      Value
 0, bits 31:8       as kept from the drive's page
 1 to 4             as kept from the drive's page (bytes 4 to 19)
 5 to 126           0
-127                bits 31:24 the checksum, so that the 512 bytes sum to zero
-                   modulo 256; bits 23:0 zero
+127                bits 31:24 the checksum, so that the 512 bytes as sent sum to
+                   zero modulo 256; bits 23:0 zero
 =================  ==========================================================
 
 The port keeps payload dwords 0 to 4 of the page; they are zero after a core
@@ -320,6 +328,10 @@ Dword  Value
 
 A queued command gets the lowest-numbered free drive tag (0 to 31). Its tag
 map entry records the owning context and the initiator's tag.
+
+A command is issued when the serializer takes it from its queue. That can be
+many cycles before ``sataN_tx`` sends it, for example behind a Data FIS. A
+release discards only the commands that are not yet issued.
 
 Contexts are served round-robin: the search starts at the context after the
 one served last. A context's head command is eligible when the drive is ready
@@ -389,8 +401,9 @@ Other types        Dropped with ERR_STATUS.UNEXPECTED_D2H.
 Frames pass through the buffer as they arrive, so the port decides where a
 frame goes from its dword 0, or for a DMA Setup from its dword 1, and never
 waits for its last dword. A frame that ends with ``sataN_rx_err`` high sets
-ERR_STATUS.DRIVE_FRAME_ERROR. If it is forwarded, its last dword carries
-``sasN_tx_err``, and the initiator must discard it. Its effects that are
+ERR_STATUS.DRIVE_FRAME_ERROR, also while a signature is awaited. If it is
+forwarded, its last dword carries ``sasN_tx_err``, and the initiator must
+discard it. Its effects that are
 taken at the last dword are not taken: an SDB completes no tag and is not
 split or forwarded, a Register D2H FIS neither completes a command nor
 starts recovery, nor counts as the signature, a DMA Setup leaves the data
@@ -399,8 +412,9 @@ drive reset), and a Data FIS does not end a PIO data phase. The drive's link
 layer has the frame sent again.
 
 A frame from the drive whose length differs from its type's (Data FIS
-aside) is forwarded as it would be otherwise, sets ERR_STATUS.UNEXPECTED_D2H,
-and its effects at the last dword are not taken.
+aside) sets ERR_STATUS.UNEXPECTED_D2H, and its effects at the last dword are
+not taken. It is forwarded as it would be otherwise, except an SDB, which is
+not split and so reaches no initiator.
 
 ``sataN_rx_ready`` falls only when the drive-to-host buffer has no room in
 its SRAM, its frame descriptor queue (8 frames) or its SDB queue. At least 480
@@ -460,6 +474,14 @@ gets no answer, since an initiator must not send one while its queued
 commands are outstanding. Contexts that receive no SDB with ERR keep their
 queues.
 
+A drive reset that starts before the error SDB of step 5 has entered the
+drive-to-host buffer replaces the recovery's answers with its own abort SDBs.
+A reset that starts later lets them go out and sends no abort SDBs of its own.
+A failed tag whose context is RELEASING at the end of the recovery leaves no
+record of its owner. An SDB with ERR = 1 and a bit for an unallocated tag
+starts a recovery, and the drive reset that the bit starts then ends it,
+possibly after the recovery's READ LOG EXT has gone out.
+
 Frames from the drive during recovery other than the expected PIO Setup and
 Data FIS and the clean-up SDB are dropped with ERR_STATUS.UNEXPECTED_D2H.
 
@@ -470,14 +492,15 @@ A drive reset starts at the end of a core reset, on a write of 1 to
 CTRL.DRIVE_RESET, and on an unallocated tag. The port then raises
 ``sataN_reset_req`` for one cycle, sends abort SDBs as in step 5 of recovery
 (with no failed tag, and with the same discard of waiting commands), answers an active non-queued
-command with a Register D2H ``32'h0441_4034`` through the reject answer queue,
+command through the reject answer queue with a Register D2H FIS of
+``32'h0441_4034`` and four zero dwords,
 frees all tags, clears the active counts, the in-flight state, the write data
 phase and any recovery, drops the Data FIS in the host-to-drive buffer that
 have not started on ``sataN_tx``, and waits for the drive's signature. A
 write DMA Setup that arrived before the reset opens no data phase when it is
 sent later. A frame already started on ``sataN_tx`` is finished; after it,
 nothing is sent to the drive until the signature arrives. Frames from the
-drive other than a Register D2H FIS are consumed without effect while the
+drive other than a Register D2H FIS are consumed while the
 signature is awaited. After a core reset, ``sataN_reset_req`` pulses within 8
 core cycles of the release of core_rst_n.
 
@@ -545,18 +568,23 @@ Resets of one domain
 Reset                      Effect
 =========================  =================================================================
 core_rst_n alone           All port state, the configuration, status and counters return to
-                           their reset values. While it is active and for the two synchronizer
-                           cycles after its release, every stream ``ready`` and ``valid``
+                           their reset values. While it is active and until the third core_clk
+                           edge after its release, every stream ``ready`` and ``valid``
                            output, ``sasN_open_ack`` and the AXI ``awready``, ``wready`` and
-                           ``arready`` are low, so no port accepts a transfer. A write whose
-                           effect falls during the reset is lost.
+                           ``arready`` are low. The stream readies rise at that edge, so the
+                           first transfer is at the fourth. A register write whose effect
+                           falls in the reset or before the synchronizer releases the core
+                           is lost.
 cfg_rst_n alone            The AXI protocol engine is reset synchronously. It enters reset at
                            the third cfg_clk edge after cfg_rst_n falls: from that edge the
                            AXI ready and valid outputs and ``axi_irq`` are low, and a
-                           transaction still in progress is dropped. A handshake before that
-                           edge completes as usual. The synchronizer releases the engine at
-                           the second cfg_clk edge after cfg_rst_n rises, and from that edge
-                           the engine answers as an idle slave does. At power-up the
+                           transaction still in progress is dropped. A write handshaken
+                           before that edge takes effect, and its response is dropped if it
+                           would come at or after that edge. The synchronizer releases the
+                           engine at the second cfg_clk edge after cfg_rst_n rises, and the
+                           engine samples the core's reset once more at the third. From that
+                           edge it answers as an idle slave does, so a request shown earlier
+                           is taken at the fifth. At power-up the
                            engine's outputs are unknown until it enters reset. Traffic
                            continues with the configuration in force, which lives on
                            core_clk.
@@ -619,7 +647,8 @@ Offset       Name        Type  Reset  Fields
                                       7:4 queued commands, 11:8 active commands
 ===========  =========== ====  =====  ==================================================
 
-The counters are 32 bits and wrap. Any write to a counter clears it. An event
+The counters are 32 bits and wrap. Any write to a counter clears it, whatever
+its byte strobes. An event
 in the same cycle as the write is counted, so the counter then reads 1.
 
 ERR_STATUS bits. Each is set by a one-cycle event in the core domain:
@@ -661,6 +690,9 @@ Release and its context's frame on ``sasN_tx``    withdrawn unless its first dwo
                                                   first; a started frame is finished
 Open for ``sasN_tx_addr``, port disabled          accepted on the AFFILIATED context that
                                                   holds the address
+Context turning FREE at an open decision          not allocated by that decision
+Write clearing CTRL.ENABLE at an open decision    not yet seen by that decision
+Owner release as its write data phase closes      free: the drive may be reset
 Clean-up SDB and the log's Data FIS               either order; recovery ends after both
 Drive-to-host buffer full                         ``sataN_rx_ready`` low until room
 Host-to-drive buffer full                         ``sasN_rx_ready`` low until room
