@@ -300,8 +300,10 @@ Payload dword      Value
 
 The port keeps payload dwords 0 to 4 of the page; they are zero after a core
 reset. The record of the failed tag's owner is cleared by the next recovery,
-by a release of that context and by a core reset. The drive's vendor-specific
-bytes are not kept.
+by a release of that context, by a drive reset and by a core reset. A
+recovery during which a drive reset starts leaves no record, even if its
+error SDB has already been sent. The drive's vendor-specific bytes are not
+kept.
 
 Issue to the drive
 ------------------

@@ -17,8 +17,10 @@ module stpb_log_answer
 
   // Log page kept from the last recovery. The error answer's split,
   // masked to affiliated contexts, names the owner of the failed tag.
+  // drive_reset is the one-cycle COMRESET request.
   input  logic [159:0]               log_payload,
   input  logic                       recovery,
+  input  logic                       drive_reset,
   input  logic                       error_split,
   input  logic [NUM_CONTEXTS*32-1:0] error_vector,
 
@@ -211,17 +213,28 @@ module stpb_log_answer
     end
   end
 
-  // clear the record at the start of a recovery and at its owner's release
+  // Clear the record at the start of a recovery, at a drive reset and at
+  // its owner's release. The error answer of a recovery can still be split
+  // after a drive reset has started, so a reset since the recovery began
+  // also keeps that split from setting the record.
+  logic reset_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner_valid <= 1'b0;
       recovery_seen <= 1'b0;
+      reset_seen <= 1'b0;
     end else begin
       recovery_seen <= recovery;
       if (recovery & ~recovery_seen) begin
+        reset_seen <= 1'b0;
+      end else if (drive_reset) begin
+        reset_seen <= 1'b1;
+      end
+      if ((recovery & ~recovery_seen) | drive_reset) begin
         owner_valid <= 1'b0;
       end else if (error_split) begin
-        owner_valid <= (found != '0) & ~found_released;
+        owner_valid <= (found != '0) & ~found_released & ~reset_seen;
       end else if (owner_released) begin
         owner_valid <= 1'b0;
       end

@@ -683,6 +683,7 @@ module stpb_port
     .release_now     (release_now),
     .log_payload     (log_payload),
     .recovery        (recovery),
+    .drive_reset     (sata_reset_req),
     .error_split     (error_split),
     .error_vector    (sdb_push_vector),
     .answer_valid    (answer_valid),
