@@ -431,11 +431,18 @@ When the drive reports an NCQ error, the port sets ERR_STATUS.NCQ_ERROR and:
    the frame in progress; the drive aborts it with the rest of its queue;
 2. sends READ LOG EXT for log page 10h: dwords ``32'h002F_8027``,
    ``32'h0000_0010``, ``0``, ``32'h0000_0001``, ``0``;
-3. consumes the drive's PIO Setup FIS and the Data FIS that follows, and
-   keeps payload dwords 0 to 4 of the page for the log answers (see Commands).
-   The first payload dword holds the failed tag in bits 4:0, NQ in bit 7 and
-   the error in bits 31:24. A Data FIS flagged with ``sataN_rx_err`` counts as
-   NQ = 1;
+3. consumes the drive's PIO Setup FIS once the last dword of READ LOG EXT
+   has been sent, then the Data FIS that follows it, and keeps payload dwords
+   0 to 4 of that page for the log answers (see Commands). The first payload
+   dword holds the failed tag in bits 4:0, NQ in bit 7 and the error in bits
+   31:24. A PIO Setup flagged with ``sataN_rx_err`` is taken, and its copy is
+   consumed until the page starts. A flagged page is not taken, because the
+   link layer has it sent again. Its copy must be offered on ``sataN_rx``
+   within 16 core cycles after the cycle in which the flagged page's last
+   dword was transferred, ahead of any other frame, and a flagged copy is
+   handled in the same way. If another frame comes first or no copy comes in
+   time, the page counts as NQ = 1 with the bytes of the flagged page,
+   because the drive may not send it again;
 4. consumes the drive's clean-up SDB. Having sent the log, the drive aborts its
    queue and sends an SDB with ERR = 0 and SActive ``32'hFFFF_FFFF``. During
    recovery every SDB with ERR = 0 is taken as this one: it completes no tag,
@@ -462,8 +469,11 @@ gets no answer, since an initiator must not send one while its queued
 commands are outstanding. Contexts that receive no SDB with ERR keep their
 queues.
 
-Frames from the drive during recovery other than the expected PIO Setup and
-Data FIS and the clean-up SDB are dropped with ERR_STATUS.UNEXPECTED_D2H.
+Frames from the drive during recovery other than those of steps 3 and 4 are
+dropped with ERR_STATUS.UNEXPECTED_D2H. These include a PIO Setup before the
+last dword of READ LOG EXT has been sent, a second PIO Setup, a Data FIS
+before the PIO Setup, and a Data FIS after the page that is not the copy of a
+flagged page.
 
 Drive reset
 ^^^^^^^^^^^

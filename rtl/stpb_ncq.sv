@@ -75,7 +75,8 @@ module stpb_ncq
   // from registers and are held until tx_ready, which is combinational
   // from the transmit side. tx_urgent marks the recovery READ LOG EXT.
   // tx_hold set: no buffered Data FIS may start (signature awaited or
-  // recovery running).
+  // recovery running). tx_sent: a command's last dword was taken on
+  // sataN_tx.
   output logic                        tx_valid,
   output logic [31:0]                 tx_data,
   output logic                        tx_sof,
@@ -83,6 +84,7 @@ module stpb_ncq
   output logic                        tx_urgent,
   input  logic                        tx_ready,
   output logic                        tx_hold,
+  input  logic                        tx_sent,
   input  logic                        write_phase_busy, // a write DMA Setup has arrived and its data phase has not closed: issue no command
   output logic                        nq_abort_valid,   // one cycle: a drive reset aborted the active non-queued command; answer its owner with Register D2H 0441_4034h
   output logic [2:0]                  nq_abort_ctx,
@@ -105,7 +107,7 @@ module stpb_ncq
   // after a PIO Setup with D = 1, an unallocated tag (drive reset), and
   // the log page's first payload dword (rx_log_error: counts as NQ = 1),
   // and the drive's clean-up SDB. log_wait is set while the log page is
-  // awaited.
+  // awaited, from the last dword of READ LOG EXT on.
   input  logic                        rx_signature,
   input  logic                        rx_d2h_done,
   input  logic                        rx_ncq_error,
@@ -542,26 +544,41 @@ module stpb_ncq
 
   // The drive answers READ LOG EXT with the log page and then aborts its
   // queue with a clean-up SDB, in either order. Recovery goes on once
-  // both have arrived.
+  // both have arrived. The page is awaited only once the last dword of
+  // READ LOG EXT has left on sataN_tx, since the drive cannot answer it
+  // earlier. That dword waits in the transmit side's output register, so
+  // the next command sent after it was loaded is READ LOG EXT itself.
+  logic log_loaded;
+  logic log_sent;
   logic log_seen;
   logic log_now;
   logic cleanup_seen;
   logic cleanup_now;
   logic log_done;
 
-  assign log_now = rx_log_valid & (phase == PHASE_LOG_WAIT) & ~log_seen;
+  assign log_wait = (phase == PHASE_LOG_WAIT) & log_sent & ~log_seen;
+  assign log_now = rx_log_valid & log_wait;
   assign cleanup_now = rx_cleanup & ((phase == PHASE_LOG_SEND) | (phase == PHASE_LOG_WAIT));
   assign log_done = (log_seen | log_now) & (cleanup_seen | cleanup_now);
-  assign log_wait = (phase == PHASE_LOG_WAIT) & ~log_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      log_loaded <= 1'b0;
+      log_sent <= 1'b0;
       log_seen <= 1'b0;
       cleanup_seen <= 1'b0;
     end else if (phase == PHASE_IDLE) begin
+      log_loaded <= 1'b0;
+      log_sent <= 1'b0;
       log_seen <= 1'b0;
       cleanup_seen <= 1'b0;
     end else begin
+      if (advance & tx_eof & tx_urgent) begin
+        log_loaded <= 1'b1;
+      end
+      if (log_loaded & tx_sent) begin
+        log_sent <= 1'b1;
+      end
       if (log_now) begin
         log_seen <= 1'b1;
       end

@@ -405,6 +405,7 @@ module stpb_port
     .tx_urgent          (tx_urgent),
     .tx_ready           (tx_ready),
     .tx_hold            (tx_hold),
+    .tx_sent            (event_command),
     .write_phase_busy   (write_phase_busy),
     .nq_abort_valid     (nq_abort_valid),
     .nq_abort_ctx       (nq_abort_ctx),

@@ -109,6 +109,7 @@ module stpb_sata_rx
     CLASS_CONSUME,
     CLASS_SIGNATURE,
     CLASS_NCQ_ERROR,
+    CLASS_LOG_PIO,
     CLASS_LOG,
     CLASS_CLEANUP,
     CLASS_UNEXPECTED,
@@ -195,6 +196,8 @@ module stpb_sata_rx
 
   // classify at the first dword
   logic [7:0] fis_type;
+  logic       log_setup_seen;
+  logic       log_setup_flagged;
 
   assign fis_type = in_data[7:0];
 
@@ -204,9 +207,13 @@ module stpb_sata_rx
       class_start = (fis_type == FIS_REG_D2H) ? CLASS_SIGNATURE : CLASS_CONSUME;
     end else if (recovery) begin
       if (fis_type == FIS_PIO_SETUP) begin
-        class_start = CLASS_CONSUME;
+        if (log_wait & (~log_setup_seen | log_setup_flagged)) begin
+          class_start = CLASS_LOG_PIO;
+        end
       end else if (fis_type == FIS_DATA) begin
-        class_start = CLASS_LOG;
+        if (log_wait & log_setup_seen) begin
+          class_start = CLASS_LOG;
+        end
       end else if (fis_type == FIS_SDB && !in_data[16]) begin
         class_start = CLASS_CLEANUP;
       end
@@ -311,7 +318,8 @@ module stpb_sata_rx
 
   always_comb begin
     case (class_now)
-      CLASS_SIGNATURE, CLASS_NCQ_ERROR, CLASS_D2H, CLASS_PIO: length_ok = index == 8'd4;
+      CLASS_SIGNATURE, CLASS_NCQ_ERROR, CLASS_D2H, CLASS_PIO,
+      CLASS_LOG_PIO:                                          length_ok = index == 8'd4;
       CLASS_SDB, CLASS_CLEANUP:                               length_ok = index == 8'd1;
       CLASS_DMA_SETUP:                                        length_ok = index == 8'd6;
       CLASS_ACTIVATE:                                         length_ok = index == 8'd0;
@@ -494,6 +502,49 @@ module stpb_sata_rx
     assign log_payload[dword*32 +: 32] = keep_q;
   end
 
+  // Step through the log phase: the PIO Setup, then the page. The link
+  // layer has a flagged frame sent again, but the drive may not resend.
+  // A flagged PIO Setup therefore opens the page step at once, and a
+  // flagged page counts as NQ = 1 unless its copy is offered within
+  // COPY_WAIT_CYCLES and ahead of any other frame.
+  localparam int COPY_WAIT_CYCLES = 16;
+
+  logic       copy_wait;
+  logic [4:0] copy_count;
+  logic       copy_lost;
+
+  assign copy_lost = copy_wait & log_wait
+                   & ((in_valid & in_sof) ? (class_start != CLASS_LOG)
+                                          : (copy_count == 5'(COPY_WAIT_CYCLES - 1)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_setup_seen <= 1'b0;
+      log_setup_flagged <= 1'b0;
+      copy_wait <= 1'b0;
+      copy_count <= '0;
+    end else if (!log_wait) begin
+      log_setup_seen <= 1'b0;
+      log_setup_flagged <= 1'b0;
+      copy_wait <= 1'b0;
+    end else begin
+      if (frame_last & length_ok & (class_now == CLASS_LOG_PIO)) begin
+        log_setup_seen <= 1'b1;
+        log_setup_flagged <= in_err;
+      end else if (in_valid & in_sof & (class_start == CLASS_LOG)) begin
+        log_setup_flagged <= 1'b0;
+      end
+      if (frame_last & in_err & (class_now == CLASS_LOG)) begin
+        copy_wait <= 1'b1;
+        copy_count <= '0;
+      end else if (copy_lost | (in_valid & in_sof)) begin
+        copy_wait <= 1'b0;
+      end else if (copy_wait & ~sata_rx_valid) begin
+        copy_count <= copy_count + 5'd1;
+      end
+    end
+  end
+
   // transfer count of a DMA Setup
   logic count_clk;
 
@@ -575,9 +626,9 @@ module stpb_sata_rx
   assign rx_sdb_error = sdb_commit & frame_status_err;
   assign rx_pio_done = frame_last & ~in_err & (class_now == CLASS_DATA) & pio_pending;
   assign rx_unallocated = event_unallocated;
-  assign rx_log_valid = frame_last & (class_now == CLASS_LOG) & log_kept_now;
-  assign rx_log_error = in_err;
-  assign rx_log_dword = (index == 8'd1) ? in_data : log_payload[31:0];
+  assign rx_log_valid = (frame_last & ~in_err & (class_now == CLASS_LOG) & log_kept_now) | copy_lost;
+  assign rx_log_error = copy_lost;
+  assign rx_log_dword = (~copy_lost & (index == 8'd1)) ? in_data : log_payload[31:0];
   assign rx_cleanup = frame_ok & (class_now == CLASS_CLEANUP);
 
   // error events
@@ -589,7 +640,8 @@ module stpb_sata_rx
   assign event_frame_error = frame_last & in_err;
   assign event_unexpected = frame_last & ~in_err
                           & ((class_now == CLASS_UNEXPECTED)
-                             | ((written | (class_now == CLASS_NCQ_ERROR) | (class_now == CLASS_CLEANUP)) & ~length_ok));
+                             | ((written | (class_now == CLASS_NCQ_ERROR) | (class_now == CLASS_CLEANUP)
+                                 | (class_now == CLASS_LOG_PIO)) & ~length_ok));
 
   // invariants
   split_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !(split_done && split_pending == 3'd0));

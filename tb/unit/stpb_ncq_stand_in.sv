@@ -47,6 +47,7 @@ module stpb_ncq
   output logic                        tx_urgent,
   input  logic                        tx_ready,
   output logic                        tx_hold,
+  input  logic                        tx_sent,
   input  logic                        write_phase_busy,
   output logic                        nq_abort_valid,
   output logic [2:0]                  nq_abort_ctx,

@@ -66,6 +66,7 @@ module stpb_ncq_tb;
   logic                       tx_urgent;
   logic                       tx_ready = 1'b1;
   logic                       tx_hold;
+  logic                       tx_sent = 1'b0;
   logic                       write_phase_busy = 1'b0;
   logic                       nq_abort_valid;
   logic [2:0]                 nq_abort_ctx;
@@ -149,6 +150,7 @@ module stpb_ncq_tb;
     .tx_urgent          (tx_urgent),
     .tx_ready           (tx_ready),
     .tx_hold            (tx_hold),
+    .tx_sent            (tx_sent),
     .write_phase_busy   (write_phase_busy),
     .nq_abort_valid     (nq_abort_valid),
     .nq_abort_ctx       (nq_abort_ctx),
@@ -293,6 +295,9 @@ module stpb_ncq_tb;
   int          accept_timer = 0;
 
   assign rx_d2h_done = accept_timer == 1;
+
+  // the transmit side sends each dword a cycle after taking it
+  always @(posedge clk) tx_sent <= tx_valid && tx_ready && tx_eof;
 
   always @(posedge clk) begin
     if (rst_n) begin

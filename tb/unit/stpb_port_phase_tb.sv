@@ -654,7 +654,7 @@ module stpb_port_phase_tb;
     drive_frame(setup_words);
     settle();
     check_count("clean-up SDBs", u_port.u_ncq.cleanups, 1);
-    check_count("UNEXPECTED_D2H events", unexpected_events - unsupported, 1);
+    check_count("UNEXPECTED_D2H events", unexpected_events - unsupported, 2);
     check_count("frames toward the initiators", host_frames.size(), 0);
     if (u_port.log_payload != {log_kept[4], log_kept[3], log_kept[2], log_kept[1], log_kept[0]}) begin
       fail($sformatf("kept log payload %h", u_port.log_payload));
