@@ -100,10 +100,11 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$cfg_outside -max $test_budget $cfg_reset
     set_input_delay {*}$cfg_outside -min 0.0 $cfg_reset
 } else {
-    # core_rst_n asserts asynchronously and is released through its own two-flop synchronizer, so
-    # its pin needs only a bound of one core_clk period to the synchronizer, with no clock latency
+    # core_rst_n asserts asynchronously and is released through its own two-flop synchronizer, and
+    # the AXI engine samples both its edges with a second one on cfg_clk, so its pin needs only a
+    # bound of one core_clk period to the first stages, with no clock latency
     set_max_delay $core_period -ignore_clock_latency -from $core_reset
-    # The release of core_rst_n is resynchronized, so there is no hold or removal relation to the pin
+    # Both uses of core_rst_n are resynchronized, so there is no hold or removal relation to the pin
     set_false_path -hold -from $core_reset
     # cfg_rst_n is asynchronous and reaches only the data pin of its own two-flop synchronizer,
     # which samples both edges, so its pin needs only a bound of one cfg_clk period to the first

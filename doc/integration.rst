@@ -133,8 +133,11 @@ Reset           Low for at least                  First access
 ==============  ================================  =====================================
 
 During a core reset, and for two synchronizer cycles after it, the stream
-``ready`` and ``valid`` outputs, ``sasN_open_ack`` and the AXI ready outputs
-are low. Each port then pulses ``sataN_reset_req`` within 8 core cycles and
+``ready`` and ``valid`` outputs and ``sasN_open_ack`` are low. The AXI engine
+takes the core reset through its own cfg_clk synchronizer, so the AXI ready
+outputs fall and rise only at cfg_clk edges. They are low from the third
+cfg_clk edge after ``core_rst_n`` falls until the third after it rises, and a
+handshake before they fall is answered. Each port then pulses ``sataN_reset_req`` within 8 core cycles and
 keeps its SATA side closed until the drive's signature FIS, so the link layer
 must act on that pulse. A register write whose effect falls inside a core
 reset is lost.

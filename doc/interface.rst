@@ -547,9 +547,13 @@ Reset                      Effect
 core_rst_n alone           All port state, the configuration, status and counters return to
                            their reset values. While it is active and for the two synchronizer
                            cycles after its release, every stream ``ready`` and ``valid``
-                           output, ``sasN_open_ack`` and the AXI ``awready``, ``wready`` and
-                           ``arready`` are low, so no port accepts a transfer. A write whose
-                           effect falls during the reset is lost.
+                           output and ``sasN_open_ack`` are low, so no port accepts a
+                           transfer. A write whose effect falls during the reset is lost.
+                           The AXI engine takes core_rst_n through two cfg_clk flops, so
+                           ``awready``, ``wready`` and ``arready`` change only at cfg_clk
+                           edges. They are low from the third cfg_clk edge after core_rst_n
+                           falls until the third cfg_clk edge after it rises. A handshake
+                           before they fall completes with its response.
 cfg_rst_n alone            The AXI protocol engine is reset synchronously. It enters reset at
                            the third cfg_clk edge after cfg_rst_n falls: from that edge the
                            AXI ready and valid outputs and ``axi_irq`` are low, and a

@@ -233,9 +233,11 @@ Each domain has its own reset synchronizer. The core one asserts
 asynchronously and releases through two flops. The cfg one samples cfg_rst_n
 through two flops on assertion as well as release, and resets the AXI engine
 synchronously, so that the write strobe, address and data that the core
-samples change only at cfg_clk edges. During a core reset, the stream
-``ready`` and ``valid`` outputs and the AXI ``ready`` outputs are low, and
-after it each port requests a drive reset and keeps its SATA side closed
+samples change only at cfg_clk edges. The AXI engine also takes core_rst_n
+through two cfg_clk flops of its own, so its ``ready`` outputs fall and rise
+only at cfg_clk edges. During a core reset, the stream ``ready`` and ``valid``
+outputs are low, the AXI ``ready`` outputs are low from the third cfg_clk edge,
+and after it each port requests a drive reset and keeps its SATA side closed
 until the drive's signature FIS. During a cfg reset, the AXI ``ready`` outputs
 are low and traffic continues with the configuration in force. Signals between
 the domains are used only while both are out of reset. In test mode the

@@ -181,6 +181,7 @@ module stpb_cluster #(
 
   // synchronized resets
   logic                                 core_rst_sync_n;
+  logic                                 core_rst_cfg_n;
   logic                                 cfg_rst_sync_n;
 
   // configuration to the ports
@@ -231,6 +232,18 @@ module stpb_cluster #(
     .rst_out_n (cfg_rst_sync_n)
   );
 
+  // The AXI engine takes the core reset on both edges through two cfg_clk
+  // flops, as it takes the cfg reset, so its readies never change between
+  // cfg_clk edges.
+  stpb_reset_sync #(
+    .ASYNCHRONOUS_ASSERT (1'b0)
+  ) u_core_reset_cfg_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_cfg_n)
+  );
+
   // registers and AXI4-Lite slave
   stpb_regs #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
@@ -238,6 +251,7 @@ module stpb_cluster #(
     .core_clk              (core_clk),
     .cfg_clk               (cfg_clk),
     .core_rst_n            (core_rst_sync_n),
+    .core_rst_cfg_n        (core_rst_cfg_n),
     .cfg_rst_n             (cfg_rst_sync_n),
     .scan_en               (scan_en),
     .axi_awaddr            (axi_awaddr),

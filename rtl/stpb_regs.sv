@@ -8,6 +8,7 @@ module stpb_regs
   input  logic                                 core_clk,
   input  logic                                 cfg_clk,
   input  logic                                 core_rst_n,
+  input  logic                                 core_rst_cfg_n,
   input  logic                                 cfg_rst_n,
   input  logic                                 scan_en,
 
@@ -75,7 +76,7 @@ module stpb_regs
 
   // AXI engine state, cfg_clk
   logic        cfg_toggle;
-  logic        core_ready;
+  logic        engine_ready;
   logic        write_ready;
   logic        write_accept;
   logic        write_pending;
@@ -140,28 +141,26 @@ module stpb_regs
     end
   end
 
-  // sample the core reset so that a handshake starts only after it ends
+  // let a handshake start one cfg edge after the cfg reset ends
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      core_ready <= 1'b0;
+      engine_ready <= 1'b0;
     end else begin
-      core_ready <= core_rst_n;
+      engine_ready <= 1'b1;
     end
   end
 
-  // The ready flops are also cleared asynchronously by the core reset, so
-  // that they fall as soon as it asserts. Their outputs stay free of gates
-  // toward the pins.
-  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
-    end else if (!cfg_rst_n) begin
+  // The core reset comes through its own synchronizer on cfg_clk, so the
+  // readies rise and fall only at cfg edges, as the master samples them. A
+  // handshake taken before they fall still gets its response.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
-      write_ready <= !write_ready && !write_pending && !write_response && core_ready && axi_awvalid && axi_wvalid;
-      read_ready <= !read_ready && !read_pending && !read_response && core_ready && axi_arvalid;
+      write_ready <= !write_ready && !write_pending && !write_response && engine_ready && core_rst_cfg_n
+                   && axi_awvalid && axi_wvalid;
+      read_ready <= !read_ready && !read_pending && !read_response && engine_ready && core_rst_cfg_n && axi_arvalid;
     end
   end
 

@@ -61,8 +61,17 @@ reason = "scan flops, chains and the scan output gates are added after synthesis
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["*u_core_reset_sync*"]
 modes = ["func"]
-reason = "outside reset pin, asserted asynchronously and released by a two-flop synchronizer on core_clk"
+reason = "outside reset pin into the core logic, asserted asynchronously and released by a two-flop synchronizer on core_clk"
+
+# the AXI engine samples core_rst_n on both edges by a two-flop synchronizer of its own
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["*u_core_reset_cfg_sync*"]
+modes = ["func"]
+reason = "outside reset pin into the AXI engine, taken on both edges by a two-flop synchronizer on cfg_clk whose output holds the AXI readies low synchronously"
 
 # cfg_rst_n is sampled on assertion and release by a two-flop synchronizer
 [[crossing]]

@@ -28,6 +28,7 @@ module stpb_regs_tb;
   logic core_rst_pin_n = 1'b0;
   logic cfg_rst_pin_n = 1'b0;
   logic core_rst_n;
+  logic core_rst_cfg_n;
   logic cfg_rst_n;
 
   // AXI4-Lite master
@@ -81,6 +82,15 @@ module stpb_regs_tb;
 
   stpb_reset_sync #(
     .ASYNCHRONOUS_ASSERT (1'b0)
+  ) u_core_reset_cfg_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (core_rst_pin_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_cfg_n)
+  );
+
+  stpb_reset_sync #(
+    .ASYNCHRONOUS_ASSERT (1'b0)
   ) u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_pin_n),
@@ -94,6 +104,7 @@ module stpb_regs_tb;
     .core_clk              (core_clk),
     .cfg_clk               (cfg_clk),
     .core_rst_n            (core_rst_n),
+    .core_rst_cfg_n        (core_rst_cfg_n),
     .cfg_rst_n             (cfg_rst_n),
     .scan_en               (1'b0),
     .axi_awaddr            (axi_awaddr),
@@ -388,19 +399,22 @@ module stpb_regs_tb;
     irq_previous = axi_irq;
   end
 
-  // count the cfg edges that sampled cfg_rst_pin_n low in a row
+  // count the cfg edges that sampled each reset pin low in a row
   int cfg_reset_edges = 0;
+  int core_reset_edges = 0;
 
   always @(posedge cfg_clk) begin
     cfg_reset_edges = cfg_rst_pin_n ? 0 : cfg_reset_edges + 1;
+    core_reset_edges = core_rst_pin_n ? 0 : core_reset_edges + 1;
   end
 
-  // The AXI ready outputs fall at once in a core reset. In a cfg reset the
-  // engine's outputs are low from the third cfg edge that samples it.
+  // The AXI ready outputs are low from the third cfg edge that samples
+  // either reset low. In a cfg reset the valid outputs and the interrupt
+  // are low from that edge too.
   always @(posedge core_clk) begin
     #0.5;
-    if (!core_rst_pin_n && (axi_awready || axi_wready || axi_arready)) begin
-      fail("AXI ready high during a core reset");
+    if (core_reset_edges >= 3 && (axi_awready || axi_wready || axi_arready)) begin
+      fail("AXI ready high from the third cfg edge of a core reset");
     end
     if (cfg_reset_edges >= 3 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_irq)) begin
       fail("AXI ready, valid or irq high in the engine's cfg reset");
@@ -717,7 +731,7 @@ module stpb_regs_tb;
     #3;
     core_rst_pin_n = 1'b0;
     #1;
-    if (axi_awready || axi_arready || cfg_enable != '1 || counter_value != '0) begin
+    if (cfg_enable != '1 || counter_value != '0) begin
       fail("core reset not applied at once");
     end
     model_reset();
