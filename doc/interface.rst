@@ -218,7 +218,11 @@ drive waits for data that will never come, so a drive reset starts.
 
 When a release and an open decision fall on the same core edge, the release is
 applied first: the open then cannot match the released context and cannot
-allocate it in that cycle.
+allocate it in that cycle. The block applies a close one cycle after the edge
+at which it samples ``sasN_close``. A close sampled at the edge at which
+``sasN_open_ack`` rises belongs to the connection that was open before the
+decision: it releases that connection's context, and does nothing if the
+decision accepted the request on that same context.
 
 Commands
 --------
@@ -657,6 +661,9 @@ Requests                                          Outcome
 AXI write and core event on one status bit        the event wins, the bit stays set
 AXI write and event on one counter                the counter reads 1
 Release (close or register) and open, one edge    the release first; see Connections
+``sasN_close`` at the edge of ``sasN_open_ack``   applies to the connection open before the
+                                                  decision, or to none if the decision
+                                                  accepts on that connection's context
 Two releases of one context                       the second does nothing
 SDB completion and a new command on its tag       the tag is freed at the SDB; the command
                                                   may take it at the same edge or later

@@ -66,16 +66,28 @@ module stpb_affil
 
   // close register, in step with the receive stream's input register
   logic        close_seen;
+  logic        close_open;
+  logic [2:0]  close_ctx;
+  logic        close_applies;
   logic [63:0] request_addr;
   logic        request_clk;
 
+  // Register with the close the connection it was given for. An open
+  // decision at the same edge switches conn_ctx, and the close must not
+  // reach the connection that edge accepts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_seen <= 1'b0;
+      close_open <= 1'b0;
+      close_ctx <= '0;
     end else begin
       close_seen <= close;
+      close_open <= conn_open;
+      close_ctx <= conn_ctx;
     end
   end
+
+  assign close_applies = close_seen & close_open & ~(open_accept & (conn_ctx == close_ctx));
 
   // context registers
   logic [1:0]             state [NUM_CONTEXTS];
@@ -88,7 +100,7 @@ module stpb_affil
   always_comb begin
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
       release_now[ctx] = (state[ctx] == CTX_AFFILIATED)
-                       & (cfg_release[ctx] | (close_seen & conn_open & (conn_ctx == 3'(ctx))));
+                       & (cfg_release[ctx] | (close_applies & (close_ctx == 3'(ctx))));
     end
   end
 
@@ -208,7 +220,7 @@ module stpb_affil
     end else if (decide) begin
       conn_open <= accept;
       conn_ctx <= chosen;
-    end else if (conn_open & (conn_released | close_seen)) begin
+    end else if (conn_open & (conn_released | (close_seen & ~open_ack))) begin
       conn_open <= 1'b0;
     end
   end
