@@ -192,7 +192,10 @@ module stpb_sas_tx
   // owner checks, against the contexts that stay affiliated past this edge
   logic [NUM_CONTEXTS-1:0] ctx_kept;
   logic [NUM_CONTEXTS-1:0] piece_pending;
+  logic [NUM_CONTEXTS-1:0] piece_live;
   logic [NUM_CONTEXTS-1:0] sdb_sent;
+  logic [NUM_CONTEXTS-1:0] sdb_gone;
+  logic [NUM_CONTEXTS-1:0] piece_gone;
   logic [2:0]              frame_ctx;
   logic [EPOCH_WIDTH-1:0]  frame_epoch;
   logic                    frame_owner_ok;
@@ -218,9 +221,9 @@ module stpb_sas_tx
 
   always_comb begin
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
-      piece_pending[ctx] = (sdb_head_vector[ctx*32 +: 32] != 32'd0) & ctx_kept[ctx]
-                         & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == sdb_head_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH])
-                         & ~sdb_sent[ctx];
+      piece_live[ctx] = ctx_kept[ctx]
+                      & (ctx_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH] == sdb_head_epoch[ctx*EPOCH_WIDTH +: EPOCH_WIDTH]);
+      piece_pending[ctx] = (sdb_head_vector[ctx*32 +: 32] != 32'd0) & piece_live[ctx] & ~sdb_sent[ctx];
     end
   end
 
@@ -439,6 +442,7 @@ module stpb_sas_tx
       sdb_phase <= 1'b0;
       sdb_ctx <= '0;
       sdb_sent <= '0;
+      sdb_gone <= '0;
     end else begin
       mode <= mode_next;
       if (mode == MODE_IDLE) begin
@@ -460,6 +464,11 @@ module stpb_sas_tx
         end else if (sdb_mark && sdb_ctx == 3'(ctx)) begin
           sdb_sent[ctx] <= 1'b1;
         end
+      end
+      if (sdb_pop) begin
+        sdb_gone <= '0;
+      end else begin
+        sdb_gone <= sdb_gone | sdb_leave;
       end
     end
   end
@@ -545,8 +554,11 @@ module stpb_sas_tx
   assign marked_leave = frame_done & buf_rd_mark;
   assign marked_sent = sas_tx_valid & sas_tx_ready & sas_tx_eof & out_mark;
 
+  // A piece of the head SDB leaves once, when it is sent or can no longer
+  // be sent, so a released context is not held by another context's piece.
   for (genvar ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin : g_sdb_leave
-    assign sdb_leave[ctx] = sdb_pop & (sdb_head_vector[ctx*32 +: 32] != 32'd0);
+    assign piece_gone[ctx] = sdb_pop | ~piece_live[ctx] | (sdb_mark & (sdb_ctx == 3'(ctx)));
+    assign sdb_leave[ctx] = sdb_head_valid & (sdb_head_vector[ctx*32 +: 32] != 32'd0) & ~sdb_gone[ctx] & piece_gone[ctx];
   end
 
   // invariants
