@@ -224,7 +224,11 @@ drive waits for data that will never come, so a drive reset starts.
 
 When a release and an open decision fall on the same core edge, the release is
 applied first: the open then cannot match the released context and cannot
-allocate it in that cycle.
+allocate it in that cycle. The block applies a close one cycle after the edge
+at which it samples ``sasN_close``. A close sampled at the edge at which
+``sasN_open_ack`` rises belongs to the connection that was open before the
+decision: it releases that connection's context, and does nothing if the
+decision accepted the request on that same context.
 
 Commands
 --------
@@ -582,11 +586,15 @@ Reset                      Effect
 core_rst_n alone           All port state, the configuration, status and counters return to
                            their reset values. While it is active and until the third core_clk
                            edge after its release, every stream ``ready`` and ``valid``
-                           output, ``sasN_open_ack`` and the AXI ``awready``, ``wready`` and
-                           ``arready`` are low. The stream readies rise at that edge, so the
-                           first transfer is at the fourth. A register write whose effect
-                           falls in the reset or before the synchronizer releases the core
-                           is lost.
+                           output and ``sasN_open_ack`` are low. The stream readies rise at
+                           that edge, so the first transfer is at the fourth. A register
+                           write whose effect falls in the reset or before the synchronizer
+                           releases the core is lost. The AXI engine takes core_rst_n
+                           through two cfg_clk flops, so ``awready``, ``wready`` and
+                           ``arready`` change only at cfg_clk edges. They are low from the
+                           third cfg_clk edge after core_rst_n falls until the third cfg_clk
+                           edge after it rises. A handshake before they fall completes with
+                           its response.
 cfg_rst_n alone            The AXI protocol engine is reset synchronously. It enters reset at
                            the third cfg_clk edge after cfg_rst_n falls: from that edge the
                            AXI ready and valid outputs and ``axi_irq`` are low, and a
@@ -694,6 +702,9 @@ Requests                                          Outcome
 AXI write and core event on one status bit        the event wins, the bit stays set
 AXI write and event on one counter                the counter reads 1
 Release (close or register) and open, one edge    the release first; see Connections
+``sasN_close`` at the edge of ``sasN_open_ack``   applies to the connection open before the
+                                                  decision, or to none if the decision
+                                                  accepts on that connection's context
 Two releases of one context                       the second does nothing
 SDB completion and a new command on its tag       the tag is freed at the SDB; the command
                                                   may take it at the same edge or later
