@@ -150,7 +150,9 @@ Set Device Bits (SDB)  A1h   2        dword 0: bits 23:16 status (bit 16 ERR), b
 DMA Setup              41h   7        dword 1 bits 4:0: the drive tag (DMA Buffer
                                       Identifier Low)
 DMA Activate           39h   1
-PIO Setup              5Fh   5        dword 0 bit 13: D, 1 for data toward the host
+PIO Setup              5Fh   5        dword 0 bit 13: D, 1 for data toward the host;
+                                      dword 3 bits 31:24 ending status (bit 31 BSY,
+                                      bit 27 DRQ)
 Data                   46h   1 + n    payload from dword 1 on; any length
 =====================  ====  =======  ==================================================
 
@@ -339,7 +341,8 @@ Register D2H FIS for a queued command; for a non-queued command, its
 completion. A queued command is active from its issue until its tag completes
 in an SDB, it is aborted, or the drive is reset. A non-queued command is active
 from its issue until its completion: a Register D2H FIS, or the end of the Data
-FIS that follows a PIO Setup FIS with D = 1.
+FIS that follows a PIO Setup FIS with D = 1 whose ending status has BSY and DRQ
+clear (the last block).
 
 Answers from the drive
 ----------------------
@@ -376,13 +379,19 @@ DMA Setup          The tag in dword 1 bits 4:0 is looked up. If allocated,
                    If not, the frame is dropped, ERR_STATUS.UNALLOCATED_TAG is
                    set and a drive reset starts.
 Data               Goes to the data owner: the owner of the active non-queued
-                   command if there is one, else the owner of the last
-                   translated DMA Setup. With no data owner, dropped with
+                   command if there is one, else the owner of the last DMA
+                   Setup translated since the last NCQ error recovery or
+                   drive reset, which end every transfer. With no data owner
+                   no transfer is open, and the frame is dropped with
                    ERR_STATUS.UNEXPECTED_D2H.
-DMA Activate       Goes to the data owner, as Data.
-PIO Setup          Goes to the owner of the active non-queued command, and
-                   makes it the data owner. With none, dropped with
-                   ERR_STATUS.UNEXPECTED_D2H.
+DMA Activate       Goes to the data owner, as Data. For the active non-queued
+                   command it also asks for one Data FIS (see Host-to-drive
+                   data).
+PIO Setup          Goes to the owner of the active non-queued command. With
+                   D = 1 the next Data FIS is a block of that command's data.
+                   With D = 0 the PIO Setup asks for one Data FIS (see
+                   Host-to-drive data). With no active non-queued command,
+                   dropped with ERR_STATUS.UNEXPECTED_D2H.
 Other types        Dropped with ERR_STATUS.UNEXPECTED_D2H.
 =================  ===========================================================
 
@@ -484,19 +493,25 @@ core cycles of the release of core_rst_n.
 Host-to-drive data
 ------------------
 
-The drive takes host data only in a write data phase, which a DMA Setup
-with D = 0 (dword 0 bit 13) opens, and it takes no command until that data has
-arrived. The port therefore keeps one write data phase:
+The drive takes host data only in a write data phase, and it takes no
+command until that data has arrived. A DMA Setup with D = 0 (dword 0 bit 13)
+opens one for a queued write. For the active non-queued command, a DMA
+Activate (DMA data-out) or a PIO Setup with D = 0 (PIO data-out) opens one for
+a single Data FIS, and the command completes at the drive's Register D2H. The
+port therefore keeps one write data phase:
 
 * A write DMA Setup from the drive records a pending phase for its owner,
   with a length of dword 5 (the DMA transfer count, in bytes) rounded up to
-  whole dwords. The latest one that arrived is the one pending, because the
-  drive has one data phase at a time.
-* The phase opens when that DMA Setup is sent on ``sasN_tx`` to its owner.
+  whole dwords. A DMA Activate or a PIO Setup with D = 0 for the active
+  non-queued command records a pending phase of length zero for that
+  command's owner. The latest one that arrived is the one pending, because
+  the drive has one data phase at a time.
+* The phase opens when that frame is sent on ``sasN_tx`` to its owner.
 * While the phase is open, a Data FIS from the owner's open connection passes
   through the host-to-drive buffer to ``sataN_tx``, in arrival order, and its
   payload dwords count against the length. The phase closes at the end of the
-  Data FIS in which the length is reached.
+  Data FIS in which the length is reached, so a phase of length zero takes
+  exactly one Data FIS.
 * A Data FIS that ends with ``sasN_rx_err`` high is handled the same way, and
   its last dword on ``sataN_tx`` carries ``sataN_tx_err``. Most of a long frame
   has gone to the drive before its end arrives, so the drive's link layer
@@ -508,8 +523,8 @@ arrived. The port therefore keeps one write data phase:
   sent to the drive.
 * NCQ error recovery and a drive reset close the phase, drop the pending
   one, and drop the Data FIS in the host-to-drive buffer that have not started
-  on ``sataN_tx``. A write DMA Setup for a context that is not AFFILIATED is dropped and
-  starts a drive reset.
+  on ``sataN_tx``. A frame that would record a pending phase for a context that is not
+  AFFILIATED is dropped and starts a drive reset.
 
 Frames are not interleaved on ``sataN_tx``: between frames the next one is
 chosen in this order: the recovery command, a Data FIS whose first dword is

@@ -102,7 +102,7 @@ module stpb_ncq
   // a frame that passed its checks: signature, Register D2H forwarded to
   // the command in flight, NCQ error by Register D2H or by SDB (its
   // completions arrive later through split_done), end of the Data FIS
-  // after a PIO Setup with D = 1, an unallocated tag (drive reset), and
+  // after the PIO Setup of the last block, an unallocated tag (drive reset), and
   // the log page's first payload dword (rx_log_error: counts as NQ = 1),
   // and the drive's clean-up SDB. log_wait is set while the log page is
   // awaited.
@@ -509,6 +509,7 @@ module stpb_ncq
       end
       if (reset_start | active_clear | nonqueued_done) begin
         nonqueued_active <= 1'b0;
+        nonqueued_identify <= 1'b0;
       end else if (issue_valid & ~issue_queued) begin
         nonqueued_active <= 1'b1;
         nonqueued_ctx <= issue_ctx;

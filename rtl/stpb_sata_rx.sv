@@ -171,13 +171,13 @@ module stpb_sata_rx
   logic [2:0]   frame_ctx;
   logic [2:0]   ctx_now;
   logic [EPOCH_WIDTH-1:0] frame_epoch;
-  logic         frame_routed;
   logic         frame_write;
   logic [EPOCH_WIDTH-1:0] epoch_now;
   logic         frame_hit;
   logic         frame_status_err;
   logic         frame_pio_in;
   logic         frame_identify;
+  logic         frame_request;
   logic         frame_last;
 
   assign index = in_sof ? 8'd0 : frame_index;
@@ -428,13 +428,13 @@ module stpb_sata_rx
       frame_writing <= 1'b0;
       frame_ctx <= '0;
       frame_route <= D2H_NO_OWNER;
-      frame_routed <= 1'b0;
       frame_write <= 1'b0;
       frame_epoch <= '0;
       frame_hit <= 1'b0;
       frame_status_err <= 1'b0;
       frame_pio_in <= 1'b0;
       frame_identify <= 1'b0;
+      frame_request <= 1'b0;
       frame_log_kept <= 1'b0;
       identify_delta <= '0;
       split_pending <= '0;
@@ -447,14 +447,12 @@ module stpb_sata_rx
         frame_route <= route_now;
         frame_epoch <= epoch_now;
       end
-      if (in_valid & route_dma) begin
-        frame_routed <= route_now != D2H_NO_OWNER;
-      end
       if (in_valid & in_sof) begin
         frame_write <= ~in_data[DMA_SETUP_D_BIT];
         frame_status_err <= in_data[16];
         frame_pio_in <= in_data[13];
-        frame_identify <= nonqueued_identify;
+        frame_identify <= nonqueued_active & nonqueued_identify;
+        frame_request <= request_now;
         frame_log_kept <= log_kept_now;
       end
       if (in_valid & (class_now == CLASS_DMA_SETUP) & (index == 8'd1)) begin
@@ -504,8 +502,10 @@ module stpb_sata_rx
     .gated_clk (count_clk)
   );
 
+  logic [31:0] setup_length;
+
   always_ff @(posedge count_clk) begin
-    setup_count <= in_data;
+    setup_length <= in_data;
   end
 
   // Decode a write DMA Setup's dword 0 at the pins, so that the hold on
@@ -522,37 +522,66 @@ module stpb_sata_rx
 
   assign setup_busy = (setup_seen & ~wait_signature & ~recovery) | ((frame_class == CLASS_DMA_SETUP) & frame_write);
 
-  // Take a write DMA Setup as the pending data phase only if its owner
-  // is affiliated from the route to the last dword. Otherwise the drive
-  // would wait for data that no initiator sends, so it is reset.
+  // A DMA Activate or a PIO Setup with D = 0 for the active non-queued
+  // command asks for one Data FIS
+  logic request_now;
+  logic request_taken;
+
+  assign request_now = in_sof ? nonqueued_active & ((class_start == CLASS_ACTIVATE)
+                                                    | ((class_start == CLASS_PIO) & ~in_data[13]))
+                              : frame_request;
+  assign request_taken = frame_ok & request_now & ((class_now == CLASS_ACTIVATE) | (class_now == CLASS_PIO));
+
+  // Take a write DMA Setup or a request as the pending data phase only if
+  // its owner is affiliated from the route to the last dword. Otherwise
+  // the drive would wait for data that no initiator sends, so it is reset.
   logic setup_taken;
+  logic phase_taken;
   logic owner_kept;
 
   assign setup_taken = frame_ok & (class_now == CLASS_DMA_SETUP) & frame_hit & frame_write;
+  assign phase_taken = setup_taken | request_taken;
 
   always_comb begin
     owner_kept = 1'b0;
     for (int ctx = 0; ctx < NUM_CONTEXTS; ctx++) begin
-      if (frame_ctx == 3'(ctx)) begin
-        owner_kept = frame_routed & ctx_affiliated[ctx] & ~release_now[ctx];
+      if (ctx_now == 3'(ctx)) begin
+        owner_kept = (route_now != D2H_NO_OWNER) & ctx_affiliated[ctx] & ~release_now[ctx];
       end
     end
   end
 
-  assign setup_record = setup_taken & owner_kept;
-  assign setup_reset = setup_taken & ~owner_kept;
-  assign setup_ctx = frame_ctx;
+  // a request's phase has length zero, so it closes at the end of one Data FIS
+  assign setup_record = phase_taken & owner_kept;
+  assign setup_reset = phase_taken & ~owner_kept;
+  assign setup_ctx = ctx_now;
+  assign setup_count = request_taken ? 32'd0 : setup_length;
   assign buf_wr_mark = setup_record;
 
-  // data owner and PIO data phase
-  logic pio_pending;
+  // PIO Setup's ending status, BSY and DRQ clear on the last block
+  logic frame_pio_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pio_last <= 1'b0;
+    end else if (in_valid & (class_now == CLASS_PIO) & (index == 8'd3)) begin
+      frame_pio_last <= ~in_data[31] & ~in_data[27];
+    end
+  end
+
+  // Recovery and a drive reset end every DMA Setup's transfer. The
+  // non-queued command's PIO data-in block is the Data FIS after its PIO
+  // Setup with D = 1.
+  logic       pio_pending;
+  logic       pio_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dma_owner_valid <= 1'b0;
       dma_owner <= '0;
       pio_pending <= 1'b0;
-    end else if (wait_signature) begin
+      pio_last <= 1'b0;
+    end else if (wait_signature | recovery) begin
       dma_owner_valid <= 1'b0;
       pio_pending <= 1'b0;
     end else begin
@@ -560,8 +589,11 @@ module stpb_sata_rx
         dma_owner_valid <= 1'b1;
         dma_owner <= frame_ctx;
       end
-      if (frame_ok & (class_now == CLASS_PIO) & frame_pio_in) begin
+      if (!nonqueued_active) begin
+        pio_pending <= 1'b0;
+      end else if (frame_ok & (class_now == CLASS_PIO) & frame_pio_in) begin
         pio_pending <= 1'b1;
+        pio_last <= frame_pio_last;
       end else if (frame_last & ~in_err & (class_now == CLASS_DATA)) begin
         pio_pending <= 1'b0;
       end
@@ -573,7 +605,7 @@ module stpb_sata_rx
   assign rx_d2h_done = frame_ok & (class_now == CLASS_D2H);
   assign rx_ncq_error = frame_ok & (class_now == CLASS_NCQ_ERROR);
   assign rx_sdb_error = sdb_commit & frame_status_err;
-  assign rx_pio_done = frame_last & ~in_err & (class_now == CLASS_DATA) & pio_pending;
+  assign rx_pio_done = frame_last & ~in_err & (class_now == CLASS_DATA) & pio_pending & pio_last;
   assign rx_unallocated = event_unallocated;
   assign rx_log_valid = frame_last & (class_now == CLASS_LOG) & log_kept_now;
   assign rx_log_error = in_err;

@@ -514,6 +514,14 @@ module stpb_d2h_path_tb;
     frame(words, forwarded, ctx, err, 1'b0, 32'd0);
   endtask
 
+  // PIO Setup with its ending status in dword 3
+  task automatic pio_setup(input logic [31:0] dword0, input logic [7:0] ending, input int ctx);
+    logic [31:0] words[$];
+    words = {dword0, 32'd0, 32'd0, 32'd0, 32'h0000_0200};
+    words[3][31:24] = ending;
+    frame(words, 1'b1, ctx, 1'b0, 1'b0, 32'd0);
+  endtask
+
   task automatic activate(input int ctx);
     logic [31:0] words[$];
     words.push_back(32'h0000_0039);
@@ -618,9 +626,9 @@ module stpb_d2h_path_tb;
     check_streaming(5 + 61);
     check_count("command completions", d2h_done, 1);
 
-    section("PIO Setup (D = 1) of the non-queued command, Data FIS behind it");
+    section("PIO Setup (D = 1) of the non-queued command's last block, Data FIS behind it");
     nonqueued_active = 1'b1;
-    five_dwords(PIO_IN, 1'b1, 3, 1'b0);
+    pio_setup(PIO_IN, 8'h50, 3);
     data_fis(128, 1'b1, 3, 1'b0);
     settle();
     nonqueued_active = 1'b0;
