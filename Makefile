@@ -56,4 +56,6 @@ bench: bench-verilator bench-four-state
 # directed benches, each with its planted faults; a bench's own .mk adds its targets
 DIRECTED_BENCHES ?=
 bench-directed: $(DIRECTED_BENCHES)
+	@test -n "$(strip $(DIRECTED_BENCHES))" || { echo "bench-directed: FAIL: no directed bench is listed"; exit 1; }
+	@echo "bench-directed: PASS ($(strip $(DIRECTED_BENCHES)))"
 .PHONY: bench-directed

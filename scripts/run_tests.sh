@@ -51,6 +51,8 @@ step restricted_library make --no-print-directory lib
 function_job=$!
 ( step bench_four_state make --no-print-directory bench-four-state ) &
 four_state_job=$!
+( step directed_benches make --no-print-directory bench-directed ) &
+directed_job=$!
 
 after restricted_library banned_cell_check_cases make --no-print-directory test-check-cells
 step reset_four_state make --no-print-directory reset-x
@@ -80,6 +82,7 @@ step scan_flush_bad_input make --no-print-directory test-scan-flush
 
 wait $function_job
 wait $four_state_job
+wait $directed_job
 
 passed=$(grep -l '^pass$' "$logs"/*.status | wc -l)
 failed=$(grep -l '^fail$' "$logs"/*.status | wc -l)

@@ -50,7 +50,7 @@ RECOVERY_LOG_FAULTS = log_owner_kept_at_reset log_owner_split_after_reset log_fl
 RECOVERY_LOG_FAULT_CASES = \
   "log_owner_kept_at_reset reset_owner after the drive reset: context 0 log byte 0 01, expected 80" \
   "log_owner_split_after_reset reset_split split after the reset request): context 0 log byte 0 01, expected 80" \
-  "log_flagged_ends_wait log_copy copy 16 cycles after the flagged page: a 129-dword Data FIS reached context 1" \
+  "log_flagged_ends_wait log_copy copy 16 cycles after the flagged page: no error SDB, expected 404140a1 00000002 to context 0" \
   "log_copy_unbounded log_no_copy no copy after the clean-up SDB: recovery still running" \
   "log_order_ignored log_order log phase out of order: 0 UNEXPECTED_D2H events, expected 4" \
   "log_read_unsent log_order before READ LOG EXT: 1 UNEXPECTED_D2H events, expected 2"
