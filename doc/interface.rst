@@ -192,7 +192,8 @@ until ``sasN_close``, a release of its context, or the answer to the port's
 next open request, whether accepted or not. A close while that request waits
 closes the connection that was open before it. Frames
 on ``sasN_rx`` belong to the initiator of the open connection. A frame that
-arrives with no open connection is dropped and sets ERR_STATUS.NO_CONNECTION.
+arrives with no open connection is dropped and sets ERR_STATUS.NO_CONNECTION,
+and of the other bits only HOST_FRAME_ERROR if it is flagged.
 An initiator that sends a frame on a connection that the connection manager
 opened toward it is therefore credited like one that opened the connection
 itself.
@@ -667,8 +668,10 @@ Offset       Name        Type  Reset  Fields
                                       DRIVE_RESET (write 1 to start a drive reset,
                                       reads 0)
 04h          STATUS      RO           0 DRIVE_READY, 1 RECOVERY, 2 NONQUEUED_ACTIVE, 3
-                                      CONNECTION_OPEN, 6:4 connection's context, 13:8
-                                      free drive tags (0 to 32)
+                                      CONNECTION_OPEN, 6:4 connection's context (while
+                                      CONNECTION_OPEN is 0, the last connection's, and
+                                      of no meaning after a reject), 13:8 free drive
+                                      tags (0 to 32)
 08h          ERR_STATUS  W1C   0      see below
 0Ch          ERR_ENABLE  RW    0      one bit for each ERR_STATUS bit
 10h          RELEASE     WO           bit c: release context c
