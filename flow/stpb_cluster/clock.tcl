@@ -31,14 +31,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # centre, so that no gate needs a buffer behind it. A gate left where the
 # placer put it drove its registers over 1 mm of wire (1.05 ns slew). Every
 # gate gets drive 4 to keep the last stage of the tree short. A group holds
-# at most 9 registers and an estimated 27 fF of pins and wire. Release 1.1
+# at most 9 registers and an estimated 23 fF of pins and wire. Release 1.1
 # cut groups at 9 registers within 80 um by halving, which left 4.7
 # registers a gate on average, and the gates' own power was a third of the
 # clock network's. Filled to 40 fF or 30 fF, the gates were slow enough at
-# ss that the latest register of trial layouts passed the 3.5 ns cap.
+# ss that the latest register of trial layouts passed the 3.5 ns cap, and
+# the repaired RTL's layout needed 23 fF to stay 80 ps below it.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_fanout 9
-set gate_load 0.027
+set gate_load 0.023
 set ::clock_wire_cap 0.0002
 set copies 0
 foreach inst [$block getInsts] {
@@ -140,10 +141,17 @@ set trunk_nets [list [clock_output $spine]]
 # ones beside them, and their registers saw the clock up to 0.9 ns earlier.
 set bands [dict create south [list $core_ly $south_lo] north [list $north_hi $core_uy]]
 set half_sinks [dict create]
+set reach_sinks [dict create west {} east {}]
+set reach_beyond 200.0
 set outside 0
 set farthest 0.0
 foreach iterm $tree_sinks {
   lassign [location_of $iterm] x y
+  set beyond [expr {$y < $channel_y ? $y - $south_lo : $north_hi - $y}]
+  if {$beyond > $reach_beyond && ![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend reach_sinks [expr {$x < $pin_x ? "west" : "east"}] [list $x $y $iterm]
+    continue
+  }
   dict lappend half_sinks [expr {$y < $channel_y ? "south" : "north"}],[expr {$x < $pin_x ? "west" : "east"}] \
     [list $x $y $iterm]
   set distance [expr {$y < $channel_y ? $y - $south_lo : $north_hi - $y}]
@@ -196,9 +204,42 @@ foreach side {west east} gap [list [lindex $gap_x 0] [lindex $gap_x 2]] offset {
 }
 progress "[llength $trunk_nets] trunk nets, [llength $tip_groups] tip groups"
 
+# Reach the gates and pairs far between the SRAM rows from the channel arm
+# A sink more than 200 um beyond its band edge, put in a band's H-tree, hung
+# a tip 440 um from its H node and made the latest registers (3.54 ns at
+# ss). Four inverters from the channel arm, walking to the sinks' centroid,
+# keep the count of inversions even with the six stages from the channel
+# arm to a tip's feed. Their registers see the clock about 1 ns before the
+# mean, which their paths' slack allows.
+set reach_count 0
+foreach side {west east} {
+  set sinks [dict get $reach_sinks $side]
+  if {![llength $sinks]} {
+    continue
+  }
+  set arm [$block findInst clock_channel_$side]
+  set arm_box [$arm getBBox]
+  set arm_x [expr {[$arm_box xMin] / double($dbu)}]
+  set arm_y [expr {[$arm_box yMin] / double($dbu)}]
+  lassign [centroid $sinks] sink_x sink_y
+  set feed [clock_output $arm]
+  for {set step 1} {$step <= 4} {incr step} {
+    set x [expr {$arm_x + ($sink_x - $arm_x) * ($step - 1) / 3.0}]
+    set y [expr {$arm_y + ($sink_y - $arm_y) * ($step - 1) / 3.0}]
+    set stage [add_clock_stage clock_reach_${side}_$step $inverter $x $y $feed]
+    set feed [clock_output $stage]
+    lappend trunk_nets $feed
+  }
+  lappend tip_groups [list $feed $sinks]
+  incr reach_count [llength $sinks]
+}
+progress "$reach_count gates and pairs more than $reach_beyond um beyond their band reached from the channel arms"
+
 # Drive each group's sinks from leaf inverters and the leaves from tip inverters
-# Groups are cut by count alone: a leaf drives up to 13 sinks and a tip up to
-# 4 leaves. Leaves and tips cut by load as well came out in uneven numbers,
+# Groups are cut by count: a leaf drives up to 13 sinks within 250 um (half
+# perimeter) and a tip up to 4 leaves. A leaf without the span bound drove
+# 12 gates and a branch 190 um up a gap between SRAM columns, 0.36 ns at ss.
+# Leaves and tips cut by load as well came out in uneven numbers,
 # and the groups whose tips then outnumbered their node's budget could not
 # be split within it. Each SRAM clock pin gets a leaf of its own beside it:
 # the write clock pins face the gaps, some 400 um from the nearest band leaf,
@@ -214,7 +255,7 @@ foreach group $tip_groups {
   lassign $group feed sinks
   set sram_pins [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? $item : [continue]}}]
   set others [lmap item $sinks {expr {[[[[lindex $item 2] getInst] getMaster] isBlock] ? [continue] : $item}}]
-  set leaf_groups [lmap leaf_sinks [split_by_location $others $leaf_fanout 100000.0] {
+  set leaf_groups [lmap leaf_sinks [split_by_location $others $leaf_fanout 250.0] {
     concat [centroid $leaf_sinks] [list $leaf_input $leaf_sinks]
   }]
   foreach item $sram_pins {
