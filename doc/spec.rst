@@ -464,6 +464,12 @@ places and power grid, at a starting utilization of 45.86% (``make
 check-outline``). As before, a later RTL change needs a reason from a report,
 a review or a failing test.
 
+Release 1.2 repairs faults that tests at the pins found in the 1.1 RTL
+(non-queued commands, the AXI readies at a core reset, a close at an open
+decision, the NCQ error recovery's log phase and the owner record). Its RTL
+has 69,024 standard cells at synthesis (831,369 um2) and stays in the same
+outline, pins, SRAM places and power grid.
+
 The SRAMs form a double row across the middle of the die, four to a row:
 
 .. code-block:: text
@@ -541,8 +547,9 @@ spare flop can join a chain later by the same kind of change. A group holds
 Count and places
 ^^^^^^^^^^^^^^^^
 
-The groups are counted from the logic: 2% of the 68,317 cells at synthesis,
-in groups of 24, gives 57 groups. They are shared among the regions of the
+The groups are counted from the logic of release 1.1: 2% of its 68,317
+cells at synthesis, in groups of 24, gives 57 groups. The repaired RTL of
+release 1.2 (69,024 cells) keeps that count. They are shared among the regions of the
 data flow by their register count. The register block takes at least six,
 because every change that software can see adds a field there, and the
 counters at least two:
@@ -564,7 +571,7 @@ clusters, so more groups are then added, one at a time, at the band register
 that lies farthest from every group, until every register in the bands lies
 within 300 um of a group (at most 12 are added). Release 1.2 has 64 groups by
 count and 10 added, 74 in all, with 1,776 cells (2.6% of the synthesized
-cells). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
+cells of release 1.2). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
 group whose centre would fall there moves to the nearer band or to the strip
 beside the rows.
 

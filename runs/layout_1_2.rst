@@ -12,7 +12,7 @@ that were not timed to the end. Each was judged at global route
 (overflow read from the router's log) and on the extracted layout of the ECO
 stage (``make eco``, then ``make clock-report``).
 
-The goals were the issue's: zero overflow before detailed routing, the latest
+The goals were release 1.2's: zero overflow before detailed routing, the latest
 core_clk register at most 3.40 ns from the pin at ss, port-register skew at
 most 0.319 ns, clock_power_mw at most 31.0 mW and power_mw at most 147.0 mW
 at tt on the workload, and setup, hold and clock-pin slew no worse than
@@ -134,7 +134,7 @@ Targets missed
 --------------
 
 Three different attempts each (load cut of the gates, split rules and
-channel leaves, gate load) leave three of the issue's targets open in the
+channel leaves, gate load) leave three of release 1.2's aims open in the
 chosen layout, whose figures the whole run gives:
 
 * The latest register at 3.40 ns: 3.445 ns in trial 18, limited by the gap
@@ -146,6 +146,62 @@ chosen layout, whose figures the whole run gives:
 * clock_power_mw at 31.0 mW: trial 9 met it (30.37 mW, power_mw 146.22 mW)
   but broke the cap; gates at 27 fF cost about 2 mW more, for the cap.
 
+The repaired RTL
+----------------
+
+Trial 20 tied the spare inputs whose pins lie on met1 (xor2 B and sdfrtp
+RESET_B) to the group's HI and all others to LO, on the 1.1 RTL: the
+sign-off routing check, which had failed on the mcon of trial 18, passed,
+and the floorplan check passed with 148 tie nets. The RTL was then repaired
+(`repairs_1_2`_), which took synthesis from 68,317 to 69,024 cells. Trials 21
+to 31 ran the repaired netlist from one placed stage, made by the flow of
+trial 20, each at eight threads and judged on the extracted ECO stage.
+
+==================================  ========  =======  =====  ======  ======
+Trial                               Overflow  Latest   Port   Setup   Hold
+                                              ss (ns)  skew   ss      ff
+                                                       (ns)   (ns)    (ns)
+==================================  ========  =======  =====  ======  ======
+20. 18, met1 pins on HI, 1.1 RTL    0         3.483    0.434  +0.410  +0.082
+21. 20 on the repaired RTL          0         3.823    0.387  +0.570  +0.070
+22. 21, leaves within 250 um and    0         3.621    0.293  +0.644  +0.063
+    tips within 500 um
+23. 21, leaves within 250 um        0         3.536    0.382  +0.731  +0.074
+24. 23, far leaves on the H node    0         3.687    0.430  +0.644  +0.059
+    two levels up
+25. 23, far sinks reached from the  0         3.501    0.313  +0.525  +0.073
+    channel arms
+26. 25, late splits aimed at 3.40   stopped   --       --     --      --
+27. 25 without the leaf bound       0         3.508    0.340  +0.439  +0.079
+28. 27, reach beyond 150 um         0         3.530    0.366  +0.630  +0.065
+29. 25, reach beyond 150 um         0         3.585    0.410  +0.701  +0.069
+30. 25, gates at 25 fF              0         3.460    0.302  +0.717  +0.093
+31. 25, gates at 23 fF              0         3.418    0.276  +0.548  +0.080
+==================================  ========  =======  =====  ======  ======
+
+On the repaired netlist the latest register came 0.34 ns later (trial 21).
+Eighteen clock gates and pairs now lay between the SRAM rows, against five
+before, and the band H-trees took them in: a node in the north band drove a
+tip 440 um away in the channel below the SRAM of port 1, whose leaves then
+ran up the gap beside it, and the tip took 0.42 ns and its leaf 0.46 ns.
+Bounding leaves to 250 um of half perimeter (trial 23) split such leaves, and
+bounding tips as well (trial 22) loaded the H nodes above them. Feeding the
+far leaves from an H node two levels up (trial 24) loaded that node for a
+whole quarter; one level up, tried first, inverted their clock. Trial 25
+takes the gates and pairs more than 200 um beyond their band out of the
+H-trees and reaches them through four inverters from the channel arm, which
+keeps the count of inversions even and leaves those registers about 1 ns
+early with slack to spare. Its latest register, 3.501 ns, was then an
+ordinary band subtree, and the trunk's three stages varied by 0.1 ns between
+trials with the same structure. Aiming the late splits at 3.40 ns (trial 26)
+split 13 tips and 24 leaves, whose twins loaded their drivers: the tree
+stage's estimate rose from 3.488 to 3.619 ns and the trial was stopped.
+Trials 27 to 29 moved the bounds and stayed near the cap. The lever that
+release 1.2's earlier trials had shown, the gates' load (trial 14), gave
+3.460 ns at 25 fF and 3.418 ns at 23 fF, where the cost is clock power: 3,642
+gate copies and 598 pairs at 23 fF against 3,143 and 518 at 27 fF. Trial 31
+is the flow of the commit that the whole run judged.
+
 Not checked
 -----------
 
@@ -154,3 +210,4 @@ and 0.1 on other nets, so they only rank trials. Trials 2 and 3 have no
 spares. Only trials 1 and 9 had the power check run.
 
 .. _signoff_6: signoff_6.rst
+.. _repairs_1_2: repairs_1_2.rst
