@@ -179,6 +179,8 @@ module stpb_sata_rx
   logic         frame_pio_in;
   logic         frame_identify;
   logic         frame_request;
+  logic         request_now;
+  logic         request_taken;
   logic         frame_last;
 
   assign index = in_sof ? 8'd0 : frame_index;
@@ -575,9 +577,6 @@ module stpb_sata_rx
 
   // A DMA Activate or a PIO Setup with D = 0 for the active non-queued
   // command asks for one Data FIS
-  logic request_now;
-  logic request_taken;
-
   assign request_now = in_sof ? nonqueued_active & ((class_start == CLASS_ACTIVATE)
                                                     | ((class_start == CLASS_PIO) & ~in_data[13]))
                               : frame_request;
