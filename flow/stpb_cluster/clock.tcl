@@ -397,6 +397,70 @@ foreach kind {tips leaves tips} {
   legalize_placement
   progress "$split late $kind split"
 }
+
+# Give every spare group a leaf with room for an ECO register
+# An ECO register takes its clock from a leaf that drives fewer than 13 sinks
+# within 300 um of its group (the specification's Spare cells section). With
+# leaves bounded to 250 um and gates at 23 fF, most leaves are full, and one
+# group's nearest leaf with room lay 405 um away. Where a group has none
+# within 250 um, which leaves room for legalization, the nearest full leaf
+# is split.
+# A leaf's sinks are counted as the floorplan check counts them, through
+# inverters and buffers (the pairs) to the gates and registers.
+proc leaf_sink_count {net} {
+  set count 0
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    set output [clock_output $load]
+    if {[regexp {__(inv|clkinv|bufinv|buf|clkbuf|dlygate)} [[$load getMaster] getName]] && $output ne "NULL"} {
+      incr count [leaf_sink_count $output]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+set room_reach 250.0
+set spare_sums [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z0-9]+_[0-9]{2})_} [$inst getName] -> prefix]} {
+    set box [$inst getBBox]
+    lassign [expr {[dict exists $spare_sums $prefix] ? [dict get $spare_sums $prefix] : {0.0 0.0 0}}] sum_x sum_y count
+    dict set spare_sums $prefix [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [incr count]]
+  }
+}
+set room_splits 0
+dict for {prefix sums} $spare_sums {
+  lassign $sums sum_x sum_y count
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set room 1e9
+    set full ""
+    set full_distance 1e9
+    foreach leaf [$block getInsts] {
+      if {![regexp {^clock_leaf_[0-9]+(_t[0-9]+)?$} [$leaf getName]]} {
+        continue
+      }
+      set box [$leaf getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+      if {[leaf_sink_count [clock_output $leaf]] < $leaf_fanout} {
+        set room [expr {min($room, $distance)}]
+      } elseif {$distance < $full_distance && [llength [clock_loads [clock_output $leaf]]] > 1} {
+        set full $leaf
+        set full_distance $distance
+      }
+    }
+    if {$room <= $room_reach || $full eq "" || [split_tree_cell $full 1] eq ""} {
+      break
+    }
+    incr room_splits
+  }
+}
+legalize_placement
+progress "$room_splits full leaves split to give every spare group a leaf with room within $room_reach um"
 progress "tree nodes by load: [tree_load_summary $block]"
 progress "gates and pairs by registers driven: [register_histogram $block]"
 

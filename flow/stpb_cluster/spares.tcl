@@ -16,7 +16,9 @@ set SPARE_REGIONS {
   regs {u_regs.* u_cfg_reset_sync.*} counters {u_counters.*}
 }
 set SPARE_MIN_GROUPS {port0 2 port1 2 port2 2 port3 2 regs 6 counters 2}
-set SPARE_REACH 300.0
+# Added groups aim 10 um inside the 300 um bound, which a register moved
+# across in detailed placement
+set SPARE_REACH 290.0
 set SPARE_MAX_ADDED 12
 set SPARE_KEEP_OUT 15.0
 
