@@ -564,7 +564,7 @@ to a far corner, the channel and the SRAMs through them.
    * - DR58
      - The wire estimate of the load-based grouping may undercount.
      - medium
-     - The gate cut is 27 fF, 20 fF under the 47 fF bar.
+     - The gate cut is 23 fF, 24 fF under the 47 fF bar.
      - Sign-off's clock-pin slew at tt in the whole run.
    * - DR59
      - The greedy grouping leaves stragglers, each with a gate copy of its

@@ -41,21 +41,23 @@ register and SRAM clock pins, is:
 =============  ===  ========  =========  ========  ===========  =================
 Corner         RC   Min (ns)  Mean (ns)  Max (ns)  Driver (ns)  cfg_clk mean (ns)
 =============  ===  ========  =========  ========  ===========  =================
-ss_100C_1v60   max  2.222     2.992      3.445     0.160        2.830 (-0.162)
-tt_025C_1v80   nom  1.231     1.640      1.889     0.095        1.539 (-0.101)
-ff_n40C_1v95   min  0.827     1.096      1.254     0.068        1.026 (-0.070)
+ss_100C_1v60   max  1.980     3.131      3.447     0.139        2.859 (-0.272)
+tt_025C_1v80   nom  1.077     1.723      1.887     0.083        1.560 (-0.163)
+ff_n40C_1v95   min  0.715     1.148      1.255     0.059        1.033 (-0.115)
 =============  ===  ========  =========  ========  ===========  =================
 
-Min, Mean and Max are core_clk's, over 24,769 sinks, and each is the middle
-of the early and late arrival. The minima are the 16 SRAM clock pins, which
-see the clock about 0.4 ns before the registers on purpose. The last column
-is cfg_clk's mean over its 99 registers, with its offset from core_clk's mean
+Min, Mean and Max are core_clk's, over 24,849 sinks, and each is the middle
+of the early and late arrival. The minima are the registers of the gates and
+pairs between the SRAM rows, which the tree reaches from its channel arms
+about 1 ns before the mean, and the 16 SRAM clock pins see the clock about
+0.4 ns before the registers on purpose. The last column
+is cfg_clk's mean over its 101 registers, with its offset from core_clk's mean
 in parentheses. The driver column is the delay of the ``sky130_fd_sc_hd__buf_4``
 that the constraints put at the clock pin, up to the first cell of the tree.
 It stands for your own last buffer, so it is not part of the block's
 insertion; add your own driver's delay in its place. The figures are those
 of release 1.2: ``make clock-report`` on the 10_eco stage of the build of
-commit 2d09327, the layout that sign-off run signoff_6 judged, on the kit's
+commit f88dc64, the layout that sign-off run signoff_7 judged, on the kit's
 extraction that sign-off pairs with each corner; the hand-off's
 ``stpb_cluster.clocks.rpt`` holds the same report. Release 1.1 (commit
 37df5e6) had a mean of 3.041 ns, 3.461 ns at the latest register and a
@@ -204,22 +206,23 @@ is low. In functional mode, tie ``test_mode`` and ``scan_en`` low.
 Spare cells
 -----------
 
-The layout holds 74 groups of 24 spare cells (1,776 cells) for a later
+The layout holds 73 groups of 24 spare cells (1,752 cells) for a later
 metal-only fix, as the specification's Spare cells section describes. Every
 input of a spare is tied by its group's own conb_1 (high for a pin on met1,
-low for the rest) and every output is open, so they draw only leakage, and none is on a scan chain or the clock
-tree. A fix reconnects them on mcon and met1 to met4 only. The synthesized
-netlist keeps its 68,317 cells. The final layout of release 1.2 holds 98,110
-standard cells besides fill, decap and taps, 96,334 of them without the
-spares (release 1.1: 96,495), as ``scripts/layout_cells.py`` counts them in
-the final DEF that signoff_6 judged.
+low for the rest) and every output is open, so they draw only leakage, and
+none is on a scan chain or the clock tree. A fix reconnects them on mcon and
+met1 to met4 only. The synthesized netlist of release 1.2 has 69,024 cells.
+Its final layout holds 99,205 standard cells besides fill, decap and taps,
+97,453 of them without the spares (release 1.1: 96,495), as
+``scripts/layout_cells.py`` counts them in the final DEF that signoff_7
+judged.
 
 ==========================  ======  ===============================================
 Region                      Groups  Where
 ==========================  ======  ===============================================
 Port 0                      16      north band, west to east
-Port 1                      16      north band, west to east
-Port 2                      18      south band, west to east
+Port 1                      17      north band, west to east
+Port 2                      16      south band, west to east
 Port 3                      16      south band, west to east
 Register block              6       both bands and the west strip, beside its
                                     registers
@@ -229,7 +232,7 @@ Counters                    2       west end of each band
 Each group holds 2 inv_2, 1 buf_4, 2 nand2_2, 2 nor2_2, 1 nand3_2, 1 a21oi_2,
 1 o21ai_2, 1 a22oi_2, 1 mux2_2, 1 xor2_2, 2 dlygate4sd3_1, 2 diode_2,
 1 clkinv_1, 1 clkinv_4, 2 sdfrtp_1, 2 sdfxtp_1 and 1 conb_1, so the layout
-holds 148 of each kind counted twice and 74 of the others. Instance names are
+holds 146 of each kind counted twice and 73 of the others. Instance names are
 ``spare_<region>_<group>_<kind>_<copy>``. Every register in the bands lies
 within 300 um of a group, and every SRAM write register between the SRAM
 rows within 700 um.

@@ -265,7 +265,7 @@ Only clkbuf_8, clkinv_8 and smaller are approved. At ss a clkinv_8 takes
 about 0.12 ns plus 1.2 ns/pF at the slews that a tree has, and a clkbuf_8
 about twice as long, so the tree is built from clkinv_8 and the clock gate is
 its only stage that does not invert. Every sink sits at an even inversion
-depth, and every sink of a kind sits at the same depth:
+depth, and every sink of a kind in the bands sits at the same depth:
 
 * A spine inverter at the pin drives a wire up through the south band and
   the centre gap to the channel between the SRAM rows.
@@ -279,13 +279,21 @@ depth, and every sink of a kind sits at the same depth:
   of their spread, down to 128 groups of about 40 sinks. A node stands at
   the centroid of the sinks it serves.
 * Each group has a tip inverter for every four leaf inverters of up to 13
-  sinks, usually one. The sinks of a leaf are clock gates and the pairs
-  below, and each SRAM clock pin has a leaf of its own beside it.
+  sinks within 250 um of half perimeter, usually one. The sinks of a leaf
+  are clock gates and the pairs below, and each SRAM clock pin has a leaf of
+  its own beside it.
+* Gates and pairs that lie more than 200 um beyond their band, between the
+  SRAM rows, are left out of the bands' H-trees. Each channel arm reaches
+  those of its side through four inverters that walk from the arm to their
+  centroid, and then tips and leaves as in the bands. In a band's H-tree
+  such a sink hung a tip 440 um from its node, and its registers were the
+  latest of the layout. Reached from the channel arm, they see the clock
+  about 1 ns before the mean, which their paths' slack allows.
 * A clock gate (sdlclkp_4) drives at most 9 registers and an estimated
-  27 fF, with no buffer after it. At tt its output slew reaches the 150 ps
-  bar near 47 fF, and at ss gates filled to 40 fF or 30 fF took 0.45 to
-  0.50 ns, which put the latest register of trial layouts over the 3.5 ns
-  cap.
+  23 fF, with no buffer after it. At tt its output slew reaches the 150 ps
+  bar near 47 fF, and at ss gates filled to 40 fF, 30 fF or 27 fF took 0.42
+  to 0.50 ns, which put the latest register of trial layouts of the
+  repaired RTL over the 3.5 ns cap.
 * Registers without a gate are clocked, in groups cut by the same rule,
   through a pair of inverters (clkinv_1 then clkinv_4) whose delay matches a
   gate's, so that a port register without an enable is not a gate delay
@@ -342,7 +350,10 @@ whose registers see the clock more than 0.15 ns before the mean of all
 registers is made one size smaller (clkinv_4, then clkinv_2) while its output
 slew at ss stays under 0.3 ns, which delays its own registers. A tip or leaf
 whose latest register lies more than 0.3 ns after the mean shares its loads
-with a twin of its size on the same net.
+with a twin of its size on the same net. Where a spare group has no leaf with
+room for an ECO register (fewer than 13 sinks, counted through the pairs)
+within 250 um, the nearest full leaf shares its loads with a twin in the
+same way.
 
 Every node has a load budget: a band arm drives its quarter's root and at
 most one twin, an H-tree node two halves and at most one twin, a tip at most
@@ -569,9 +580,10 @@ therefore stand among its own logic, between its pins and its SRAMs, where
 its registers and their fan-in lie. Groups cut by count stand in the dense
 clusters, so more groups are then added, one at a time, at the band register
 that lies farthest from every group, until every register in the bands lies
-within 300 um of a group (at most 12 are added). Release 1.2 has 64 groups by
-count and 10 added, 74 in all, with 1,776 cells (2.6% of the synthesized
-cells of release 1.2). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
+within 300 um of a group (at most 12 are added). Added groups aim at 290 um,
+so that the moves of detailed placement keep the bound. Release 1.2 has 64
+groups by count and 9 added, 73 in all, with 1,752 cells (2.5% of its
+69,024 synthesized cells). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
 group whose centre would fall there moves to the nearer band or to the strip
 beside the rows.
 
