@@ -21,6 +21,28 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_7`_
+     - 6a9a71f
+     - 3
+     - whole sign-off, SIGNOFF PASS (30 passed)
+     - +0.521
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1.332
+     - 53.4%
+   * - `layout_1_2`_
+     - f88dc64
+     - 3
+     - ECO stage, trial 32 of thirty-two (the repaired RTL)
+     - +0.521
+     - 0
+     - +0.078
+     - 0
+     - --
+     - 1.332
+     - 53.4%
    * - `signoff_6`_
      - 2d09327
      - 3
@@ -298,3 +320,4 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _release_1.1: release_1.1.rst
 .. _layout_1_2: layout_1_2.rst
 .. _signoff_6: signoff_6.rst
+.. _signoff_7: signoff_7.rst

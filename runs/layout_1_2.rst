@@ -177,6 +177,8 @@ Trial                               Overflow  Latest   Port   Setup   Hold
 29. 25, reach beyond 150 um         0         3.585    0.410  +0.701  +0.069
 30. 25, gates at 25 fF              0         3.460    0.302  +0.717  +0.093
 31. 25, gates at 23 fF              0         3.418    0.276  +0.548  +0.080
+32. 31, leaf room for spare groups  0         3.447    0.271  +0.521  +0.078
+    and spares aimed at 290 um
 ==================================  ========  =======  =====  ======  ======
 
 On the repaired netlist the latest register came 0.34 ns later (trial 21).
@@ -200,7 +202,13 @@ Trials 27 to 29 moved the bounds and stayed near the cap. The lever that
 release 1.2's earlier trials had shown, the gates' load (trial 14), gave
 3.460 ns at 25 fF and 3.418 ns at 23 fF, where the cost is clock power: 3,642
 gate copies and 598 pairs at 23 fF against 3,143 and 518 at 27 fF. Trial 31
-is the flow of the commit that the whole run judged.
+failed two floorplan checks: one spare group lay 314 um from a leaf with
+room (fewer than 13 sinks) and one register 309 um from its nearest group,
+both over the specification's 300 um. Trial 32 splits the nearest full leaf
+where a group has no leaf with room within 250 um, and places the added
+spare groups for 290 um; all 187 floorplan checks pass and the latest
+register comes 29 ps later. Trial 32 is the flow of commit f88dc64, which
+the whole run `signoff_7`_ judged, and gave the same figures there.
 
 Not checked
 -----------
@@ -210,4 +218,5 @@ and 0.1 on other nets, so they only rank trials. Trials 2 and 3 have no
 spares. Only trials 1 and 9 had the power check run.
 
 .. _signoff_6: signoff_6.rst
+.. _signoff_7: signoff_7.rst
 .. _repairs_1_2: repairs_1_2.rst
