@@ -100,20 +100,26 @@ What 1.2 changes:
   split section).
 
 Figures from run [signoff_7](runs/signoff_7.rst) (commit 6a9a71f, the
-layout of f88dc64), against release 1.1's ([signoff_5](runs/signoff_5.rst)):
+layout of f88dc64), each beside its target: the specification's limit and,
+where it sets one, release 1.2's aim ([layout_1_2](runs/layout_1_2.rst)).
+Release 1.1's figures come from [signoff_5](runs/signoff_5.rst).
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Cells at synthesis | 68,317 | 69,024 |
-| Cells in the layout besides fill, decap and taps | 96,495 | 99,205 (1,752 spares) |
-| Setup at ss | +0.518 ns | +0.521 ns |
-| Hold at ff | +0.097 ns | +0.078 ns |
-| Port-register skew at ss, func (aim 0.319 ns) | 0.407 ns | 0.271 ns |
-| Latest core_clk register at ss (cap 3.5, aim 3.40 ns) | 3.461 ns | 3.447 ns |
-| Power at tt, test=workload | 150.5 mW | 151.95 mW |
-| clock_power_mw (aim 31.0 mW) | 34.53 mW | 35.59 mW |
-| Clock-pin slew at tt | 133.7 ps | 90.8 ps |
-| DRC markers, LVS | 0, pass | 0, pass |
+| Figure | Limit; aim of release 1.2 | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | SIGNOFF PASS, release bars |
+| Own checks | all pass | all pass | all pass |
+| Cells at synthesis | at most 78,000; aim 60,000 (from 1.1) | 69,024: **aim missed** | 68,317 |
+| Cells in the layout besides fill, decap and taps | no limit; spare groups as the specification's Spare cells section places them | 99,205, of them 1,752 spares; 187 floorplan checks pass | 96,495 |
+| Setup slack at ss | at least 0; no worse than 1.1 | +0.521 ns | +0.518 ns |
+| Hold slack at ff | at least 0; no worse than 1.1 | +0.078 ns: **aim missed** | +0.097 ns |
+| Port-register skew of core_clk at ss, func | at most 0.5 ns; aim 0.319 ns | 0.271 ns | 0.407 ns |
+| Latest core_clk register at ss, from the pin | at most 3.5 ns; aim 3.40 ns | 3.447 ns: **aim missed** | 3.461 ns |
+| Clock-pin slew at tt | at most 150 ps; no worse than 1.1 | 90.8 ps | 133.7 ps |
+| power_mw at tt, test=workload, SRAMs at 6 mW | aim 147.0 mW | 151.95 mW: **aim missed** | 150.5 mW |
+| clock_power_mw at tt, test=workload | aim 31.0 mW | 35.59 mW: **aim missed** | 34.53 mW |
+| IR drop at tt | at most 2% on each rail | 0.050% | 0.050% |
+| Global route overflow | zero before detailed routing | 0, read from the router's log | not readable |
+| DRC, LVS | no marker, LVS clean | 0 markers, pass | 0 markers, pass |
 
 The report's `port_skew_ns` figure, 1.133 ns, is shift mode's (limit 1.5
 ns), where scan-out registers between the SRAM rows, reached through the
@@ -132,10 +138,20 @@ Open:
   a flagged PIO Setup during a recovery is taken as the log phase's PIO
   Setup (the model drops it), and `sasN_close` takes effect one cycle after
   it is sampled (the model applies it at that edge).
-- Two of release 1.2's layout aims are missed: the latest core_clk
-  register at ss is 3.447 ns against the aim of 3.40 (the cap of 3.5 is
-  met), and clock_power_mw is 35.59 mW against 31.0 mW; the aim for
-  port-register skew (0.319 ns) is met at 0.271 ns.
+- Four of the aims that release 1.2's layout set are missed
+  ([signoff_7](runs/signoff_7.rst), [layout_1_2](runs/layout_1_2.rst)):
+  - Latest core_clk register at ss: 3.447 ns against 3.40 (the 3.5 ns cap
+    is met). It ends an ordinary band subtree of the west-south quarter,
+    whose trunk of spine, channel and gap takes 1.12 ns; splitting the late
+    tips and leaves to aim at 3.40 ns loaded their drivers, and the tree's
+    estimate came later (3.619 ns, trial 26).
+  - clock_power_mw: 35.59 mW against 31.0. The clock gates cut to 23 fF for
+    the insertion cap (4,831 gates and copies) and the split leaves.
+  - power_mw: 151.95 mW against 147.0. The repaired RTL's 82 more
+    flip-flops, the spares and the clock gates cut to 23 fF.
+  - Hold at ff: +0.078 ns against 1.1's +0.097. The AXI input path into the
+    register block's write data (`u_regs.write_data_high[11]`), which the
+    ECO stage repairs only to its 0.06 ns margin.
 - A new surviving mutant, the removed reset of `nonqueued_identify`, which
   no input can tell from the design ([repairs_1_2](runs/repairs_1_2.rst)).
 - No trial ECO has been made on the spares: the planned fix's draw, its
