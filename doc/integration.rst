@@ -58,8 +58,10 @@ It stands for your own last buffer, so it is not part of the block's
 insertion; add your own driver's delay in its place. The figures are those
 of release 1.2: ``make clock-report`` on the 10_eco stage of the build of
 commit f88dc64, the layout that sign-off run signoff_7 judged, on the kit's
-extraction that sign-off pairs with each corner; the hand-off's
-``stpb_cluster.clocks.rpt`` holds the same report. Release 1.1 (commit
+extraction that sign-off pairs with each corner. The release build of
+commit 6c09f27, which sign-off run release_1.2 judged with the release bars,
+gives the same figures, and its hand-off ``stpb_cluster.clocks.rpt`` holds
+them. Release 1.1 (commit
 37df5e6) had a mean of 3.041 ns, 3.461 ns at the latest register and a
 driver of 0.173 ns at ss, and release 1.0 (commit b9b0ea2) 3.078, 3.473 and
 0.127 ns.
@@ -84,7 +86,7 @@ Ports                      Edge   Clock      Budget outside           Left insid
 ``scan_*``, ``test_mode``  south  the chain  2.667 ns of 13.333 ns,
                                   clock      10 ns of 50 ns in shift
 ``core_rst_n``             south  none       13.333 ns to its
-                                             synchronizer, 10 ns of
+                                             synchronizers, 10 ns of
                                              50 ns in shift
 ``cfg_rst_n``              south  none       26.667 ns to its
                                              synchronizer, 10 ns of
@@ -172,8 +174,9 @@ must follow there.
 
 The static IR drop limit is 2% on each rail, counted from the chip's supply
 to the block's cells. The block's own share was 0.050% (0.90 mV on VDD,
-0.89 mV on VSS) in sign-off run release_1.0, and 0.050% (0.90 mV and
-0.90 mV) in run signoff_5 on release 1.1, with the supply applied at every
+0.89 mV on VSS) in sign-off run release_1.0, 0.050% (0.90 mV and 0.90 mV)
+in run signoff_5 on release 1.1, and 0.050% (0.90 mV) in run release_1.2,
+with the supply applied at every
 met5 strap, as
 sign-off does by default, and 6 mW for each SRAM (an estimate, as the SRAM
 views are typical only). That leaves 1.95% (35.1 mV at 1.8 V) for the chip's
@@ -262,21 +265,22 @@ the kit's views.
 
 The hand-off's banned-cell check reads both delivered netlists and the final
 DEF, fillers, taps, clock and hold buffers included, and keeps its result
-with the views (``stpb_cluster.cells.log``). On the views written from the
-release 1.1 build of sign-off run signoff_5 (commit 4dc1b4e) it found no
-banned cell among 1,141,341 cells in the three files (release 1.0: 1,164,808).
-The DEF holds 522,419 cells:
+with the views (``stpb_cluster.cells.log``). On the views of release 1.2,
+written from the release build of commit 6c09f27 that sign-off run
+release_1.2 judged, it found no banned cell among 1,142,619 cells in the
+three files (release 1.1: 1,141,341; release 1.0: 1,164,808). The DEF holds
+521,703 cells, the 1,752 spares among them in their families:
 
 =========  =======  ===========  =======
 Family     Cells    Family       Cells
 =========  =======  ===========  =======
-decap      327,859  clock gate   4,646
-tap        57,433   clkbuf       2,909
-fill       40,624   clkinv       2,612
-logic      38,615   dlygate      298
-flop       24,852   tie          76
-inv        12,137   diode        103
-buf        10,247   SRAM         8
+decap      323,984  clock gate   4,831
+tap        57,433   clkbuf       3,017
+fill       41,073   clkinv       2,876
+logic      39,996   dlygate      464
+flop       25,226   tie          150
+inv        11,946   diode        247
+buf        10,452   SRAM         8
 =========  =======  ===========  =======
 
 The clock tree itself holds no buffer: the clkbuf cells are data and hold
@@ -295,9 +299,9 @@ The hand-off compares each model with the block's own flat timing on the
 same parasitics, at 22 ports (SAS west, SATA east and AXI south, inputs and
 outputs): setup and hold at the inputs, and the latest and earliest
 clock-to-output at the outputs. On the views of release 1.0 they agreed
-within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, and on the release 1.1
-views of run signoff_5's build within 5.3, 2.7 and 3.4 ps, against a
-tolerance of 10 ps. Apply the same derates to
+within 3.4 ps at ss, 2.5 ps at tt and 2.2 ps at ff, on the release 1.1
+views of run signoff_5's build within 5.3, 2.7 and 3.4 ps, and on the
+release 1.2 views within 6.2, 3.5 and 2.9 ps, against a tolerance of 10 ps. Apply the same derates to
 the model as to every other cell, 5% early and late, because the model's
 clock-to-output arcs are written without them, while its setup and hold arcs
 already hold them. The comparison does so.
@@ -339,15 +343,22 @@ File                                          Content
                                               checksum of every file above
 ============================================  ============================================
 
-Release 1.1 (commit 37df5e6) has the same pins, outline, supply straps and
-port budgets as release 1.0, so it takes 1.0's place in the floorplan
-unchanged; its timing models, clock insertion and power are new. Its views
-were written from stage 10_eco of the release build of commit 37df5e6, the
-build that sign-off run release_1.1 judged with the release bars, from a
-clean tree, and the view check passed on them (30 of 30) against that run's
-report. That build's netlist and DEF equal, byte for byte, those of run
-signoff_5's build (commit 4dc1b4e), from which the figures above were
-quoted.
+Release 1.2 (commit 6c09f27) has the same pins, outline, supply straps and
+port budgets as releases 1.1 and 1.0, so it takes 1.1's place in the
+floorplan unchanged; its timing models, clock insertion and power are new,
+and ``core_rst_n`` now also reaches a two-flop synchronizer on cfg_clk,
+under the same bound of one core_clk period. Its views were written from
+stage 10_eco of the release build of commit 6c09f27, the build that sign-off
+run release_1.2 judged with the release bars, from a clean tree, and the
+view check passed on them (30 of 30) against that run's report. Every figure
+of that run equals run signoff_7's on commit 6a9a71f, from whose build the
+clock and spare figures above were first quoted.
+
+The views of release 1.1 (commit 37df5e6) were written from stage 10_eco of
+the release build of that commit, which sign-off run release_1.1 judged with
+the release bars, from a clean tree, and the view check passed on them (30
+of 30) against that run's report. That build's netlist and DEF equal, byte
+for byte, those of run signoff_5's build (commit 4dc1b4e).
 
 The views of release 1.0, quoted where these notes name it, were written
 from stage 10_eco of the release build of commit b9b0ea2, the build that

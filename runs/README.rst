@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `release_1.2`_
+     - 6c09f27
+     - 3
+     - sign-off with the release bars, SIGNOFF PASS
+     - +0.521
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1.332
+     - 53.4%
    * - `signoff_7`_
      - 6a9a71f
      - 3
@@ -318,6 +329,7 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _layout_1_1: layout_1_1.rst
 .. _signoff_5: signoff_5.rst
 .. _release_1.1: release_1.1.rst
+.. _release_1.2: release_1.2.rst
 .. _layout_1_2: layout_1_2.rst
 .. _signoff_6: signoff_6.rst
 .. _signoff_7: signoff_7.rst

@@ -20,16 +20,18 @@ The pictures are the final stage of the layout that run
 
 | Release | Commit | State | What changed |
 |---|---|---|---|
-| 1.2 | f88dc64 | candidate: the record run of the whole sign-off passes, SIGNOFF PASS ([signoff_7](runs/signoff_7.rst), on 6a9a71f, same layout); the release run is not made yet | seven faults at the pins repaired ([repairs_1_2](runs/repairs_1_2.rst)); spare cell groups for metal-only ECOs, a reworked clock tree, overflow read from the router's log; the same outline, pins, SRAM places and power grid ([layout_1_2](runs/layout_1_2.rst)) |
+| 1.2 | 6c09f27 | released, signed off with the release bars ([release_1.2](runs/release_1.2.rst)); RTL, constraints and flow of f88dc64 | seven faults at the pins repaired ([repairs_1_2](runs/repairs_1_2.rst)); spare cell groups for metal-only ECOs, a reworked clock tree, overflow read from the router's log; the same outline, pins, SRAM places and power grid ([layout_1_2](runs/layout_1_2.rst)) |
 | 1.1 | 37df5e6 | released, signed off with the release bars ([release_1.1](runs/release_1.1.rst)) | the SDB split formed one context at a time by one engine, 68,317 cells ([area_recovery](runs/area_recovery.rst)); a new layout in the same outline ([layout_1_1](runs/layout_1_1.rst)) |
 | 1.0 | b9b0ea2 | released, signed off with the release bars ([release_1.0](runs/release_1.0.rst)) | first release, 75,707 cells at three contexts |
 
-To rebuild release 1.1 or 1.0, clone the repository at commit 37df5e6 or
-b9b0ea2, give it an empty build folder and run `make signoff
-SIGNOFF_RELEASE=1` with the machine to itself (about two hours), then `make
-handoff HANDOFF_COMMIT=37df5e6 HANDOFF_SIGNOFF=build/signoff/full/report.json`
-(or b9b0ea2) for its views. Both commits were built and signed off this way,
-with the tools installed here, in runs [release_1.1](runs/release_1.1.rst)
+To rebuild a release, clone the repository at its commit (6c09f27, 37df5e6
+or b9b0ea2), give it an empty build folder and run `make signoff
+SIGNOFF_RELEASE=1` with the machine to itself (about one hour for 1.2 on
+this machine, about two for 1.1 on an earlier one), then `make handoff
+HANDOFF_COMMIT=6c09f27 HANDOFF_SIGNOFF=build/signoff/full/report.json` (or
+the commit of 1.1 or 1.0) for its views. All three commits were built and
+signed off this way, with the tools installed here, in runs
+[release_1.2](runs/release_1.2.rst), [release_1.1](runs/release_1.1.rst)
 and [release_1.0](runs/release_1.0.rst).
 
 ## Release 1.2
@@ -37,20 +39,23 @@ and [release_1.0](runs/release_1.0.rst).
 Release 1.2 is the 1.1 RTL with seven faults at the pins repaired
 ([repairs_1_2](runs/repairs_1_2.rst)), laid out again in the same outline,
 pins, SRAM places and power grid, with spare cell groups for metal-only ECOs
-and a reworked clock tree ([layout_1_2](runs/layout_1_2.rst)). The whole
-sign-off on a clean clone of commit 6a9a71f (the RTL, flow and layout of
-f88dc64, with documents after it), with an empty build folder and
-the machine to itself ([signoff_7](runs/signoff_7.rst)), printed:
+and a reworked clock tree ([layout_1_2](runs/layout_1_2.rst)). It is
+commit 6c09f27, whose RTL, constraints and flow are those of f88dc64. The
+whole sign-off with the release bars, on a clean clone of 6c09f27 with an
+empty build folder and the machine to itself
+([release_1.2](runs/release_1.2.rst)), printed:
 
-    SIGNOFF PASS stpb_cluster: 30 passed; not applicable: frozen, rebuilt, levels, record, exit 0
+    SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
 
-Every own check passed too. That run renewed `runs/signoff.csv`; the
-release bars (`SIGNOFF_RELEASE=1`) were not applied, so release 1.2 is a
-candidate signed off by the record run, not released.
+Every own check passed, the record check found all 14 figures of
+`runs/signoff.csv` (the record of run [signoff_7](runs/signoff_7.rst) on
+6a9a71f) unchanged, and signoff/pending is empty. `make handoff` on the same
+build wrote the views and passed its check, 30 of 30 lines.
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit f88dc64 with an empty HOME: 22 passed, 0 failed, in 9 minutes 44
-seconds. The commits after it change documents, pictures and records only.
+commit 6c09f27 with an empty HOME: 22 passed, 0 failed, in 6 minutes 7
+seconds on this machine. The commits after it change documents and run
+records only.
 
 What 1.2 changes:
 
@@ -99,14 +104,15 @@ What 1.2 changes:
   and three contexts at one every 2, 4 and 6 cycles (the specification's SDB
   split section).
 
-Figures from run [signoff_7](runs/signoff_7.rst) (commit 6a9a71f, the
-layout of f88dc64), each beside its target: the specification's limit and,
-where it sets one, release 1.2's aim ([layout_1_2](runs/layout_1_2.rst)).
-Release 1.1's figures come from [signoff_5](runs/signoff_5.rst).
+Figures from the release run [release_1.2](runs/release_1.2.rst) (commit
+6c09f27), which equal those of run [signoff_7](runs/signoff_7.rst), each
+beside its target: the specification's limit and, where it sets one,
+release 1.2's aim ([layout_1_2](runs/layout_1_2.rst)). Release 1.1's
+figures come from [signoff_5](runs/signoff_5.rst).
 
 | Figure | Limit; aim of release 1.2 | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | SIGNOFF PASS, release bars |
+| Sign-off command | SIGNOFF PASS with the release bars | SIGNOFF PASS: 31 passed, 3 not applicable | SIGNOFF PASS: 31 passed, 3 not applicable |
 | Own checks | all pass | all pass | all pass |
 | Cells at synthesis | at most 78,000; aim 60,000 (from 1.1) | 69,024: **aim missed** | 68,317 |
 | Cells in the layout besides fill, decap and taps | no limit; spare groups as the specification's Spare cells section places them | 99,205, of them 1,752 spares; 187 floorplan checks pass | 96,495 |
@@ -127,8 +133,6 @@ channel arms, count as port registers.
 
 Open:
 
-- The release run (`make signoff SIGNOFF_RELEASE=1` on the release commit)
-  and `make handoff` for 1.2 are not made.
 - A Data FIS that arrives after a queued read has completed, outside a
   recovery, still reaches that read's owner, although no transfer is open.
   The locked top-level bench requires it (its release test expects such a
@@ -139,7 +143,7 @@ Open:
   Setup (the model drops it), and `sasN_close` takes effect one cycle after
   it is sampled (the model applies it at that edge).
 - Four of the aims that release 1.2's layout set are missed
-  ([signoff_7](runs/signoff_7.rst), [layout_1_2](runs/layout_1_2.rst)):
+  ([release_1.2](runs/release_1.2.rst), [layout_1_2](runs/layout_1_2.rst)):
   - Latest core_clk register at ss: 3.447 ns against 3.40 (the 3.5 ns cap
     is met). It ends an ordinary band subtree of the west-south quarter,
     whose trunk of spine, channel and gap takes 1.12 ns; splitting the late
