@@ -15,6 +15,7 @@
 #   make signoff-early    sign-off's early checks on the placed DEF
 #   make signoff          build to GDS, then the whole sign-off and the own checks on the routed layout
 #   make handoff          GDS, abstract, netlists, SPEF, SDC and timing models under build/handoff
+#   make spare-eco        trial metal-only change on the spare cells of the final stage, in build/spare_eco
 
 SHELL := /bin/bash
 BUILD ?= build
@@ -31,6 +32,7 @@ include flow/scan.mk
 include flow/cfg_reset.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/spare_eco.mk
 include $(sort $(wildcard tb/*.mk))
 include model/model.mk
 

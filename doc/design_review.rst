@@ -465,7 +465,9 @@ to a far corner, the channel and the SRAMs through them.
        is clocked through it from the nearest leaf that drives fewer than 13
        sinks, never from a gate.
      - Floorplan check on the routed layout: every group has such a leaf
-       within 300 um. A trial ECO is not run in this release.
+       within 300 um. The trial ECO on release 1.2 (run spare_eco_1_2)
+       clocked a new flop in each port this way, and sign-off's clocks check
+       passed on it.
    * - DR45
      - A bit that software clears and reads also needs logic in the register
        block, which had two groups, and a wire from a north port to the
@@ -473,8 +475,10 @@ to a far corner, the channel and the SRAMs through them.
      - high
      - The register block takes at least six groups; each group's buffer is
        a buf_4, and a long wire takes buffers from the groups along its way.
-     - Floorplan check (groups by region). A trial ECO of the planned fix on
-       the routed database is open for the next job.
+     - Floorplan check (groups by region). Trial ECO on release 1.2 (run
+       spare_eco_1_2): the port part of the planned fix, a register bit with
+       its next-state logic in each port, routed with no violation. The
+       register block part and the wire to it are not drawn and stay open.
    * - DR46
      - The leaf resizing rule keeps ss slew under 0.3 ns, which is about
        0.18 ns at tt, and the section did not say which pins the 150 ps bar
@@ -522,14 +526,17 @@ to a far corner, the channel and the SRAMs through them.
      - medium
      - A tap on a net with little setup slack goes through the group's
        buf_4 placed at the tap.
-     - Open: the next job's trial ECO reports setup before and after.
+     - Trial ECO on release 1.2 (run spare_eco_1_2): the taps cost their
+       nets 20 to 171 ps of setup at ss, none short of slack.
    * - DR52
      - An ECO flop left out of the chains is not scanned, and captures in
        shift mode.
      - medium
      - The specification says that it stays out unless the chain is
        stitched again, which changes the chain's length.
-     - Open: the next job's scan flush of the patched netlist.
+     - Trial ECO on release 1.2 (run spare_eco_1_2): the changed netlist's
+       16 chains flush, and the new flops, in none, are listed by the
+       floorplan check. A chain stitched again is not tried.
    * - DR53
      - Cutting one branch of a tie net whose router tree runs through pins
        could leave other pins open.
@@ -541,7 +548,10 @@ to a far corner, the channel and the SRAMs through them.
      - Nothing keeps routing room over the spare pins in dense clusters.
      - medium
      - None in this release.
-     - Open: the next job's route of the patch.
+     - Trial ECO on release 1.2 (run spare_eco_1_2): the patch at the
+       densest group of each port routed with no violation, and sign-off's
+       routing, antenna, LVS and DRC checks ran on it (results in that
+       run's record).
    * - DR55
      - A long new wire into a small spare gate can break the antenna rule,
        and a metal-only change cannot add a diode.

@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `spare_eco_1_2`_
+     - this record's commit, on the build of 6c09f27
+     - 3
+     - trial spare ECO on the final stage, sign-off layout checks (8 passed, not signed off)
+     - +0.521
+     - 0
+     - +0.078
+     - --
+     - 0
+     - 1.332
+     - 53.4%
    * - `release_1.2`_
      - 6c09f27
      - 3
@@ -330,6 +341,7 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _signoff_5: signoff_5.rst
 .. _release_1.1: release_1.1.rst
 .. _release_1.2: release_1.2.rst
+.. _spare_eco_1_2: spare_eco_1_2.rst
 .. _layout_1_2: layout_1_2.rst
 .. _signoff_6: signoff_6.rst
 .. _signoff_7: signoff_7.rst

@@ -158,9 +158,14 @@ Open:
     ECO stage repairs only to its 0.06 ns margin.
 - A new surviving mutant, the removed reset of `nonqueued_identify`, which
   no input can tell from the design ([repairs_1_2](runs/repairs_1_2.rst)).
-- No trial ECO has been made on the spares: the planned fix's draw, its
-  timing at ss and ff, routing access to the spare pins and the scan
-  restitch are open (DR45, DR51, DR52, DR54).
+- The trial ECO on the spares ([spare_eco_1_2](runs/spare_eco_1_2.rst))
+  drew the port part of the planned fix, a register bit with its next-state
+  logic in each port, on the routed layout: metal only, 0 routing
+  violations, the chains flush, and sign-off's routing, antenna, clocks,
+  slack, LVS and DRC checks pass on it; it is not signed off as a whole.
+  Open: the fix's register-block part and the wire to it (DR45), a chain
+  stitched again (DR52), and the function of a change, since no RTL with
+  the fix exists and no bench or equivalence check ran on it.
 - Verilator, which the sign-off command runs the locked testbench in, loses
   pushes into arrays of queues indexed by a variable, a pattern the locked
   bench uses ([simulator_queues](runs/simulator_queues.rst)); the bench's
@@ -216,6 +221,7 @@ protocol models also need the Debian package `rumur`.
 | `make test-equivalence`, `make test-equivalence-routed` | the checks on a synthesized and on routed netlists with a changed gate, each seen to fail |
 | `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
 | `make handoff` | from the final stage: GDS, abstract LEF, netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes, a timing model per corner, the clock insertion and the banned-cell check by cell family, stamped with stage and commit and checked (`HANDOFF_COMMIT`, `HANDOFF_SIGNOFF`), under `build/handoff`; see the integration notes |
+| `make spare-eco`, `make spare-eco-signoff`, `make test-check-metal-only` | the trial ECO on the spares from the final stage, in `build/spare_eco`, with its metal-only check, timing before and after, scan flush and GDS; sign-off's layout checks on it; the metal-only check seen to fail on a moved cell and a wire on li1 |
 | `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
 | `make check-cfg-reset`, `make test-check-cfg-reset` | no flop on cfg_clk takes the cfg reset asynchronously, and the check seen to fail on a bad input |
 
