@@ -25,7 +25,7 @@ SPARE_ECO_VIEW     = $(SPARE_ECO_DIR)/view
 SPARE_ECO_SIGNOFF  = $(SPARE_ECO_DIR)/signoff
 SPARE_ECO_CHECKS  ?= routing,antenna,parasitics,electrical,slack,clocks,lvs,drc
 
-.PHONY: spare-eco spare-eco-signoff test-check-metal-only
+.PHONY: spare-eco spare-eco-signoff spare-eco-floorplan test-check-metal-only
 
 spare-eco: $(SPARE_ECO_NETS) $(SPARE_ECO_VIEW)/$(DESIGN).gds
 	python3 scripts/check_metal_only.py --base $(SPARE_ECO_BASE).def --changed $(SPARE_ECO_DEF) \
@@ -96,6 +96,14 @@ $(SPARE_ECO_VIEW)/$(DESIGN).gds: $(SPARE_ECO_DB) $(PNR_DIR)/$(DESIGN).lyt $(FLOW
 spare-eco-signoff: $(SPARE_ECO_VIEW)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_SIGNOFF) \
 	  -D pnr=$(SPARE_ECO_VIEW) -D synth=$(dir $(NETLIST)) | tee $(SPARE_ECO_DIR)/signoff.log; exit $${PIPESTATUS[0]}
+
+# The floorplan check on the changed layout. It holds unused spares tied, open
+# and out of the chains, so it fails on each spare pin that the change took
+# and on the new flops, which are in no chain; its exit status is the
+# check's.
+spare-eco-floorplan: $(SPARE_ECO_DB)
+	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(SPARE_ECO_DEF) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl | tee $(SPARE_ECO_REPORTS)/floorplan.txt; exit $${PIPESTATUS[0]}
 
 # The metal-only check seen to fail on a changed DEF with one cell moved by a
 # site and on one with a wire put on li1

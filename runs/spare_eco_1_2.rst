@@ -106,7 +106,9 @@ test-check-metal-only``, on the trial's DEF)::
     FAIL  no signal wire on li1 (1 found, 0 in the base)
     test-check-metal-only: PASS (the trial passes; a moved cell and a wire on li1 fail)
 
-The floorplan check holds the spares of the released layout unused, tied
+The floorplan check on the changed layout is ``make spare-eco-floorplan``,
+which exits with the check's status (2 here). It holds the spares of the
+released layout unused, tied
 and out of the chains; after a change it fails on exactly the cells that
 the change took. Its other 184 checks pass on the changed layout, the
 spare groups' reach to the band registers and to a leaf with room among

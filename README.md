@@ -221,7 +221,7 @@ protocol models also need the Debian package `rumur`.
 | `make test-equivalence`, `make test-equivalence-routed` | the checks on a synthesized and on routed netlists with a changed gate, each seen to fail |
 | `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
 | `make handoff` | from the final stage: GDS, abstract LEF, netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes, a timing model per corner, the clock insertion and the banned-cell check by cell family, stamped with stage and commit and checked (`HANDOFF_COMMIT`, `HANDOFF_SIGNOFF`), under `build/handoff`; see the integration notes |
-| `make spare-eco`, `make spare-eco-signoff`, `make test-check-metal-only` | the trial ECO on the spares from the final stage, in `build/spare_eco`, with its metal-only check, timing before and after, scan flush and GDS; sign-off's layout checks on it; the metal-only check seen to fail on a moved cell and a wire on li1 |
+| `make spare-eco`, `make spare-eco-signoff`, `make spare-eco-floorplan`, `make test-check-metal-only` | the trial ECO on the spares from the final stage, in `build/spare_eco`, with its metal-only check, timing before and after, scan flush and GDS; sign-off's layout checks on it; the floorplan check on it, which fails on the spares that it took; the metal-only check seen to fail on a moved cell and a wire on li1 |
 | `make check-outline`, `make test-check-outline`, `make test-handoff` | outline and starting utilization, and the outline and view checks each seen to fail on bad inputs |
 | `make check-cfg-reset`, `make test-check-cfg-reset` | no flop on cfg_clk takes the cfg reset asynchronously, and the check seen to fail on a bad input |
 
