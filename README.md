@@ -54,8 +54,9 @@ build wrote the views and passed its check, 30 of 30 lines.
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
 commit 6c09f27 with an empty HOME: 22 passed, 0 failed, in 6 minutes 7
-seconds on this machine. The commits after it change documents and run
-records only.
+seconds on this machine, and on commit 5cd21c7, which adds the trial ECO's
+make targets and scripts outside CI's steps: 22 passed, 0 failed, in 6
+minutes 33 seconds.
 
 What 1.2 changes:
 
