@@ -167,6 +167,12 @@ Open:
   Open: the fix's register-block part and the wire to it (DR45), a chain
   stitched again (DR52), and the function of a change, since no RTL with
   the fix exists and no bench or equivalence check ran on it.
+- The locked top-level bench checks the order in which contexts are served
+  only for an issue more than 40 cycles after its model's last change of
+  state, so it misses every issue that follows a Register D2H, and its 11
+  runs pass with a planted arbitration fault. The arbitration bench (`make
+  bench-directed`, in CI) checks the order at the pins of the cluster; it is
+  not one of sign-off's benches ([arbitration_bench](runs/arbitration_bench.rst)).
 - Verilator, which the sign-off command runs the locked testbench in, loses
   pushes into arrays of queues indexed by a variable, a pattern the locked
   bench uses ([simulator_queues](runs/simulator_queues.rst)); the bench's
@@ -211,7 +217,7 @@ protocol models also need the Debian package `rumur`.
 | `make clock-report`, `make scan-flush`, `make reset-x` | insertion from the pin at three corners with the stage tables of the latest and earliest port register, scan chains, four-state reset check |
 | `make picture`, `make clock-picture` | the layout with cell density, and the clock nets' wires alone, of `PICTURE_STAGE` |
 | `make bench` | the top-level testbench in both simulators |
-| `make bench-directed` | the directed benches of the repairs at the pins, at three and six contexts, and each repaired cause put back and caught ([repairs_1_2](runs/repairs_1_2.rst)) |
+| `make bench-directed` | the directed benches of the repairs at the pins, at three and six contexts, and each repaired cause put back and caught ([repairs_1_2](runs/repairs_1_2.rst)); the arbitration bench at the pins of the cluster, at three and six contexts, and a planted arbitration fault caught ([arbitration_bench](runs/arbitration_bench.rst)) |
 | `make bench-sdb-burst` | the SDB burst and rate bench of one port |
 | `make bench-model`, `make bench-long`, `make bench-contexts4` | the workload on the reference model alone and at double length, and the block at four contexts with the NCQ error at 31 tags |
 | `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on seven planted faults, each seen to fail |
