@@ -54,9 +54,12 @@ build wrote the views and passed its check, 30 of 30 lines.
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
 commit 6c09f27 with an empty HOME: 22 passed, 0 failed, in 6 minutes 7
-seconds on this machine, and on commit 5cd21c7, which adds the trial ECO's
-make targets and scripts outside CI's steps: 22 passed, 0 failed, in 6
-minutes 33 seconds.
+seconds on the machine of the release run, and on commit 5cd21c7, which
+adds the trial ECO's make targets and scripts outside CI's steps: 22 passed,
+0 failed, in 6 minutes 33 seconds. On commit e26851f, which adds the
+arbitration bench to the directed benches, it passed with 22 passed, 0
+failed, in 22 minutes 55 seconds on a slower machine, where the directed
+benches, the longest step, took 1,354 s.
 
 What 1.2 changes:
 
