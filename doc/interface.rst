@@ -276,6 +276,9 @@ Reject answers wait in a queue of 4 per port and are sent between frames on
 ``sasN_tx``. Their order against the drive's frames is free. When that queue
 is full, the answer is dropped and ERR_STATUS.REJECT_LOST is set. The same
 queue carries the answer to a non-queued command aborted by a drive reset.
+That answer ends the command, so it follows every frame of the command. When
+it is queued, no answer of the queue is sent until the frames that the
+drive-to-host buffer then holds, including one still arriving, have left it.
 
 READ LOG EXT (2Fh) and READ LOG DMA EXT (47h) for the NCQ command error log
 (log page 10h, dword 1 bits 7:0) are answered by the port itself, from the

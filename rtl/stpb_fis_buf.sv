@@ -25,7 +25,10 @@ module stpb_fis_buf #(
   output logic                  rd_sof,
   output logic                  rd_eof,
   output logic [USER_WIDTH-1:0] rd_user,
-  input  logic                  rd_ready
+  input  logic                  rd_ready,
+
+  // frames opened at the write side and not yet delivered whole
+  output logic [3:0]            frames
 );
 
   localparam int DESC_BITS = $clog2(DESC_DEPTH);
@@ -389,7 +392,19 @@ module stpb_fis_buf #(
   assign rd_eof = from_skid ? skid_eof[skid_head] : capture_eof;
   assign rd_user = from_skid ? skid_user[skid_head] : capture_user;
 
+  // Frames in the buffer, from the first dword written to the last dword
+  // delivered: the descriptor queue and the reads on their way out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames <= '0;
+    end else begin
+      frames <= frames + {3'd0, desc_push} - {3'd0, deliver & rd_eof};
+    end
+  end
+
   // invariants
+  frames_fit: assert property (@(posedge clk) disable iff (!rst_n) !(desc_push && frames == 4'hF));
+  frames_present: assert property (@(posedge clk) disable iff (!rst_n) !(deliver && rd_eof && frames == '0));
   no_desc_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(desc_push && desc_count == (DESC_BITS+1)'(DESC_DEPTH)));
   no_data_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(store && held == 10'd512));

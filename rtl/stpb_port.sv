@@ -154,6 +154,7 @@ module stpb_port
   logic [D2H_USER_WIDTH-1:0]           d2h_rd_user;
   logic                                d2h_rd_mark;
   logic                                d2h_rd_ready;
+  logic [3:0]                          d2h_frames;
   logic                                sdb_push;
   logic [NUM_CONTEXTS*32-1:0]          sdb_push_vector;
   logic [NUM_CONTEXTS*EPOCH_WIDTH-1:0] sdb_push_epoch;
@@ -356,7 +357,8 @@ module stpb_port
     .rd_sof     (h2d_rd_sof),
     .rd_eof     (h2d_rd_eof),
     .rd_user    (h2d_rd_err),
-    .rd_ready   (h2d_rd_ready)
+    .rd_ready   (h2d_rd_ready),
+    .frames     ()
   );
 
   // command serializer
@@ -599,7 +601,8 @@ module stpb_port
     .rd_sof     (d2h_rd_sof),
     .rd_eof     (d2h_rd_eof),
     .rd_user    ({d2h_rd_mark, d2h_rd_user}),
-    .rd_ready   (d2h_rd_ready)
+    .rd_ready   (d2h_rd_ready),
+    .frames     (d2h_frames)
   );
 
   // split vectors of the SDB frames in that buffer
@@ -640,6 +643,7 @@ module stpb_port
     .buf_rd_user       (d2h_rd_user),
     .buf_rd_mark       (d2h_rd_mark),
     .buf_rd_ready      (d2h_rd_ready),
+    .buf_frames        (d2h_frames),
     .frame_leave       (frame_leave),
     .frame_leave_ctx   (frame_leave_ctx),
     .sdb_leave         (sdb_leave),

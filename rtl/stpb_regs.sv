@@ -301,16 +301,16 @@ module stpb_regs
   // core edge at which bvalid rises.
   assign write_next = write_pending & ~cfg_phase;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      toggle_sample <= 1'b0;
-      cfg_phase <= 1'b0;
-      write_strobe <= 1'b0;
-    end else begin
-      toggle_sample <= cfg_toggle;
-      cfg_phase <= cfg_toggle ^ toggle_sample;
-      write_strobe <= write_next;
-    end
+  // The phase flops and the strobe flops of the crossing take no core
+  // reset: the phase follows cfg_toggle through a core reset, so it is
+  // right at the first core edge out of it, and a strobe registered at the
+  // last edge in reset lands at the first edge out of it, which is the
+  // edge at which bvalid rises. The registers they write are held in reset
+  // until then.
+  always_ff @(posedge core_clk) begin
+    toggle_sample <= cfg_toggle;
+    cfg_phase <= cfg_toggle ^ toggle_sample;
+    write_strobe <= write_next;
   end
 
   // expand the byte strobes over the error bits
@@ -386,18 +386,15 @@ module stpb_regs
     assign cfg_enable[port] = enable;
 
     // Register the strobes one cycle early, from write_next, so that the port
-    // sees them in the same core cycle as write_strobe.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        cfg_drive_reset[port] <= 1'b0;
-        cfg_release[port*NUM_CONTEXTS +: NUM_CONTEXTS] <= '0;
+    // sees them in the same core cycle as write_strobe. Like write_strobe
+    // they take no core reset, and the port is held in reset while they
+    // may be high in it.
+    always_ff @(posedge core_clk) begin
+      cfg_drive_reset[port] <= page_write_next && write_offset == OFFSET_CTRL && write_strb[0] && write_data[1];
+      if (page_write_next && write_offset == OFFSET_RELEASE && write_strb[0]) begin
+        cfg_release[port*NUM_CONTEXTS +: NUM_CONTEXTS] <= write_data[NUM_CONTEXTS-1:0];
       end else begin
-        cfg_drive_reset[port] <= page_write_next && write_offset == OFFSET_CTRL && write_strb[0] && write_data[1];
-        if (page_write_next && write_offset == OFFSET_RELEASE && write_strb[0]) begin
-          cfg_release[port*NUM_CONTEXTS +: NUM_CONTEXTS] <= write_data[NUM_CONTEXTS-1:0];
-        end else begin
-          cfg_release[port*NUM_CONTEXTS +: NUM_CONTEXTS] <= '0;
-        end
+        cfg_release[port*NUM_CONTEXTS +: NUM_CONTEXTS] <= '0;
       end
     end
 

@@ -26,6 +26,7 @@ module stpb_sas_tx
   input  logic [D2H_USER_WIDTH-1:0]           buf_rd_user,
   input  logic                                buf_rd_mark,
   output logic                                buf_rd_ready,
+  input  logic [3:0]                          buf_frames,
   output logic                                frame_leave,
   output logic [2:0]                          frame_leave_ctx,
   output logic [NUM_CONTEXTS-1:0]             sdb_leave,
@@ -189,6 +190,28 @@ module stpb_sas_tx
 
   assign event_reject_lost = (reject_push & ~reject_store) | (abort_push & ~abort_store);
 
+  // An abort answer ends its command, so it follows every frame that the
+  // buffer held when it was stored, the aborted command's frames among
+  // them: no live answer of the queue is sent until those have left. A
+  // later abort counts the frames of its own time, which include the rest
+  // of the earlier one's.
+  logic       frame_out;
+  logic [3:0] abort_ahead;
+  logic       reject_due;
+
+  assign frame_out = buf_rd_valid & buf_rd_ready & buf_rd_eof;
+  assign reject_due = abort_ahead == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_ahead <= '0;
+    end else if (abort_store) begin
+      abort_ahead <= buf_frames - {3'd0, frame_out};
+    end else if (frame_out && !reject_due) begin
+      abort_ahead <= abort_ahead - 4'd1;
+    end
+  end
+
   // owner checks, against the contexts that stay affiliated past this edge
   logic [NUM_CONTEXTS-1:0] ctx_kept;
   logic [NUM_CONTEXTS-1:0] piece_pending;
@@ -303,7 +326,7 @@ module stpb_sas_tx
     answer_take = 1'b0;
     case (mode)
       MODE_IDLE: begin
-        if (reject_valid) begin
+        if (reject_valid & (reject_due | ~reject_owner_ok)) begin
           if (!reject_owner_ok) begin
             reject_pop = 1'b1;
           end else if (take) begin
@@ -564,5 +587,6 @@ module stpb_sas_tx
   // invariants
   frame_starts_with_sof: assert property (@(posedge clk) disable iff (!rst_n)
     !(mode == MODE_IDLE && buf_rd_valid && !reject_valid && !buf_rd_sof));
+  abort_ahead_present: assert property (@(posedge clk) disable iff (!rst_n) !(abort_ahead > buf_frames));
 
 endmodule

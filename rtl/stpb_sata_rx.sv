@@ -585,12 +585,15 @@ module stpb_sata_rx
   // Take a write DMA Setup or a request as the pending data phase only if
   // its owner is affiliated from the route to the last dword. Otherwise
   // the drive would wait for data that no initiator sends, so it is reset.
+  // A frame whose last dword comes after a drive reset has started records
+  // no phase: the reset ended the command, and the signature that ends the
+  // wait can only follow this frame, so the wait marks such a frame.
   logic setup_taken;
   logic phase_taken;
   logic owner_kept;
 
   assign setup_taken = frame_ok & (class_now == CLASS_DMA_SETUP) & frame_hit & frame_write;
-  assign phase_taken = setup_taken | request_taken;
+  assign phase_taken = (setup_taken | request_taken) & ~wait_signature;
 
   always_comb begin
     owner_kept = 1'b0;

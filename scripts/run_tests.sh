@@ -51,7 +51,7 @@ step restricted_library make --no-print-directory lib
 function_job=$!
 ( step bench_four_state make --no-print-directory bench-four-state ) &
 four_state_job=$!
-( step directed_benches make --no-print-directory bench-directed ) &
+( step directed_benches make --no-print-directory -j 3 bench-directed ) &
 directed_job=$!
 
 after restricted_library banned_cell_check_cases make --no-print-directory test-check-cells

@@ -397,6 +397,265 @@ module stpb_core_reset_axi_tb;
     $display("case fall_after_edge: %0d writes and %0d reads answered", writes_answered, reads_answered);
   endtask
 
+  // Short core resets against the register crossing
+
+  // Core edges are numbered from 0; cfg_clk rises at the even ones. The bench
+  // takes the edges of the reset and of each handshake and response from what
+  // it sees at the pins.
+  int   core_edge = -1;
+  int   fall_edge = -1000;
+  int   release_edge = -1000;
+  logic core_rst_sampled = 1'b0;
+
+  // R is the first core edge that samples core_rst_n high after a fall
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (core_rst_n && !core_rst_sampled) release_edge = core_edge;
+    core_rst_sampled = core_rst_n;
+  end
+
+  // the last core edge before core_rst_n falls
+  always @(negedge core_rst_n) fall_edge = core_edge;
+
+  // handshakes as the block samples them, and the edges at which the responses rise
+  int write_hs_pins = 0;
+  int read_hs_pins = 0;
+  int bvalid_rises = 0;
+  int rvalid_rises = 0;
+  int write_hs_edge = 0;
+  int read_hs_edge = 0;
+  int bvalid_edge = 0;
+  int rvalid_edge = 0;
+
+  always @(posedge cfg_clk) begin
+    if (axi_awvalid && axi_wvalid && axi_awready && axi_wready) begin
+      write_hs_pins++;
+      write_hs_edge = core_edge;
+    end
+    if (axi_arvalid && axi_arready) begin
+      read_hs_pins++;
+      read_hs_edge = core_edge;
+    end
+  end
+
+  always @(posedge axi_bvalid) begin
+    bvalid_rises++;
+    bvalid_edge = core_edge;
+  end
+
+  always @(posedge axi_rvalid) begin
+    rvalid_rises++;
+    rvalid_edge = core_edge;
+  end
+
+  // The core logic runs at an edge before the fall, and again from R+2, when
+  // the synchronizer's second flop has risen at R+1.
+  function automatic bit core_runs(input int edge_number);
+    return edge_number <= fall_edge || edge_number >= release_edge + 2;
+  endfunction
+
+  // an edge relative to R
+  function automatic string from_release(input int edge_number);
+    int delta = edge_number - release_edge;
+    if (delta == 0) return "R";
+    return delta > 0 ? $sformatf("R+%0d", delta) : $sformatf("R-%0d", -delta);
+  endfunction
+
+  // an edge relative to the fall
+  function automatic string from_fall(input int edge_number);
+    int delta = edge_number - fall_edge;
+    if (delta == 0) return "F";
+    return delta > 0 ? $sformatf("F+%0d", delta) : $sformatf("F-%0d", -delta);
+  endfunction
+
+  localparam int SWEEP_WIDTHS = 6;
+  localparam int SWEEP_FIRST_OFFSET = -5;
+  localparam int SWEEP_LAST_OFFSET = 6;
+
+  // Core resets of 1 to 6 core cycles fall just after a core edge F, after a
+  // cfg edge (F even) or between two (F odd), and rise just after edge F+width,
+  // so R = F+width+1. In each round a SCRATCH write with a value of its own is
+  // shown at a cfg edge from 10 core edges before the fall to 12 after it, and
+  // an ID read one cfg cycle earlier, at the same edge or one cfg cycle later;
+  // each is held until it is handshaken. From the edges seen at the pins:
+  // - each handshake gets exactly one response;
+  // - the ID read gives 5354_5042h if the core runs at every core edge from its
+  //   handshake to the rise of rvalid, 0 if it runs at none, either if mixed;
+  // - SCRATCH, read back after the round, holds the round's value if the core
+  //   runs at the edge at which bvalid rose and that edge is after the fall.
+  //   Otherwise it is 0: a write whose effect falls in the reset or before the
+  //   synchronizer releases the core is lost, and one that took effect before
+  //   the fall was cleared by the reset, as was the value of the round before.
+  task automatic case_short_reset_sweep();
+    int round = 0;
+    int cover_write[int];
+    int cover_read[int];
+    int cover_bvalid[int];
+    int failing_round_seen = 0;
+    string phase_name[2] = '{"even", "odd"};
+    $display("case short_reset_sweep: core resets of 1 to %0d core cycles against SCRATCH writes and ID reads",
+             SWEEP_WIDTHS);
+    reset_all();
+    for (int width = 1; width <= SWEEP_WIDTHS; width++) begin
+      int rounds = 0;
+      int taken = 0;
+      int lost = 0;
+      int id_running = 0;
+      int id_reset = 0;
+      int id_mixed = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int offset = SWEEP_FIRST_OFFSET; offset <= SWEEP_LAST_OFFSET; offset++) begin
+          for (int stagger = -1; stagger <= 1; stagger++) begin
+            int          anchor;
+            int          fall_at;
+            int          write_at;
+            int          read_at;
+            int          writes_before;
+            int          reads_before;
+            int          running;
+            logic [31:0] value;
+            logic [31:0] id_data;
+            logic [31:0] scratch_expected;
+            string       name;
+            string       why;
+            string       where;
+
+            // start on a cfg edge with the engine idle
+            cfg_step();
+            anchor = core_edge + 14;
+            fall_at = anchor + phase;
+            write_at = anchor + 2 * offset;
+            read_at = write_at + 2 * stagger;
+            value = {16'h98DB ^ 16'(round), 16'h65F4 + 16'(round)};
+            write_hs_pins = 0;
+            read_hs_pins = 0;
+            bvalid_rises = 0;
+            rvalid_rises = 0;
+            writes_before = writes_answered;
+            reads_before = reads_answered;
+            fork
+              begin
+                wait (core_edge == fall_at);
+                #0.5ns;
+                core_rst_n = 1'b0;
+                wait (core_edge == fall_at + width);
+                #0.5ns;
+                core_rst_n = 1'b1;
+              end
+              begin
+                wait (core_edge == write_at);
+                #1ns;
+                offer_write(ADDR_SCRATCH, value);
+              end
+              begin
+                wait (core_edge == read_at);
+                #1ns;
+                offer_read(ADDR_ID);
+              end
+            join
+            wait (release_edge > fall_edge);
+            name = $sformatf("short_reset_sweep round %0d (%0d-cycle core reset after an %s edge, write shown at %s, read at %s)",
+                             round, width, phase_name[phase], from_fall(write_at), from_fall(read_at));
+            wait_responses(name);
+            where = $sformatf(" [fall after edge %0d, R = %0d]", fall_edge, release_edge);
+            if (release_edge != fall_at + width + 1) begin
+              fail({$sformatf("%s: R at edge %0d, expected %0d", name, release_edge, fall_at + width + 1), where});
+            end
+
+            // every handshake at the pins has its one response
+            if (write_hs_pins != 1 || bvalid_rises != write_hs_pins || writes_answered - writes_before != 1) begin
+              fail({$sformatf("%s: %0d write handshakes, %0d bvalid rises, %0d responses taken, expected 1 each",
+                             name, write_hs_pins, bvalid_rises, writes_answered - writes_before), where});
+            end
+            if (read_hs_pins != 1 || rvalid_rises != read_hs_pins || reads_answered - reads_before != 1) begin
+              fail({$sformatf("%s: %0d read handshakes, %0d rvalid rises, %0d responses taken, expected 1 each",
+                             name, read_hs_pins, rvalid_rises, reads_answered - reads_before), where});
+            end
+            if (bvalid_edge <= write_hs_edge || rvalid_edge <= read_hs_edge) begin
+              fail({$sformatf("%s: response before its handshake", name), where});
+            end
+            id_data = read_data;
+
+            // the ID read against the edges from its handshake to rvalid's rise
+            running = 0;
+            for (int e = read_hs_edge; e <= rvalid_edge; e++) running += core_runs(e);
+            if (running == rvalid_edge - read_hs_edge + 1) begin
+              id_running++;
+              if (id_data !== ID_VALUE) begin
+                fail({$sformatf("%s: ID read handshaken at %s, rvalid at %s, core running throughout, gave %h, expected %h",
+                               name, from_release(read_hs_edge), from_release(rvalid_edge), id_data, ID_VALUE), where});
+              end
+            end else if (running == 0) begin
+              id_reset++;
+              if (id_data !== '0) begin
+                fail({$sformatf("%s: ID read handshaken at %s, rvalid at %s, core in reset throughout, gave %h, expected 0",
+                               name, from_release(read_hs_edge), from_release(rvalid_edge), id_data), where});
+              end
+            end else begin
+              id_mixed++;
+              if (id_data !== ID_VALUE && id_data !== '0) begin
+                fail({$sformatf("%s: ID read handshaken at %s, rvalid at %s, gave %h, expected %h or 0",
+                               name, from_release(read_hs_edge), from_release(rvalid_edge), id_data, ID_VALUE), where});
+              end
+            end
+
+            // the write takes effect at the edge at which bvalid rose
+            if (!core_runs(bvalid_edge)) begin
+              scratch_expected = '0;
+              why = "lost in the reset";
+              lost++;
+            end else if (bvalid_edge <= fall_edge) begin
+              scratch_expected = '0;
+              why = "cleared by the reset";
+              lost++;
+            end else begin
+              scratch_expected = value;
+              why = "taken";
+              taken++;
+            end
+            cover_write[write_hs_edge - release_edge]++;
+            cover_read[read_hs_edge - release_edge]++;
+            cover_bvalid[bvalid_edge - release_edge]++;
+            if (width == 1 && phase == 0 && write_at == fall_at && read_at == fall_at
+                && write_hs_edge == release_edge + 2 && read_hs_edge == release_edge + 2) begin
+              failing_round_seen++;
+            end
+
+            // read SCRATCH back with the core running
+            while (core_edge < release_edge + 4) cfg_step();
+            offer_read(ADDR_SCRATCH);
+            wait_responses(name);
+            if (read_data !== scratch_expected) begin
+              fail({$sformatf("%s: write handshaken at %s, bvalid at %s (%s), SCRATCH read back %h, expected %h",
+                             name, from_release(write_hs_edge), from_release(bvalid_edge), why, read_data,
+                             scratch_expected), where});
+            end
+            round++;
+            rounds++;
+          end
+        end
+      end
+      $display("case short_reset_sweep: %0d-cycle resets: %0d rounds, write taken in %0d and lost in %0d, ID read with the core running in %0d, in reset in %0d, mixed in %0d",
+               width, rounds, taken, lost, id_running, id_reset, id_mixed);
+    end
+
+    // The sweep must put handshakes at R, R+2 and R+4 and a bvalid on each side
+    // of the release, R+1 and R+2, and include the round of the repaired fault.
+    for (int delta = 0; delta <= 4; delta += 2) begin
+      if (!cover_write.exists(delta)) fail($sformatf("short_reset_sweep: no write handshaken at R+%0d", delta));
+      if (!cover_read.exists(delta)) fail($sformatf("short_reset_sweep: no read handshaken at R+%0d", delta));
+    end
+    for (int delta = 1; delta <= 2; delta++) begin
+      if (!cover_bvalid.exists(delta)) fail($sformatf("short_reset_sweep: no bvalid at R+%0d", delta));
+    end
+    if (failing_round_seen == 0) fail("short_reset_sweep: the round of the repaired fault did not happen");
+    $display("case short_reset_sweep: %0d rounds; writes handshaken at R, R+2, R+4 in %0d, %0d, %0d rounds, reads in %0d, %0d, %0d; bvalid at R+1, R+2 in %0d, %0d",
+             round, cover_write.exists(0) ? cover_write[0] : 0, cover_write.exists(2) ? cover_write[2] : 0,
+             cover_write.exists(4) ? cover_write[4] : 0, cover_read.exists(0) ? cover_read[0] : 0,
+             cover_read.exists(2) ? cover_read[2] : 0, cover_read.exists(4) ? cover_read[4] : 0,
+             cover_bvalid.exists(1) ? cover_bvalid[1] : 0, cover_bvalid.exists(2) ? cover_bvalid[2] : 0);
+  endtask
+
   initial begin
     string only;
     if (!$value$plusargs("case=%s", only)) only = "";
@@ -404,6 +663,7 @@ module stpb_core_reset_axi_tb;
     if (only == "" || only == "write_at_fall") case_write_at_fall();
     if (only == "" || only == "read_at_fall") case_read_at_fall();
     if (only == "" || only == "fall_after_edge") case_fall_after_edge();
+    if (only == "" || only == "short_reset_sweep") case_short_reset_sweep();
     if (errors == 0) begin
       $display("DIRECTED PASS core reset axi");
     end else begin

@@ -90,6 +90,7 @@ module stpb_d2h_path_tb;
   logic                                buf_rd_eof;
   logic [D2H_USER_WIDTH-1:0]           buf_rd_user;
   logic                                buf_rd_ready;
+  logic [3:0]                          buf_frames;
   logic                                sdb_push;
   logic [NUM_CONTEXTS*32-1:0]          sdb_push_vector;
   logic [NUM_CONTEXTS*EPOCH_WIDTH-1:0] sdb_push_epoch;
@@ -234,7 +235,8 @@ module stpb_d2h_path_tb;
     .rd_sof     (buf_rd_sof),
     .rd_eof     (buf_rd_eof),
     .rd_user    ({buf_rd_mark, buf_rd_user}),
-    .rd_ready   (buf_rd_ready)
+    .rd_ready   (buf_rd_ready),
+    .frames     (buf_frames)
   );
 
   stpb_sdb_queue #(.NUM_CONTEXTS(NUM_CONTEXTS)) u_sdb_queue (
@@ -269,6 +271,7 @@ module stpb_d2h_path_tb;
     .buf_rd_user       (buf_rd_user),
     .buf_rd_mark       (buf_rd_mark),
     .buf_rd_ready      (buf_rd_ready),
+    .buf_frames        (buf_frames),
     .frame_leave       (),
     .frame_leave_ctx   (),
     .sdb_leave         (),

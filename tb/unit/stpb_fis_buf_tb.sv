@@ -42,7 +42,8 @@ module stpb_fis_buf_tb;
     .rd_sof    (rd_sof),
     .rd_eof    (rd_eof),
     .rd_user   (rd_user),
-    .rd_ready  (rd_ready)
+    .rd_ready  (rd_ready),
+    .frames    ()
   );
 
   // expected dwords with their marks and write cycle

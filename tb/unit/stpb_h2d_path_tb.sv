@@ -182,7 +182,8 @@ module stpb_h2d_path_tb;
     .rd_sof     (buf_rd_sof),
     .rd_eof     (buf_rd_eof),
     .rd_user    (buf_rd_err),
-    .rd_ready   (buf_rd_ready)
+    .rd_ready   (buf_rd_ready),
+    .frames     ()
   );
 
   stpb_sata_tx u_sata_tx (
