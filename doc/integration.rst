@@ -151,7 +151,8 @@ cfg_clk edge after ``core_rst_n`` falls until the third after it rises, and a
 handshake before they fall is answered. Each port then pulses
 ``sataN_reset_req`` within 8 core cycles and keeps its SATA side closed until
 the drive's signature FIS, so the link layer must act on that pulse. A register write whose effect falls inside a core
-reset, or before the synchronizer releases the core, is lost.
+reset, or before the synchronizer releases the core, is lost. While the core
+is in reset, and until the synchronizer releases it, every register reads 0.
 
 The cfg synchronizer samples the pin on assertion as well as release. The AXI
 engine enters reset at the third cfg_clk edge after ``cfg_rst_n`` falls, and

@@ -608,12 +608,13 @@ core_rst_n alone           All port state, the configuration, status and counter
                            output and ``sasN_open_ack`` are low. The stream readies rise at
                            that edge, so the first transfer is at the fourth. A register
                            write whose effect falls in the reset or before the synchronizer
-                           releases the core is lost. The AXI engine takes core_rst_n
-                           through two cfg_clk flops, so ``awready``, ``wready`` and
-                           ``arready`` change only at cfg_clk edges. They are low from the
-                           third cfg_clk edge after core_rst_n falls until the third cfg_clk
-                           edge after it rises. A handshake before they fall completes with
-                           its response.
+                           releases the core is lost. While the core is in reset, and until
+                           the synchronizer releases it, every register reads 0. The AXI
+                           engine takes core_rst_n through two cfg_clk flops, so
+                           ``awready``, ``wready`` and ``arready`` change only at cfg_clk
+                           edges. They are low from the third cfg_clk edge after core_rst_n
+                           falls until the third cfg_clk edge after it rises. A handshake
+                           before they fall completes with its response.
 cfg_rst_n alone            The AXI protocol engine is reset synchronously. It enters reset at
                            the third cfg_clk edge after cfg_rst_n falls: from that edge the
                            AXI ready and valid outputs and ``axi_irq`` are low, and a
