@@ -580,10 +580,12 @@ therefore stand among its own logic, between its pins and its SRAMs, where
 its registers and their fan-in lie. Groups cut by count stand in the dense
 clusters, so more groups are then added, one at a time, at the band register
 that lies farthest from every group, until every register in the bands lies
-within 300 um of a group (at most 12 are added). Added groups aim at 290 um,
-so that the moves of detailed placement keep the bound. Release 1.2 has 64
-groups by count and 9 added, 73 in all, with 1,752 cells (2.5% of its
-69,024 synthesized cells). No group stands between the SRAM rows, nor within 15 um of an SRAM. A
+within 300 um of a group (at most 20 are added). Added groups aim at 270 um,
+so that the moves of later stages keep the bound: a capture register of a
+drive-to-host buffer moved 19 um outward after the groups were placed. The
+layout after release 1.2's repairs has 64 groups by count and 14 added, 78
+in all, with 1,872 cells (2.7% of its 69,117 synthesized cells).
+No group stands between the SRAM rows, nor within 15 um of an SRAM. A
 group whose centre would fall there moves to the nearer band or to the strip
 beside the rows.
 

@@ -26,7 +26,7 @@ set spare_mix {
 }
 set spare_group_size 24
 set spare_region_groups {port0 14 port1 14 port2 14 port3 14 regs 6 counters 2}
-set spare_group_range {64 76}
+set spare_group_range {64 84}
 set spare_flop_masters {sdfrtp_1 sdfxtp_1}
 set spare_keep_out 15.0
 set spare_reach_band 300.0

@@ -16,10 +16,10 @@ set SPARE_REGIONS {
   regs {u_regs.* u_cfg_reset_sync.*} counters {u_counters.*}
 }
 set SPARE_MIN_GROUPS {port0 2 port1 2 port2 2 port3 2 regs 6 counters 2}
-# Added groups aim 10 um inside the 300 um bound, which a register moved
-# across in detailed placement
-set SPARE_REACH 290.0
-set SPARE_MAX_ADDED 12
+# Added groups aim 30 um inside the 300 um bound, because a register of
+# the buffers' capture stage moved 19 um outward after this stage
+set SPARE_REACH 270.0
+set SPARE_MAX_ADDED 20
 set SPARE_KEEP_OUT 15.0
 
 set block [ord::get_db_block]
