@@ -9,6 +9,7 @@
 #   make bench-directed   directed benches of single cases at the pins, each seen to fail on its planted fault
 #   make reset-x          four-state check that no control output is unknown after reset
 #   make check-cfg-reset  no flop on cfg_clk takes the cfg reset asynchronously
+#   make test-merge-gate-copies  the merge of clock gate copies on a good and a bad copy
 #   make scan-flush       shift a pattern through every scan chain of the placed netlist
 #   make model            protocol models (outside CI)
 #   make test             everything CI runs
@@ -45,11 +46,25 @@ signoff-function:
 signoff-early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/5_scan_stitch.def --out $(BUILD)/signoff/early
 
+# The merge of clock gate copies, on a copy whose rebuilt enable has the
+# original's function and on one whose rebuilt enable does not
+MERGE_LIBERTY = $(BUILD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+test-merge-gate-copies:
+	@mkdir -p $(BUILD)/merge_test
+	python3 scripts/merge_gate_copies.py --liberty $(MERGE_LIBERTY) --netlist tests/cases/gate_copies_equal.v \
+	  --out $(BUILD)/merge_test/equal.v
+	@if python3 scripts/merge_gate_copies.py --liberty $(MERGE_LIBERTY) --netlist tests/cases/gate_copies_differ.v \
+	  --out $(BUILD)/merge_test/differ.v > $(BUILD)/merge_test/differ.log; then \
+	  cat $(BUILD)/merge_test/differ.log; echo "test-merge-gate-copies: FAIL: a copy with another enable was merged"; exit 1; fi
+	@grep 'FAIL: u_gate_copy1 pin GATE' $(BUILD)/merge_test/differ.log \
+	  || { cat $(BUILD)/merge_test/differ.log; echo "test-merge-gate-copies: FAIL: no report on the copy's enable"; exit 1; }
+	@echo "test-merge-gate-copies: PASS (the equal enable merged, the other reported)"
+
 # everything CI runs, with a closing count of passed and failed steps
 test:
 	bash scripts/run_tests.sh
 
-.PHONY: help signoff-function signoff-early test
+.PHONY: help signoff-function signoff-early test test-merge-gate-copies
 
 # both simulators
 bench: bench-verilator bench-four-state

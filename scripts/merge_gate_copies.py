@@ -54,8 +54,75 @@ def read_liberty(paths):
                     kind = "inverter"
             cells[match.group(1)] = {"pins": pins, "kind": kind,
                                      "gating": gating.group(1) if gating else None,
-                                     "input": inputs[0] if len(inputs) == 1 else None}
+                                     "input": inputs[0] if len(inputs) == 1 else None,
+                                     "functions": functions}
     return cells
+
+
+def parse_function(text):
+    """Return (variables, evaluate) for a Liberty function such as (!A1&B)|C'."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise ValueError(f"cannot read the function {text}")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def factor():
+        token = take() if peek() is not None else None
+        if token == "!":
+            inner = factor()
+            node = lambda values, inner=inner: not inner(values)
+        elif token == "(":
+            node = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text}")
+        elif token in ("0", "1"):
+            node = lambda values, constant=token == "1": constant
+        elif token and re.match(r"[A-Za-z_]", token):
+            node = lambda values, name=token: values[name]
+        else:
+            raise ValueError(f"cannot read the function {text}")
+        while peek() == "'":
+            take()
+            node = lambda values, inner=node: not inner(values)
+        return node
+
+    def exclusive():
+        node = factor()
+        while peek() == "^":
+            take()
+            right = factor()
+            node = lambda values, left=node, right=right: left(values) != right(values)
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() in ("&", "*"):
+            take()
+            right = exclusive()
+            node = lambda values, left=node, right=right: left(values) and right(values)
+        return node
+
+    def either():
+        node = both()
+        while peek() in ("|", "+"):
+            take()
+            right = both()
+            node = lambda values, left=node, right=right: left(values) or right(values)
+        return node
+
+    evaluate = either()
+    if position != len(tokens):
+        raise ValueError(f"cannot read the function {text}")
+    variables = sorted(set(token for token in tokens if re.match(r"[A-Za-z_]", token)))
+    return variables, evaluate
 
 
 def read_netlist(path):
@@ -142,6 +209,49 @@ def main():
             net = by_name[name][1][cells[cell]["input"]]
         return net, inversions % 2
 
+    # Compare two nets as functions of their combinational cones
+    # A net is expanded through cells whose output has a Liberty function of
+    # their own input pins, down to registers, clock gates, ports or the
+    # depth limit. The two functions must agree on every assignment of the
+    # nets where the expansion stopped, of which there may be at most 16.
+    parsed = {}
+
+    def cone(net, depth, leaves):
+        if net in ("1'b0", "1'h0"):
+            return lambda values: False
+        if net in ("1'b1", "1'h1"):
+            return lambda values: True
+        if depth > 0 and net in driver:
+            name, cell = driver[net]
+            pins = by_name[name][1]
+            output = next((pin for pin, value in pins.items()
+                           if value == net and cells[cell]["pins"].get(pin) == "output"), None)
+            function = cells[cell]["functions"].get(output)
+            if function and cells[cell]["kind"] != "gate":
+                if (cell, output) not in parsed:
+                    parsed[(cell, output)] = parse_function(function)
+                variables, evaluate = parsed[(cell, output)]
+                if all(cells[cell]["pins"].get(variable) == "input" and pins.get(variable) for variable in variables):
+                    inputs = {variable: cone(pins[variable], depth - 1, leaves) for variable in variables}
+                    return lambda values, inputs=inputs, evaluate=evaluate: evaluate(
+                        {variable: inner(values) for variable, inner in inputs.items()})
+        leaves.add(net)
+        return lambda values, net=net: values[net]
+
+    def same_function(first, second):
+        leaves = set()
+        first_cone = cone(first, 8, leaves)
+        second_cone = cone(second, 8, leaves)
+        if len(leaves) > 16:
+            return False, f"{len(leaves)} nets where the cones stop, over the limit of 16"
+        order = sorted(leaves)
+        for assignment in range(1 << len(order)):
+            values = {net: bool(assignment >> index & 1) for index, net in enumerate(order)}
+            if first_cone(values) != second_cone(values):
+                differing = ", ".join(f"{net}={int(values[net])}" for net in order)
+                return False, f"they differ at {differing}"
+        return True, f"equal over {len(order)} nets ({', '.join(order)})"
+
     # Pair every copy with its original
     gates = [(cell, name, pins) for cell, name, pins, _, _ in instances
              if cells.get(cell, {}).get("kind") == "gate"]
@@ -165,10 +275,11 @@ def main():
 
     # Check that each copy sees the same clock, enable and test enable
     # A copy is merged only if each input leads to the original's net through
-    # buffers and inverters, with the same parity. Both latches then take the
-    # same value at every low phase of the clock, so both gated clocks are
-    # equal from the first low phase on. Before it, a gated clock can only
-    # fall, and no register samples a falling edge.
+    # buffers and inverters, with the same parity, or, for an input that the
+    # timing repair rebuilt, computes the same function of the same nets.
+    # Both latches then take the same value at every low phase of the clock,
+    # so both gated clocks are equal from the first low phase on. Before it,
+    # a gated clock can only fall, and no register samples a falling edge.
     counts = defaultdict(int)
     renamed = {}
     removed = set()
@@ -180,10 +291,19 @@ def main():
             if mine == theirs:
                 counts[f"{pin} same net"] += 1
                 continue
-            if mine is None or theirs is None or root(mine) != root(theirs):
-                fail(f"{name.lstrip(chr(92))} pin {pin}: {mine} leads to {root(mine) if mine else None}, "
-                     f"the original's {theirs} to {root(theirs) if theirs else None}")
-            counts[f"{pin} same source through buffers"] += 1
+            if mine is None or theirs is None:
+                fail(f"{name.lstrip(chr(92))} pin {pin}: {mine}, the original's {theirs}")
+            if root(mine) == root(theirs):
+                counts[f"{pin} same source through buffers"] += 1
+                continue
+            if pin == "CLK":
+                fail(f"{name.lstrip(chr(92))} pin CLK: {mine} leads to {root(mine)}, the original's {theirs} to {root(theirs)}")
+            equal, detail = same_function(mine, theirs)
+            if not equal:
+                fail(f"{name.lstrip(chr(92))} pin {pin}: {mine} leads to {root(mine)}, the original's {theirs} to "
+                     f"{root(theirs)}, and as functions of their cones {detail}")
+            print(f"merge_gate_copies: {name.lstrip(chr(92))} pin {pin}: {mine} and the original's {theirs}, {detail}")
+            counts[f"{pin} same function of the same nets"] += 1
         copy_output = pins.get("GCLK")
         original_output = original_pins.get("GCLK")
         if not copy_output or not original_output:

@@ -55,6 +55,7 @@ four_state_job=$!
 directed_job=$!
 
 after restricted_library banned_cell_check_cases make --no-print-directory test-check-cells
+after restricted_library gate_copy_merge_cases make --no-print-directory test-merge-gate-copies
 step reset_four_state make --no-print-directory reset-x
 step reset_four_state_bad_input make --no-print-directory test-reset-x
 step cfg_reset_structure make --no-print-directory check-cfg-reset
