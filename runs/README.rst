@@ -21,6 +21,28 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_8`_
+     - 5a0233f
+     - 3
+     - whole sign-off, SIGNOFF FAIL (28 passed, faults failed on a planted fault's patch); own equivalence check failed on rebuilt gate copies
+     - +0.662
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1.343
+     - 53.5%
+   * - `signoff_8`_ (first layout)
+     - cdaca86
+     - 3
+     - whole sign-off stopped during DRC; own floorplan check failed (a register 302 um from a spare group)
+     - +0.521
+     - 0
+     - +0.081
+     - 0
+     - --
+     - --
+     - --
    * - `spare_eco_1_2`_
      - this record's commit, on the build of 6c09f27
      - 3
@@ -345,3 +367,5 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _layout_1_2: layout_1_2.rst
 .. _signoff_6: signoff_6.rst
 .. _signoff_7: signoff_7.rst
+.. _signoff_8: signoff_8.rst
+.. _repairs_after_1_2: repairs_after_1_2.rst

@@ -8,13 +8,13 @@ in the drive's order. Data FIS payload passes through one 512x32 SRAM per
 direction and port. The block is built on sky130hd under a restricted cell
 list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 
-![Routed layout of release 1.2: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
+![Routed layout of the repaired RTL: the SRAM double row across the middle, logic bands north and south, colored by cell density](doc/images/layout.png)
 
-![The 73 spare cell groups of release 1.2, marked over the cell density](doc/images/spares.png)
+![The 78 spare cell groups of the same layout, marked over the cell density](doc/images/spares.png)
 
 The pictures are the final stage of the layout that run
-[signoff_7](runs/signoff_7.rst) judged, drawn by `flow/picture.tcl`
-(`make picture spare-picture PICTURE_STAGE=10_eco`).
+[signoff_8](runs/signoff_8.rst) judged (commit 5a0233f), drawn by
+`flow/picture.tcl` (`make picture spare-picture PICTURE_STAGE=10_eco`).
 
 ## Releases
 
@@ -33,6 +33,117 @@ the commit of 1.1 or 1.0) for its views. All three commits were built and
 signed off this way, with the tools installed here, in runs
 [release_1.2](runs/release_1.2.rst), [release_1.1](runs/release_1.1.rst)
 and [release_1.0](runs/release_1.0.rst).
+
+## After release 1.2
+
+Main holds release 1.2 with three more faults at the pins repaired
+([repairs_after_1_2](runs/repairs_after_1_2.rst)), laid out again by the
+flow, with a new aim for the spare groups, in the same outline, pins, SRAM
+places and power grid. It is not a
+release: no release run or hand-off views were made of it. The whole
+sign-off of commit 5a0233f, on a clean clone with an empty build folder
+([signoff_8](runs/signoff_8.rst)), printed:
+
+    SIGNOFF FAIL stpb_cluster (not signed off): 28 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels, record
+
+So this state is **not signed off**. The faults check failed because one of
+the project's planted faults, `cfg_phase_stuck`, no longer applied to the
+repaired RTL (`patch exited with 1`); every other check of the command
+passed. The patch was rebased in commit dbf4100 together with
+`nonqueued_write_no_phase`, which the same change had broken for the
+nonqueued bench. Run alone on commit dbf4100, beside a CI run, the faults check passed,
+8 of 8 items. No whole run has been made of the rebased
+patches. The lock check was not applicable because the clone's folder holds
+no locked copy beside it; it passed, 3 of 3 items, in the working tree.
+
+What changed after release 1.2:
+
+- The RTL repairs, each with directed bench cases that failed before it
+  and a planted copy of its cause that they catch (`make bench-directed`,
+  in CI):
+  - The register crossing's phase and strobe flops take no core reset, so
+    a write or read handshaken at the core logic's first edge out of a
+    short core reset is taken (case `short_reset_sweep`).
+  - The answer to a non-queued command aborted by a drive reset follows
+    every frame that the drive-to-host buffer held or was taking in when it
+    was queued (the drive reset bench, `make bench-drive-reset`).
+  - A write DMA Setup, DMA Activate or PIO Setup with D = 0 whose last
+    dword arrives after a drive reset has started records no write data
+    phase (the same bench).
+- The interface and the integration notes state that every register reads
+  0 while the core is in reset and until the synchronizer releases it.
+- Synthesis: 69,117 cells and 24,966 flip-flops (release 1.2: 69,024 and
+  24,934).
+- Spare groups added at the bands' far registers aim at 270 um instead of
+  290, and up to 20 may be added: 78 groups, 64 by count and 14 added. With
+  the old aim a register moved from 283 um to 302 um after the groups were
+  placed, and the floorplan check failed.
+- The equivalence check's merge of clock gate copies accepts a copy's
+  enable that the timing repair rebuilt if it computes the original's
+  function of the same nets (`make test-merge-gate-copies`, in CI). Before
+  it, the own equivalence check failed on the new layout.
+
+Figures of run [signoff_8](runs/signoff_8.rst) (commit 5a0233f) beside
+release 1.2's ([release_1.2](runs/release_1.2.rst)):
+
+| Figure | Limit; aim of release 1.2 | After release 1.2 (signoff_8) | Release 1.2 |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, faults failed (a planted fault's patch did not apply) | SIGNOFF PASS with the release bars |
+| Own checks | all pass | 9 of 10; equivalence failed on the merge of rebuilt gate copies, and passed on the same build with commit 967d78f's merge | all pass |
+| Cells at synthesis | at most 78,000; aim 60,000 | 69,117: **aim missed** | 69,024 |
+| Spare groups | every band register within 300 um | 78 groups, 1,872 cells; farthest register 267 um; 181 floorplan checks pass | 73 groups, 1,752 cells |
+| Setup slack at ss | at least 0; no worse than 1.1 (+0.518 ns) | +0.663 ns | +0.521 ns |
+| Hold slack at ff | at least 0; no worse than 1.1 (+0.097 ns) | +0.076 ns: **aim missed** | +0.078 ns |
+| Port-register skew of core_clk at ss, func | at most 0.5 ns; aim 0.319 ns | 0.308 ns | 0.271 ns |
+| Latest core_clk register at ss, from the pin | at most 3.5 ns; aim 3.40 ns | 3.451 ns: **aim missed** | 3.447 ns |
+| Clock-pin slew at tt | at most 150 ps; no worse than 1.1 (133.7 ps) | 124.4 ps | 90.8 ps |
+| power_mw at tt, test=workload, SRAMs at 6 mW | aim 147.0 mW | 152.00 mW: **aim missed** | 151.95 mW |
+| clock_power_mw at tt, test=workload | aim 31.0 mW | 35.76 mW: **aim missed** | 35.59 mW |
+| IR drop at tt | at most 2% on each rail | 0.050% | 0.050% |
+| Global route overflow | zero before detailed routing | 0, read from the router's log | 0 |
+| DRC, LVS | no marker, LVS clean | 0 markers, pass | 0 markers, pass |
+| Coverage, lines and branches | sign-off's bars | 97.5%, 95.3% | 97.6%, 95.4% |
+| Mutants caught | sign-off's bars | 28 of 30 (2 survivors), control 19 of 20 | 28 of 30 (1 hung, 1 survivor), control 19 of 20 |
+
+Open:
+
+- This state is not signed off. Its whole sign-off run failed only on the
+  faults check, whose planted fault `cfg_phase_stuck` did not apply; a
+  whole run with the rebased patches (commit dbf4100) is still to be made.
+- The own equivalence check failed in run signoff_8, on the merge of eight
+  rebuilt gate copies; it passed on the same build with the merge of commit
+  967d78f (eqcheck: PASS, run by hand on that build), which no whole run has
+  used yet.
+- A new surviving mutant of sign-off's mutant check: `reject_due` inverted
+  in `stpb_sas_tx`, which the locked top-level bench passes. The drive
+  reset bench catches it through the sender's own assertion, and, with
+  that assertion removed, by its checks in four of five cases
+  ([repairs_after_1_2](runs/repairs_after_1_2.rst)).
+- The drive reset bench tries each form at one timing, drives
+  `sas0_tx_ready` without a model of the connection manager, and can only
+  check the order of the abort answer for a DMA Activate, which has one
+  dword. The `short_reset_sweep` case checks the AXI readies only while
+  `core_rst_n` is low.
+- The trial ECO on the spares (`make spare-eco`, [spare_eco_1_2](runs/spare_eco_1_2.rst))
+  was drawn on release 1.2's layout and runs at commit 6c09f27; it was not
+  run on the new layout, and its open parts stay as listed under Release
+  1.2.
+- Aims of release 1.2 still missed on the new layout: the latest core_clk
+  register at ss (3.451 ns against 3.40), clock_power_mw (35.76 mW against
+  31.0), power_mw (152.00 mW against 147.0) and hold at ff (+0.076 ns
+  against 1.1's +0.097). No work was done on them after release 1.2.
+- Carried from release 1.2: the Data FIS after a plain queued read's
+  completion, the two unexercised model differences, the surviving mutants
+  `rtl/stpb_tagmap.sv:292` and the `nonqueued_identify` reset, the locked
+  bench's round-robin gap, the Verilator queue weakness, the SDB burst
+  bench's limits, the 60,000-cell aim (69,117 now), and the items carried
+  from 1.1, as listed under Release 1.2.
+
+CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
+commit dbf4100 with an empty HOME: 23 passed, 0 failed, in 20 minutes 16
+seconds, the directed benches (now three at a time) the longest step at
+1,204 s. It ran beside sign-off's faults check. Later commits change
+documents, pictures and run records only.
 
 ## Release 1.2
 
@@ -135,7 +246,7 @@ The report's `port_skew_ns` figure, 1.133 ns, is shift mode's (limit 1.5
 ns), where scan-out registers between the SRAM rows, reached through the
 channel arms, count as port registers.
 
-Open:
+Open at release 1.2 (the section above says what is open now):
 
 - A Data FIS that arrives after a queued read has completed, outside a
   recovery, still reaches that read's owner, although no transfer is open.
@@ -220,7 +331,7 @@ protocol models also need the Debian package `rumur`.
 | `make clock-report`, `make scan-flush`, `make reset-x` | insertion from the pin at three corners with the stage tables of the latest and earliest port register, scan chains, four-state reset check |
 | `make picture`, `make clock-picture` | the layout with cell density, and the clock nets' wires alone, of `PICTURE_STAGE` |
 | `make bench` | the top-level testbench in both simulators |
-| `make bench-directed` | the directed benches of the repairs at the pins, at three and six contexts, and each repaired cause put back and caught ([repairs_1_2](runs/repairs_1_2.rst)); the arbitration bench at the pins of the cluster, at three and six contexts, and a planted arbitration fault caught ([arbitration_bench](runs/arbitration_bench.rst)) |
+| `make bench-directed` | the directed benches of the repairs at the pins, at three and six contexts, and each repaired cause put back and caught ([repairs_1_2](runs/repairs_1_2.rst)); the arbitration bench at the pins of the cluster, at three and six contexts, and a planted arbitration fault caught ([arbitration_bench](runs/arbitration_bench.rst)); the drive reset bench at the pins of the cluster and the core reset case `short_reset_sweep`, with the causes repaired after release 1.2 and a surviving mutant each caught ([repairs_after_1_2](runs/repairs_after_1_2.rst)); three benches at a time |
 | `make bench-sdb-burst` | the SDB burst and rate bench of one port |
 | `make bench-model`, `make bench-long`, `make bench-contexts4` | the workload on the reference model alone and at double length, and the block at four contexts with the NCQ error at 31 tags |
 | `make test-bench-checks`, `make test-bench-faults` | those runs' checks, and the bench on seven planted faults, each seen to fail |
@@ -229,6 +340,7 @@ protocol models also need the Debian package `rumur`.
 | `make equivalence NETLIST=... SCAN=1 [ROUTED=1]` | equivalence of a netlist with the RTL; `ROUTED=1` merges the clock stage's gate copies in a copy of the netlist first |
 | `make equivalence-paired NETLIST=...` | a netlist after scan stitching against the synthesized netlist, register by register, scan held off |
 | `make test-equivalence`, `make test-equivalence-routed` | the checks on a synthesized and on routed netlists with a changed gate, each seen to fail |
+| `make test-merge-gate-copies` | the merge of clock gate copies on a copy whose rebuilt enable equals the original's and on one whose enable differs, which fails |
 | `make signoff` | builds to GDS, then runs the own checks (banned cells, outline, floorplan, clock report, scan flush, four-state reset, equivalence of the final netlist with the RTL and with the synthesized netlist) and the whole sign-off command on the final stage, with a line per check; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars; logs under `build/signoff` |
 | `make handoff` | from the final stage: GDS, abstract LEF, netlist with and without supplies, SPEF at min, nom and max RC, SDC of both modes, a timing model per corner, the clock insertion and the banned-cell check by cell family, stamped with stage and commit and checked (`HANDOFF_COMMIT`, `HANDOFF_SIGNOFF`), under `build/handoff`; see the integration notes |
 | `make spare-eco`, `make spare-eco-signoff`, `make spare-eco-floorplan`, `make test-check-metal-only` | the trial ECO on the spares from the final stage, in `build/spare_eco`, with its metal-only check, timing before and after, scan flush and GDS; sign-off's layout checks on it; the floorplan check on it, which fails on the spares that it took; the metal-only check seen to fail on a moved cell and a wire on li1 |
