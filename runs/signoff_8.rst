@@ -82,9 +82,10 @@ Commit 967d78f lets it compare such an input as a function of its cone
 enable differs). On this run's build, with that commit's script::
 
     merge_gate_copies:      8 copy pins with the same function of the same nets (GATE)
-    merge_gate_copies: 3725 copies merged, written build/eqcheck/final_merge/in/netlist.v
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
-    eqcheck: PASS
+    merge_gate_copies: 3725 copies merged
+
+and the equivalence checker found the merged netlist equivalent to the RTL
+(``make equivalence NETLIST=build/pnr/10_eco.v SCAN=1 ROUTED=1``, exit 0).
 
 That check ran after the sign-off command's tests had ended and while its
 DRC ran, at two threads, in 212 s.

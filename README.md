@@ -112,7 +112,7 @@ Open:
   whole run with the rebased patches (commit dbf4100) is still to be made.
 - The own equivalence check failed in run signoff_8, on the merge of eight
   rebuilt gate copies; it passed on the same build with the merge of commit
-  967d78f (eqcheck: PASS, run by hand on that build), which no whole run has
+  967d78f (equivalent, run by hand on that build), which no whole run has
   used yet.
 - A new surviving mutant of sign-off's mutant check: `reject_due` inverted
   in `stpb_sas_tx`, which the locked top-level bench passes. The drive
