@@ -21,6 +21,17 @@ repair buffers included, and utilization counts the SRAMs too.
      - DRC
      - Cell area (mm2)
      - Utilization
+   * - `signoff_9`_
+     - 4fa0f2a
+     - 3
+     - whole sign-off, SIGNOFF PASS (30 passed); own checks 10 of 10; the layout of `signoff_8`_
+     - +0.662
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1.343
+     - 53.5%
    * - `signoff_8`_
      - 5a0233f
      - 3
@@ -368,4 +379,5 @@ repair buffers included, and utilization counts the SRAMs too.
 .. _signoff_6: signoff_6.rst
 .. _signoff_7: signoff_7.rst
 .. _signoff_8: signoff_8.rst
+.. _signoff_9: signoff_9.rst
 .. _repairs_after_1_2: repairs_after_1_2.rst

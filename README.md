@@ -13,7 +13,7 @@ list, at 75 MHz, with eight SRAMs, and is placed and routed flat.
 ![The 78 spare cell groups of the same layout, marked over the cell density](doc/images/spares.png)
 
 The pictures are the final stage of the layout that run
-[signoff_8](runs/signoff_8.rst) judged (commit 5a0233f), drawn by
+[signoff_9](runs/signoff_9.rst) signed off (commit 4fa0f2a), drawn by
 `flow/picture.tcl` (`make picture spare-picture PICTURE_STAGE=10_eco`).
 
 ## Releases
@@ -39,22 +39,24 @@ and [release_1.0](runs/release_1.0.rst).
 Main holds release 1.2 with three more faults at the pins repaired
 ([repairs_after_1_2](runs/repairs_after_1_2.rst)), laid out again by the
 flow, with a new aim for the spare groups, in the same outline, pins, SRAM
-places and power grid. It is not a
-release: no release run or hand-off views were made of it. The whole
-sign-off of commit 5a0233f, on a clean clone with an empty build folder
-([signoff_8](runs/signoff_8.rst)), printed:
+places and power grid. The whole sign-off of commit 4fa0f2a, on a clean
+clone with an empty build folder and the machine to itself
+([signoff_9](runs/signoff_9.rst)), printed:
 
-    SIGNOFF FAIL stpb_cluster (not signed off): 28 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS stpb_cluster: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-So this state is **not signed off**. The faults check failed because one of
-the project's planted faults, `cfg_phase_stuck`, no longer applied to the
-repaired RTL (`patch exited with 1`); every other check of the command
-passed. The patch was rebased in commit dbf4100 together with
-`nonqueued_write_no_phase`, which the same change had broken for the
-nonqueued bench. Run alone on commit dbf4100, beside a CI run, the faults check passed,
-8 of 8 items. No whole run has been made of the rebased
-patches. The lock check was not applicable because the clone's folder holds
-no locked copy beside it; it passed, 3 of 3 items, in the working tree.
+and all ten own checks passed. So this state is **signed off**, with the
+project's bars. It is not a release: no release run (`SIGNOFF_RELEASE=1`)
+or hand-off views were made of it. `runs/signoff.csv` holds the 14 figures
+that run signoff_9 recorded.
+
+The run before it, [signoff_8](runs/signoff_8.rst) on commit 5a0233f, had
+the same layout and failed only the faults check, on a planted fault
+(`cfg_phase_stuck`) whose patch no longer applied to the repaired RTL, and
+the own equivalence check, on the merge of eight clock gate copies whose
+enable the ECO's timing repair had rebuilt. Commits dbf4100 (the patches
+rebased) and 967d78f (the merge compares such an enable as a function of
+its cone) mend the two.
 
 What changed after release 1.2:
 
@@ -80,18 +82,17 @@ What changed after release 1.2:
   placed, and the floorplan check failed.
 - The equivalence check's merge of clock gate copies accepts a copy's
   enable that the timing repair rebuilt if it computes the original's
-  function of the same nets (`make test-merge-gate-copies`, in CI). Before
-  it, the own equivalence check failed on the new layout.
+  function of the same nets (`make test-merge-gate-copies`, in CI).
 
-Figures of run [signoff_8](runs/signoff_8.rst) (commit 5a0233f) beside
+Figures of run [signoff_9](runs/signoff_9.rst) (commit 4fa0f2a) beside
 release 1.2's ([release_1.2](runs/release_1.2.rst)):
 
-| Figure | Limit; aim of release 1.2 | After release 1.2 (signoff_8) | Release 1.2 |
+| Figure | Limit; aim of release 1.2 | After release 1.2 (signoff_9) | Release 1.2 |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, faults failed (a planted fault's patch did not apply) | SIGNOFF PASS with the release bars |
-| Own checks | all pass | 9 of 10; equivalence failed on the merge of rebuilt gate copies, and passed on the same build with commit 967d78f's merge | all pass |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed (record run) | SIGNOFF PASS with the release bars |
+| Own checks | all pass | all 10 pass | all pass |
 | Cells at synthesis | at most 78,000; aim 60,000 | 69,117: **aim missed** | 69,024 |
-| Spare groups | every band register within 300 um | 78 groups, 1,872 cells; farthest register 267 um; 181 floorplan checks pass | 73 groups, 1,752 cells |
+| Spare groups | every band register within 300 um | 78 groups, 1,872 cells; farthest register 270 um; 187 floorplan checks pass | 73 groups, 1,752 cells |
 | Setup slack at ss | at least 0; no worse than 1.1 (+0.518 ns) | +0.663 ns | +0.521 ns |
 | Hold slack at ff | at least 0; no worse than 1.1 (+0.097 ns) | +0.076 ns: **aim missed** | +0.078 ns |
 | Port-register skew of core_clk at ss, func | at most 0.5 ns; aim 0.319 ns | 0.308 ns | 0.271 ns |
@@ -107,13 +108,7 @@ release 1.2's ([release_1.2](runs/release_1.2.rst)):
 
 Open:
 
-- This state is not signed off. Its whole sign-off run failed only on the
-  faults check, whose planted fault `cfg_phase_stuck` did not apply; a
-  whole run with the rebased patches (commit dbf4100) is still to be made.
-- The own equivalence check failed in run signoff_8, on the merge of eight
-  rebuilt gate copies; it passed on the same build with the merge of commit
-  967d78f (equivalent, run by hand on that build), which no whole run has
-  used yet.
+- No release run or hand-off views of this state.
 - A new surviving mutant of sign-off's mutant check: `reject_due` inverted
   in `stpb_sas_tx`, which the locked top-level bench passes. The drive
   reset bench catches it through the sender's own assertion, and, with
@@ -132,6 +127,9 @@ Open:
   register at ss (3.451 ns against 3.40), clock_power_mw (35.76 mW against
   31.0), power_mw (152.00 mW against 147.0) and hold at ff (+0.076 ns
   against 1.1's +0.097). No work was done on them after release 1.2.
+- The rtl check's proof is not full: 67 of 75,844 compare points, in the
+  tag map's SDB split counters, rest on 20,000 random cycles (the sign-off
+  command's note in run signoff_9).
 - Carried from release 1.2: the Data FIS after a plain queued read's
   completion, the two unexercised model differences, the surviving mutants
   `rtl/stpb_tagmap.sv:292` and the `nonqueued_identify` reset, the locked
@@ -141,9 +139,8 @@ Open:
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
 commit dbf4100 with an empty HOME: 23 passed, 0 failed, in 20 minutes 16
-seconds, the directed benches (now three at a time) the longest step at
-1,204 s. It ran beside sign-off's faults check. Later commits change
-documents, pictures and run records only.
+seconds, the directed benches (three at a time) the longest step at
+1,204 s. Later commits change documents, pictures and run records only.
 
 ## Release 1.2
 
@@ -159,8 +156,8 @@ empty build folder and the machine to itself
     SIGNOFF PASS stpb_cluster: 31 passed; not applicable: frozen, rebuilt, levels
 
 Every own check passed, the record check found all 14 figures of
-`runs/signoff.csv` (the record of run [signoff_7](runs/signoff_7.rst) on
-6a9a71f) unchanged, and signoff/pending is empty. `make handoff` on the same
+`runs/signoff.csv` at that commit (the record of run
+[signoff_7](runs/signoff_7.rst) on 6a9a71f) unchanged, and signoff/pending is empty. `make handoff` on the same
 build wrote the views and passed its check, 30 of 30 lines.
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
