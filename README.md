@@ -138,9 +138,9 @@ Open:
   from 1.1, as listed under Release 1.2.
 
 CI's script (`.ci/run`, which calls `make test`) passed on a clean clone of
-commit dbf4100 with an empty HOME: 23 passed, 0 failed, in 20 minutes 16
-seconds, the directed benches (three at a time) the longest step at
-1,204 s. Later commits change documents, pictures and run records only.
+commit 16c158a with an empty HOME: 23 passed, 0 failed, in 14 minutes 17
+seconds, the directed benches (three at a time) the longest step at 845 s.
+Later commits change documents only.
 
 ## Release 1.2
 
